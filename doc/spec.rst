@@ -405,7 +405,7 @@ Every clock gate has the domain's reset ORed into its enable, so gated
 flip-flops see clock edges during reset. Clocks must run during reset.
 
 Each reset must be held low for at least 8 ``ctrl_clk`` cycles (32.6 ns, or
-33 ``clk`` cycles). This covers the two-stage synchronizer of the reset, and
+32 ``clk`` cycles). This covers the two-stage synchronizer of the reset, and
 the return of both handshake levels of each crossing through a two-stage
 synchronizer in the other domain, so that neither side starts a transfer
 while the other still holds a level of the previous one.
