@@ -152,8 +152,11 @@ high for exactly one cycle, from edge N+1 to edge N+2, with ``reg_rdata``
 for a read (zero for a write). It re-arms only after it samples ``reg_req``
 low, so a request that is still high after ``reg_ack`` is never taken twice.
 The block is armed when it leaves reset, so a request held through a control
-reset is served once the reset ends. No register access waits on the compute
-domain.
+reset is served once the reset ends. A request that was already acknowledged
+and is still held when a control reset ends is served again, which is
+harmless because writes, clears and record reads can be repeated. No register
+access waits on the compute domain, and the port takes one access every four
+cycles at most.
 
 Register map
 ------------
@@ -183,7 +186,10 @@ Address    Name                Access  Reset         Fields
 =========  ==================  ======  ============  ============================================
 
 STATUS[1:0] read the same bits as IRQ_STATUS[1:0]. ``reg_irq`` is the OR of
-IRQ_STATUS and IRQ_ENABLE bit by bit, from a flip-flop.
+the bitwise AND of IRQ_STATUS and IRQ_ENABLE, from a flip-flop, one cycle after
+the status changes. The occasion count restarts at zero after a compute reset.
+Because the compute side reports its own reset, IRQ_STATUS[1] reads 1 after
+power-up until it is cleared.
 
 Write ranges
 ------------
@@ -208,7 +214,10 @@ Each measurement word is also stored in the record of its slot. A 64-bit
 record is read low word first: the read of RECORD_LO[s] latches the high
 word, and RECORD_HI[s] returns the latched word, so a record never tears. A
 read of RECORD_HI[s] without a preceding RECORD_LO[s] read returns the high
-word latched by the last RECORD_LO read of that slot.
+word latched by the last RECORD_LO read of that slot. A record reaches the
+register map within 2 us of its word entering the output queue. After a
+control reset the compute side resends every record written since its own
+last reset, and the status.
 
 Interrupts
 ----------
