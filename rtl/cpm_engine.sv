@@ -453,6 +453,7 @@ module cpm_engine #(
     cpm_refit refit (
         .clk          (refit_clk),
         .rst          (rst),
+        .scan_en      (scan_en),
         .solve_start  (solve_start),
         .npaths       (path_count),
         .delays       (path_delay),

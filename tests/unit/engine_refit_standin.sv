@@ -10,6 +10,7 @@
 module cpm_refit (
     input  logic             clk,
     input  logic             rst,
+    input  logic             scan_en,
     input  logic             solve_start,
     input  logic [2:0]       npaths,
     input  logic [3:0][5:0]  delays,
