@@ -82,8 +82,9 @@ returns its macro to the pool, sets the framing error bit and discards beats
 up to the next index 0; the violating beat never starts a station, even at
 index 0. Ingest leaves reset in that discarding state, so a front end that
 resumes in the middle of a station is resynchronized. Beats discarded in that
-state raise no error. After a complete station ingest expects index 0, and any
-other beat there is a violation. A dropped station is absent from its
+state raise no error and close no occasion. After a complete station ingest
+expects index 0, and any other beat there is a violation that sets the
+framing error bit but closes no occasion. A dropped station is absent from its
 occasion.
 
 An occasion closes at the first of these events.
@@ -92,8 +93,9 @@ An occasion closes at the first of these events.
 * A station is dropped after any beat with bit 44 set, the violating beat
   included.
 * A station starts (index 0) in a slot that the open occasion has already
-  accepted. The occasion closes first, and the station is the first of the
-  next occasion.
+  completed. The occasion closes first, and the station is the first of the
+  next occasion. A slot whose station was dropped may be sent again in the
+  same occasion.
 
 The reference slot is a register, not a stream field.
 
@@ -161,8 +163,10 @@ cycles at most.
 Register map
 ------------
 
-Addresses are byte addresses; unlisted addresses read zero and ignore writes.
-Writes to read-only registers are ignored.
+Addresses are byte addresses decoded on all 12 bits, so unlisted addresses
+(0x011, for example) read zero and ignore writes. Writes to read-only
+registers are ignored. A write, a clear and the RECORD_LO latch take effect at
+edge N+1 of the access.
 
 =========  ==================  ======  ============  ============================================
 Address    Name                Access  Reset         Fields
@@ -196,14 +200,16 @@ Write ranges
 
 Register fields have stated ranges, and writes are clamped to them.
 
-==================  =====================================================
-Register            Value stored
-==================  =====================================================
-MAX_PATHS           1 for a write of 0, 4 for a write above 4
-FIRST_PATH_RATIO    1.0 (0x3F80_0000) for NaN or a value above 1.0
-Q_PHASE, Q_RATE,    0x0080_0000 (2^-126, the smallest normal FP32 number)
-R_MEAS              for NaN or a value below 2^-126, negatives included
-==================  =====================================================
+=======================  =====================================================
+Register                 Value stored
+=======================  =====================================================
+MAX_PATHS                1 for a write of 0, 4 for a 32-bit value above 4
+FIRST_PATH_RATIO         1.0 (0x3F80_0000) for NaN or a value above 1.0
+Q_PHASE, Q_RATE, R_MEAS  0x0080_0000 (2^-126, the smallest normal FP32 number)
+                         for NaN or a value below 2^-126, negatives included,
+                         and 1.0 (0x3F80_0000) for a value above 1.0, +inf
+                         included
+=======================  =====================================================
 
 A read returns the stored value.
 
@@ -222,9 +228,10 @@ last reset, and the status.
 Interrupts
 ----------
 
-IRQ_STATUS[0] is set when ingest drops a station, [1] when the compute domain
-leaves reset, and [2] when the last word of an occasion has entered the
-output queue. A write of 1 clears a bit; an event in the same cycle as its
+IRQ_STATUS[0] is set when ingest drops a station or sees a stray beat, [1]
+when the compute domain leaves reset, and [2] when the last word of an
+occasion has entered the output queue. A control reset alone does not set
+[1] again. A write of 1 clears a bit; an event in the same cycle as its
 clear leaves the bit set.
 
 Concurrent requests
@@ -255,7 +262,11 @@ Resets at the ports
 ===================
 
 Each reset input must be held low for at least 8 ``ctrl_clk`` cycles
-(32.6 ns). The table below gives the state of each port during reset and in
+(32.6 ns). The reset passes a two-stage synchronizer, so it acts from the
+third edge of its clock after the input falls, and is released at the third
+edge after the input rises (the fourth if the first stage resolves late).
+The port outputs of the domain are low from that third edge to the edge of
+release. The table below gives the state of each port in that window and in
 the first cycle after it.
 
 =================  ==========================================  ==============================================

@@ -247,7 +247,9 @@ may overlap in time::
         for k = i+1 .. n-1:  g = cmsh(g, L[k][i], g[k])
         g[i] = g
 
-The new gains g become g' of the next refit.
+The new gains g become g' of the next refit. The refit unit computes on one
+fully pipelined ``cpm_fma`` of its own and issues independent operations back
+to back, so a four-path solve takes at most 1,000 cycles.
 
 Residual update
 ---------------
@@ -308,8 +310,9 @@ Occasions
 An occasion is closed by the first of these events at ingest: a station
 completed with the last-station bit set; a station dropped after a beat with
 the last-station bit set (the dropping beat included); or the first beat of a
-station whose slot was already accepted in the open occasion, which then
-starts the next occasion. A closed occasion with no station gives no words.
+station whose slot has already been completed in the open occasion, which then
+starts the next occasion. A closed occasion with no complete station is not
+run: it gives no words, is not counted, and leaves the tracks as they are.
 
 The engine takes a settings snapshot when it starts the first station of an
 occasion (section 6.3). The detection threshold, ``max_paths`` and the ratio
@@ -348,6 +351,10 @@ or not:
   P22 = 0.25, and its reference slot is set. A valid track predicts and then
   updates.
 * Otherwise a valid track coasts (predicts only), and an invalid one is left.
+
+The track of the reference slot is made invalid, because that slot cannot be
+measured against itself, so it starts afresh when the slot is next measured
+against a reference.
 
 A valid track is then re-centred. The steps are, in this order::
 
@@ -427,15 +434,24 @@ Settings go from the control domain to the compute domain as a snapshot, and
 records and status return the other way. Both use a four-phase request and
 acknowledge, each level through a two-stage synchronizer, with a holding
 register that has no reset and stays stable from the request until the
-request falls. Each side resets its own handshake flip-flops to zero and waits
-for the other side's level to fall before it starts again, so a reset of
-either side alone never hangs a transfer or tears its data.
+request falls. Each side resets its own handshake flip-flops to zero. A
+requester leaving reset waits until it sees the acknowledge low before it
+raises a new request. A responder leaving reset answers a request that is
+still high, because the holding register is stable while the request is high.
+A record or a snapshot may then be delivered twice, which is harmless, and a
+reset of either side alone never hangs a transfer or tears its data.
+
+The engine requests the snapshot when it starts an occasion and waits for it.
+A control reset in progress therefore delays the start of the next occasion
+until it ends, and that occasion takes the default settings.
 
 Cycle budget
 ============
 
 One station must take at most 4 x (16,384/LANES + 1,600) cycles, from the
-engine taking it to its result, not counting time spent waiting for input.
+engine taking it to its result entering the result store. Waits for input,
+for the settings snapshot and for a free bank of the result store are not
+counted.
 At four lanes the bound is 22,784 cycles; the plan is shown below.
 
 =============================================  ==========

@@ -5,6 +5,7 @@
 # ----------------------------------------------------------------------------
 
 import os
+import re
 import sys
 from dataclasses import dataclass, field
 
@@ -375,6 +376,8 @@ def run_occasion(tracks, results, settings):
 
     for slot in range(8):
         if slot == ref:
+            # A slot is never measured against itself, so its track restarts when it is next measured.
+            tracks[slot].valid = False
             continue
         track = tracks[slot]
         result = results.get(slot)
@@ -433,6 +436,8 @@ ID_VALUE = 0x43504D01
 def clamp_noise(value):
     if fp32.is_nan(value) or not fp32.greater_equal(value, fp32.SMALLEST_NORMAL):
         return fp32.SMALLEST_NORMAL
+    if fp32.greater(value, fp32.ONE):
+        return fp32.ONE
     return value
 
 
@@ -701,13 +706,23 @@ def check_case(directory, lanes=4, show=False):
     return failures
 
 
+def default_lanes():
+    top = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "rtl", "agadir_cpm.sv")
+    if os.path.exists(top):
+        with open(top) as source:
+            match = re.search(r"parameter\s+(?:int\s+(?:unsigned\s+)?)?LANES\s*=\s*(\d+)", source.read())
+            if match:
+                return int(match.group(1))
+    return 4
+
+
 def main(argv):
     if len(argv) < 2:
         print("usage: agadir_model.py CASE_DIRECTORY... [--lanes N] [--show]", file=sys.stderr)
         return 2
     show = "--show" in argv
     argv = [argument for argument in argv if argument != "--show"]
-    lanes = 4
+    lanes = default_lanes()
     if "--lanes" in argv:
         position = argv.index("--lanes")
         lanes = int(argv[position + 1])

@@ -9,7 +9,6 @@ import cmath
 import math
 import os
 import random
-import re
 import sys
 
 import agadir_model as model
@@ -298,6 +297,25 @@ def case_registers(lanes):
     case.occasion(stations[1:], 5)
     case.occasion(stations, 6)
 
+    # noise settings above 1.0 store 1.0 and are used
+    for address in (ADDR_Q_PHASE, ADDR_Q_RATE, ADDR_R_MEAS):
+        for value in (0x40000000, 0x7F7FFFFF, 0x7F800000):
+            case.write(address, value)
+            case.read(address)
+    reference = Station(0, [(0.50, 0.0, 6.0)], 0.10, 0.0, noise=0.0)
+    drifting = Station(1, [(0.50, 0.0, 21.0)], 0.30, 0.2, noise=0.0)
+    case.occasion([reference, drifting], 20)
+
+    # slot 1 is the reference for one occasion, so its track restarts against 0
+    case.write(ADDR_Q_PHASE, 0x3727C5AC)
+    case.write(ADDR_Q_RATE, 0x358637BD)
+    case.write(ADDR_R_MEAS, 0x3A83126F)
+    case.occasion([reference, drifting], 21)
+    case.write(ADDR_REF_SLOT, 1)
+    case.occasion([reference, drifting], 22)
+    case.write(ADDR_REF_SLOT, 0)
+    case.occasion([reference, drifting], 23)
+
     # upper limits with the joint solve
     case.write(ADDR_MAX_PATHS, 7)
     case.write(ADDR_RATIO, 0x3F000000)
@@ -325,16 +343,6 @@ def case_fraction(lanes):
 # Main
 # ----------------------------------------------------------------------------
 
-def default_lanes():
-    top = os.path.join(ROOT, "rtl", "agadir_cpm.sv")
-    if os.path.exists(top):
-        with open(top) as source:
-            match = re.search(r"parameter\s+(?:int\s+(?:unsigned\s+)?)?LANES\s*=\s*(\d+)", source.read())
-            if match:
-                return int(match.group(1))
-    return 4
-
-
 CASE_LIST = {
     "workload": case_workload,
     "basic": case_basic,
@@ -349,7 +357,7 @@ def main():
     parser.add_argument("cases", nargs="*", default=list(CASE_LIST))
     parser.add_argument("--lanes", type=int, default=None)
     arguments = parser.parse_args()
-    lanes = arguments.lanes or default_lanes()
+    lanes = arguments.lanes or model.default_lanes()
     print("LANES %d (CAPABILITY reads)" % lanes)
     for name in arguments.cases:
         CASE_LIST[name](lanes)

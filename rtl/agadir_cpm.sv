@@ -3,7 +3,7 @@
 // Carrier-phase measurement block, top level
 // ----------------------------------------------------------------------------
 module agadir_cpm #(
-  parameter int LANES = 4
+  parameter int LANES = 3
 ) (
   input  logic        clk,
   input  logic        ctrl_clk,

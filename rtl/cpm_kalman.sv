@@ -620,7 +620,9 @@ module cpm_kalman (
         if (rst) begin
             track_valid <= 8'd0;
         end else if (state == SLOT_STORE) begin
-            track_valid[slot] <= work_valid;
+            // The reference slot cannot be measured against itself, so its track is
+            // dropped and restarts when the slot is next measured
+            track_valid[slot] <= work_valid && !is_ref;
         end
     end
 

@@ -138,9 +138,16 @@ module cpm_regs #(
   assign ratio_clamped = (wdata_nan || (!access_wdata_q[31] && access_wdata_q[30:0] > FP_ONE[30:0]))
                        ? FP_ONE : access_wdata_q;
 
-  // NaN, zeros, subnormals and negative values store the smallest normal
-  assign noise_clamped = (wdata_nan || access_wdata_q[31] || access_wdata_q[30:23] == 8'd0)
-                       ? FP_MIN_NORMAL : access_wdata_q;
+  // NaN, zeros, subnormals and negative values store the smallest normal, and
+  // anything above 1.0, +inf included, stores 1.0
+  always_comb begin
+    if (wdata_nan || access_wdata_q[31] || access_wdata_q[30:23] == 8'd0)
+      noise_clamped = FP_MIN_NORMAL;
+    else if (access_wdata_q[30:0] > FP_ONE[30:0])
+      noise_clamped = FP_ONE;
+    else
+      noise_clamped = access_wdata_q;
+  end
 
   // ==========================================================================
   // Registers and mirrors

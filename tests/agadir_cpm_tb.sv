@@ -1497,7 +1497,7 @@ module agadir_cpm_tb;
     reg_write_value(ADDR_Q_PHASE, 32'h8000_0000);
     reg_expect(ADDR_Q_PHASE, 32'h0080_0000, "Q_PHASE clamp of -0");
     reg_write_value(ADDR_Q_RATE, 32'h7F80_0000);
-    reg_expect(ADDR_Q_RATE, 32'h7F80_0000, "Q_RATE of infinity");
+    reg_expect(ADDR_Q_RATE, 32'h3F80_0000, "Q_RATE clamp of infinity");
     reg_write_value(ADDR_R_MEAS, 32'h0080_0001);
     reg_expect(ADDR_R_MEAS, 32'h0080_0001, "R_MEAS just above the clamp");
     reg_write_value(ADDR_REF_SLOT, 32'd6);

@@ -322,9 +322,13 @@ module regs_tb;
       check_clamp(noise_addresses[i], 32'hFF80_0000, 32'h0080_0000);
       check_clamp(noise_addresses[i], 32'h7FC0_0000, 32'h0080_0000);
       check_clamp(noise_addresses[i], 32'h7F80_0001, 32'h0080_0000);
-      check_clamp(noise_addresses[i], 32'h7F80_0000, 32'h7F80_0000);
+      check_clamp(noise_addresses[i], 32'h3F80_0001, 32'h3F80_0000);
+      check_clamp(noise_addresses[i], 32'h4000_0000, 32'h3F80_0000);
+      check_clamp(noise_addresses[i], 32'h7F7F_FFFF, 32'h3F80_0000);
+      check_clamp(noise_addresses[i], 32'h3F7F_FFFF, 32'h3F7F_FFFF);
+      check_clamp(noise_addresses[i], 32'h7F80_0000, 32'h3F80_0000);
     end
-    if (live_q_phase != 32'h7F80_0000 || live_r_meas != 32'h7F80_0000) begin
+    if (live_q_phase != 32'h3F80_0000 || live_q_rate != 32'h3F80_0000 || live_r_meas != 32'h3F80_0000) begin
       errors++;
       $display("ERROR live noise settings do not follow writes");
     end

@@ -1,0 +1,74 @@
+===========================
+Agadir-CPM verification plan
+===========================
+
+.. sectnum::
+
+Approach
+========
+
+The design is verified against a bit-exact reference model
+(model/agadir_model.py), written from the specification before the RTL. A
+case generator (model/gen_cases.py) writes stimulus scripts and the model's
+expected measurement words into tests/cases. The self-checking top-level
+testbench (tests/agadir_cpm_tb.sv) was written from the specification and the
+interface by an engineer who wrote no RTL. It runs the scripts through the
+ports and compares every word in order. Unit testbenches under tests/unit
+compare each datapath unit with the model at its own boundary.
+
+The sign-off command runs the top-level testbench on the RTL and on the
+netlists, measures coverage and draws mutants. The project's own scripts cover
+what the command does not.
+
+Case format
+===========
+
+Each case directory holds two files of hexadecimal words, one word per line.
+stream.hex is a script that the testbench runs in order. Bits 63:60 of each
+word give the operation, as listed below.
+
+====  ================  ======================================================
+Op    Name              Meaning
+====  ================  ======================================================
+0     beat              present ``chan_data`` = bits 47:0 with ``chan_valid``
+1     idle              bits 31:0 cycles of ``clk`` with ``chan_valid`` low
+2     write             register write, address bits 43:32, data bits 31:0
+3     drain             wait until every word of the closed occasions has left
+4     read              register read, address bits 43:32, expected bits 31:0
+F     end               end of the script
+====  ================  ======================================================
+
+expect.hex holds the expected measurement words in order and ends with
+FFFFFFFFFFFFFFFF, which no measurement word can equal because a word with no
+path has bits 53:32 clear. The model applies a register write to every
+occasion whose first station follows the write in the script. The generator
+places a drain before every write that follows traffic, so the occasion that a
+write first reaches is fixed. Every case starts from the reset state.
+
+Unit testbenches
+================
+
+The unit testbenches below are built with Verilator by their scripts, each
+into its own folder under build/.
+
+======================  ====================================  ==================================================
+Script                  Units                                 Reference
+======================  ====================================  ==================================================
+tests/unit/run_fp.sh    ``cpm_fma``, ``cpm_refit``,           model/fp32.py vectors with corner cases; model
+                        ``cpm_cordic``, ``cpm_kalman``        refit, CORDIC and Kalman steps
+tests/unit/run_engine   ``cpm_engine`` with lanes, picker     model sweeps, picks, update writes and results,
+.sh                     and update                            bit for bit, at 3 to 6 lanes
+tests/unit/run_infra    ``cpm_ingest``, ``cpm_regs``,         framing rules, clamps, protocol and reset sweeps
+.sh                     crossings, FIFO, top with stand-ins   written from the interface
+======================  ====================================  ==================================================
+
+Model checks
+============
+
+``python3 -m pytest model -q`` checks the FP32 primitives against exact
+rational arithmetic, the tables, a one-path channel and a residual update that
+clears bits. model/check_long_run.py runs the Kalman steps alone over 100,000
+occasions at a steady rate and fails if the unwrapped phase loses resolution
+or mishandles the wrap of the output field. model/check_referral.py moves one
+path across a grid boundary and fails if the reported phase steps by more than
+0.01 cycle.
