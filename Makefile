@@ -1,0 +1,133 @@
+# ----------------------------------------------------------------------------
+# Makefile
+# Implementation flow of agadir_cpm
+# ----------------------------------------------------------------------------
+
+FLOW_HOME  ?= /opt/orfs/flow
+BUILD_DIR  ?= build/agadir_cpm
+SDC_FILE   ?= constraints/agadir_cpm_func.sdc
+
+# A fixed thread count keeps placement and repair repeatable run to run.
+THREADS    := 4
+
+OPENROAD   := openroad -threads $(THREADS) -no_init -exit
+ORFS_WORK  := $(abspath $(BUILD_DIR))/orfs
+ORFS_OUT   := $(ORFS_WORK)/results/asap7/agadir_cpm/base
+RTL        := $(sort $(wildcard rtl/*.sv))
+
+# The platform overwrites DONT_USE_CELLS, so it is given on the command line.
+# DFFHQx4 has no scan twin.
+DONT_USE   := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+export FLOW_HOME BUILD_DIR SDC_FILE
+
+.PHONY: all synth floorplan scan pdn global_place place report ci ci-model \
+        ci-function ci-flow ci-early check-floorplan check-slvt bench clean
+
+all: report
+
+# ----------------------------------------------------------------------------
+# Content hashes
+# ----------------------------------------------------------------------------
+
+# A stage runs again only when the content of its inputs changes. Its hash
+# covers its own inputs and the hash of the stage before it.
+hash = cat $(1) | sha256sum | cut -d' ' -f1
+
+# $(1) stage, $(2) input files, $(3) commands
+define stage
+	@mkdir -p $(BUILD_DIR)/logs
+	@new=$$( { $(call hash,$(2)); echo "$(THREADS) $(DONT_USE)"; } | sha256sum | cut -d' ' -f1 ); \
+	old=$$(cat $(BUILD_DIR)/$(1).inputs.sha 2>/dev/null); \
+	if [ "$$new" = "$$old" ] && [ -f $(BUILD_DIR)/$(1).odb ]; then \
+	  echo "$(1): inputs unchanged"; \
+	else \
+	  rm -f $(BUILD_DIR)/$(1).inputs.sha; \
+	  echo "$(1): running, log in $(BUILD_DIR)/logs/$(1).log"; \
+	  ( $(3) ) > $(BUILD_DIR)/logs/$(1).log 2>&1 || { tail -20 $(BUILD_DIR)/logs/$(1).log; exit 1; }; \
+	  echo $$new > $(BUILD_DIR)/$(1).inputs.sha; \
+	  grep -h "^Elapsed\|elapsed" $(BUILD_DIR)/logs/$(1).log | tail -1; \
+	fi
+endef
+
+TIMED := /usr/bin/time -f 'elapsed %e s peak %M kB'
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+synth:
+	$(call stage,1_synth,$(RTL) flow/config.mk $(SDC_FILE),\
+	  rm -rf $(ORFS_WORK) && \
+	  $(TIMED) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	    DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ORFS_WORK) \
+	    NUM_CORES=$(THREADS) "DONT_USE_CELLS=$(DONT_USE)" synth && \
+	  cp $(ORFS_OUT)/1_2_yosys.v $(BUILD_DIR)/1_synth.v && \
+	  cp $(ORFS_OUT)/1_synth.odb $(BUILD_DIR)/1_synth.odb)
+
+floorplan: synth
+	$(call stage,2_floorplan,$(BUILD_DIR)/1_synth.inputs.sha flow/scripts/floorplan.tcl,\
+	  $(TIMED) $(OPENROAD) flow/scripts/floorplan.tcl)
+
+scan: floorplan
+	$(call stage,2_scan,$(BUILD_DIR)/2_floorplan.inputs.sha flow/scripts/scan_replace.tcl,\
+	  $(TIMED) $(OPENROAD) flow/scripts/scan_replace.tcl)
+
+pdn: scan
+	$(call stage,2_pdn,$(BUILD_DIR)/2_scan.inputs.sha flow/scripts/pdn.tcl,\
+	  $(TIMED) $(OPENROAD) flow/scripts/pdn.tcl)
+
+global_place: pdn
+	$(call stage,3_global_place,$(BUILD_DIR)/2_pdn.inputs.sha flow/scripts/global_place.tcl \
+	  flow/scripts/corners.tcl $(SDC_FILE),\
+	  $(TIMED) $(OPENROAD) flow/scripts/global_place.tcl)
+
+place: global_place
+	$(call stage,3_place,$(BUILD_DIR)/3_global_place.inputs.sha flow/scripts/place.tcl \
+	  flow/scripts/corners.tcl $(SDC_FILE),\
+	  $(TIMED) $(OPENROAD) flow/scripts/place.tcl)
+
+report: place
+	@mkdir -p $(BUILD_DIR)/logs
+	REPORT_STAGE=3_place QT_QPA_PLATFORM=offscreen $(TIMED) $(OPENROAD) flow/scripts/report.tcl \
+	  > $(BUILD_DIR)/logs/3_place_report.log 2>&1
+	@cat $(BUILD_DIR)/reports/3_place_summary.txt
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+# The function checks and the flow run side by side; the early sign-off run
+# needs the placed database.
+ci: ci-model
+	$(MAKE) --no-print-directory -j2 ci-function ci-flow
+	$(MAKE) --no-print-directory ci-early
+
+ci-model:
+	python3 -m pytest model -q
+	python3 model/check_referral.py
+	python3 model/check_long_run.py
+
+ci-function:
+	signoff run signoff/agadir_cpm.toml --only lock,design,bench,mutants \
+	  -j $(THREADS) --out build/signoff/function
+
+ci-flow: global_place check-floorplan
+
+ci-early: global_place
+	signoff run signoff/agadir_cpm.toml --early $(BUILD_DIR)/3_global_place.odb \
+	  -j $(THREADS) --out build/signoff/early
+
+bench:
+	tests/run_bench.sh
+
+check-floorplan:
+	CHECK_DB=$(if $(CHECK_DB),$(CHECK_DB),$(BUILD_DIR)/3_global_place.odb) \
+	  $(OPENROAD) tests/flow/check_floorplan.tcl
+
+check-slvt:
+	CHECK_DB=$(if $(CHECK_DB),$(CHECK_DB),$(BUILD_DIR)/3_place.odb) \
+	  $(OPENROAD) tests/flow/slvt_share.tcl
+
+clean:
+	rm -rf $(BUILD_DIR)

@@ -1,0 +1,107 @@
+# ----------------------------------------------------------------------------
+# report.tcl
+# Placed timing, cells, congestion and layout picture
+# ----------------------------------------------------------------------------
+
+set build_dir $::env(BUILD_DIR)
+set stage     $::env(REPORT_STAGE)
+read_db $build_dir/$stage.odb
+source [file dirname [info script]]/corners.tcl
+read_sdc $::env(SDC_FILE)
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+estimate_parasitics -placement
+
+set reports $build_dir/reports
+file mkdir $reports
+set block [ord::get_db_block]
+proc dbu {value} { return [ord::dbu_to_microns $value] }
+
+# ----------------------------------------------------------------------------
+# Timing at the slow corner
+# ----------------------------------------------------------------------------
+
+report_checks -path_delay max -scenes slow -group_path_count 3 \
+  -fields {slew cap fanout} -digits 1 > $reports/${stage}_setup_paths.txt
+report_checks -path_delay max -scenes slow -path_group accumulate -group_path_count 3 \
+  -fields {slew cap fanout} -digits 1 > $reports/${stage}_accumulate_paths.txt
+report_checks -path_delay max -scenes slow -group_path_count 20 -format end \
+  > $reports/${stage}_setup_endpoints.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators \
+  > $reports/${stage}_electrical.txt
+check_setup -verbose > $reports/${stage}_check_setup.txt
+
+# ----------------------------------------------------------------------------
+# Cells and area
+# ----------------------------------------------------------------------------
+
+set cells 0
+set flops 0
+set gates 0
+set slvt 0
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[dbu [$master getWidth]] * [dbu [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  set cell_area [expr {$cell_area + $area}]
+  if {[string match TAPCELL* [$master getName]]} continue
+  incr cells
+  if {[string match SDFH* [$master getName]]} { incr flops }
+  if {[string match ICG* [$master getName]]} { incr gates }
+  if {[string match *_SL [$master getName]]} { incr slvt }
+}
+set core [$block getCoreArea]
+set core_area [expr {[dbu [$core dx]] * [dbu [$core dy]]}]
+
+set summary [open $reports/${stage}_summary.txt w]
+puts $summary [format "%-28s %12s" "figure" "value"]
+puts $summary [format "%-28s %12.1f" "setup WNS, slow (ps)" \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+puts $summary [format "%-28s %12.1f" "setup TNS, slow (ps)" \
+  [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+foreach group {accumulate clk ctrl_clk} {
+  set path [lindex [find_timing_paths -path_delay max -path_group $group] 0]
+  if {$path ne ""} {
+    puts $summary [format "%-28s %12.1f" "worst slack $group (ps)" [get_property $path slack]]
+  }
+}
+puts $summary [format "%-28s %12d" "standard cells" $cells]
+puts $summary [format "%-28s %12d" "scan flops" $flops]
+puts $summary [format "%-28s %12d" "clock gates" $gates]
+puts $summary [format "%-28s %12.2f" "SLVT share (%)" [expr {100.0 * $slvt / $cells}]]
+puts $summary [format "%-28s %12.1f" "cell area (um2)" $cell_area]
+puts $summary [format "%-28s %12.1f" "macro area (um2)" $macro_area]
+puts $summary [format "%-28s %12.2f" "utilization (%)" \
+  [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+
+# ----------------------------------------------------------------------------
+# Congestion
+# ----------------------------------------------------------------------------
+
+# A global route on the placed cells, kept out of the database, shows where
+# the SRAM pins and the broadcast crowd the channels.
+set_global_routing_layer_adjustment M2-M7 0.25
+utl::teeStringBegin
+global_route -allow_congestion -verbose -congestion_report_file $reports/${stage}_congestion.rpt
+set route_log [utl::teeStringEnd]
+set overflow "n/a"
+regexp {\nTotal\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $route_log -> overflow
+puts $summary [format "%-28s %12s" "global route overflow" $overflow]
+close $summary
+
+# ----------------------------------------------------------------------------
+# Layout picture
+# ----------------------------------------------------------------------------
+
+set picture $reports/${stage}.png
+gui::show "
+  gui::fit
+  gui::set_display_controls {Nets/*} visible false
+  gui::set_display_controls {Shape Types/Routing/*} visible false
+  save_image -resolution 0.1 $picture
+" false

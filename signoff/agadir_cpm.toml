@@ -1,0 +1,61 @@
+# ----------------------------------------------------------------------------
+# agadir_cpm.toml
+# Sign-off configuration of the flat agadir_cpm level
+# ----------------------------------------------------------------------------
+
+include = "signoff/agadir_cpm.limits.toml"
+design  = "design.json"
+patience = 4
+
+# ----------------------------------------------------------------------------
+# Built views
+# ----------------------------------------------------------------------------
+[files]
+synth = "build/agadir_cpm/1_synth.v"
+odb   = "build/agadir_cpm/final.odb"
+gds   = "build/agadir_cpm/final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/agadir_cpm_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/agadir_cpm_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+# The kit's model ORs writes into the stored word; the project's model
+# overwrites and reads first, as the macro does.
+[[macro]]
+name  = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.v"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops are swapped in after synthesis and chains are stitched after placement"
+
+# ----------------------------------------------------------------------------
+# Port budgets the specification leaves to the project
+# ----------------------------------------------------------------------------
+# Scan ports only reach scan inputs in functional mode; in shift mode every
+# port runs against the 100 MHz clocks.
+[[timing.port]]
+name      = "scan_*"
+input_ns  = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
