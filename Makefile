@@ -11,6 +11,10 @@ SDC_FILE   ?= constraints/agadir_cpm_func.sdc
 THREADS    := 4
 
 OPENROAD   := openroad -threads $(THREADS) -no_init -exit
+
+# The stages after placement run on twice as many threads, also pinned.
+LATE_THREADS := 8
+OPENROAD_LATE := openroad -threads $(LATE_THREADS) -no_init -exit
 ORFS_WORK  := $(abspath $(BUILD_DIR))/orfs
 ORFS_OUT   := $(ORFS_WORK)/results/asap7/agadir_cpm/base
 RTL        := $(sort $(wildcard rtl/*.sv))
@@ -21,8 +25,9 @@ DONT_USE   := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 export FLOW_HOME BUILD_DIR SDC_FILE
 
-.PHONY: all synth floorplan scan pdn global_place place report ci ci-model \
-        ci-function ci-flow ci-early check-floorplan check-slvt bench clean
+.PHONY: all synth floorplan scan pdn global_place place report cts route final \
+        signoff ci ci-model ci-function ci-flow ci-early check-floorplan \
+        check-slvt bench clean
 
 all: report
 
@@ -34,10 +39,10 @@ all: report
 # covers its own inputs and the hash of the stage before it.
 hash = cat $(1) | sha256sum | cut -d' ' -f1
 
-# $(1) stage, $(2) input files, $(3) commands
+# $(1) stage, $(2) input files, $(3) commands, $(4) settings to hash besides
 define stage
 	@mkdir -p $(BUILD_DIR)/logs
-	@new=$$( { $(call hash,$(2)); echo "$(THREADS) $(DONT_USE)"; } | sha256sum | cut -d' ' -f1 ); \
+	@new=$$( { $(call hash,$(2)); echo "$(THREADS) $(DONT_USE)$(4)"; } | sha256sum | cut -d' ' -f1 ); \
 	old=$$(cat $(BUILD_DIR)/$(1).inputs.sha 2>/dev/null); \
 	if [ "$$new" = "$$old" ] && [ -f $(BUILD_DIR)/$(1).odb ]; then \
 	  echo "$(1): inputs unchanged"; \
@@ -93,6 +98,51 @@ report: place
 	  > $(BUILD_DIR)/logs/3_place_report.log 2>&1
 	@cat $(BUILD_DIR)/reports/3_place_summary.txt
 
+cts: place
+	$(call stage,4_cts,$(BUILD_DIR)/3_place.inputs.sha flow/scripts/cts.tcl \
+	  flow/scripts/corners.tcl $(SDC_FILE),\
+	  $(TIMED) $(OPENROAD_LATE) flow/scripts/cts.tcl, $(LATE_THREADS))
+
+route: cts
+	$(call stage,5_route,$(BUILD_DIR)/4_cts.inputs.sha flow/scripts/route.tcl \
+	  flow/scripts/corners.tcl $(SDC_FILE),\
+	  $(TIMED) $(OPENROAD_LATE) flow/scripts/route.tcl, $(LATE_THREADS))
+
+# ----------------------------------------------------------------------------
+# Final views
+# ----------------------------------------------------------------------------
+
+# KLayout finds the LEFs relative to the DEF's folder, so the technology
+# file is written next to the DEF. The kit ships no GDS for fakeram_256x64,
+# which stays an empty cell.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+FINAL_LEFS   := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+FINAL_GDS    := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+final: route
+	$(call stage,final,$(BUILD_DIR)/5_route.inputs.sha flow/scripts/final.tcl \
+	  flow/scripts/report.tcl flow/scripts/corners.tcl constraints/agadir_cpm_func.sdc \
+	  constraints/agadir_cpm_shift.sdc,\
+	  $(TIMED) $(OPENROAD_LATE) flow/scripts/final.tcl && \
+	  python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
+	    --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $(BUILD_DIR)/final.lyt \
+	    --lef-files $(FINAL_LEFS) --reference-dir $(BUILD_DIR) && \
+	  GDS_ALLOW_EMPTY='fakeram_256x64' $(TIMED) klayout -zz -rd design_name=agadir_cpm \
+	    -rd in_def=$(BUILD_DIR)/final.def -rd in_files="$(FINAL_GDS)" -rd seal_file= \
+	    -rd out_file=$(BUILD_DIR)/final.gds -rd tech_file=$(BUILD_DIR)/final.lyt \
+	    -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py && \
+	  for mode in func shift; do \
+	    REPORT_STAGE=final REPORT_MODE=$$mode QT_QPA_PLATFORM=offscreen \
+	      $(TIMED) $(OPENROAD_LATE) flow/scripts/report.tcl || exit 1; \
+	  done, $(LATE_THREADS))
+	@cat $(BUILD_DIR)/reports/final_func_summary.txt $(BUILD_DIR)/reports/final_shift_summary.txt
+
+# The whole sign-off, on the views that final writes.
+signoff: final
+	signoff run signoff/agadir_cpm.toml --out build/signoff/agadir_cpm -j $(LATE_THREADS)
+
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
@@ -112,7 +162,8 @@ ci-function:
 	signoff run signoff/agadir_cpm.toml --only lock,design,bench,mutants \
 	  -j $(THREADS) --out build/signoff/function
 
-ci-flow: global_place check-floorplan
+ci-flow: global_place
+	$(MAKE) --no-print-directory check-floorplan
 
 ci-early: global_place
 	signoff run signoff/agadir_cpm.toml --early $(BUILD_DIR)/3_global_place.odb \
