@@ -11,6 +11,8 @@ import os
 import random
 import sys
 
+import numpy
+
 import agadir_model as model
 from agadir_model import (ADDR_CAPABILITY, ADDR_ID, ADDR_MAX_PATHS, ADDR_Q_PHASE, ADDR_Q_RATE, ADDR_R_MEAS,
                           ADDR_RATIO, ADDR_RECORD, ADDR_REF_SLOT, ADDR_THRESHOLD)
@@ -56,6 +58,80 @@ class Station:
 
 
 # ----------------------------------------------------------------------------
+# Pick metrics and flat stations
+# ----------------------------------------------------------------------------
+
+# A flat channel correlates at delay 0 with the phasor 511 + 0j, so its
+# 80-bit square there is 511^2 * (S_I^2 + S_Q^2) for the channel sums S.
+FLAT_GAIN = 511 * 511
+SUM_LIMIT = 256 * 32767
+METRIC_SPAN = 1 << 48
+
+
+def pick_metrics(samples, picks):
+    """Metrics of the first picks of a station when every pick is accepted, by the model's own steps."""
+    original_i = numpy.asarray(samples[0], dtype=numpy.int64)
+    original_q = numpy.asarray(samples[1], dtype=numpy.int64)
+    residual_i, residual_q = original_i, original_q
+    delays = []
+    gains = []
+    metrics = []
+    for _ in range(picks):
+        if delays:
+            fixed = [model.gain_fixed(gain) for gain in gains]
+            residual_i, residual_q = model.update_residual(original_i, original_q, delays, fixed)
+        corr_i, corr_q = model.sweep(residual_i, residual_q)
+        values = [model.path_metric(corr_i[d], corr_q[d]) for d in range(model.DELAYS)]
+        best = model.pick(values, delays)
+        metrics.append(values[best])
+        delays.append(best)
+        gains = model.refit(delays, [(corr_i[d], corr_q[d]) for d in delays], gains)
+    return metrics
+
+
+def two_squares(total):
+    """Some (a, b) with a^2 + b^2 = total and both within SUM_LIMIT, or None."""
+    high = min(math.isqrt(total), SUM_LIMIT)
+    low = math.isqrt(max(0, total - SUM_LIMIT * SUM_LIMIT))
+    first = numpy.arange(low, high + 1, dtype=numpy.int64)
+    rest = total - first * first
+    root = numpy.sqrt(rest.astype(numpy.float64)).astype(numpy.int64)
+    for adjust in (-1, 0, 1):
+        second = root + adjust
+        hits = numpy.nonzero((second >= 0) & (second <= SUM_LIMIT) & (second * second == rest))[0]
+        if len(hits):
+            index = hits[len(hits) // 2]
+            return int(first[index]), int(second[index])
+    return None
+
+
+def flat_sums(metric, top, window_bits=24):
+    """Channel sums of a flat station whose square lies within 2^window_bits of the top or bottom of the metric.
+
+    Bits 47 down to window_bits of the square are then all ones or all zeros, so a carry lost or added
+    anywhere above window_bits in the squarer moves the metric by one.
+    """
+    if top:
+        low, high = (metric + 1) * METRIC_SPAN - (1 << window_bits), (metric + 1) * METRIC_SPAN - 1
+    else:
+        low, high = metric * METRIC_SPAN, metric * METRIC_SPAN + (1 << window_bits) - 1
+    for total in range(-(-low // FLAT_GAIN), high // FLAT_GAIN + 1):
+        sums = two_squares(total)
+        if sums:
+            return sums
+    raise ValueError("no flat station with metric %d" % metric)
+
+
+def flat_samples(sum_i, sum_q):
+    """256 estimates, equal to within one LSB, with the given sums."""
+    samples = []
+    for total in (sum_i, sum_q):
+        base, extra = divmod(total, 256)
+        samples.append([base + int(k < extra) for k in range(256)])
+    return samples[0], samples[1]
+
+
+# ----------------------------------------------------------------------------
 # Stream encoding
 # ----------------------------------------------------------------------------
 
@@ -95,6 +171,14 @@ class Case:
     def station(self, station, occasion, last=False):
         self.stations_sent += 1
         self.beats(station_beats(station.slot, station.samples(occasion, self.rng), last))
+
+    def fixed_occasion(self, stations):
+        """One occasion of stations given as (slot, samples); returns the model's path counts by slot."""
+        measured = len(self.model.station_results)
+        for position, (slot, samples) in enumerate(stations):
+            self.stations_sent += 1
+            self.beats(station_beats(slot, samples, position == len(stations) - 1))
+        return {result.slot: result.npaths for result in self.model.station_results[measured:]}
 
     def occasion(self, stations, occasion):
         for position, station in enumerate(stations):
@@ -304,17 +388,24 @@ def case_registers(lanes):
             case.read(address)
     reference = Station(0, [(0.50, 0.0, 6.0)], 0.10, 0.0, noise=0.0)
     drifting = Station(1, [(0.50, 0.0, 21.0)], 0.30, 0.2, noise=0.0)
-    case.occasion([reference, drifting], 20)
+
+    # slot 6 carries the reference's own channel, so its track starts at phase 0 and predicts
+    # add(0, 0); it coasts while slot 1 is the reference and then updates on a moved channel
+    twin = Station(6, reference.paths, reference.phase, reference.rate, noise=0.0)
+    moved = Station(6, reference.paths, reference.phase + 0.3, reference.rate, noise=0.0)
+    case.occasion([reference, drifting, twin], 20)
 
     # slot 1 is the reference for one occasion, so its track restarts against 0
     case.write(ADDR_Q_PHASE, 0x3727C5AC)
     case.write(ADDR_Q_RATE, 0x358637BD)
     case.write(ADDR_R_MEAS, 0x3A83126F)
-    case.occasion([reference, drifting], 21)
+    case.occasion([reference, drifting, twin], 21)
+    assert case.model.words[-1] & 0xFFFFFFFF == 0
     case.write(ADDR_REF_SLOT, 1)
     case.occasion([reference, drifting], 22)
     case.write(ADDR_REF_SLOT, 0)
-    case.occasion([reference, drifting], 23)
+    case.occasion([reference, drifting, moved], 23)
+    assert case.model.words[-1] & 0xFFFFFFFF != 0
 
     # upper limits with the joint solve
     case.write(ADDR_MAX_PATHS, 7)
@@ -325,6 +416,20 @@ def case_registers(lanes):
         Station(1, [(0.20, 0.0, 11.5), (0.45, 0.6, 14.7), (0.25, 0.1, 55.0)], 0.45, -0.031),
     ]
     case.occasion(rich, 7)
+
+    # threshold at the exact metric of a strong second pick, then one above it, with flat stations
+    # whose squares lie just below and just above the same metric boundary
+    two_path = Station(5, [(0.7, 0.0, 17.0), (0.6, 0.95, 41.3)], 0.6, 0.0, noise=0.0).samples(8, case.rng)
+    first, second = pick_metrics(two_path, 2)
+    assert first > second
+    boundary = [(5, two_path), (3, flat_samples(*flat_sums(second, True))),
+                (4, flat_samples(*flat_sums(second, False)))]
+    case.write(ADDR_MAX_PATHS, 2)
+    case.write(ADDR_THRESHOLD, second)
+    assert case.fixed_occasion(boundary) == {5: 2, 3: 1, 4: 1}
+    case.write(ADDR_THRESHOLD, second + 1)
+    assert case.fixed_occasion(boundary) == {5: 1, 3: 0, 4: 0}
+
     case.read_records(range(8))
     return case.finish()
 
@@ -332,7 +437,8 @@ def case_registers(lanes):
 def case_fraction(lanes):
     case = Case("fraction", lanes, 15)
     case.write(ADDR_MAX_PATHS, 1)
-    reference = Station(0, [(0.5, 0.0, 5.0)], 0.3, 0.0, noise=0.0)
+    # the reference drifts, so no two of its words are equal
+    reference = Station(0, [(0.5, 0.0, 5.0)], 0.3, 0.02, noise=0.0)
     for occasion, delay in enumerate((10.45, 10.49, 10.51, 10.55)):
         moving = Station(1, [(0.5, 0.0, delay)], 0.6, 0.0, noise=0.0)
         case.occasion([reference, moving], occasion)

@@ -340,6 +340,7 @@ module agadir_cpm_tb;
   // Counts the words that the stream so far must give, from the framing
   // rules alone, so that a drain knows how many words to wait for.
   bit          tracker_discarding     = 1'b1;
+  bit          tracker_awaiting       = 1'b0;
   logic [2:0]  tracker_slot           = '0;
   bit          tracker_last_station   = 1'b0;
   int          tracker_next_index     = 0;
@@ -352,6 +353,7 @@ module agadir_cpm_tb;
 
   function automatic void tracker_reset();
     tracker_discarding   = 1'b1;
+    tracker_awaiting     = 1'b0;
     tracker_slots        = '0;
     tracker_stations     = 0;
     tracker_closed_words = 0;
@@ -381,7 +383,16 @@ module agadir_cpm_tb;
     reserved        = (beat[47:45] != 3'd0);
 
     if (tracker_discarding) begin
-      if (index != 0) return;
+      // after a complete station any beat but index 0 is a stray beat
+      if (index != 0) begin
+        if (tracker_awaiting) begin
+          tracker_errors++;
+          framing_error_expected = 1'b1;
+        end
+        tracker_awaiting = 1'b0;
+        return;
+      end
+      tracker_awaiting = 1'b0;
       if (reserved || last_subcarrier) begin
         tracker_errors++;
         framing_error_expected = 1'b1;
@@ -401,6 +412,7 @@ module agadir_cpm_tb;
       tracker_next_index++;
       if (index == 255) begin
         tracker_discarding = 1'b1;
+        tracker_awaiting   = 1'b1;
         if (tracker_stations == 0) tracker_first_done = cycle;
         tracker_slots[slot] = 1'b1;
         tracker_stations++;
@@ -1055,15 +1067,26 @@ module agadir_cpm_tb;
   // --------------------------------------------------------------------------
   // The case runs with meas_ready held low. Its beats are then sent again
   // until chan_ready has stayed low for far longer than the engine needs for
-  // a station, which only a stopped engine explains. The stall is then
-  // lifted, and every word of the case must arrive in order. The words of
-  // the repeated beats are not checked, and a compute reset clears them.
+  // a station, which only a stopped engine explains. Stray beats follow every
+  // station, and each must be taken at once even when no macro is free,
+  // because only a station start waits for a macro. With the queue full and
+  // a word waiting behind it, every record must still hold the last word of
+  // its slot that entered the queue. The stall is then lifted, the stream
+  // runs on to the end of the interrupted occasion, and every word must
+  // arrive. The words of the repeated beats are counted but not compared.
   localparam int BLOCKED_CYCLES = 50000;
+  localparam int QUEUE_DEPTH    = 8;
+  localparam int STRAY_BEATS    = 3;
+  localparam int STRAY_WAIT     = 2;
+
+  int strays_sent = 0;
 
   task automatic test_stall();
     int      words;
     int      first;
     int      passes;
+    int      resume;
+    bit      taken;
     longint  held_cycles;
     longint  stall_start;
 
@@ -1076,7 +1099,10 @@ module agadir_cpm_tb;
     for (int i = 0; i < script_length; i++) begin
       if (script[i][63:60] == OP_DRAIN || script[i][63:60] == OP_END) break;
       case (script[i][63:60])
-        OP_BEAT:  send_beat(script[i][47:0]);
+        OP_BEAT: begin
+          send_beat(script[i][47:0]);
+          if (script[i][39:32] == 8'd255) send_stray_beats();
+        end
         OP_IDLE:  idle_cycles(int'(script[i][31:0]));
         OP_WRITE: reg_write_value(script[i][43:32], script[i][31:0]);
         OP_READ:  reg_expect(script[i][43:32], script[i][31:0], "stall case read");
@@ -1089,39 +1115,120 @@ module agadir_cpm_tb;
     allow_extra_words = 1'b1;
     first  = first_beat_op();
     passes = 0;
+    resume = -1;
     blocked_longest = 0;
-    while (blocked_longest < BLOCKED_CYCLES && passes < 8) begin
-      for (int i = first; i < script_length && blocked_longest < BLOCKED_CYCLES; i++)
-        if (script[i][63:60] == OP_BEAT) send_beat_until_blocked(script[i][47:0]);
+    while (resume < 0 && passes < 8) begin
+      for (int i = first; i < script_length && resume < 0; i++) begin
+        if (script[i][63:60] != OP_BEAT) continue;
+        send_beat_until_blocked(script[i][47:0], taken);
+        if (!taken) resume = i;
+        else if (script[i][39:32] == 8'd255) send_stray_beats();
+      end
       passes++;
     end
     held_cycles = clk_cycle - stall_start;
-    if (blocked_longest < BLOCKED_CYCLES)
+    if (resume < 0)
       note_failure($sformatf("chan_ready did not stay low under a %0d-cycle measurement stall", held_cycles));
-    $display("stall: %0d cycles with meas_ready low, chan_ready low for %0d cycles, %0d words waiting",
-             held_cycles, blocked_longest, words);
+    $display("stall: %0d cycles with meas_ready low, chan_ready low for %0d cycles, %0d words closed, %0d stray beats",
+             held_cycles, blocked_longest, tracker_closed_words, strays_sent);
+    check_queued_records(words);
 
+    // release, then finish the interrupted occasion
+    meas_mode = MEAS_RANDOM;
+    if (resume >= 0) begin
+      for (int i = resume; i < script_length; i++) begin
+        if (script[i][63:60] != OP_BEAT) continue;
+        send_beat(script[i][47:0]);
+        if (script[i][44] && script[i][39:32] == 8'd255) break;
+      end
+    end
     chan_valid = 1'b0;
-    meas_mode  = MEAS_RANDOM;
-    drain_words(words);
+    while (received + extra_words < tracker_closed_words) @(negedge clk);
     if (received != words) note_failure($sformatf("stall: %0d of %0d words", received, words));
+    check_status("after the stall");
+    check_records("after the stall");
     pulse_reset(1'b1, 1'b0);
     compute_reset_bookkeeping();
     settle_compute();
   endtask
 
-  // Presents one beat and gives up once chan_ready has been low long enough.
-  task automatic send_beat_until_blocked(input logic [47:0] beat);
+  // Presents one beat and withdraws it once chan_ready has been low long
+  // enough.
+  task automatic send_beat_until_blocked(input logic [47:0] beat, output bit taken);
+    taken = 1'b0;
     if (!at_clk_fall()) @(negedge clk);
     chan_valid = 1'b1;
     chan_data  = beat;
     while (!chan_ready) begin
       @(negedge clk);
-      if (blocked_longest >= BLOCKED_CYCLES) return;
+      if (blocked_longest >= BLOCKED_CYCLES) begin
+        chan_valid = 1'b0;
+        return;
+      end
     end
     beat_accepted(beat);
     @(negedge clk);
     chan_valid = 1'b0;
+    taken = 1'b1;
+  endtask
+
+  // A piece of a station resumed in its middle, one idle cycle between
+  // beats. Its first beat is a stray beat after a complete station and the
+  // others are discarded. None of them starts a station, so chan_ready must
+  // take each within STRAY_WAIT cycles.
+  task automatic send_stray_beats();
+    logic [47:0] beat;
+    logic [2:0]  slot;
+    int          index;
+    int          waited;
+    slot  = 3'(random_range(RANDOM_CHANNEL, 0, 7));
+    index = random_range(RANDOM_CHANNEL, 1, 254 - STRAY_BEATS);
+    for (int n = 0; n < STRAY_BEATS; n++) begin
+      if (!at_clk_fall()) @(negedge clk);
+      beat = {5'd0, slot, 8'(index + n), random_next(RANDOM_CHANNEL)};
+      chan_valid = 1'b1;
+      chan_data  = beat;
+      waited = 0;
+      while (!chan_ready && waited < STRAY_WAIT) begin
+        @(negedge clk);
+        waited++;
+      end
+      if (!chan_ready) begin
+        note_failure($sformatf("chan_ready low for %0d cycles with a stray beat of index %0d offered after a station",
+                               waited, beat[39:32]));
+        chan_valid = 1'b0;
+        return;
+      end
+      beat_accepted(beat);
+      strays_sent++;
+      @(negedge clk);
+      chan_valid = 1'b0;
+      chan_data  = random_beat_junk();
+      @(negedge clk);
+    end
+  endtask
+
+  // With the queue full, the words that entered it are the first
+  // QUEUE_DEPTH words of the stream. A record must not show a word that
+  // still waits to enter.
+  task automatic check_queued_records(input int words);
+    logic [63:0] want;
+    logic [31:0] low;
+    logic [31:0] high;
+    if (words < QUEUE_DEPTH) begin
+      $display("stall: %0d case words fill no queue, queued records not checked", words);
+      return;
+    end
+    if (tracker_closed_words <= QUEUE_DEPTH) note_failure("stall: no word waits behind the full queue");
+    for (int s = 0; s < 8; s++) begin
+      want = '0;
+      for (int i = 0; i < QUEUE_DEPTH; i++) if (expected[i][56:54] == 3'(s)) want = expected[i];
+      reg_read_value(ADDR_RECORD + 12'(8 * s), low);
+      reg_read_value(ADDR_RECORD + 12'(8 * s + 4), high);
+      if ({high, low} !== want)
+        note_failure($sformatf("stall: RECORD[%0d] reads %08x_%08x with the queue full, the last word of the slot to enter it is %016x",
+                               s, high, low, want));
+    end
   endtask
 
   // --------------------------------------------------------------------------
