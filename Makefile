@@ -180,5 +180,9 @@ check-slvt:
 	CHECK_DB=$(if $(CHECK_DB),$(CHECK_DB),$(BUILD_DIR)/3_place.odb) \
 	  $(OPENROAD) tests/flow/slvt_share.tcl
 
+.PHONY: power-up
+power-up:
+	tests/power_up/run.sh
+
 clean:
 	rm -rf $(BUILD_DIR)
