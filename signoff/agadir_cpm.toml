@@ -59,3 +59,25 @@ name      = "*"
 modes     = ["shift"]
 input_ns  = [0.0, 2.0]
 output_ns = [0.0, 2.0]
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "ctrl_rst_n"]
+modes  = ["func"]
+reason = "asynchronous reset inputs, each through a two-stage synchronizer in its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["snapshot_crossing.request_q*", "snapshot_crossing.acknowledge_q*",
+          "records_crossing.message_request_q*", "records_crossing.message_acknowledge_q*",
+          "records_crossing.refresh_request_q*", "records_crossing.refresh_acknowledge_q*"]
+reason = "four-phase handshake levels, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["snapshot_crossing.snapshot_q", "records_crossing.holding_*",
+          "records_crossing.rec_slot", "records_crossing.rec_word"]
+reason = "holding registers stable from their load until the request falls; the receiver captures on the synchronized handshake level"

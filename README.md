@@ -31,6 +31,7 @@ inputs. Timing so far is on placed cells with ideal clocks and estimated wires.
 | Outline | 1.6:1 at 56% starting utilization | die 237.600 x 148.500 um, 55.82% at floorplan | run 6, 8c82783 |
 | SLVT share | at most 28% of cells | 0.28% | run 6, 8c82783 |
 | Cells | about 51,000 placed (estimate) | 95,527 placed at LANES = 3 | run 6, 8c82783 |
+| Coverage | 90% of lines and of branches | 92.0% of lines, 93.4% of branches | signoff coverage, c8ca1a9 |
 | Mutants | 26 of 30, and 14 of 20 in control | 25 of 30 (pending: the five survivors change no port), 16 of 20 in control | signoff mutants, c8ca1a9 |
 | Static IR drop | within 3% per rail, SRAMs at 3 mW | not measured | none |
 | Routing, DRC, LVS, sign-off | SIGNOFF PASS | not run | none |
