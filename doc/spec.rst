@@ -466,8 +466,11 @@ CORDIC and result                              40
 total                                          21,280
 =============================================  ==========
 
-The testbench measures the count on the sustained workload and the sign-off
-goal holds it to the bound.
+The refit unit measures 64, 151, 260 and 406 cycles for one to four paths,
+well inside the 1,000 cycles budgeted for each. ``LANES`` is set to 3, where
+the bound is 28,245 cycles. The testbench measures the count on the sustained
+workload (24,527 cycles at three lanes, in the run ``+test=workload``) and the
+sign-off goal holds it to the bound.
 
 Floorplan and clocking
 ======================
