@@ -173,12 +173,18 @@ module cpm_update (
         logic [27:0] reduced [41];
         int row_count;
         int next_count;
+        logic [15:0] x_term;
+        logic [9:0] a_term;
         for (int term = 0; term < 4; term++) begin
+            // One operand pair at a time, so that every select below is on
+            // a one-dimensional vector.
+            x_term = x[term];
+            a_term = a[term];
             for (int bit_index = 0; bit_index < 9; bit_index++) begin
-                rows[10 * term + bit_index] = 28'({~(a[term][bit_index] & x[term][15]),
-                                                   x[term][14:0] & {15{a[term][bit_index]}}}) << bit_index;
+                rows[10 * term + bit_index] = 28'({~(a_term[bit_index] & x_term[15]),
+                                                   x_term[14:0] & {15{a_term[bit_index]}}}) << bit_index;
             end
-            rows[10 * term + 9] = 28'({a[term][9] & x[term][15], ~(x[term][14:0] & {15{a[term][9]}})}) << 9;
+            rows[10 * term + 9] = 28'({a_term[9] & x_term[15], ~(x_term[14:0] & {15{a_term[9]}})}) << 9;
         end
         rows[40] = BAUGH_WOOLEY_FOUR;
         row_count = 41;
