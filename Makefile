@@ -12,8 +12,8 @@ THREADS    := 4
 
 OPENROAD   := openroad -threads $(THREADS) -no_init -exit
 
-# The stages after placement run on twice as many threads, also pinned.
-LATE_THREADS := 8
+# The stages after placement run on more threads, also pinned.
+LATE_THREADS := 10
 OPENROAD_LATE := openroad -threads $(LATE_THREADS) -no_init -exit
 ORFS_WORK  := $(abspath $(BUILD_DIR))/orfs
 ORFS_OUT   := $(ORFS_WORK)/results/asap7/agadir_cpm/base
@@ -25,7 +25,7 @@ DONT_USE   := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 export FLOW_HOME BUILD_DIR SDC_FILE
 
-.PHONY: all synth floorplan scan pdn global_place place report cts route final \
+.PHONY: all synth floorplan scan pdn global_place place report cts global_route route final \
         signoff ci ci-model ci-function ci-flow ci-early check-floorplan \
         check-slvt bench clean
 
@@ -103,10 +103,15 @@ cts: place
 	  flow/scripts/corners.tcl $(SDC_FILE),\
 	  $(TIMED) $(OPENROAD_LATE) flow/scripts/cts.tcl, $(LATE_THREADS))
 
-route: cts
-	$(call stage,5_route,$(BUILD_DIR)/4_cts.inputs.sha flow/scripts/route.tcl \
+global_route: cts
+	$(call stage,5_1_grt,$(BUILD_DIR)/4_cts.inputs.sha flow/scripts/global_route.tcl \
 	  flow/scripts/corners.tcl $(SDC_FILE),\
-	  $(TIMED) $(OPENROAD_LATE) flow/scripts/route.tcl, $(LATE_THREADS))
+	  $(TIMED) $(OPENROAD_LATE) flow/scripts/global_route.tcl, $(LATE_THREADS))
+
+route: global_route
+	$(call stage,5_route,$(BUILD_DIR)/5_1_grt.inputs.sha flow/scripts/detail_route.tcl \
+	  flow/scripts/corners.tcl $(SDC_FILE),\
+	  $(TIMED) $(OPENROAD_LATE) flow/scripts/detail_route.tcl, $(LATE_THREADS))
 
 # ----------------------------------------------------------------------------
 # Final views

@@ -1,16 +1,31 @@
 # ----------------------------------------------------------------------------
 # report.tcl
-# Placed timing, cells, congestion and layout picture
+# Timing, cells, congestion and layout picture
 # ----------------------------------------------------------------------------
 
 set build_dir $::env(BUILD_DIR)
 set stage     $::env(REPORT_STAGE)
 read_db $build_dir/$stage.odb
 source [file dirname [info script]]/corners.tcl
-read_sdc $::env(SDC_FILE)
 
-set_routing_layers -signal M2-M7 -clock M4-M7
-estimate_parasitics -placement
+# A routed stage is timed in the mode given, on its extracted parasitics,
+# with the port budgets that follow the tree.
+set routed [info exists ::env(REPORT_MODE)]
+if {$routed} {
+  set mode $::env(REPORT_MODE)
+  set tag  ${stage}_$mode
+  set ::clock_tree_built 1
+  read_sdc [file dirname [info script]]/../../constraints/agadir_cpm_$mode.sdc
+  read_spef -corner slow $build_dir/$stage.spef
+  read_spef -corner fast $build_dir/$stage.spef
+} else {
+  set mode func
+  set tag  $stage
+  read_sdc $::env(SDC_FILE)
+
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  estimate_parasitics -placement
+}
 
 set reports $build_dir/reports
 file mkdir $reports
@@ -22,14 +37,32 @@ proc dbu {value} { return [ord::dbu_to_microns $value] }
 # ----------------------------------------------------------------------------
 
 report_checks -path_delay max -scenes slow -group_path_count 3 \
-  -fields {slew cap fanout} -digits 1 > $reports/${stage}_setup_paths.txt
-report_checks -path_delay max -scenes slow -path_group accumulate -group_path_count 3 \
-  -fields {slew cap fanout} -digits 1 > $reports/${stage}_accumulate_paths.txt
+  -fields {slew cap fanout} -digits 1 > $reports/${tag}_setup_paths.txt
+if {$mode eq "func"} {
+  report_checks -path_delay max -scenes slow -path_group accumulate -group_path_count 3 \
+    -fields {slew cap fanout} -digits 1 > $reports/${tag}_accumulate_paths.txt
+}
 report_checks -path_delay max -scenes slow -group_path_count 20 -format end \
-  > $reports/${stage}_setup_endpoints.txt
+  > $reports/${tag}_setup_endpoints.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators \
-  > $reports/${stage}_electrical.txt
-check_setup -verbose > $reports/${stage}_check_setup.txt
+  > $reports/${tag}_electrical.txt
+check_setup -verbose > $reports/${tag}_check_setup.txt
+
+# ----------------------------------------------------------------------------
+# Hold and clocks at both corners
+# ----------------------------------------------------------------------------
+
+if {$routed} {
+  foreach corner {slow fast} {
+    report_checks -path_delay min -scenes $corner -group_path_count 3 \
+      -fields {slew cap fanout} -digits 1 > $reports/${tag}_hold_paths_$corner.txt
+    report_checks -path_delay min -scenes $corner -group_path_count 20 -format end \
+      > $reports/${tag}_hold_endpoints_$corner.txt
+    report_clock_skew -setup -scenes $corner -digits 1 > $reports/${tag}_skew_$corner.txt
+  }
+  report_checks -path_delay max -scenes fast -group_path_count 3 \
+    -fields {slew cap fanout} -digits 1 > $reports/${tag}_setup_paths_fast.txt
+}
 
 # ----------------------------------------------------------------------------
 # Cells and area
@@ -58,13 +91,22 @@ foreach inst [$block getInsts] {
 set core [$block getCoreArea]
 set core_area [expr {[dbu [$core dx]] * [dbu [$core dy]]}]
 
-set summary [open $reports/${stage}_summary.txt w]
+set summary [open $reports/${tag}_summary.txt w]
 puts $summary [format "%-28s %12s" "figure" "value"]
+if {$routed} {
+  puts $summary [format "%-28s %12s" "mode" $mode]
+  foreach corner {slow fast} {
+    foreach {check delay} {setup max hold min} {
+      set path [lindex [find_timing_paths -path_delay $delay -scenes $corner] 0]
+      puts $summary [format "%-28s %12.1f" "$check WNS, $corner (ps)" [get_property $path slack]]
+    }
+  }
+}
 puts $summary [format "%-28s %12.1f" "setup WNS, slow (ps)" \
   [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 puts $summary [format "%-28s %12.1f" "setup TNS, slow (ps)" \
   [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
-foreach group {accumulate clk ctrl_clk} {
+foreach group [expr {$mode eq "func" ? {accumulate clk ctrl_clk} : {clk ctrl_clk}}] {
   set path [lindex [find_timing_paths -path_delay max -path_group $group] 0]
   if {$path ne ""} {
     puts $summary [format "%-28s %12.1f" "worst slack $group (ps)" [get_property $path slack]]
@@ -85,18 +127,22 @@ puts $summary [format "%-28s %12.2f" "utilization (%)" \
 
 # A global route on the placed cells, kept out of the database, shows where
 # the SRAM pins and the broadcast crowd the channels.
-set_global_routing_layer_adjustment M2-M7 0.25
-utl::teeStringBegin
-global_route -allow_congestion -verbose -congestion_report_file $reports/${stage}_congestion.rpt
-set route_log [utl::teeStringEnd]
-set overflow "n/a"
-regexp {\nTotal\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $route_log -> overflow
-puts $summary [format "%-28s %12s" "global route overflow" $overflow]
+if {!$routed} {
+  set_global_routing_layer_adjustment M2-M7 0.25
+  utl::teeStringBegin
+  global_route -allow_congestion -verbose -congestion_report_file $reports/${stage}_congestion.rpt
+  set route_log [utl::teeStringEnd]
+  set overflow "n/a"
+  regexp {\nTotal\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $route_log -> overflow
+  puts $summary [format "%-28s %12s" "global route overflow" $overflow]
+}
 close $summary
 
 # ----------------------------------------------------------------------------
 # Layout picture
 # ----------------------------------------------------------------------------
+
+if {$mode ne "func"} { exit }
 
 set picture $reports/${stage}.png
 gui::show "

@@ -1,0 +1,78 @@
+# ----------------------------------------------------------------------------
+# global_route.tcl
+# Global route and repair on routed wires
+# ----------------------------------------------------------------------------
+
+set build_dir $::env(BUILD_DIR)
+read_db $build_dir/4_cts.odb
+source [file dirname [info script]]/corners.tcl
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+
+set reports $build_dir/reports
+file mkdir $reports
+
+# Placement saw the same layers and adjustment.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+utl::teeStringBegin
+global_route -congestion_iterations 30 -verbose \
+  -congestion_report_file $reports/5_route_congestion.rpt
+set route_log [utl::teeStringEnd]
+set overflow -1
+regexp {\nTotal\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $route_log -> overflow
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# ----------------------------------------------------------------------------
+# Repair on routed wires
+# ----------------------------------------------------------------------------
+
+repair_design
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+unset_dont_use *_ASAP7_75t_SL
+repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 70
+set_dont_use *_ASAP7_75t_SL
+# The hold margin is the same as after the tree. With 15 ps, 4,767
+# endpoints fell under it and the repair on routed wires ran for over
+# 40 minutes without a result.
+repair_timing -hold -hold_margin 5 -max_buffer_percent 10 -max_utilization 75
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+report_tns -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# ----------------------------------------------------------------------------
+# Gate before detailed routing
+# ----------------------------------------------------------------------------
+
+# Detailed routing takes most of an hour, so it starts only on a clean
+# global route with setup nearly met. Otherwise the stage fails and its
+# database is kept for diagnosis.
+set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+utl::report [format "route: overflow %d, setup WNS %.1f ps after global route" \
+  $overflow $setup_slack]
+write_db $build_dir/5_1_grt.odb
+if {$overflow != 0 || $setup_slack < -50.0} {
+  utl::error FLW 501 "global route not ready for detailed routing"
+}
+
