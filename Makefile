@@ -25,7 +25,7 @@ DONT_USE   := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 export FLOW_HOME BUILD_DIR SDC_FILE
 
-.PHONY: all synth floorplan scan pdn global_place place report cts global_route route final \
+.PHONY: all synth floorplan scan pdn global_place place report cts scan_hold global_route route final \
         signoff ci ci-model ci-function ci-flow ci-early check-floorplan \
         check-slvt bench clean
 
@@ -103,8 +103,13 @@ cts: place
 	  flow/scripts/corners.tcl $(SDC_FILE),\
 	  $(TIMED) $(OPENROAD_LATE) flow/scripts/cts.tcl, $(LATE_THREADS))
 
-global_route: cts
-	$(call stage,5_1_grt,$(BUILD_DIR)/4_cts.inputs.sha flow/scripts/global_route.tcl \
+scan_hold: cts
+	$(call stage,4_scan_hold,$(BUILD_DIR)/4_cts.inputs.sha flow/scripts/scan_hold.tcl \
+	  flow/scripts/corners.tcl constraints/agadir_cpm_shift.sdc,\
+	  $(TIMED) $(OPENROAD_LATE) flow/scripts/scan_hold.tcl, $(LATE_THREADS))
+
+global_route: scan_hold
+	$(call stage,5_1_grt,$(BUILD_DIR)/4_scan_hold.inputs.sha flow/scripts/global_route.tcl \
 	  flow/scripts/corners.tcl $(SDC_FILE),\
 	  $(TIMED) $(OPENROAD_LATE) flow/scripts/global_route.tcl, $(LATE_THREADS))
 
@@ -163,9 +168,11 @@ ci-model:
 	python3 model/check_referral.py
 	python3 model/check_long_run.py
 
+# The mutant runs are the longest part of CI, so they get the cores that
+# the flow's four threads leave.
 ci-function:
 	signoff run signoff/agadir_cpm.toml --only lock,design,bench,mutants \
-	  -j $(THREADS) --out build/signoff/function
+	  -j 10 --out build/signoff/function
 
 ci-flow: global_place
 	$(MAKE) --no-print-directory check-floorplan

@@ -4,7 +4,7 @@
 # ----------------------------------------------------------------------------
 
 set build_dir $::env(BUILD_DIR)
-read_db $build_dir/4_cts.odb
+read_db $build_dir/4_scan_hold.odb
 source [file dirname [info script]]/corners.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
