@@ -78,7 +78,7 @@
       "+test=reset_compute +case=fraction +seed=5",
       "+test=reset_control +case=basic +seed=6",
       "+test=reset_both +case=fraction +seed=7",
-      "+test=reset_snapshot +case=basic +seed=8",
+      "+test=reset_snapshot +case=snapshot +seed=8",
       "+test=regport +case=basic +seed=9",
       "+test=cases +case=workload,basic +seed=10",
       "+test=reset_compute +case=basic +repeats=2 +seed=11"

@@ -29,14 +29,18 @@ DR-1    serious   The kit's SRAM model ORs each       Own model of fakeram_256x6
                   gives X on idle cycles, so an       first, at RTL and gate level;   run_engine.sh (every
                   update from 0x1000 to 0x0400        read data captured only after   update write); ingest_tb
                   stores 0x1400.                      a read.                         bank checks
-DR-2    serious   With meas_ready low, ingest fills   Snapshot at each occasion       registers +early_writes;
-                  occasion N+2 while N runs and N-1   start; Kalman settings carried  reset_snapshot; cdc_tb
-                  waits, so a write of the reference  with the results; holding
-                  slot reaches part of an occasion.   registers without reset.
+DR-2    serious   With meas_ready low, ingest fills   Snapshot at each occasion       reset_snapshot (a write
+                  occasion N+2 while N runs and N-1   start; Kalman settings carried  and a control reset in
+                  waits, so a write of the reference  with the results; holding       each cycle of a transfer,
+                  slot reaches part of an occasion.   registers without reset.        writes under a stall;
+                                                                                      each occasion one whole
+                                                                                      settings state);
+                                                                                      registers +early_writes;
+                                                                                      cdc_tb
 DR-3    serious   A clock gate enabled from X or      Synchronous reset ORed into     reset_compute with idle
-                  idle flip-flops passes no edge      every clock gate's enable.      units; the four-state
-                  during reset, so outputs stay X                                     Icarus run is not yet a
-                  after power-up.                                                     project script
+                  idle flip-flops passes no edge      every clock gate's enable.      units; four-state Icarus
+                  during reset, so outputs stay X                                     power-up run
+                  after power-up.                                                     (tests/power_up)
 DR-4    serious   Slots are differenced against a     Every track coasts and each     case registers (reference
                   stale reference phase when the      word flags the missing          absent, without a path,
                   reference is absent, and a move of  reference; a track restarts     moved to an absent slot)
@@ -92,10 +96,13 @@ R2-2    serious   Dropping the station that carries   A dropped station with bit
 R2-3    serious   A long meas_ready stall lets the    Two-bank result store; the      stall (meas_ready low for
                   engine overwrite phases that the    engine waits until the Kalman   102,000 cycles)
                   Kalman unit has not used.           unit has released a bank.
-R2-4    serious   A compute reset during a record     Holding registers of every      reset_snapshot; cdc_tb
-                  transfer clears the record while    crossing have no reset; each    (either reset in each
-                  the control side captures it.       side waits for the other's      cycle)
-                                                      level.
+R2-4    serious   A compute reset during a record     Holding registers of every      cdc_tb (control, compute
+                  transfer clears the record while    crossing have no reset; each    and both resets in each
+                  the control side captures it.       side waits for the other's      control cycle of a record
+                                                      level.                          transfer); reset_snapshot
+                                                                                      (either reset in each
+                                                                                      cycle of a snapshot
+                                                                                      transfer)
 R2-5    minor     reg_req held high after reg_ack     The block re-arms only after    regport (late release,
                   can hang the port or repeat an      it samples reg_req low; the     shortest gap); regs_tb
                   access.                             requester must drop it.
@@ -157,9 +164,9 @@ RV-10   minor     Four FMAs in the refit serialize    The refit runs on one FMA;
 Open weaknesses
 ---------------
 
-The testbench does not yet check that an occasion under a register write uses
-either the old or the new settings as a whole (DR-2); it checks that writes
-made into a running occasion leave its words unchanged. The four-state
-power-up simulation of DR-3 has been run on the units but is not yet a
-project script. Gate-level simulation, which DR-1 also names, waits for the
-final netlist.
+The snapshot run changes only the reference slot and ``max_paths`` under a
+transfer or a stall. The other settings cross in the same snapshot but are
+not changed there. Where the ports do not show when the engine started an
+occasion, the testbench accepts any settings state between the bounds that
+they fix, and an idle engine is taken to have started an occasion within
+1,000 cycles of its first station.

@@ -45,6 +45,11 @@ occasion whose first station follows the write in the script. The generator
 places a drain before every write that follows traffic, so the occasion that a
 write first reaches is fixed. Every case starts from the reset state.
 
+The snapshot case also holds alternatives.hex, the words of its occasion for
+each pair of REF_SLOT and MAX_PATHS, in the same format. The testbench repeats
+that occasion while it changes the settings itself, and checks each occasion
+against the alternatives.
+
 Unit testbenches
 ================
 

@@ -445,6 +445,57 @@ def case_fraction(lanes):
     return case.finish()
 
 
+def case_snapshot(lanes):
+    case = Case("snapshot", lanes, 16)
+
+    # Two noise-free stations, each with two paths 16 delays apart, whose Gram term is exactly zero.
+    # They are chosen so that the first path's delay and phase are the same at every MAX_PATHS, and
+    # with a fixed channel every track restarts or updates with a zero innovation. The words of an
+    # occasion therefore depend only on its own REF_SLOT and MAX_PATHS, never on earlier occasions.
+    stations = [
+        Station(0, [(0.50, 0.0, 12.0), (0.30, 0.35, 28.0)], 0.15, 0.0, noise=0.0),
+        Station(1, [(0.45, 0.0, 31.0), (0.35, 0.60, 43.0)], 0.70, 0.0, noise=0.0),
+    ]
+    occasion = [(station.slot, station.samples(0, case.rng)) for station in stations]
+    case.fixed_occasion(occasion)
+
+    # words of one occasion at each reference slot, with one path and with two
+    alternatives = {}
+    for ref_slot in range(len(stations)):
+        for paths in (1, 2):
+            alone = Case("snapshot", lanes, 16)
+            alone.write(ADDR_REF_SLOT, ref_slot)
+            alone.write(ADDR_MAX_PATHS, paths)
+            alone.fixed_occasion(occasion)
+            alternatives[ref_slot, paths] = alone.model.words
+            assert len(set(alone.model.words)) == len(stations)
+
+    # only the path count follows MAX_PATHS
+    count = ~(7 << 57)
+    for ref_slot in range(len(stations)):
+        assert [word & count for word in alternatives[ref_slot, 1]] == \
+            [word & count for word in alternatives[ref_slot, 2]]
+
+    # any sequence of settings, MAX_PATHS 4 included, gives the same words per occasion
+    history = Case("snapshot", lanes, 16)
+    for _ in range(40):
+        ref_slot = history.rng.randrange(len(stations))
+        paths = history.rng.choice((1, 2, 4))
+        history.write(ADDR_REF_SLOT, ref_slot)
+        history.write(ADDR_MAX_PATHS, paths)
+        measured = len(history.model.words)
+        history.fixed_occasion(occasion)
+        assert history.model.words[measured:] == alternatives[ref_slot, min(paths, 2)]
+    assert len(set(tuple(words) for words in alternatives.values())) == len(alternatives)
+
+    model_run = case.finish()
+    with open(os.path.join(CASES, case.name, "alternatives.hex"), "w") as out:
+        for key in sorted(alternatives):
+            out.writelines("%016x\n" % word for word in alternatives[key])
+        out.write("%016x\n" % model.END_WORD)
+    return model_run
+
+
 # ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
@@ -455,6 +506,7 @@ CASE_LIST = {
     "framing": case_framing,
     "registers": case_registers,
     "fraction": case_fraction,
+    "snapshot": case_snapshot,
 }
 
 

@@ -433,12 +433,14 @@ module agadir_cpm_tb;
   int          meas_mode          = MEAS_ALWAYS;
   int          meas_stall_left    = 0;
   int          meas_hold_left     = 0;
+  int          meas_allowance     = 0;
   bit          meas_force_ready   = 1'b0;
   bit          allow_extra_words  = 1'b0;
   bit          check_words        = 1'b1;
   int          received           = 0;
   int          extra_words        = 0;
   int          total_words        = 0;
+  logic [63:0] word_log [EXPECT_DEPTH];
   logic [63:0] last_word [8];
   logic [7:0]  last_word_valid    = '0;
   int          slot_words [8];
@@ -465,6 +467,7 @@ module agadir_cpm_tb;
     slot          = word[56:54];
     last_progress = cycle;
     if (trace) $display("trace clk %0d: word %016x", cycle, word);
+    if (total_words < EXPECT_DEPTH) word_log[total_words] = word;
     total_words++;
     last_word[slot]       = word;
     last_word_valid[slot] = 1'b1;
@@ -499,7 +502,7 @@ module agadir_cpm_tb;
     if (meas_hold_left > 0) meas_hold_left--;
     case (meas_mode)
       MEAS_ALWAYS: ready = 1'b1;
-      MEAS_HOLD:   ready = 1'b0;
+      MEAS_HOLD:   ready = meas_allowance > 0;
       default: begin
         if (meas_stall_left > 0) begin
           meas_stall_left--;
@@ -518,7 +521,10 @@ module agadir_cpm_tb;
       meas_force_ready = 1'b0;
     end
     meas_ready = ready;
-    if (meas_valid && ready && outputs_known) accept_word(meas_data, clk_cycle + 1);
+    if (meas_valid && ready && outputs_known) begin
+      accept_word(meas_data, clk_cycle + 1);
+      if (meas_allowance > 0) meas_allowance--;
+    end
   end
 
   // ==========================================================================
@@ -1507,55 +1513,406 @@ module agadir_cpm_tb;
   endtask
 
   // --------------------------------------------------------------------------
-  // Resets across the settings snapshot
+  // Settings changes across the snapshot
   // --------------------------------------------------------------------------
-  // The engine takes the first station of an occasion a few cycles after
-  // its last beat and then requests the snapshot. A reset is started in each
-  // control cycle of a window after that beat: a compute reset, which loses
-  // the station, and then a control reset, after which the first occasion
-  // must complete with the default settings. A compute reset then clears the
-  // rest of the case for the next point.
-  task automatic snapshot_point(input bit compute, input int offset);
-    int first_words;
-    begin_case();
-    random_traffic();
-    chan_gap_percent = 0;
+  // The words of the snapshot case's occasion depend only on its own
+  // REF_SLOT and on whether its MAX_PATHS is one, and alternatives.hex holds
+  // them for each pair. Every write and control reset opens a new settings
+  // state. An occasion must equal the words of one state as a whole, never
+  // take a state older than the occasion before it, and lie between two
+  // bounds that the ports fix: the last change completed before its first
+  // station was complete, and the last change begun before the engine had
+  // surely started it.
+  //
+  // The engine has surely started an occasion once one of its words has
+  // left, START_MARGIN cycles after its first station reached an idle
+  // engine, and, under back-pressure, once the channel has been blocked for
+  // longer than a station takes. Every macro is then held and the engine
+  // waits to store the result of the oldest held station, so it has started
+  // that station's occasion and not the next.
+  localparam int OCCASION_DEPTH = 256;
+  localparam int STATE_DEPTH    = 256;
+  localparam int MACROS         = 8;
+  localparam int SNAPSHOT_LEAD  = 3;
+  localparam int START_MARGIN   = 1000;
+  localparam int QUIET_STEPS    = 4;
+  localparam int CHANGE_COMPUTE = 0;
+  localparam int CHANGE_WRITE   = 1;
+  localparam int CHANGE_CONTROL = 2;
+
+  logic [63:0] alternative [EXPECT_DEPTH];
+  int          alternative_refs = 0;
+
+  logic [2:0]  state_ref   [STATE_DEPTH];
+  int          state_paths [STATE_DEPTH];
+  int          state_words [STATE_DEPTH];
+  string       state_cause [STATE_DEPTH];
+  int          states      = 0;
+  int          state_done  = 0;
+
+  int          occasion_low     [OCCASION_DEPTH];
+  int          occasion_high    [OCCASION_DEPTH];
+  int          occasion_change  [OCCASION_DEPTH];
+  int          occasion_kind    [OCCASION_DEPTH];
+  bit          occasion_lost    [OCCASION_DEPTH];
+  string       occasion_label   [OCCASION_DEPTH];
+  int          station_occasion [OCCASION_DEPTH * MACROS];
+  int          occasions_sent   = 0;
+  int          occasion_beats   = 0;
+  int          stations_done    = 0;
+  int          words_due        = 0;
+  int          quiet_cycles     = 0;
+  int          quiet_steps      = 0;
+
+  task automatic load_alternatives();
+    int lines;
+    for (int i = 0; i < EXPECT_DEPTH; i++) alternative[i] = END_OF_EXPECT;
+    $readmemh({case_root, "/", case_name, "/alternatives.hex"}, alternative);
+    lines = 0;
+    while (lines < EXPECT_DEPTH && alternative[lines] != END_OF_EXPECT) lines++;
+    alternative_refs = expected_count > 0 ? lines / (2 * expected_count) : 0;
+    if (alternative_refs < 2 || lines != 2 * alternative_refs * expected_count)
+      note_failure($sformatf("case %s: alternatives.hex holds %0d words for occasions of %0d", case_name, lines,
+                             expected_count));
+  endtask
+
+  function automatic int state_class(input int state);
+    return 2 * int'(state_ref[state]) + (state_paths[state] >= 2 ? 1 : 0);
+  endfunction
+
+  function automatic string state_text(input int state);
+    return $sformatf("state %0d (REF_SLOT %0d, MAX_PATHS %0d, after %s)", state, state_ref[state],
+                     state_paths[state], state_cause[state]);
+  endfunction
+
+  function automatic string class_words(input int class_index);
+    string text = "";
+    for (int w = 0; w < expected_count; w++)
+      text = {text, $sformatf(" %016x", alternative[class_index * expected_count + w])};
+    return text;
+  endfunction
+
+  function automatic string word_text(input int base);
+    string text = "";
+    for (int w = 0; w < expected_count; w++) text = {text, $sformatf(" %016x", word_log[base + w])};
+    return text;
+  endfunction
+
+  // Alternative that the words of an occasion equal, or -1.
+  function automatic int occasion_class(input int base);
+    bit same;
+    for (int c = 0; c < 2 * alternative_refs; c++) begin
+      same = 1'b1;
+      for (int w = 0; w < expected_count; w++)
+        if (word_log[base + w] !== alternative[c * expected_count + w]) same = 1'b0;
+      if (same) return c;
+    end
+    return -1;
+  endfunction
+
+  // settings states
+  function automatic int state_begin(input logic [2:0] ref_slot, input int paths, input string cause);
+    state_ref[states]   = ref_slot;
+    state_paths[states] = paths;
+    state_words[states] = total_words;
+    state_cause[states] = cause;
+    states++;
+    return states - 1;
+  endfunction
+
+  task automatic change_write(input logic [11:0] address, input logic [31:0] value);
+    int state;
+    state = state_begin(address == ADDR_REF_SLOT ? value[2:0] : state_ref[states - 1],
+                        address == ADDR_MAX_PATHS ? int'(value) : state_paths[states - 1],
+                        $sformatf("write of %0d to %03x", value, address));
+    reg_write_value(address, value);
+    state_done = state;
+  endtask
+
+  task automatic change_by_control_reset();
+    int state;
+    state = state_begin(DEFAULT_REF_SLOT[2:0], int'(DEFAULT_PATHS), "control reset");
+
+    // The defaults hold from the edge at which the reset acts, and an
+    // occasion that the engine starts from then on waits for the release.
     fork
-      run_script(0);
+      pulse_reset(1'b0, 1'b1);
       begin
-        wait (tracker_stations > 0 || tracker_closed_words > 0 || script_done);
-        if (!script_done) begin
-          repeat (offset) @(negedge ctrl_clk);
-          pulse_reset(compute, !compute);
-          if (compute) compute_reset_bookkeeping();
-          else control_reset_bookkeeping();
-        end
-        if (!compute) begin
-          wait (tracker_closed_words > 0 || script_done);
-          first_words = tracker_closed_words;
-          wait (received >= first_words || script_done);
-          script_abort = 1'b1;
-        end
+        wait (control_held);
+        state_done = state;
       end
     join
-    if (!compute) begin
-      if (received == 0)
-        note_failure($sformatf("snapshot sweep: no word after a control reset at offset %0d", offset));
-      $display("snapshot sweep offset %0d: %0d words after the control reset", offset, received);
-      pulse_reset(1'b1, 1'b0);
-      compute_reset_bookkeeping();
+    control_reset_bookkeeping();
+  endtask
+
+  // REF_SLOT and MAX_PATHS change in turn.
+  task automatic change_next(input int turn);
+    if (turn % 2 == 0)
+      change_write(ADDR_REF_SLOT, 32'((int'(state_ref[states - 1]) + 1) % alternative_refs));
+    else
+      change_write(ADDR_MAX_PATHS, state_paths[states - 1] == 1 ? 32'd2 : 32'd1);
+  endtask
+
+  function automatic void occasions_started(input int last);
+    for (int k = 0; k <= last && k < occasions_sent; k++)
+      if (occasion_high[k] > states - 1) occasion_high[k] = states - 1;
+  endfunction
+
+  // occasions
+  function automatic int occasion_begin(input int kind, input string label);
+    occasion_low[occasions_sent]    = 0;
+    occasion_high[occasions_sent]   = STATE_DEPTH;
+    occasion_change[occasions_sent] = -1;
+    occasion_kind[occasions_sent]   = kind;
+    occasion_lost[occasions_sent]   = 1'b0;
+    occasion_label[occasions_sent]  = label;
+    occasion_beats = 0;
+    occasions_sent++;
+    return occasions_sent - 1;
+  endfunction
+
+  task automatic send_occasion(input int occasion, input bit quiet_hook);
+    for (int i = 0; i < script_length; i++) begin
+      if (script[i][63:60] != OP_BEAT) continue;
+      offer_beat(script[i][47:0], quiet_hook);
+      if (script_abort) return;
+      occasion_beats++;
+      if (script[i][39:32] == 8'd255) begin
+        if (occasion_beats == 256) occasion_low[occasion] = state_done;
+        station_occasion[stations_done] = occasion;
+        stations_done++;
+      end
     end
-    settle_compute();
+    words_due += expected_count;
+  endtask
+
+  // As send_beat, without gaps. With quiet_hook set, a beat blocked for
+  // quiet_cycles is withdrawn while a write is made under back-pressure.
+  task automatic offer_beat(input logic [47:0] beat, input bit quiet_hook);
+    int blocked;
+    if (!at_clk_fall()) @(negedge clk);
+    chan_valid = 1'b1;
+    chan_data  = beat;
+    blocked    = 0;
+    while (!chan_ready) begin
+      @(negedge clk);
+      if (script_abort) begin
+        chan_valid = 1'b0;
+        return;
+      end
+      blocked++;
+      if (quiet_hook && quiet_steps < QUIET_STEPS && !chan_ready && blocked >= quiet_cycles) begin
+        chan_valid = 1'b0;
+        quiet_write();
+        if (!at_clk_fall()) @(negedge clk);
+        chan_valid = 1'b1;
+        chan_data  = beat;
+        blocked    = 0;
+      end
+    end
+    beat_accepted(beat);
+    @(negedge clk);
+    chan_valid = 1'b0;
+    chan_data  = random_beat_junk();
+  endtask
+
+  task automatic drain_occasions();
+    chan_valid = 1'b0;
+    while (total_words < words_due) @(negedge clk);
+  endtask
+
+  // sweep across the transfer
+  function automatic string change_name(input int kind);
+    case (kind)
+      CHANGE_COMPUTE: return "compute reset";
+      CHANGE_WRITE:   return "write";
+      default:        return "control reset";
+    endcase
+  endfunction
+
+  // The engine is idle, so it requests the snapshot a few cycles after the
+  // first station's last beat. The change is started SNAPSHOT_LEAD control
+  // cycles before that beat plus one control cycle per point.
+  task automatic snapshot_point(input int kind, input int point);
+    int occasion;
+    drain_occasions();
+
+    // One path keeps the occasion short. Before a control reset the
+    // reference slot also moves from its default, so the reset changes both.
+    if (kind != CHANGE_COMPUTE && state_paths[states - 1] != 1) change_write(ADDR_MAX_PATHS, 32'd1);
+    if (kind == CHANGE_CONTROL && state_ref[states - 1] == DEFAULT_REF_SLOT[2:0]) change_write(ADDR_REF_SLOT, 32'd1);
+    occasion = occasion_begin(kind, $sformatf("%s at control cycle %0d of the transfer", change_name(kind),
+                                              point - SNAPSHOT_LEAD));
+    fork
+      send_occasion(occasion, 1'b0);
+      begin
+        wait (occasion_beats >= 256 - 4 * SNAPSHOT_LEAD || script_abort);
+        repeat (point) @(negedge ctrl_clk);
+        case (kind)
+          CHANGE_COMPUTE: begin
+            pulse_reset(1'b1, 1'b0);
+            compute_reset_bookkeeping();
+          end
+          CHANGE_WRITE: begin
+            change_next(point);
+            occasion_change[occasion] = states - 1;
+          end
+          default: begin
+            change_by_control_reset();
+            occasion_change[occasion] = states - 1;
+          end
+        endcase
+      end
+    join
+    if (kind == CHANGE_COMPUTE) begin
+      // the reset also clears every word still queued
+      occasion_lost[occasion] = 1'b1;
+      settle_compute();
+      words_due    = total_words;
+      script_abort = 1'b0;
+      tracker_reset();
+    end
+  endtask
+
+  // writes under back-pressure
+  task automatic quiet_write();
+    int oldest;
+    if (stations_done < MACROS) begin
+      note_failure($sformatf("channel blocked with only %0d stations complete", stations_done));
+      return;
+    end
+    oldest = station_occasion[stations_done - MACROS];
+    occasions_started(oldest);
+    change_next(quiet_steps + 1);
+    for (int k = oldest + 1; k < occasions_sent; k++)
+      if (occasion_low[k] < state_done) occasion_low[k] = state_done;
+    $display("back-pressure stop %0d: %0d stations complete, engine in occasion %0d, %s", quiet_steps,
+             stations_done, oldest, state_text(state_done));
+
+    // One to three words are taken, so that the Kalman unit stops in
+    // different places, and the last stop ends the back-pressure.
+    quiet_steps++;
+    if (quiet_steps == QUIET_STEPS) begin
+      meas_mode = MEAS_RANDOM;
+      return;
+    end
+    meas_allowance = (quiet_steps - 1) % 3 + 1;
+    while (meas_allowance > 0) @(negedge clk);
+  endtask
+
+  task automatic backpressure_writes();
+    int occasion;
+    drain_occasions();
+    if (state_paths[states - 1] != 1) change_write(ADDR_MAX_PATHS, 32'd1);
+    meas_mode      = MEAS_HOLD;
+    meas_allowance = 0;
+
+    // the engine runs the first occasion
+    occasion = occasion_begin(CHANGE_WRITE, "write while the engine runs it");
+    send_occasion(occasion, 1'b0);
+    idle_cycles(START_MARGIN);
+    occasions_started(occasion);
+    change_next(1);
+
+    // Ingest is between occasions while the engine lags. MAX_PATHS returns
+    // to one first, which keeps the stations short.
+    occasion = occasion_begin(CHANGE_WRITE, "write between occasions at ingest");
+    send_occasion(occasion, 1'b0);
+    change_next(1);
+    occasion = occasion_begin(CHANGE_WRITE, "write between occasions at ingest");
+    send_occasion(occasion, 1'b0);
+    change_next(0);
+
+    while (quiet_steps < QUIET_STEPS && occasions_sent < OCCASION_DEPTH - 1) begin
+      occasion = occasion_begin(CHANGE_WRITE, "under back-pressure");
+      send_occasion(occasion, 1'b1);
+    end
+    if (quiet_steps < QUIET_STEPS)
+      note_failure($sformatf("the channel stayed blocked only %0d times under back-pressure", quiet_steps));
+    occasion = occasion_begin(CHANGE_WRITE, "after the release");
+    send_occasion(occasion, 1'b0);
+    drain_occasions();
+  endtask
+
+  // occasion check
+  int sweep_new [3];
+  int sweep_old [3];
+
+  task automatic check_occasion_states();
+    int base;
+    int previous;
+    int low;
+    int high;
+    int found;
+    int class_index;
+    base     = 0;
+    previous = 0;
+    for (int k = 0; k < occasions_sent && failures < ERROR_LIMIT; k++) begin
+      if (occasion_lost[k]) continue;
+      low  = occasion_low[k] > previous ? occasion_low[k] : previous;
+      high = occasion_high[k] < states - 1 ? occasion_high[k] : states - 1;
+      for (int s = 1; s < states; s++)
+        if (state_words[s] > base && s - 1 < high) high = s - 1;
+      class_index = occasion_class(base);
+      found = -1;
+      for (int s = low; s <= high && class_index >= 0 && found < 0; s++)
+        if (state_class(s) == class_index) found = s;
+      if (class_index < 0) begin
+        note_failure($sformatf("occasion %0d (%s): words%s are no alternative; %s gives%s, %s gives%s", k,
+                               occasion_label[k], word_text(base), state_text(low), class_words(state_class(low)),
+                               state_text(high), class_words(state_class(high))));
+      end else if (found < 0) begin
+        note_failure($sformatf("occasion %0d (%s): words%s are those of REF_SLOT %0d MAX_PATHS %0d, no state from %s to %s",
+                               k, occasion_label[k], word_text(base), class_index / 2, class_index % 2 + 1,
+                               state_text(low), state_text(high)));
+      end else begin
+        if (trace) $display("trace occasion %0d (%s): %s", k, occasion_label[k], state_text(found));
+        if (occasion_change[k] >= 0) begin
+          if (found >= occasion_change[k]) sweep_new[occasion_kind[k]]++;
+          else sweep_old[occasion_kind[k]]++;
+        end
+        previous = found;
+      end
+      base += expected_count;
+    end
   endtask
 
   task automatic test_reset_snapshot();
-    int points;
+    int          points;
+    int          lanes;
+    logic [31:0] capability;
+
     load_case(case_list);
+    load_alternatives();
+    if (alternative_refs < 2) return;
+    reg_read_value(ADDR_CAPABILITY, capability);
+    lanes = int'(capability[3:0]);
+    if (lanes < 3 || lanes > 6) note_failure($sformatf("CAPABILITY reads %08x", capability));
+    quiet_cycles = 4 * (16384 / (lanes > 0 ? lanes : 1) + 1600) + 1000;
+    void'(state_begin(DEFAULT_REF_SLOT[2:0], int'(DEFAULT_PATHS), "power-up"));
+    check_words = 1'b0;
+
+    chan_gap_percent  = 0;
+    chan_drop_percent = 0;
+    meas_mode         = MEAS_RANDOM;
     points = window > 0 ? window : 10;
-    for (int offset = 0; offset < points; offset++) begin
-      snapshot_point(1'b1, offset);
-      snapshot_point(1'b0, offset);
+    for (int point = 0; point < points; point++) begin
+      snapshot_point(CHANGE_COMPUTE, point);
+      snapshot_point(CHANGE_WRITE, point);
+      snapshot_point(CHANGE_CONTROL, point);
     end
+    backpressure_writes();
+    check_occasion_states();
+
+    $display("snapshot sweep: writes reached the occasion in transfer %0d times and the next one %0d times",
+             sweep_new[CHANGE_WRITE], sweep_old[CHANGE_WRITE]);
+    $display("snapshot sweep: control resets reached the occasion in transfer %0d times and the next one %0d times",
+             sweep_new[CHANGE_CONTROL], sweep_old[CHANGE_CONTROL]);
+    $display("settings: %0d occasions, %0d lost to compute resets, %0d changes, %0d writes with the channel blocked",
+             occasions_sent, compute_resets, states - 1, quiet_steps);
+    if (sweep_new[CHANGE_WRITE] == 0 || sweep_old[CHANGE_WRITE] == 0
+        || sweep_new[CHANGE_CONTROL] == 0 || sweep_old[CHANGE_CONTROL] == 0)
+      note_failure("the sweep did not cross the snapshot with both writes and control resets");
   endtask
 
   // --------------------------------------------------------------------------
@@ -1759,7 +2116,7 @@ module agadir_cpm_tb;
       case (test_name)
         "workload":       case_list = "workload";
         "reset_control":  case_list = "basic";
-        "reset_snapshot": case_list = "basic";
+        "reset_snapshot": case_list = "snapshot";
         "regport":        case_list = "basic";
         "cases":          case_list = "basic";
         default:          case_list = "fraction";
