@@ -25,7 +25,7 @@ DONT_USE   := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 export FLOW_HOME BUILD_DIR SDC_FILE
 
-.PHONY: all synth floorplan scan pdn global_place place report cts scan_hold global_route route final \
+.PHONY: all synth floorplan scan pdn global_place place report cts scan_hold global_route detail_route route final \
         signoff ci ci-model ci-function ci-flow ci-early check-floorplan \
         check-slvt bench clean
 
@@ -113,10 +113,14 @@ global_route: scan_hold
 	  flow/scripts/corners.tcl $(SDC_FILE),\
 	  $(TIMED) $(OPENROAD_LATE) flow/scripts/global_route.tcl, $(LATE_THREADS))
 
-route: global_route
-	$(call stage,5_route,$(BUILD_DIR)/5_1_grt.inputs.sha flow/scripts/detail_route.tcl \
+detail_route: global_route
+	$(call stage,5_2_droute,$(BUILD_DIR)/5_1_grt.inputs.sha flow/scripts/detail_route.tcl \
 	  flow/scripts/corners.tcl $(SDC_FILE),\
 	  $(TIMED) $(OPENROAD_LATE) flow/scripts/detail_route.tcl, $(LATE_THREADS))
+
+route: detail_route
+	$(call stage,5_route,$(BUILD_DIR)/5_2_droute.inputs.sha flow/scripts/fill.tcl,\
+	  $(TIMED) $(OPENROAD_LATE) flow/scripts/fill.tcl, $(LATE_THREADS))
 
 # ----------------------------------------------------------------------------
 # Final views
@@ -149,9 +153,17 @@ final: route
 	  done, $(LATE_THREADS))
 	@cat $(BUILD_DIR)/reports/final_func_summary.txt $(BUILD_DIR)/reports/final_shift_summary.txt
 
-# The whole sign-off, on the views that final writes.
+# The whole sign-off on the views that final writes, then the project's own
+# checks. Both always run; the target fails if either does.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv.
+SIGNOFF_ARGS ?=
+
 signoff: final
-	signoff run signoff/agadir_cpm.toml --out build/signoff/agadir_cpm -j $(LATE_THREADS)
+	@status=0; \
+	signoff run signoff/agadir_cpm.toml --out build/signoff/agadir_cpm \
+	  -j $(LATE_THREADS) $(SIGNOFF_ARGS) || status=1; \
+	THREADS=$(THREADS) tests/flow/run_own_checks.sh || status=1; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Checks

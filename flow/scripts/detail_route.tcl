@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # detail_route.tcl
-# Detailed route and fill
+# Detailed route
 # ----------------------------------------------------------------------------
 
 set build_dir $::env(BUILD_DIR)
@@ -26,15 +26,4 @@ if {[file exists $reports/5_route_drc.rpt]} {
 }
 utl::report "route: $violations violations after detailed routing"
 
-# ----------------------------------------------------------------------------
-# Fill
-# ----------------------------------------------------------------------------
-
-# Plain fillers only: decaps added after routing can break spacing to the
-# wires above them.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
-check_placement
-
-global_connect
-
-write_db $build_dir/5_route.odb
+write_db $build_dir/5_2_droute.odb
