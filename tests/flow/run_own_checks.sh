@@ -1,0 +1,57 @@
+#!/usr/bin/env bash
+# ----------------------------------------------------------------------------
+# run_own_checks.sh
+# Project checks that the sign-off command does not make
+# ----------------------------------------------------------------------------
+set -u
+cd "$(dirname "$0")/../.."
+
+# The checks take the final views unless CHECK_DB and SCAN_NETLIST name
+# others.
+export BUILD_DIR=${BUILD_DIR:-build/agadir_cpm}
+export CHECK_DB=${CHECK_DB:-$BUILD_DIR/final.odb}
+export SCAN_NETLIST=${SCAN_NETLIST:-$BUILD_DIR/final.v}
+export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
+openroad="openroad -threads ${THREADS:-4} -no_init -exit"
+
+logs=build/own_checks/logs
+mkdir -p "$logs"
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+passed=0
+failed=0
+
+# A check passes on its exit status and its own pass line together.
+run_check() {
+  local name=$1 marker=$2
+  shift 2
+  local log=$logs/$name.log start code seconds detail
+  start=$(date +%s)
+  timeout 3600 "$@" > "$log" 2>&1 < /dev/null
+  code=$?
+  seconds=$(( $(date +%s) - start ))
+  if [ "$code" -eq 0 ] && grep -q -E "$marker" "$log"; then
+    passed=$((passed + 1))
+    printf 'PASS  %-17s %5d s  %s\n' "$name" "$seconds" "$(grep -E "$marker" "$log" | tail -n 1)"
+    return
+  fi
+  failed=$((failed + 1))
+  detail=$(grep -E '^FAIL|^POWER-UP|^SCAN FLUSH|^check_floorplan:' "$log" | head -n 3 | paste -s -d ';')
+  [ -z "$detail" ] && detail="exit $code, last line: $(grep -v '^\s*$' "$log" | tail -n 1)"
+  [ "$code" -eq 124 ] && detail="timed out after $seconds s"
+  printf 'FAIL  %-17s %5d s  %s\n' "$name" "$seconds" "$detail"
+}
+
+echo "own checks on $CHECK_DB and $SCAN_NETLIST"
+run_check power_up         '^POWER-UP PASS$'               tests/power_up/run.sh
+run_check slvt_share       '^PASS  slvt_share '            $openroad tests/flow/slvt_share.tcl
+run_check check_floorplan  '^check_floorplan: all passed$' $openroad tests/flow/check_floorplan.tcl
+run_check accumulate_slack '^PASS  accumulate_slack '      $openroad tests/flow/accumulate_slack.tcl
+run_check scan_flush       '^SCAN FLUSH PASS$'             tests/flow/scan_flush.sh
+
+echo "logs in $logs"
+echo "own_checks: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
