@@ -25,7 +25,7 @@ DONT_USE   := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 export FLOW_HOME BUILD_DIR SDC_FILE
 
-.PHONY: all synth floorplan scan pdn global_place place report cts scan_hold global_route detail_route route final \
+.PHONY: all synth floorplan scan pdn global_place place report cts scan_hold global_route detail_route route eco final \
         signoff ci ci-model ci-function ci-flow ci-early check-floorplan \
         check-slvt bench clean
 
@@ -135,8 +135,16 @@ FINAL_LEFS   := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                 $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 FINAL_GDS    := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-final: route
-	$(call stage,final,$(BUILD_DIR)/5_route.inputs.sha flow/scripts/final.tcl \
+# The last setup misses are mended on the routed database, on parasitics
+# extracted from it in a session of their own.
+eco: route
+	$(call stage,5_eco,$(BUILD_DIR)/5_route.inputs.sha flow/scripts/eco_extract.tcl \
+	  flow/scripts/eco.tcl flow/scripts/corners.tcl $(SDC_FILE),\
+	  $(TIMED) $(OPENROAD_LATE) flow/scripts/eco_extract.tcl && \
+	  $(TIMED) $(OPENROAD_LATE) flow/scripts/eco.tcl, $(LATE_THREADS))
+
+final: eco
+	$(call stage,final,$(BUILD_DIR)/5_eco.inputs.sha flow/scripts/final.tcl flow/scripts/gds_picture.py \
 	  flow/scripts/report.tcl flow/scripts/corners.tcl constraints/agadir_cpm_func.sdc \
 	  constraints/agadir_cpm_shift.sdc,\
 	  $(TIMED) $(OPENROAD_LATE) flow/scripts/final.tcl && \
@@ -147,6 +155,9 @@ final: route
 	    -rd in_def=$(BUILD_DIR)/final.def -rd in_files="$(FINAL_GDS)" -rd seal_file= \
 	    -rd out_file=$(BUILD_DIR)/final.gds -rd tech_file=$(BUILD_DIR)/final.lyt \
 	    -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py && \
+	  QT_QPA_PLATFORM=offscreen klayout -zz -r flow/scripts/gds_picture.py \
+	    -rd gds=$(BUILD_DIR)/final.gds -rd lyp=$(PLATFORM_DIR)/KLayout/asap7.lyp \
+	    -rd out=$(BUILD_DIR)/reports/final_gds.png && \
 	  for mode in func shift; do \
 	    REPORT_STAGE=final REPORT_MODE=$$mode QT_QPA_PLATFORM=offscreen \
 	      $(TIMED) $(OPENROAD_LATE) flow/scripts/report.tcl || exit 1; \

@@ -485,6 +485,12 @@ is the exact 1.6:1 rectangle (width by height) and the core lies inside it
 with an equal margin on every side. The eight macros take 5,618 um2
 (16.72 x 42.00 um each).
 
+At ``LANES`` = 3 the scanned netlist gave a die of 237.600 x 148.500 um and a
+core of 233.280 x 144.180 um, 55.82% used at the floorplan. The RTL is frozen
+at commit 17ea2e9, the one that this outline and the first routed pass were
+built from. A later RTL change needs a reason from a report, a review finding
+or a failing test.
+
 Placement
 ---------
 

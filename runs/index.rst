@@ -8,11 +8,12 @@ Run table
 =========
 
 Every implementation run is listed below. Timing is at the slow corner
-(SS, 0.63 V, 100 C) with 5% derates and the SDC's uncertainty, on ideal
-clocks, since no run has yet built a clock tree. Hold, DRC and routing are not
-measured before the clock tree and routing stages. Cell counts include the
-ABC buffers at synthesis and exclude taps and fill after placement; areas
-include the eight macros.
+(SS, 0.63 V, 100 C) for setup and at the fast corner (FF) for hold, with 5%
+derates and the SDC's uncertainty. Runs 1 to 6 use ideal clocks, runs 7 and 8
+propagated clocks on estimated wires, and runs 9 and later extracted wires.
+Cell counts include the ABC buffers at synthesis and exclude taps and fill
+from placement on; areas include the eight macros. DRC is the router's count
+up to run 9 and the kit deck's from run 10.
 
 ===  ======================================  ===========  ========  ==========  =====  ========  =====  ==========  ==================
 Run  Design                                  Stage        WNS (ps)  TNS (ps)    Hold   Overflow  DRC    Area (um2)  Cells
@@ -23,12 +24,19 @@ Run  Design                                  Stage        WNS (ps)  TNS (ps)    
 4    refit alone, one FMA against four       synthesis    +163.4    n/m         n/m    n/m       n/m    2,177       16,819 (was 45,250)
 5    LANES 3 and 4, one-FMA refit            synthesis    n/m       n/m         n/m    n/m       n/m    17,812      97,985 (104,607 at 4)
 6    LANES 3, one-FMA refit                  placement    -4.4      -5.2        n/m    0         n/m    18,841      95,527
+7    clock trees, shift-mode hold repair     clock tree   +11.7     0.0         +1.5   n/m       n/m    n/m         103,679
+8    global and detailed route               route        +4.9      0.0         +5.0   0         0      n/m         103,889
+9    detailed route again, fill, final views final        -1.4      -1.6        -12.5  0         0      19,602      103,889
+10   sign-off of run 9                       sign-off     -1.4      -1.6        -12.5  n/m       60     19,602      103,889
 ===  ======================================  ===========  ========  ==========  =====  ========  =====  ==========  ==================
 
 "n/m" marks a figure that the run did not measure. The overflow column is the
-global router's estimate on the placed database. Runs 1 and 2 give the
-worst slack that synthesis reports on ideal wires; run 4 is the unit alone
-with a 300 ps input budget.
+global router's, on the placed database up to run 6 and on the routed one
+after. Runs 1 and 2 give the worst slack that synthesis reports on ideal
+wires; run 4 is the unit alone with a 300 ps input budget. Run 8 gives the
+timing after repair on global-route wires, and stopped at fill after a clean
+detailed route. Runs 7 to 10 come from one build of commit 17ea2e9's RTL with
+the flow of commits 43ededd and e4071bf.
 
 Records
 =======
@@ -39,6 +47,15 @@ The runs that decided something have a record each.
 * r02_refit_fma.rst: runs 3 and 4, the refit moved onto one FMA.
 * r03_lane_count.rst: run 5, the lane count set to 3.
 * r04_placement.rst: run 6, placement within the target.
+* r05_own_checks.rst: the project's own checks, and each seen to fail.
+* r06_clock_trees.rst: run 7, clock trees and the shift-mode hold stage.
+* r07_routing.rst: runs 8 and 9, routing, the fill failure and the final
+  views.
+* r08_signoff.rst: run 10, the first sign-off.
 
 The layout picture of run 6 is placed.png, and placed_*.txt hold excerpts of
-its reports.
+its reports. The routed picture of run 9, drawn from its GDS with the metal
+layers only, is routed.png. From sign-off run 10, signoff_worst_paths.txt
+gives the worst path of each mode, corner and check, signoff_setup_path.txt
+and signoff_hold_path.txt the worst setup path at SS and hold path at FF in
+full, and signoff.csv the figures that the run recorded.

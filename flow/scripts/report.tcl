@@ -81,6 +81,7 @@ foreach inst [$block getInsts] {
     set macro_area [expr {$macro_area + $area}]
     continue
   }
+  if {[string match FILLER* [$master getName]]} continue
   set cell_area [expr {$cell_area + $area}]
   if {[string match TAPCELL* [$master getName]]} continue
   incr cells
@@ -97,7 +98,7 @@ if {$routed} {
   puts $summary [format "%-28s %12s" "mode" $mode]
   foreach corner {slow fast} {
     foreach {check delay} {setup max hold min} {
-      set path [lindex [find_timing_paths -path_delay $delay -scenes $corner] 0]
+      set path [lindex [find_timing_paths -path_delay $delay -scenes $corner -sort_by_slack] 0]
       puts $summary [format "%-28s %12.1f" "$check WNS, $corner (ps)" [get_property $path slack]]
     }
   }

@@ -1,0 +1,120 @@
+# ----------------------------------------------------------------------------
+# eco.tcl
+# Setup swaps and hold buffers on the routed database
+# ----------------------------------------------------------------------------
+
+set build_dir $::env(BUILD_DIR)
+set out_db    [expr {[info exists ::env(ECO_OUT)] ? $::env(ECO_OUT) : "$build_dir/5_eco.odb"}]
+read_db $build_dir/5_eco_in.odb
+source [file dirname [info script]]/corners.tcl
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+
+# Parasitics extracted from the same database by eco_extract.tcl
+read_spef -corner slow $build_dir/5_eco_in.spef
+read_spef -corner fast $build_dir/5_eco_in.spef
+
+report_worst_slack -max
+report_worst_slack -min
+
+# ----------------------------------------------------------------------------
+# Swaps
+# ----------------------------------------------------------------------------
+
+# The last setup misses are mended by moving the logic cells of each failing
+# path to SLVT. A flavour has the same footprint and pins as the others, so
+# the routing stays as it is and the extracted wires stay valid.
+set margin 2.0
+set swapped {}
+for {set round 0} {$round < 40} {incr round} {
+  set path [lindex [find_timing_paths -path_delay max -scenes slow -sort_by_slack \
+    -group_path_count 1] 0]
+  set slack [get_property $path slack]
+  if {$slack >= $margin} break
+
+  set changed 0
+  foreach point [get_property $path points] {
+    set pin  [get_property $point pin]
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem]} continue
+    if {[regexp {^(SDF|DFF|ICG|BUF.*_clk)} $master]} continue
+    if {[lsearch -exact $swapped [$inst getName]] >= 0} continue
+    replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */${stem}SL] 0]
+    lappend swapped [$inst getName]
+    incr changed
+  }
+  utl::report [format "eco: round %d, slack %.1f ps, %d cells to SLVT" $round $slack $changed]
+  if {!$changed} break
+}
+
+# ----------------------------------------------------------------------------
+# Slew and hold buffers
+# ----------------------------------------------------------------------------
+
+# Routed wires came out faster than the global route's estimate, and scan
+# inputs and a few data pins missed hold at the fast corner. Buffers go in
+# on the routed database, and only the nets of new or moved cells are
+# routed again.
+set block [ord::get_db_block]
+set fillers {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[string match FILLER* [$master getName]]} { lappend fillers [$master getName] }
+}
+set fillers [lsort -unique $fillers]
+remove_fillers
+
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+global_route -start_incremental
+
+# Sign-off found ten Kalman pins over the slew limit on extracted wires.
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -hold -hold_margin 5 -max_buffer_percent 2 -max_utilization 75
+detailed_placement
+check_placement
+
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    dict set touched [$net getName] $net
+  }
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+utl::report "eco: [dict size $touched] nets to route again"
+global_route -end_incremental
+
+detailed_route -output_drc $build_dir/reports/5_eco_drc.rpt -verbose 1
+
+filler_placement $fillers
+check_placement
+global_connect
+
+set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold  [sta::time_sta_ui [sta::worst_slack_cmd min]]
+utl::report [format "eco: %d cells swapped, setup WNS %.1f ps, hold WNS %.1f ps" \
+  [llength $swapped] $setup $hold]
+set block [ord::get_db_block]
+foreach name $swapped {
+  set master [[[$block findInst $name] getMaster] getName]
+  utl::report "eco: $name to $master"
+}
+# The estimate covers the new nets only until extraction, so a miss left
+# here is reported and judged on the final views.
+if {$setup < 0 || $hold < 0} {
+  utl::warn FLW 601 "timing missed after the ECO on estimated new wires"
+}
+
+write_db $out_db
