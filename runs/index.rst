@@ -28,6 +28,7 @@ Run  Design                                  Stage        WNS (ps)  TNS (ps)    
 8    global and detailed route               route        +4.9      0.0         +5.0   0         0      n/m         103,889
 9    detailed route again, fill, final views final        -1.4      -1.6        -12.5  0         0      19,602      103,889
 10   sign-off of run 9                       sign-off     -1.4      -1.6        -12.5  n/m       60     19,602      103,889
+11   ECO, final views and their sign-off     sign-off     +9.2      0.0         +0.2   n/m       60     19,642      104,438
 ===  ======================================  ===========  ========  ==========  =====  ========  =====  ==========  ==================
 
 "n/m" marks a figure that the run did not measure. The overflow column is the
@@ -36,7 +37,8 @@ after. Runs 1 and 2 give the worst slack that synthesis reports on ideal
 wires; run 4 is the unit alone with a 300 ps input budget. Run 8 gives the
 timing after repair on global-route wires, and stopped at fill after a clean
 detailed route. Runs 7 to 10 come from one build of commit 17ea2e9's RTL with
-the flow of commits 43ededd and e4071bf.
+the flow of commits 43ededd and e4071bf; run 11 adds the ECO stage of
+commit c48a999 to the same build.
 
 Records
 =======
@@ -51,11 +53,12 @@ The runs that decided something have a record each.
 * r06_clock_trees.rst: run 7, clock trees and the shift-mode hold stage.
 * r07_routing.rst: runs 8 and 9, routing, the fill failure and the final
   views.
-* r08_signoff.rst: run 10, the first sign-off.
+* r08_signoff.rst: runs 10 and 11, the first sign-off, the ECO and the
+  sign-off of its views.
 
 The layout picture of run 6 is placed.png, and placed_*.txt hold excerpts of
-its reports. The routed picture of run 9, drawn from its GDS with the metal
-layers only, is routed.png. From sign-off run 10, signoff_worst_paths.txt
+its reports. The routed picture of run 11, drawn from its GDS with the metal
+layers only, is routed.png. From sign-off run 11, signoff_worst_paths.txt
 gives the worst path of each mode, corner and check, signoff_setup_path.txt
 and signoff_hold_path.txt the worst setup path at SS and hold path at FF in
 full, and signoff.csv the figures that the run recorded.

@@ -65,11 +65,13 @@ accumulate group (ps)       n/m           +245.9
 
 Two setup endpoints miss in the refit's operand registers
 (``engine/refit/operand_a[30]`` at -1.4 ps, ``operand_c[10]`` at -0.2 ps).
-Twenty hold endpoints miss at the fast corner, nineteen of them scan inputs
-of registers on gated branches and one data pin
-(``engine/update/gain_q_pass[55]``, -12.4 ps). The routed wires are shorter
-in delay than the global router's estimate, which the hold margin of 5 ps
-did not cover. The ECO stage of run record 8 mends both.
+Sign-off run 10 counts 176 hold endpoints under zero at the fast corner.
+Of the twenty worst in the ``clk`` group of the final report, eighteen are
+scan inputs and two data pins (``engine/update/gain_q_pass[55]`` at
+-12.4 ps and ``gain_q_pass[48]``). The routed wires are faster than the
+global router's estimate, which the hold margin of 5 ps did not cover. The
+ECO stage that follows (``flow/scripts/eco.tcl``) is aimed at both kinds of
+miss.
 
 Timing figures use the SRAM's typical view derated by 10%, so the SRAM
 paths are estimates.

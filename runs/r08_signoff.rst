@@ -1,6 +1,6 @@
-==================================
-Run record 8: the first sign-off
-==================================
+=====================================
+Run record 8: sign-off and the ECO
+=====================================
 
 Run 10 ran ``make signoff SIGNOFF_ARGS=--record`` on the final views of run 9
 (commit e4071bf, with the SPEF name fix that now stands in
@@ -68,4 +68,51 @@ Open
 
 Mutants stay at 25 of 30, as listed in signoff/pending.
 
-Not run: a sign-off of the views after the ECO stage.
+ECO
+===
+
+The new stage ``eco.tcl`` works on the routed database of run 9, with
+parasitics that ``eco_extract.tcl`` extracts in a session of its own, since
+extraction drops the router's patches from the database it runs in. It first
+moves the logic cells of each failing setup path to SLVT, which keeps every
+footprint and wire. Three rounds swapped 42 cells in the refit and took the
+worst setup slack from -1.4 to +8.8 ps. It then takes the fill out and, with
+incremental global routing, repairs slew and hold::
+
+    [INFO RSZ-0038] Inserted 2 buffers in 1 nets.
+    [INFO RSZ-0046] Found 616 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 547 hold buffers.
+    eco: 2078 nets to route again
+
+Detailed routing of the touched nets took 29 minutes and ended with no
+violation. The first try of this run was killed by the kernel at 35 GB while
+sign-off run 10 ran beside it, so the stage now runs alone.
+
+Sign-off run 11 (``make signoff SIGNOFF_ARGS=--record``) on the new views,
+with the same pending rows, renewed runs/signoff.csv and gave::
+
+    SIGNOFF FAIL agadir_cpm (not signed off): 23 passed; failed: slack,
+    electrical; open: mutants, ir, drc
+
+Slack and electrical failed only because their pending rows no longer
+covered a miss; both rows were then removed. The table compares the runs.
+
+==========================  ==========  ==========
+Figure                      Run 10      Run 11
+==========================  ==========  ==========
+setup WNS, func SS (ps)     -1.4        +9.2
+hold WNS, func FF (ps)      -12.5       +0.2
+hold WNS, shift FF (ps)     -12.5       +0.2
+slew misses at SS           10          0
+cells (no taps or fill)     103,889     104,438
+SLVT share                  0.60%       0.63%
+static IR drop, VDD         14.7%       14.7%
+DRC markers                 60          60
+power at TT (mW)            58.5        58.5
+==========================  ==========  ==========
+
+The worst hold path now ends on an SRAM data pin
+(``ingest/ing_wdata[44]`` to ``bank/g_macro[0].sram/macro``), whose figure
+rests on the SRAM's abstract view and is an estimate. All five own checks
+pass again (accumulate +245.8 ps). IR drop and DRC are unchanged, since the
+grid is unchanged.

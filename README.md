@@ -12,9 +12,10 @@ ASAP7 at 983.04 MHz with eight 256x64 SRAMs (`fakeram_256x64`).
 ![Routed layout](runs/routed.png)
 
 The block is **not signed off**. It has been taken from RTL to GDS and through
-the whole sign-off run (runs/r08_signoff.rst). That run fails on static IR
-drop, on two DRC rules in the power grid, and on the mutant score; the open
-items below list each with its figure.
+the whole sign-off run, with an ECO on the routed database (runs/r08_signoff.rst).
+Timing, slew, routing, LVS and the function checks pass; static IR drop, two
+DRC rules in the power grid and the mutant score remain open, each listed
+below with its figure.
 
 ## RTL freeze and outline
 
@@ -33,23 +34,23 @@ inputs. Figures from the sign-off run are the `signoff` command's own.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Function | every word bit-exact with the reference model | 12 of 12 testbench runs pass on the RTL, and on the synthesized and final netlists (gatesim, 24 of 24) | sign-off run 10, e4071bf |
-| Throughput | at most 4 x (16,384/LANES + 1,600) = 28,245 cycles per station at 3 lanes | 24,527 cycles | sign-off run 10 (goals), e4071bf |
-| Compute clock, setup | 983.04 MHz at SS with OCV, no negative slack | -1.4 ps (2 endpoints in the refit) | sign-off run 10, e4071bf |
-| Hold, both modes | no negative slack at SS and FF | -12.5 ps at FF (176 endpoints, mostly scan inputs) | sign-off run 10, e4071bf |
-| Accumulate path group | no negative slack at SS with OCV, routed | +245.9 ps | own check, run 10, e4071bf |
-| Control clock | 245.76 MHz | met; worst `ctrl_clk` path +1,638 ps at SS | run 9 final report, e4071bf |
-| Slew, capacitance, fanout | within Liberty's limits | 10 pins at 0.326 ns against 0.32 ns at SS | sign-off run 10, e4071bf |
-| Static IR drop | within 3% per rail, SRAMs at 3 mW | 14.7% on VDD, 13.8% on VSS | sign-off run 10, e4071bf |
-| DRC | none | 50 M6.W.2 and 10 V7.M7.EN.1 markers, all in the power grid | sign-off run 10, e4071bf |
-| Routing, LVS, equivalence | clean | clean (router 0 violations; LVS by tracing, see below) | sign-off run 10, e4071bf |
+| Function | every word bit-exact with the reference model | 12 of 12 testbench runs pass on the RTL, and on the synthesized and final netlists (gatesim, 24 of 24) | sign-off run 11, c48a999 |
+| Throughput | at most 4 x (16,384/LANES + 1,600) = 28,245 cycles per station at 3 lanes | 24,527 cycles | sign-off run 11 (goals), c48a999 |
+| Compute clock, setup | 983.04 MHz at SS with OCV, no negative slack | +9.2 ps (-1.4 ps before the ECO, run 10) | sign-off run 11, c48a999 |
+| Hold, both modes | no negative slack at SS and FF | +0.2 ps at FF in both modes, on an SRAM data pin (*estimate*) | sign-off run 11, c48a999 |
+| Accumulate path group | no negative slack at SS with OCV, routed | +245.8 ps | own check, run 11, c48a999 |
+| Control clock | 245.76 MHz | met; worst `ctrl_clk` path +1,638 ps at SS | run 11 final report, c48a999 |
+| Slew, capacitance, fanout | within Liberty's limits | met; worst slew 0.283 ns against 0.32 ns at SS | sign-off run 11, c48a999 |
+| Static IR drop | within 3% per rail, SRAMs at 3 mW | 14.7% on VDD, 13.8% on VSS (pending) | sign-off run 11, c48a999 |
+| DRC | none | 50 M6.W.2 and 10 V7.M7.EN.1 markers, all in the power grid (pending) | sign-off run 11, c48a999 |
+| Routing, LVS, equivalence | clean | clean (router 0 violations; LVS by tracing, see below) | sign-off run 11, c48a999 |
 | Outline | 1.6:1 at 56% starting utilization | 237.600 x 148.500 um, 55.82% at floorplan | run 6, 8c82783 |
-| SLVT share | at most 28% of cells | 0.60% (619 of 103,889 cells) | own check, run 10, e4071bf |
-| Power | reported | 58.5 mW at TT on the sustained workload, 46.2 mW of it in the SRAMs (*estimate*) | sign-off run 10, e4071bf |
-| Cells | about 51,000 placed (estimate) | 97,977 at synthesis, 103,889 routed without fill, at LANES = 3 | sign-off run 10, e4071bf |
-| Coverage | 90% of lines and of branches | 92.0% of lines, 93.4% of branches | sign-off run 10, e4071bf |
-| Mutants | 85% of 30, and 70% of 20 in control | 25 of 30 (83%, pending); 16 of 20 in control (80%) | sign-off run 10, e4071bf |
-| Scan | eight chains, each flushes | 1,214 and 7 x 1,486 flops, all eight flush | own check, run 10, e4071bf |
+| SLVT share | at most 28% of cells | 0.63% (661 of 104,438 cells) | own check, run 11, c48a999 |
+| Power | reported | 58.5 mW at TT on the sustained workload, 46.2 mW of it in the SRAMs (*estimate*) | sign-off run 11, c48a999 |
+| Cells | about 51,000 placed (estimate) | 97,977 at synthesis, 104,438 routed without taps or fill, at LANES = 3 | sign-off run 11, c48a999 |
+| Coverage | 90% of lines and of branches | 92.0% of lines, 93.4% of branches | sign-off run 11, c48a999 |
+| Mutants | 85% of 30, and 70% of 20 in control | 25 of 30 (83%, pending); 16 of 20 in control (80%) | sign-off run 11, c48a999 |
+| Scan | eight chains, each flushes | 1,214 and 7 x 1,486 flops, all eight flush | own check, run 11, c48a999 |
 
 `LANES` is 3 (runs/r03_lane_count.rst): the design is about twice the
 estimated cell count at any lane count, and three lanes come nearest.
@@ -70,10 +71,9 @@ Each stands in signoff/pending with its figure.
 - DRC in the power grid. The stacked vias from M5 to M8 land pads of the M8
   strap's width on M6 and M7, wider than M6.W.2 allows and without the
   enclosure that V7.M7.EN.1 wants.
-- Setup, hold and slew on the routed database of run 9. The ECO stage
-  (`flow/scripts/eco.tcl`) swaps the failing setup paths to SLVT and adds
-  slew and hold buffers with incremental routing; its views have not yet
-  been signed off.
+- The hold margin is thin: +0.2 ps at FF on an SRAM data pin, whose timing
+  rests on the abstract SRAM view. The ECO stage (`flow/scripts/eco.tcl`)
+  repaired with a 5 ps margin on estimated wires for the new nets.
 - Mutants: 25 of 30 caught. The five survivors change no port (two
   clock-gate enables, a reciprocal seed bit that Newton steps erase, an
   unreachable seed branch, a CORDIC table bit that is 0 modulo 2^20).
