@@ -172,7 +172,7 @@ they fix, and an idle engine is taken to have started an occasion within
 1,000 cycles of its first station.
 
 Every testbench run also passes on the synthesized and the final netlist
-(sign-off run 10, gatesim), which DR-1 names for the SRAM model at gate
-level. The misses of the first routed pass (hold, static IR drop and DRC in
-the power grid) are implementation items, listed in signoff/pending and
-runs/r08_signoff.rst.
+(sign-off runs 10 and 11, gatesim), which DR-1 names for the SRAM model at
+gate level. The misses that remain after the first routed pass and its ECO
+(static IR drop and DRC in the power grid) are implementation items, listed
+in signoff/pending and runs/r08_signoff.rst.
