@@ -29,6 +29,7 @@ Run  Design                                  Stage        WNS (ps)  TNS (ps)    
 9    detailed route again, fill, final views final        -1.4      -1.6        -12.5  0         0      19,602      103,889
 10   sign-off of run 9                       sign-off     -1.4      -1.6        -12.5  n/m       60     19,602      103,889
 11   ECO, final views and their sign-off     sign-off     +9.2      0.0         +0.2   n/m       60     19,642      104,438
+12   sign-off of run 11 again, rows fixed    sign-off     +9.2      0.0         +0.2   n/m       60     19,642      104,438
 ===  ======================================  ===========  ========  ==========  =====  ========  =====  ==========  ==================
 
 "n/m" marks a figure that the run did not measure. The overflow column is the
@@ -53,8 +54,8 @@ The runs that decided something have a record each.
 * r06_clock_trees.rst: run 7, clock trees and the shift-mode hold stage.
 * r07_routing.rst: runs 8 and 9, routing, the fill failure and the final
   views.
-* r08_signoff.rst: runs 10 and 11, the first sign-off, the ECO and the
-  sign-off of its views.
+* r08_signoff.rst: runs 10 to 12, the first sign-off, the ECO and the
+  sign-offs of its views.
 
 The layout picture of run 6 is placed.png, and placed_*.txt hold excerpts of
 its reports. The routed picture of run 11, drawn from its GDS with the metal

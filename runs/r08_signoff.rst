@@ -116,3 +116,11 @@ The worst hold path now ends on an SRAM data pin
 rests on the SRAM's abstract view and is an estimate. All five own checks
 pass again (accumulate +245.8 ps). IR drop and DRC are unchanged, since the
 grid is unchanged.
+
+Run 12 repeated ``make signoff`` on the same views, without ``--record``,
+after the two rows had gone. Every stage reported its inputs unchanged, and
+the figures matched runs/signoff.csv::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF OPEN agadir_cpm (not signed off): 26 passed; open: mutants, ir,
+    drc; not applicable: frozen, antenna, rebuilt, levels, faults

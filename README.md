@@ -13,7 +13,8 @@ ASAP7 at 983.04 MHz with eight 256x64 SRAMs (`fakeram_256x64`).
 
 The block is **not signed off**. It has been taken from RTL to GDS and through
 the whole sign-off run, with an ECO on the routed database (runs/r08_signoff.rst).
-Timing, slew, routing, LVS and the function checks pass; static IR drop, two
+The latest run (run 12) ends in SIGNOFF OPEN: 26 checks pass, timing, slew,
+routing, LVS and the function checks among them, and static IR drop, two
 DRC rules in the power grid and the mutant score remain open, each listed
 below with its figure.
 
