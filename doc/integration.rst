@@ -7,82 +7,421 @@ Agadir-CPM integration notes
 Block
 =====
 
-Agadir-CPM is delivered as one flat hard block, ``agadir_cpm``, for ASAP7.
-The modem carries one instance. Its ports, registers and transfer rules are
-given in *Agadir-CPM interface* (doc/interface.rst), and its function in
-*Agadir-CPM carrier-phase measurement* (doc/spec.rst). The block is not yet
-signed off; the figures below are those of the latest placement and are
-marked as estimates where they rest on the abstract SRAM model.
+Agadir-CPM is delivered as one flat hard block, ``agadir_cpm``, on ASAP7.
+The modem carries one instance. It contains eight ``fakeram_256x64`` SRAM
+macros and about 104,000 standard cells, and it runs from a 983.04 MHz compute
+clock and a 245.76 MHz control clock. Its ports, registers and transfer rules
+are given in *Agadir-CPM interface* (doc/interface.rst), and its function in
+*Agadir-CPM carrier-phase measurement* (doc/spec.rst).
 
-Outline and pins
-================
+The block is not signed off. The figures below come from the final database
+of run 11 (``build/agadir_cpm/final.odb`` and the views written with it) and
+from sign-off run 12, which checked those views (runs/index.rst). Each table
+names its run. Figures that rest on the abstract SRAM model are marked as
+estimates, because the model's timing view is typical only and its power is
+a placeholder.
 
-The outline is the exact 1.6:1 rectangle that the scanned netlist gives at
-56% starting utilization. The current figures are listed below.
+The next implementation pass changes the power grid (denser M5 and M6 mesh,
+M7 straps, denser M8 and M9 straps) and the order of the scan chains. The
+tables marked *refresh* hold the figures that it will change. Each carries a
+comment in the source that names the script or report it comes from.
 
-=======================  ===========================
-Item                     Value
-=======================  ===========================
-die                      237.600 x 148.500 um
-core                     233.280 x 144.180 um
-signal routing layers    M2 to M7
-supply layers            M8 and M9, pins on M9
-=======================  ===========================
+Physical view
+=============
 
-The pins are placed by edge, as listed below. The streams face their
-neighbours: the PRS front end abuts the west edge, and the measurements leave
-east towards the positioning DSP.
+Outline
+-------
 
-=====================================================  ======
-Ports                                                  Edge
-=====================================================  ======
-``chan_valid``, ``chan_ready``, ``chan_data``          west
-``meas_valid``, ``meas_ready``, ``meas_data``          east
-``reg_*``, ``clk``, ``ctrl_clk``, ``rst_n``,           south
-``ctrl_rst_n``, ``scan_*``
-=====================================================  ======
+The die is the exact 1.6:1 rectangle that the scanned netlist gives at 56%
+starting utilization (55.82% at the floorplan of run 6). The table below was
+written by ``flow/scripts/pin_table.tcl`` from the final database of run 11.
 
-Clocks and resets
-=================
+.. Written by flow/scripts/pin_table.tcl from build/agadir_cpm/final.odb (run 11).
+   The four tables of this script are refreshed from its output, written by
+   BUILD_DIR=build/agadir_cpm PIN_DB=final.odb PIN_TABLE=build/integration/pin_table.rst
+   openroad -no_init -exit flow/scripts/pin_table.tcl
 
-``clk`` (983.04 MHz) and ``ctrl_clk`` (245.76 MHz) are asynchronous, and both
-must run during reset. Each reset input is asynchronous, active low, and must
-be held low for at least 8 ``ctrl_clk`` cycles. The block synchronizes each
-reset in its own domain, so the two resets need no sequencing.
+========  ======================================
+Item      Value
+========  ======================================
+die       237.600 x 148.500 um, origin at (0, 0)
+core      233.280 x 144.180 um at (2.160, 2.160)
+die area  35283.6 um2
+macros    8, fakeram_256x64
+========  ======================================
+
+Signals route on M2 to M7, and the power grid takes M1, M2, M5, M6, M8 and M9.
+The kit has only V9 and the Pad layer above M9. Until the abstract LEF
+exists (section 8), the whole outline should be taken as blocked on M1 to M9.
+
+Signal pins
+-----------
+
+Every signal pin is a 0.084 um stub on the die edge, on M4 on the west and
+east edges and on M5 on the south edge. The north edge has no pins. Positions
+are pin centres along the edge, x from the south-west corner for the south
+edge and y for the others. Bits of a bus are listed as one row when they stand
+at an even pitch in bit order, bit 0 at the first position. The table below
+was written by ``flow/scripts/pin_table.tcl`` from the final database of
+run 11 (*refresh*).
+
+.. Written by flow/scripts/pin_table.tcl from build/agadir_cpm/final.odb (run 11).
+
+===================  ===  =====  =====  =============  ====================  ==========
+Port                 Dir  Side   Layer  Shape (um)     Position (um)         Pitch (um)
+===================  ===  =====  =====  =============  ====================  ==========
+``chan_data[47:0]``  in   west   M4     0.084 x 0.024  y 67.836 to 72.348    0.096
+``chan_ready``       out  west   M4     0.084 x 0.024  y 72.444
+``chan_valid``       in   west   M4     0.084 x 0.024  y 72.540
+``meas_data[63:0]``  out  east   M4     0.084 x 0.024  y 76.188 to 82.236    0.096
+``meas_ready``       in   east   M4     0.084 x 0.024  y 82.332
+``meas_valid``       out  east   M4     0.084 x 0.024  y 82.428
+``scan_in[1]``       in   south  M5     0.024 x 0.084  x 4.188
+``scan_out[1]``      out  south  M5     0.024 x 0.084  x 33.468
+``scan_in[2]``       in   south  M5     0.024 x 0.084  x 37.500
+``scan_out[2]``      out  south  M5     0.024 x 0.084  x 66.780
+``scan_in[3]``       in   south  M5     0.024 x 0.084  x 70.812
+``scan_out[3]``      out  south  M5     0.024 x 0.084  x 100.092
+``scan_in[4]``       in   south  M5     0.024 x 0.084  x 104.220
+``clk``              in   south  M5     0.024 x 0.084  x 115.836
+``rst_n``            in   south  M5     0.024 x 0.084  x 118.716
+``scan_out[4]``      out  south  M5     0.024 x 0.084  x 118.812
+``ctrl_rst_n``       in   south  M5     0.024 x 0.084  x 128.892
+``ctrl_clk``         in   south  M5     0.024 x 0.084  x 128.988
+``reg_ack``          out  south  M5     0.024 x 0.084  x 129.084
+``reg_addr[11:0]``   in   south  M5     0.024 x 0.084  x 129.180 to 130.236  0.096
+``reg_irq``          out  south  M5     0.024 x 0.084  x 130.332
+``reg_rdata[31:0]``  out  south  M5     0.024 x 0.084  x 130.428 to 133.404  0.096
+``reg_req``          in   south  M5     0.024 x 0.084  x 133.500
+``reg_wdata[31:0]``  in   south  M5     0.024 x 0.084  x 133.596 to 136.572  0.096
+``reg_write``        in   south  M5     0.024 x 0.084  x 136.668
+``scan_out[0]``      out  south  M5     0.024 x 0.084  x 136.764
+``scan_en``          in   south  M5     0.024 x 0.084  x 136.860
+``scan_in[0]``       in   south  M5     0.024 x 0.084  x 136.956
+``scan_out[5]``      out  south  M5     0.024 x 0.084  x 137.532
+``scan_in[5]``       in   south  M5     0.024 x 0.084  x 137.628
+``scan_out[6]``      out  south  M5     0.024 x 0.084  x 170.844
+``scan_in[6]``       in   south  M5     0.024 x 0.084  x 170.940
+``scan_out[7]``      out  south  M5     0.024 x 0.084  x 204.156
+``scan_in[7]``       in   south  M5     0.024 x 0.084  x 204.252
+===================  ===  =====  =====  =============  ====================  ==========
+
+The channel stream faces the PRS front end, which abuts the west edge, and
+the measurement stream faces the positioning DSP to the east. Each scan pair
+stands under the strip of the die that its chain covers, apart from chain 0,
+which sits beside the register port.
+
+Supply pins and power grid
+--------------------------
+
+The supply pins are the M9 straps of the block's grid. They run the full
+core height, VDD and VSS interleaved 3.2 um apart. The tables below were
+written by ``flow/scripts/pin_table.tcl`` from the final database of run 11
+(*refresh*). The first gives the pins.
+
+.. Written by flow/scripts/pin_table.tcl from build/agadir_cpm/final.odb (run 11).
+
+===  =====  ===  ======  ==========  ===========  =============  ==========
+Net  Layer  Dir  Straps  Width (um)  Length (um)  First at (um)  Pitch (um)
+===  =====  ===  ======  ==========  ===========  =============  ==========
+VDD  M9     V    11      1.600       144.198      x 9.360        21.600
+VSS  M9     V    11      1.600       144.198      x 6.160        21.600
+===  =====  ===  ======  ==========  ===========  =============  ==========
+
+The second lists the stripes of each layer on VDD. VSS has the same stripes,
+offset, and each pitch is between stripes of one net. A stripe over the
+macros lies within 3 um of a macro outline, where the macro grid picks up the
+SRAM's M4 supply pins.
+
+.. Written by flow/scripts/pin_table.tcl from build/agadir_cpm/final.odb (run 11).
+
+=====  ===  ==========  ==========  ===========
+Layer  Dir  Width (um)  Pitch (um)  Where
+=====  ===  ==========  ==========  ===========
+M1     H    0.018       0.540       core
+M2     H    0.018       0.540       core
+M5     V    0.120       10.800      core
+M5     V    0.120       2.160       over macros
+M6     H    0.288       10.800      core
+M8     H    1.600       21.600      core
+M9     V    1.600       21.600      core
+=====  ===  ==========  ==========  ===========
+
+The supply is 0.7 V. The specification allows a static drop of 3% per rail,
+21 mV, from the block's M9 pins to any cell or macro pin, with each SRAM
+taken at 3 mW. The drop in the chip's own grid up to those pins comes on top
+of it, so the chip's IR budget must leave the block its 21 mV. The table
+below gives the drop that sign-off run 12 measured with ideal supplies on the
+eleven M9 straps of each net (*refresh*). It rests on the SRAM model's power
+and is an estimate.
+
+.. From build/signoff/agadir_cpm/report.json (sign-off run 12), check ir.
+
+=====  ===========  =======  ==================================
+Rail   Budget       Drop     Worst at
+=====  ===========  =======  ==================================
+VDD    3% (21 mV)   14.73%   103.1 mV, ``bank/g_macro[0].sram``
+VSS    3% (21 mV)   13.83%   96.8 mV, ``bank/g_macro[4].sram``
+=====  ===========  =======  ==================================
+
+Both rails are over the budget (section 8).
+
+Floorplan
+---------
+
+The picture below shows the final database of run 11. It was drawn by
+``flow/scripts/floorplan_picture.py``, which colours every standard cell by
+the top-level prefix of its instance name and lays the M5, M6, M8 and M9
+supply stripes over the cells.
+
+.. image:: ../runs/floorplan.png
+   :width: 100%
+
+The macros stand in two rows of four in the west half, with their pin edges
+facing a shared channel. The centre band between the rows holds ingest, at
+the ``chan_`` pins, and the residual updater. The lane bank lies east of the
+north row, the peak picker and the refit unit in the middle of the die, and
+CORDIC north-east of the refit unit. The Kalman unit takes the east part,
+with the output queue at the ``meas_`` pins, and the register block and the
+crossings lie in the south-east, near the register port. The colours, and
+each unit's share of the run 11 database, are listed below (*refresh*, from
+the picture's legend).
+
+.. From the legend of runs/floorplan.png (run 11), drawn by
+   BUILD_DIR=build/agadir_cpm PICTURE_DB=final.odb PICTURE=runs/floorplan.png
+   openroad -python -no_init -exit flow/scripts/floorplan_picture.py
+
+=======  ====================  =======================================  ======  ==========
+Colour   Unit                  Instance prefix                          Cells   Cell area
+=======  ====================  =======================================  ======  ==========
+orange   ingest                ``ingest/``                              1,524   1.5%
+purple   bank                  ``bank/``                                2,719   1.9%
+red      lane bank             ``engine/lane_bank/``                    17,682  16.2%
+yellow   peak picker           ``engine/peak/``                         8,349   8.0%
+green    residual updater      ``engine/update/``                       12,316  11.1%
+blue     refit unit            ``engine/refit/``                        17,697  17.6%
+cyan     CORDIC                ``engine/cordic/``                       3,424   2.8%
+olive    engine sequencer      ``engine/``, the rest                    1,303   1.3%
+magenta  Kalman unit           ``kalman/``                              18,561  19.4%
+brown    output queue          ``meas_fifo/``                           2,549   2.8%
+teal     register block        ``regs/``                                4,986   5.4%
+navy     crossings             ``snapshot_crossing/``,                  4,448   4.7%
+                               ``records_crossing/``, reset
+                               synchronizers
+grey     others                hold, repair and clock-tree buffers      8,880   7.3%
+=======  ====================  =======================================  ======  ==========
+
+Taps and fillers are not drawn. The M1 and M2 rails are left out, since
+they would cover every row.
+
+Clocks
+======
+
+Both clocks enter on the south edge and are asynchronous to each other, and
+both must run while either reset is asserted. The clocks of each mode are
+listed below, with the uncertainty that the block was signed off with.
+
+============  =====  ==========  ===========  ==================  =================
+Clock         Mode   Frequency   Period (ps)  Setup uncert. (ps)  Hold uncert. (ps)
+============  =====  ==========  ===========  ==================  =================
+``clk``       func   983.04 MHz  1,017.253    30                  8
+``ctrl_clk``  func   245.76 MHz  4,069.011    120                 8
+both          shift  100 MHz     10,000       30                  8
+============  =====  ==========  ===========  ==================  =================
+
+``clk`` is built as one tree from the die centre, with a clock gate in each
+unit. The SRAM clock pins hang on a buffer of their own from the nearest leaf
+net. ``ctrl_clk`` has a small tree over the register block. The insertion
+delay at each corner is given below (*refresh*). The mean is taken over the
+register clock pins, midway between the early and late arrival, and is the
+reference edge of the port budgets (section 5). The figures are those of
+sign-off run 12.
+
+.. From build/signoff/agadir_cpm/report.json (sign-off run 12): figures
+   clock_arrival_*_func_*_ns, clock_skew_ns and clock_slew_ps, and the
+   port_skew items of check clocks.
+
+=====================================  ========  ========  ========
+Figure                                 SS (ps)   TT (ps)   FF (ps)
+=====================================  ========  ========  ========
+``clk`` mean insertion delay           521.0     376.7     297.2
+``clk`` spread at port registers       47.6      42.2      37.9
+``ctrl_clk`` mean insertion delay      263.9     187.8     146.1
+``ctrl_clk`` spread at port registers  16.4      11.3      8.9
+=====================================  ========  ========  ========
+
+The spread at the port registers is the largest distance of a register on a
+port path from the mean, held within 5% of the period (50.9 ps for ``clk``).
+The skew of ``clk`` is 92.2 ps at SS, and the worst clock-pin slew is
+43.7 ps at TT. The shift mode uses the same trees and gives the same
+figures.
+
+Resets
+======
+
+``rst_n`` resets the compute domain and ``ctrl_rst_n`` the control domain.
+Both are asynchronous, active low, and may be asserted and released in any
+order and at any time relative to the clocks, because each passes a
+two-stage synchronizer in its own domain. Each must be held low for at least
+8 ``ctrl_clk`` cycles (32.6 ns, or 32 ``clk`` cycles), with both clocks
+running. This covers the synchronizer and the return of both handshake
+levels of each crossing through the other domain.
+
+A reset takes effect at the third edge of its clock after the pin falls and
+ends at the third or fourth edge after the pin rises. The ports of its domain
+are held as listed below from that third edge to the end of the reset.
+
+================  ==============================================  ===============================
+Reset             Held during reset                               Not affected
+================  ==============================================  ===============================
+``rst_n``         ``chan_ready`` and ``meas_valid`` low           registers keep their values
+``ctrl_rst_n``    ``reg_ack`` and ``reg_irq`` low, registers      compute side, which takes the
+                  at their defaults                               defaults at its next occasion
+================  ==============================================  ===============================
+
+At power-up both resets should be asserted together and held for the
+minimum length once both clocks run. After power-up IRQ_STATUS[1] reads 1,
+because the compute side reports its own reset. The behaviour of each reset
+alone, and in the first cycle after it, is given in the interface
+specification, section 6.
 
 Port timing
 ===========
 
-The block was constrained with the budgets below, counted from the mean
-clock arrival at the port registers. Each port is assumed to be driven by a
-``BUFx2_ASAP7_75t_R`` and loaded with 5 fF.
+Each port budget is the part of the clock period taken outside the block,
+counted from the mean arrival of the port's clock at the block's registers
+(section 3), not from the clock pin. The chip's clock tree must therefore
+treat the ``clk`` and ``ctrl_clk`` pins as sinks with the mean insertion
+delay of section 3, so that the neighbours' registers are clocked with the
+block's. Every port is driven by a ``BUFx2_ASAP7_75t_R`` and loaded with
+5 fF, and the block is timed with 5% derates on cells and wires (10% on the
+SRAM's typical view).
 
-=============  ==============  ==============
-Ports          Input           Output
-=============  ==============  ==============
-``chan_*``     410 ps          410 ps
-``meas_*``     510 ps          510 ps
-``reg_*``      1.8 ns          1.8 ns
-=============  ==============  ==============
+The functional budgets are listed below. The stream and register budgets are
+the specification's, held in signoff/agadir_cpm.limits.toml. The scan budgets
+are the project's (signoff/agadir_cpm.toml). The constraints are
+constraints/agadir_cpm_func.sdc.
 
-``rst_n`` and ``ctrl_rst_n`` are bounded by one period of their own clock and
-carry no hold check. ``scan_en`` must be 0 in functional operation.
+=======================================================  ============  ==========  ===========
+Ports                                                    Clock         Input (ps)  Output (ps)
+=======================================================  ============  ==========  ===========
+``chan_valid``, ``chan_data``                            ``clk``       0 to 410
+``chan_ready``                                           ``clk``                   0 to 410
+``meas_ready``                                           ``clk``       0 to 510
+``meas_valid``, ``meas_data``                            ``clk``                   0 to 510
+``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``  ``ctrl_clk``  0 to 1,800
+``reg_ack``, ``reg_rdata``, ``reg_irq``                  ``ctrl_clk``              0 to 1,800
+``scan_in[0]``, ``scan_out[0]``                          ``ctrl_clk``  0 to 500    0 to 500
+``scan_in[7:1]``, ``scan_out[7:1]``                      ``clk``       0 to 500    0 to 500
+=======================================================  ============  ==========  ===========
+
+"0 to 410" is the least and the greatest delay outside the block (the SDC's
+``-min`` and ``-max``). ``scan_en`` is held at 0 in this mode. ``rst_n`` and
+``ctrl_rst_n`` have no budget. The path from each pin to the first stage of
+its synchronizer is bounded by one period of its own clock, and carries no
+hold check.
+
+In the shift mode (constraints/agadir_cpm_shift.sdc) ``scan_en`` is held at
+1, and every port has 0 to 2,000 ps on each side against its own clock:
+``ctrl_clk`` for the register port, ``scan_in[0]`` and ``scan_out[0]``, and
+``clk`` for the rest. Each reset path is bounded by 10,000 ps.
+
+Sign-off run 12 met every port budget at SS, TT and FF in both modes.
 
 Test
 ====
 
-Every flip-flop is a scan flip-flop, stitched into eight chains by location.
-Chain 0 runs on ``ctrl_clk`` (``scan_in[0]`` to ``scan_out[0]``) and chains
-1 to 7 on ``clk``. The ASAP7 scan flip-flop has only an inverting output, so
-the data inverts at every stage of a chain. Shift runs both clocks at
-100 MHz with ``scan_en`` high, which opens every clock gate and blocks the
-SRAM chip enables. The SRAMs are not in the chains.
+Every flip-flop is an ``SDFH`` scan flip-flop on one of eight chains. Chain 0
+runs on ``ctrl_clk`` and chains 1 to 7 on ``clk``, and no chain mixes clocks.
+``scan_en`` high selects the scan input of every flip-flop, opens every clock
+gate through its test enable and blocks the SRAM chip enables. The SRAMs are
+not on the chains. The chains of the final netlist are listed below, as the
+scan flush check of sign-off run 12 traced and shifted them (*refresh*).
 
-SRAM model
-==========
+.. From build/scan_flush/final/chains.txt and flush.log (own checks of sign-off run 12).
 
-The eight macros are ``fakeram_256x64``, whose timing view is typical only
-and whose figures are placeholders. Every timing and power figure that
-involves the macros is an estimate until a real memory replaces them. The
-project's simulation model overwrites on a write and returns the old word on
-the same cycle (read first).
+=====  ============  ==============  ===============  ======  ========
+Chain  Clock         Input port      Output port      Flops   Polarity
+=====  ============  ==============  ===============  ======  ========
+0      ``ctrl_clk``  ``scan_in[0]``  ``scan_out[0]``  1,214   true
+1      ``clk``       ``scan_in[1]``  ``scan_out[1]``  1,486   true
+2      ``clk``       ``scan_in[2]``  ``scan_out[2]``  1,486   true
+3      ``clk``       ``scan_in[3]``  ``scan_out[3]``  1,486   true
+4      ``clk``       ``scan_in[4]``  ``scan_out[4]``  1,486   true
+5      ``clk``       ``scan_in[5]``  ``scan_out[5]``  1,486   true
+6      ``clk``       ``scan_in[6]``  ``scan_out[6]``  1,486   true
+7      ``clk``       ``scan_in[7]``  ``scan_out[7]``  1,486   true
+=====  ============  ==============  ===============  ======  ========
+
+Each ``SDFH`` stage inverts, and a true polarity means that ``scan_out[n]``
+gives the bit shifted in at ``scan_in[n]`` exactly one chain length earlier,
+not inverted. A full load takes 1,486 shift cycles, 14.9 us at 100 MHz. The
+flush check shifts with both resets released.
+
+Power
+=====
+
+The power below was measured by sign-off run 12 at TT on the sustained
+workload of the testbench (three base stations per occasion, 224.4 us), in
+the functional mode (*refresh*). Most of it is in the eight SRAM models,
+whose power comes from their placeholder Liberty view and the 3 mW per macro
+that the specification sets, so every figure is an estimate. The activity
+comes from a simulation without cell delays, so glitch power is not
+included. The slow and fast corners were not measured.
+
+.. From build/signoff/agadir_cpm/report.json (sign-off run 12), check power.
+
+===============================  ==========
+Item                             Value
+===============================  ==========
+total                            58.5 mW
+SRAM macros (8)                  46.2 mW
+combinational cells              6.1 mW
+sequential cells                 3.4 mW
+clock network                    2.8 mW
+leakage, included above          1.1 mW
+supply current at 0.7 V          83.6 mA
+energy over the workload         13.13 uJ
+===============================  ==========
+
+Hand-off and open items
+=======================
+
+The flow writes the views below from the final database (``make final``).
+
+=====================  =============================================  =================
+View                   File                                           State
+=====================  =============================================  =================
+layout                 ``build/agadir_cpm/final.gds``                 written
+placed and routed DEF  ``build/agadir_cpm/final.def``                 written
+netlist                ``build/agadir_cpm/final.v``                   written
+parasitics             ``build/agadir_cpm/final.spef``                written
+constraints            ``constraints/agadir_cpm_{func,shift}.sdc``    in the repository
+abstract LEF                                                          not built
+Liberty at SS and FF                                                  not built
+=====================  =============================================  =================
+
+The items that are still open are listed below, each with its latest figure.
+
+=================================  ==================================================  =======
+Item                               Figure and effect on integration                    Run
+=================================  ==================================================  =======
+static IR drop                     14.7% on VDD, 13.8% on VSS against 3%. The next     12
+                                   pass makes the grid denser, which will change
+                                   the stripe tables of section 2.3.
+DRC in the power grid              50 M6.W.2 and 10 V7.M7.EN.1 markers at the M5 to    12
+                                   M8 via stacks
+hold margin                        +0.2 ps at FF on an SRAM data pin (estimate)        12
+scan stitching                     chains are to be ordered by clock-gate branch,      12
+                                   which may change the chain lengths of section 6
+mutants                            25 of 30 caught, against 85%. No survivor           12
+                                   changes a port.
+abstract LEF and Liberty           not built, so the chip can be timed only on the     n/a
+                                   netlist and SPEF, and blockages are taken whole
+SRAM model                         ``fakeram_256x64`` is an abstract model, so every   n/a
+                                   figure through the SRAMs is an estimate
+=================================  ==================================================  =======
+
+Not run for these notes: timing of the block within the chip, power and IR
+drop at the slow and fast corners, and any check of the picture or the
+tables against the GDS.
