@@ -68,3 +68,10 @@ macro_mw = { fakeram_256x64 = 3.0 }
 figure = "bs_cycles_over_bound"
 value = "bench_bs_cycles - 4 * (16384 / bench_lanes + 1600)"
 max = 0
+
+# outline fixed at RTL freeze: a 237.600 x 148.500 um die (1.6:1) from 56% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 35283
+max = 35284
+
