@@ -153,8 +153,10 @@ foreach inst $flops {
   dict set in_pair [$inst getName] 1
 }
 
-# Units to order: a flop, or a synchronizer pair at its second stage.
-set units [dict create ctrl_clk {} clk {}]
+# Units to order: a flop, or a synchronizer pair at its second stage, kept
+# by clock root and by the clock net at the flop, which is a clock gate's
+# output or the root itself.
+set by_branch [dict create]
 foreach inst $flops {
   if {[dict exists $in_pair [$inst getName]]} continue
   set members [list $inst]
@@ -163,39 +165,60 @@ foreach inst $flops {
   }
   lassign [$inst getLocation] x y
   set clock [flop_clock $inst]
-  if {![dict exists $units $clock]} {
+  if {$clock ni {ctrl_clk clk}} {
     utl::error FLW 301 "[$inst getName] is clocked from '$clock', which has no chain"
   }
-  dict lappend units $clock [list [dbu $x] [dbu $y] $members]
+  set branch [[[$inst findITerm CLK] getNet] getName]
+  dict lappend by_branch [list $clock $branch] [list [dbu $x] [dbu $y] $members]
+}
+set units [dict create ctrl_clk {} clk {}]
+dict for {key members} $by_branch {
+  lassign $key clock branch
+  dict set units $clock $branch $members
 }
 
-# Serpentine order in bands up the west half of a group and down the east
-# half, so that a chain starts and ends near the south edge.
-proc serpentine {units band_height} {
-  set xs [lsort -real [lmap unit $units { lindex $unit 0 }]]
-  set middle [lindex $xs [expr {[llength $xs] / 2}]]
-  set halves {{} {}}
+# Each branch is walked in bands, alternately up and down the die, with the
+# band height set so that the walk is about as long as it is wide. Branches
+# follow one another west to east by their centre, so that a chain steps
+# from one gate's leaves to another's only at branch ends. Neighbours on
+# one branch see little skew, which keeps the shift paths out of hold repair.
+proc snake {units upward} {
+  set xs [lmap unit $units { lindex $unit 0 }]
+  set ys [lmap unit $units { lindex $unit 1 }]
+  set width  [expr {max(1.0, [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs])}]
+  set height [expr {max(1.0, [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+  set band [expr {max(4.32, sqrt(2.0 * $width * $height / [llength $units]))}]
+  set bottom [tcl::mathfunc::min {*}$ys]
+  set entries {}
   foreach unit $units {
     lassign $unit x y
-    set half [expr {$x < $middle ? 0 : 1}]
-    set band [expr {int($y / $band_height)}]
-    set key [expr {$band % 2 ? -$x : $x}]
-    if {$half} { set band [expr {-$band}] }
-    lset halves $half [concat [lindex $halves $half] [list [list $band $key $unit]]]
+    set row [expr {int(($y - $bottom) / $band)}]
+    set key [expr {$row % 2 ? -$x : $x}]
+    if {!$upward} { set row [expr {-$row}] }
+    lappend entries [list $row $key $unit]
+  }
+  return [lmap entry [lsort -integer -index 0 [lsort -real -index 1 $entries]] { lindex $entry 2 }]
+}
+
+proc branch_order {branches} {
+  set centres {}
+  dict for {branch units} $branches {
+    set xs [lmap unit $units { lindex $unit 0 }]
+    lappend centres [list $branch [expr {[tcl::mathfunc::max {*}$xs] / 2.0 + [tcl::mathfunc::min {*}$xs] / 2.0}]]
   }
   set order {}
-  foreach half $halves {
-    foreach entry [lsort -integer -index 0 [lsort -real -index 1 $half]] {
-      lappend order [lindex $entry 2]
-    }
+  set upward 1
+  foreach entry [lsort -real -index 1 $centres] {
+    set order [concat $order [snake [dict get $branches [lindex $entry 0]] $upward]]
+    set upward [expr {!$upward}]
   }
   return $order
 }
 
-# Chain 0 takes every ctrl_clk flop. The clk flops are cut into seven
-# vertical strips of equal flop count, west to east.
-set chains [dict create 0 [serpentine [dict get $units ctrl_clk] 4.32]]
-set compute [lsort -real -index 0 [dict get $units clk]]
+# Chain 0 takes every ctrl_clk flop. The clk flops, in branch order, are cut
+# into seven chains of equal flop count.
+set chains [dict create 0 [branch_order [dict get $units ctrl_clk]]]
+set compute [branch_order [dict get $units clk]]
 set total 0
 foreach unit $compute { incr total [llength [lindex $unit 2]] }
 set chain 1
@@ -205,12 +228,12 @@ foreach unit $compute {
   lappend group $unit
   incr count [llength [lindex $unit 2]]
   if {$chain < 7 && $count >= $chain * $total / 7.0} {
-    dict set chains $chain [serpentine $group 4.32]
+    dict set chains $chain $group
     incr chain
     set group {}
   }
 }
-dict set chains $chain [serpentine $group 4.32]
+dict set chains $chain $group
 
 # Each QN drives the next SI. SDFH has no Q, so every stage inverts, which
 # the shift patterns allow for.
