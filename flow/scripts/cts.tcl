@@ -106,7 +106,9 @@ foreach sram $srams {
     if {$distance < $best} { set best $distance; set nearest $leaf }
   }
   set parent [[$nearest findITerm A] getNet]
-  set name [string map {/ _ . _ \[ _ \] _} [$sram getName]]
+  # The buffer and net are named after the macro without its escapes, since
+  # a backslash in a name is refused by OpenSTA's SPEF reader.
+  set name [string map {\\ {} / _ . _ [ _ ] _} [$sram getName]]
   set buffer [odb::dbInst_create $block $sram_buffer_master ${name}_clock_buffer]
   set net [odb::dbNet_create $block ${name}_clock]
   $net setSigType CLOCK

@@ -6,16 +6,6 @@
 set build_dir $::env(BUILD_DIR)
 read_db $build_dir/5_route.odb
 
-# The SRAM clock buffers and nets took their names from the macros' escaped
-# names, backslashes included, which OpenSTA's SPEF reader refuses.
-set block [ord::get_db_block]
-foreach object [concat [$block getNets] [$block getInsts]] {
-  set name [$object getName]
-  if {[string match *_sram_macro_clock* $name] && [string first "\\" $name] >= 0} {
-    $object rename [string map {"\\" ""} $name]
-  }
-}
-
 # The database is written ahead of extraction, which drops the router's
 # patches.
 write_db $build_dir/5_eco_in.odb
