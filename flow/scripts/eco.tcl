@@ -74,7 +74,14 @@ global_route -start_incremental
 
 # Sign-off found ten Kalman pins over the slew limit on extracted wires.
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -hold -hold_margin 5 -max_buffer_percent 2 -max_utilization 75
+
+# Hold is repaired on the extracted wires with a 10 ps margin, which covers
+# the estimate on the new nets. The scan inputs keep an unconditional hold
+# check in the Liberty with scan_en low, and the shift mode runs on the same
+# trees with every port's minimum delay at 0, so this one pass serves both
+# modes.
+set hold_margin 10
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2 -max_utilization 75
 detailed_placement
 check_placement
 
