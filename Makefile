@@ -194,7 +194,7 @@ ci-model:
 # The mutant runs are the longest part of CI, so they get the cores that
 # the flow's four threads leave.
 ci-function:
-	signoff run signoff/agadir_cpm.toml --only lock,design,bench,mutants \
+	signoff run signoff/agadir_cpm.toml --only lock,design,bench,mutants,coverage \
 	  -j 10 --out build/signoff/function
 
 ci-flow: global_place
