@@ -40,7 +40,9 @@ DR-2    serious   With meas_ready low, ingest fills   Snapshot at each occasion 
 DR-3    serious   A clock gate enabled from X or      Synchronous reset ORed into     reset_compute with idle
                   idle flip-flops passes no edge      every clock gate's enable.      units; four-state Icarus
                   during reset, so outputs stay X                                     power-up run
-                  after power-up.                                                     (tests/power_up)
+                  after power-up.                                                     (tests/power_up); gate_tb
+                                                                                      (lane and update gates
+                                                                                      open in reset)
 DR-4    serious   Slots are differenced against a     Every track coasts and each     case registers (reference
                   stale reference phase when the      word flags the missing          absent, without a path,
                   reference is absent, and a move of  reference; a track restarts     moved to an absent slot)
@@ -54,7 +56,9 @@ DR-6    minor     After a control reset alone the     The control side requests 
                   mirrors hold defaults until a       full refresh after its reset.   after a control reset)
                   status change.
 DR-7    minor     Idle lanes past delay 63 keep old   Delays past 63 masked by        run_engine.sh at 3 to 6
-                  sums that can win a pick.           index.                          lanes with threshold 0
+                  sums that can win a pick.           index.                          lanes with threshold 0;
+                                                                                      gate_tb (those lanes stay
+                                                                                      gated)
 DR-8    minor     max_paths of 0 or 5 to 7, a zero    Ranges enforced on write.       case registers (writes
                   noise register or a ratio above 1.                                  read back and used);
                                                                                       regs_tb

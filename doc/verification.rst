@@ -1,6 +1,6 @@
-===========================
+============================
 Agadir-CPM verification plan
-===========================
+============================
 
 .. sectnum::
 
@@ -65,7 +65,37 @@ tests/unit/run_engine   ``cpm_engine`` with lanes, picker     model sweeps, pick
 .sh                     and update                            bit for bit, at 3 to 6 lanes
 tests/unit/run_infra    ``cpm_ingest``, ``cpm_regs``,         framing rules, clamps, protocol and reset sweeps
 .sh                     crossings, FIFO, top with stand-ins   written from the interface
+tests/unit/run_gates    clock gates of ``cpm_lane_bank`` and  clocking rules of the specification, at 3 to 6
+.sh                     ``cpm_update``                        lanes
 ======================  ====================================  ==================================================
+
+Clock gates
+-----------
+
+Power is not visible at the ports, and the top-level testbench may not probe
+inside the design, so a clock gate held open changes no result that it can
+see. gate_tb therefore watches the output of every lane's gate and of the
+update unit's gate and applies three rules in every cycle. The gate must pass
+every edge while the synchronous reset is high and every edge while
+``scan_en`` is high. With both low, it must pass no edge more than five
+cycles after the unit's last work, which is the lane pipeline from a beat to
+its accumulator, and no edge at all after an update pass has ended. Lanes
+past delay 63 get no beat, so their gates must stay shut through the last
+pass. The bench also requires each gate to have opened for its work, so that
+a gate that never opens cannot pass.
+
+The rules were seen to fail on copies of the RTL made for the purpose:
+
+==================================================  ==========================================
+Change in the copy                                  Rule that failed, at every lane count
+==================================================  ==========================================
+lane 0 gate enable with ``rst | in_valid`` held 1   idle, lane 0 in every group
+update gate test enable inverted                    idle and test enable, update unit
+lane gate enable without ``rst``                    reset, every lane
+==================================================  ==========================================
+
+The first two changes are mutants 0 and 19 of the sign-off draw. They
+survive it, because the draw counts only the top-level testbench.
 
 Model checks
 ============
