@@ -509,10 +509,63 @@ channel mouths, and each macro input has room for hold buffers.
 Power grid
 ----------
 
-The grid uses M1 and M2 rails, a light M5 and M6 mesh and M8 and M9 straps,
-with M9 as the supply pins. Each macro's M4 supply pins are strapped from M5.
-Signals route on M2 to M7. Static IR drop must stay within 3% per rail with
-each SRAM taken at 3 mW.
+Static IR drop must stay within 3% of the 0.7 V supply on each rail, which
+is 21 mV, with each SRAM taken at its workload power plus 3 mW. The grid is
+sized from the current of the sustained workload. Sign-off run 12 gives
+58.5 mW at TT, 83.6 mA, of which the eight SRAMs draw 46.2 mW, 5.78 mW or
+8.25 mA each (*estimate*, from the abstract SRAM model). The logic draws
+12.3 mW over about 29,700 um2 outside the macros, 0.41 uA/um2 on average.
+The SRAMs therefore set the grid, and the logic sets only the rail pitch.
+
+The layers and their sheet resistances (from the platform's per-micron
+values at minimum width, M8 and M9 taken at M7's) are listed below, with
+the straps chosen.
+
+======  =========  ===========  ===========  ========  =====================================
+Layer   Direction  Width (um)   Pitch (um)   Ohm/sq    Role
+======  =========  ===========  ===========  ========  =====================================
+M1, M2  east-west  0.018        0.54         1.27,     cell rails
+                                             0.83
+M4      east-west  0.096        0.768        0.49      SRAM supply pins (the macro's own)
+M5      north      0.12         2.976        0.46      core mesh, kit pitch
+M5      north      0.12         2.16         0.46      over each SRAM, its whole height
+M6      east-west  0.288        5.4          0.38      mesh, over the macros too
+M7      north      0.544        10.8         0.40      mesh
+M8      east-west  1.6          10.8         0.40      mesh
+M9      north      1.6          10.8         0.40      supply pins
+======  =========  ===========  ===========  ========  =====================================
+
+Each layer connects only to the next layer of the mesh (M2 to M5 through
+single-cut stacks at every rail crossing), so every via pad is the width of
+its own strap. The drop of a strap fed at both ends with a uniform load is
+I x R x L / 8, with I its total current, R its resistance per micron and L
+the distance between feeds. The budget below follows one SRAM's current
+from its M4 pins to the M9 pins, which are the block's supply pins and feed
+the grid over their whole length.
+
+==========================================  ==============================  ===========
+Segment                                     Current and length              Drop (mV)
+==========================================  ==============================  ===========
+M4 rails of the macro                       0.15 mA each, 16.7 um, 2.16     < 0.1
+M5 straps over the macro                    1.07 mA each, fed every 5.4 um  0.4
+M6 straps over the macro                    1.06 mA each, fed every 10.8    1.2
+M7 straps                                   5.5 mA each, fed every 10.8     1.4
+M8 straps to the M9 pins                    2 mA each, 5.4 um               1.4
+via arrays V4 to V8                         < 0.5 mV each                   < 2.0
+total, one rail                                                             < 6.5
+==========================================  ==============================  ===========
+
+The M5 pitch is the kit's. With the logic's average density the rails drop
+well under 0.1 mV between M5 straps, and even a clock buffer drawing 30 uA
+stays near 1 mV, so the M5 pitch is not tight. The 6.5 mV against 21 mV
+leaves room for hot spots and for the clock tree, which the placed
+database does not yet hold.
+
+Trial grids were judged on the placed database of run 12 with the
+workload's instance power (flow/scripts/ir_estimate.tcl). That estimate
+gave the sign-off figure of the old grid exactly (14.7% on VDD, 13.8% on
+VSS), and 0.51% and 0.45% for the grid above. The candidates are recorded in
+runs/r10_power_grid.rst.
 
 Clock trees
 -----------
@@ -527,7 +580,9 @@ Scan and threshold voltage
 ==========================
 
 Every flip-flop is replaced by an ``SDFH`` scan flip-flop and stitched into
-eight chains by location: chain 0 on ``ctrl_clk`` and chains 1 to 7 on
-``clk``. No chain mixes clocks or ends on a synchronizer's first stage.
+eight chains: chain 0 on ``ctrl_clk`` and chains 1 to 7 on ``clk``. Flops
+are ordered by clock-gate branch first and by location within a branch, so
+that neighbours in a chain share their clock leaves and the shift paths
+need few hold buffers. No chain mixes clocks or ends on a synchronizer's first stage.
 Synthesis maps with LVT and RVT first and SLVT only where timing needs it,
 and the share of SLVT cells must stay at or under 28% of the cells.
