@@ -103,10 +103,13 @@ R2-3    serious   A long meas_ready stall lets the    Two-bank result store; the
 R2-4    serious   A compute reset during a record     Holding registers of every      cdc_tb (control, compute
                   transfer clears the record while    crossing have no reset; each    and both resets in each
                   the control side captures it.       side waits for the other's      control cycle of a record
-                                                      level.                          transfer); reset_snapshot
-                                                                                      (either reset in each
-                                                                                      cycle of a snapshot
-                                                                                      transfer)
+                                                      level.                          transfer); cdc_sweep_tb
+                                                                                      (each reset at every edge
+                                                                                      of its clock over both
+                                                                                      crossings);
+                                                                                      reset_snapshot (either
+                                                                                      reset in each cycle of a
+                                                                                      snapshot transfer)
 R2-5    minor     reg_req held high after reg_ack     The block re-arms only after    regport (late release,
                   can hang the port or repeat an      it samples reg_req low; the     shortest gap); regs_tb
                   access.                             requester must drop it.
@@ -126,9 +129,9 @@ ID      Severity  Failing case                        Fix                       
 ======  ========  ==================================  ==============================  ==========================
 RV-1    serious   A control reset at the edge where   Reset rules stated per role: a  reset_snapshot; cdc_tb
                   the acknowledge would rise leaves   requester waits for the         (each reset in each cycle
-                  both sides waiting for the other's  acknowledge to fall, a          of a transfer)
-                  level to fall, and the record path  responder answers a request
-                  hangs.                              still high. The RTL already
+                  both sides waiting for the other's  acknowledge to fall, a          of a transfer);
+                  level to fall, and the record path  responder answers a request     cdc_sweep_tb (every edge,
+                  hangs.                              still high. The RTL already     refresh included)
                                                       behaved so.
 RV-2    minor     R_MEAS of +inf gives S = inf, a     Noise registers above 1.0       case registers (+inf, 2.0,
                   NaN gain and a NaN track that       store 1.0.                      0x7F7F_FFFF written, read

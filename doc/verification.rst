@@ -67,6 +67,8 @@ tests/unit/run_infra    ``cpm_ingest``, ``cpm_regs``,         framing rules, cla
 .sh                     crossings, FIFO, top with stand-ins   written from the interface
 tests/unit/run_gates    clock gates of ``cpm_lane_bank`` and  clocking rules of the specification, at 3 to 6
 .sh                     ``cpm_update``                        lanes
+tests/unit/run_cdc      snapshot and record crossings         reset rules of the specification, each reset in
+_sweep.sh                                                     every edge of its clock over each transfer
 ======================  ====================================  ==================================================
 
 Clock gates
@@ -91,11 +93,99 @@ Change in the copy                                  Rule that failed, at every l
 ==================================================  ==========================================
 lane 0 gate enable with ``rst | in_valid`` held 1   idle, lane 0 in every group
 update gate test enable inverted                    idle and test enable, update unit
-lane gate enable without ``rst``                    reset, every lane
+lane gate enable without ``rst``                    reset, every lane (three lanes only)
 ==================================================  ==========================================
 
 The first two changes are mutants 0 and 19 of the sign-off draw. They
 survive it, because the draw counts only the top-level testbench.
+
+Reset cases
+===========
+
+The specification states what each reset does alone and together, its
+minimum length of 8 ``ctrl_clk`` cycles, and that no port accepts a transfer
+while the logic behind it is in reset. Every reset that the top-level
+testbench applies after power-up lasts exactly that minimum, placed clear of
+both clock edges. The table below names the test that runs each case. Runs
+are named by test and seed, with their plusargs in tests/README.rst, and
+``_tb`` names are unit testbenches.
+
+=======================  ========================  ==========================================================
+Case                     Test                      What is applied and checked
+=======================  ========================  ==========================================================
+Compute reset alone in   reset_compute, seeds 5    Reset at a random taken beat (1 to 767) under random
+mid-traffic              and 11                    channel gaps and ``meas_ready`` stalls. The words before
+                                                   it and the whole case after it are compared, and the
+                                                   registers must keep their values.
+Control reset alone in   reset_control, seed 6     Two resets in the first occasion's beats (one with a read
+mid-traffic                                        held through it) and two while the engine runs. Every
+                                                   word is compared and the defaults are read back.
+Access on each port in   reset_compute, seeds 5    A beat, ``meas_ready`` high and a register read on the
+the first cycle after a  and 11, reset_both,       first falling edge of each clock after ``rst_n`` rises.
+compute reset            seed 7                    No word is valid then, because the reset empties the
+                                                   output queue.
+Access on each port in   reset_control, seed 6     A register read on the first falling edge of ``ctrl_clk``,
+the first cycle after a                            acknowledged at the fourth edge. At the end of the run a
+control reset                                      word waits at ``meas_`` and the next station at ``chan_``,
+                                                   and both must be taken at the first rising edge of
+                                                   ``clk``.
+Access on each port      reset_both, seed 7        Two reads, a beat and ``meas_ready`` high in the first
+after both resets                                  cycle of each clock.
+Compute reset alone at   reset_compute, seeds 5    Every other iteration starts from random settings and a
+its minimum from a       and 11                    random point of the stream.
+random state
+Control reset alone at   reset_control, seed 6     Random settings are written before the first reset.
+its minimum from a
+random state
+Both resets at their     reset_both, seed 7        Random settings and a random beat, together and skewed by
+minimum from a random                              0.3 to 2 ns. The power-up reset of this run also releases
+state                                              both after exactly 8 cycles, which the gate-level runs
+                                                   start from random flip-flop and memory contents.
+A reset in each cycle    reset_snapshot, seed 8;   A compute reset in each of 40 ``clk`` cycles and a control
+of a snapshot transfer   cdc_sweep_tb; cdc_tb      reset in each of 10 ``ctrl_clk`` cycles around the
+                                                   snapshot. cdc_sweep_tb applies each reset, and both
+                                                   together, at every edge of the reset's own clock over the
+                                                   transfer.
+A reset in each cycle    cdc_sweep_tb; cdc_tb      As above, for a record transfer and for the refresh that
+of a record transfer                               follows a control reset. The top-level testbench does not
+                                                   sweep this crossing.
+=======================  ========================  ==========================================================
+
+cdc_sweep_tb measures an undisturbed transfer, then moves the reset one edge
+at a time from three edges before the transfer to six edges past its end, in
+two phases of the clocks. It records the edge at which the synchronized reset
+first acts, counted from the rise of the request, and fails unless every edge
+of the transfer was reached. After each point a new snapshot must complete
+whole and a record of every slot must reach its mirror. On the RTL a snapshot
+or record transfer takes 24 ``clk`` or 6 ``ctrl_clk`` edges, and a refresh 20
+or 5.
+
+In the top-level snapshot run the compute resets start without jitter, one
+``clk`` cycle apart. On the RTL they act at every edge from the rise of the
+request to 33 edges after it, against undisturbed transfers of 15 to 25
+edges. The control resets move by one ``ctrl_clk`` cycle, but the phase of
+the two clocks drifts by most of a control cycle during each occasion, so the
+points do not reach every control edge. On the RTL they acted at edges -2,
+-1, 1, 3, 5, 6 and 7 of the transfer and missed edges 0, 2 and 4, which the
+unit sweeps cover.
+
+The new checks were seen to fail on copies of the RTL made for the purpose:
+
+======================================================  ==================================================
+Change in the copy                                      Result
+======================================================  ==================================================
+compute domain reset by ``rst_n & ctrl_rst_n``          reset_control: the waiting word and the first beat
+                                                        are not taken in the first cycle after the control
+                                                        reset (seen with meas_word_held removed, which
+                                                        fails first)
+record holding register cleared by the compute reset    cdc_sweep_tb: torn and zero records
+record sender not waiting for the acknowledge to fall   cdc_sweep_tb: holding register moved in a transfer
+======================================================  ==================================================
+
+While cdc_sweep_tb was written, its coverage check failed on sweeps that
+started every reset after the transfer or changed the clock phase at each
+point. Those left edges 0 and 1 of the control side, and single edges of the
+refresh, unreached.
 
 Model checks
 ============

@@ -325,6 +325,16 @@ module agadir_cpm_tb;
     return -1;
   endfunction
 
+  function automatic int second_occasion_op();
+    bit closed = 1'b0;
+    for (int i = 0; i < script_length; i++) begin
+      if (script[i][63:60] != OP_BEAT) continue;
+      if (closed) return i;
+      if (script[i][44] && script[i][39:32] == 8'd255) closed = 1'b1;
+    end
+    return -1;
+  endfunction
+
   function automatic int beats_before_first_write();
     int count = 0;
     for (int i = 0; i < script_length; i++) begin
@@ -797,6 +807,7 @@ module agadir_cpm_tb;
   // Stream script
   // ==========================================================================
   int  script_position   = 0;
+  int  script_stop       = -1;
   bit  script_done       = 1'b0;
   int  drains_started    = 0;
   int  early_writes_done = 0;
@@ -842,7 +853,7 @@ module agadir_cpm_tb;
     script_done = 1'b0;
     for (int position = first; position < SCRIPT_DEPTH; position++) begin
       script_position = position;
-      if (script_abort) return;
+      if (script_abort || position == script_stop) return;
       op = script[position];
       case (op[63:60])
         OP_BEAT:  send_beat(op[47:0]);
@@ -890,9 +901,12 @@ module agadir_cpm_tb;
   // Applies one or both resets for exactly the minimum length, moved by a few
   // picoseconds where needed so that neither edge of the pulse meets a clock
   // edge.
+  bit reset_jitter = 1'b1;
+
   task automatic pulse_reset(input bit compute, input bit control);
     real start_ns;
-    start_ns = $realtime + 0.05 + random_fraction(RANDOM_TEST) * clk_period_ns;
+    start_ns = $realtime + 0.05;
+    if (reset_jitter) start_ns += random_fraction(RANDOM_TEST) * clk_period_ns;
     for (int i = 0; i < 200; i++) begin
       if (clear_of_edges(start_ns) && clear_of_edges(start_ns + reset_length_ns)) break;
       start_ns += 0.017;
@@ -1434,6 +1448,64 @@ module agadir_cpm_tb;
     $display("control reset at clk cycle %0d, %0d words", clk_cycle, received);
   endtask
 
+  // The case runs up to its second occasion with meas_ready low, so that a
+  // word waits at meas_ and the next station waits at chan_. A control reset
+  // follows, and the word, the station's first beat and a register read are
+  // all offered on the first falling edge of their clock after ctrl_rst_n
+  // rises. The compute side must take the word and the beat at the first
+  // rising edge, because a control reset alone does not disturb it.
+  task automatic control_reset_first_cycle_ports();
+    int     stop;
+    int     words_before;
+    longint beats_before;
+    longint waited;
+    stop = second_occasion_op();
+    if (stop < 0) begin
+      note_failure($sformatf("case %s has no second occasion", case_name));
+      return;
+    end
+    both_resets();
+    begin_case();
+    steady_traffic();
+    meas_mode      = MEAS_HOLD;
+    meas_allowance = 0;
+    script_stop    = stop;
+    run_script(0);
+    script_stop = -1;
+    waited = 0;
+    while (!meas_valid && waited < STALL_LIMIT) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (!meas_valid) note_failure("no word waits at meas_ before the control reset");
+
+    words_before = received;
+    beats_before = beats_accepted;
+    fork
+      control_reset_then_first_read(ADDR_MAX_PATHS, DEFAULT_PATHS);
+      begin
+        @(posedge ctrl_rst_n);
+        meas_mode = MEAS_ALWAYS;
+        fork
+          run_script(stop);
+          begin
+            // both are counted on the first falling edge, as they are offered
+            @(negedge clk);
+            #(0.1);
+            if (received != words_before + 1)
+              note_failure("the waiting word was not taken in the first clk cycle after a control reset");
+            if (beats_accepted != beats_before + 1)
+              note_failure("the first beat of a station was not taken in the first clk cycle after a control reset");
+          end
+        join
+      end
+    join
+    if (received != expected_count)
+      note_failure($sformatf("case %s across a control reset with a word waiting: %0d of %0d words", case_name,
+                             received, expected_count));
+    $display("control reset with a word waiting and a beat offered: %0d words", received);
+  endtask
+
   task automatic test_reset_control();
     int     safe_beats;
     longint base;
@@ -1472,6 +1544,7 @@ module agadir_cpm_tb;
       check_records("records after a control reset");
       expect_defaults("registers after a control reset between occasions");
     end
+    control_reset_first_cycle_ports();
   endtask
 
   // --------------------------------------------------------------------------
@@ -1534,6 +1607,7 @@ module agadir_cpm_tb;
   localparam int STATE_DEPTH    = 256;
   localparam int MACROS         = 8;
   localparam int SNAPSHOT_LEAD  = 3;
+  localparam int COMPUTE_LEAD   = 4;
   localparam int START_MARGIN   = 1000;
   localparam int QUIET_STEPS    = 4;
   localparam int CHANGE_COMPUTE = 0;
@@ -1731,8 +1805,11 @@ module agadir_cpm_tb;
   endfunction
 
   // The engine is idle, so it requests the snapshot a few cycles after the
-  // first station's last beat. The change is started SNAPSHOT_LEAD control
-  // cycles before that beat plus one control cycle per point.
+  // first station's last beat. A write or a control reset is started
+  // SNAPSHOT_LEAD control cycles before that beat plus one control cycle per
+  // point. A compute reset is started COMPUTE_LEAD clk cycles before it plus
+  // one clk cycle per point, so that it meets every cycle of the transfer in
+  // its own domain.
   task automatic snapshot_point(input int kind, input int point);
     int occasion;
     drain_occasions();
@@ -1741,16 +1818,27 @@ module agadir_cpm_tb;
     // reference slot also moves from its default, so the reset changes both.
     if (kind != CHANGE_COMPUTE && state_paths[states - 1] != 1) change_write(ADDR_MAX_PATHS, 32'd1);
     if (kind == CHANGE_CONTROL && state_ref[states - 1] == DEFAULT_REF_SLOT[2:0]) change_write(ADDR_REF_SLOT, 32'd1);
-    occasion = occasion_begin(kind, $sformatf("%s at control cycle %0d of the transfer", change_name(kind),
-                                              point - SNAPSHOT_LEAD));
+    if (kind == CHANGE_COMPUTE)
+      occasion = occasion_begin(kind, $sformatf("compute reset at clk cycle %0d of the transfer", point - COMPUTE_LEAD));
+    else
+      occasion = occasion_begin(kind, $sformatf("%s at control cycle %0d of the transfer", change_name(kind),
+                                                point - SNAPSHOT_LEAD));
     fork
       send_occasion(occasion, 1'b0);
       begin
-        wait (occasion_beats >= 256 - 4 * SNAPSHOT_LEAD || script_abort);
-        repeat (point) @(negedge ctrl_clk);
+        if (kind == CHANGE_COMPUTE) begin
+          wait (occasion_beats >= 256 - COMPUTE_LEAD || script_abort);
+          repeat (point) @(negedge clk);
+        end else begin
+          wait (occasion_beats >= 256 - 4 * SNAPSHOT_LEAD || script_abort);
+          repeat (point) @(negedge ctrl_clk);
+        end
         case (kind)
           CHANGE_COMPUTE: begin
+            // without jitter, so that each point is one clk cycle on
+            reset_jitter = 1'b0;
             pulse_reset(1'b1, 1'b0);
+            reset_jitter = 1'b1;
             compute_reset_bookkeeping();
           end
           CHANGE_WRITE: begin
@@ -1895,9 +1983,10 @@ module agadir_cpm_tb;
     chan_gap_percent  = 0;
     chan_drop_percent = 0;
     meas_mode         = MEAS_RANDOM;
+    // Four compute resets, one clk cycle apart, go with each control cycle.
     points = window > 0 ? window : 10;
     for (int point = 0; point < points; point++) begin
-      snapshot_point(CHANGE_COMPUTE, point);
+      for (int step = 0; step < 4; step++) snapshot_point(CHANGE_COMPUTE, 4 * point + step);
       snapshot_point(CHANGE_WRITE, point);
       snapshot_point(CHANGE_CONTROL, point);
     end
@@ -2098,6 +2187,7 @@ module agadir_cpm_tb;
   // Main
   // ==========================================================================
   initial begin : main
+    real power_up_ns;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("case=%s", case_list));
     void'($value$plusargs("case_root=%s", case_root));
@@ -2130,12 +2220,23 @@ module agadir_cpm_tb;
     $display("test %s, cases %s, seed %0d, clk %0.6f ns, ctrl_clk %0.6f ns offset %0.3f ns",
              test_name, case_list, seed, clk_period_ns, CTRL_PERIOD_NS, ctrl_offset_ns);
 
-    // power-up reset
-    #(reset_length_ns + 3.0 * CTRL_PERIOD_NS);
-    #(0.011 + random_fraction(RANDOM_TEST));
-    ctrl_rst_n = 1'b1;
-    #(0.013 + random_fraction(RANDOM_TEST));
-    rst_n = 1'b1;
+    // Power-up reset. The reset_both run releases both resets together after
+    // exactly eight ctrl_clk cycles of running clocks, the minimum length,
+    // which a gate-level run starts from a random state.
+    if (test_name == "reset_both") begin
+      #(0.001);
+      power_up_ns = ctrl_start_ns + reset_length_ns;
+      while (!clear_of_edges(power_up_ns)) power_up_ns += 0.017;
+      #(power_up_ns - $realtime);
+      ctrl_rst_n = 1'b1;
+      rst_n      = 1'b1;
+    end else begin
+      #(reset_length_ns + 3.0 * CTRL_PERIOD_NS);
+      #(0.011 + random_fraction(RANDOM_TEST));
+      ctrl_rst_n = 1'b1;
+      #(0.013 + random_fraction(RANDOM_TEST));
+      rst_n = 1'b1;
+    end
     settle_compute();
     settle_control();
     outputs_known = 1'b1;
