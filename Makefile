@@ -27,7 +27,7 @@ export FLOW_HOME BUILD_DIR SDC_FILE
 
 .PHONY: all synth floorplan scan pdn global_place place report cts scan_hold global_route detail_route route eco final \
         signoff ci ci-model ci-function ci-flow ci-early check-floorplan \
-        check-slvt bench clean
+        check-slvt bench clean handoff
 
 all: report
 
@@ -221,3 +221,15 @@ power-up:
 
 clean:
 	rm -rf $(BUILD_DIR)
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# GDS, abstract LEF, timing models at SS and FF, netlist, SPEF and the SDC of
+# each mode. Every view is read back once, and the models are compared with
+# flat timing.
+HANDOFF_DIR ?= build/handoff
+
+handoff: final
+	HANDOFF_DIR=$(HANDOFF_DIR) THREADS=$(THREADS) flow/scripts/handoff.sh
