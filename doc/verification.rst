@@ -97,7 +97,10 @@ lane gate enable without ``rst``                    reset, every lane (three lan
 ==================================================  ==========================================
 
 The first two changes are mutants 0 and 19 of the sign-off draw. They
-survive it, because the draw counts only the top-level testbench.
+survive it, because the draw counts only the top-level testbench. A sign-off
+run of the lock, design, bench and mutant checks on this version caught 25 of
+30 mutants over all modules (the bar is 26) and 16 of 20 in control logic
+(the bar is 14).
 
 Reset cases
 ===========
