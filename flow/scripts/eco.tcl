@@ -85,25 +85,73 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2 -max_utiliza
 detailed_placement
 check_placement
 
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+# The nets of every new, moved or resized cell are routed again, and so are
+# those of the cells beside them: an untouched pin next to a new buffer can
+# lose its access point, which stops the router (DRT-1231).
+proc add_nets {touched_name inst} {
+  upvar $touched_name touched
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net isSpecial]} continue
     dict set touched [$net getName] $net
   }
 }
+
+set rows [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+
+set touched [dict create]
+set changed 0
+set reach [ord::microns_to_dbu 0.2]
+foreach inst [$block getInsts] {
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+  incr changed
+  add_nets touched $inst
+  set box [$inst getBBox]
+  if {![dict exists $rows [$box yMin]]} continue
+  foreach entry [dict get $rows [$box yMin]] {
+    lassign $entry x0 x1 neighbour
+    if {$x1 >= [$box xMin] - $reach && $x0 <= [$box xMax] + $reach} {
+      add_nets touched $neighbour
+    }
+  }
+}
 foreach net [dict values $touched] {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-utl::report "eco: [dict size $touched] nets to route again"
+utl::report "eco: $changed cells changed, [dict size $touched] nets to route again"
 global_route -end_incremental
 
-detailed_route -output_drc $build_dir/reports/5_eco_drc.rpt -verbose 1
+# A pin that still finds no access point has its net routed again as well,
+# and the router runs once more.
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $build_dir/reports/5_eco_drc.rpt -verbose 1} message]
+  set route_log [utl::teeStringEnd]
+  if {!$failed} break
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+  if {$attempt >= 3 || ![llength $pins]} { error $message }
+  global_route -start_incremental
+  foreach {line pin} $pins {
+    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    if {$inst eq "NULL"} { error "eco: no instance for $pin" }
+    add_nets touched $inst
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+  }
+  global_route -end_incremental
+  utl::report "eco: route attempt $attempt stopped at [expr {[llength $pins] / 2}] pins without access, their nets routed again"
+}
 
 filler_placement $fillers
 check_placement
