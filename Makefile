@@ -25,7 +25,7 @@ DONT_USE   := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 export FLOW_HOME BUILD_DIR SDC_FILE
 
-.PHONY: all synth floorplan scan pdn global_place place report cts scan_hold global_route detail_route route eco final \
+.PHONY: all synth floorplan scan pdn global_place place report cts scan_hold global_route detail_route route eco eco_repair final \
         signoff ci ci-model ci-function ci-flow ci-early check-floorplan \
         check-slvt bench clean handoff
 
@@ -143,8 +143,13 @@ eco: route
 	  $(TIMED) $(OPENROAD_LATE) flow/scripts/eco_extract.tcl && \
 	  $(TIMED) $(OPENROAD_LATE) flow/scripts/eco.tcl, $(LATE_THREADS))
 
-final: eco
-	$(call stage,final,$(BUILD_DIR)/5_eco.inputs.sha flow/scripts/final.tcl flow/scripts/gds_picture.py \
+# Markers that the ECO's routing leaves are cleared on their nets alone.
+eco_repair: eco
+	$(call stage,5_eco_repair,$(BUILD_DIR)/5_eco.inputs.sha flow/scripts/eco_repair.tcl,\
+	  $(TIMED) $(OPENROAD_LATE) flow/scripts/eco_repair.tcl, $(LATE_THREADS))
+
+final: eco_repair
+	$(call stage,final,$(BUILD_DIR)/5_eco_repair.inputs.sha flow/scripts/final.tcl flow/scripts/gds_picture.py \
 	  flow/scripts/report.tcl flow/scripts/corners.tcl constraints/agadir_cpm_func.sdc \
 	  constraints/agadir_cpm_shift.sdc,\
 	  $(TIMED) $(OPENROAD_LATE) flow/scripts/final.tcl && \

@@ -1,0 +1,69 @@
+# ----------------------------------------------------------------------------
+# eco_repair.tcl
+# Routing repair after the ECO
+# ----------------------------------------------------------------------------
+
+set build_dir $::env(BUILD_DIR)
+read_db $build_dir/5_eco.odb
+
+set block [ord::get_db_block]
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# ----------------------------------------------------------------------------
+# Nets at the router's markers
+# ----------------------------------------------------------------------------
+
+# The ECO routed again the clock nets of the cells beside its changes, and
+# on M1 and M2 their double-spaced rule left markers against the rails that
+# the router could not clear. Every net at a marker is ripped up, and a
+# clock net among them gives up its non-default rule, so that its pin
+# stubs fit beside the rails. Its trunk keeps the wide wires elsewhere.
+set report [open $build_dir/reports/5_eco_drc.rpt]
+set markers [read $report]
+close $report
+
+set nets [dict create]
+foreach {line sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $markers] {
+  foreach source [regexp -all -inline {net:\S+} $sources] {
+    set name [string range $source 4 end]
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { set net [$block findNet [string map {"\\/" "/"} $name]] }
+    if {$net eq "NULL"} { utl::error FLW 701 "no net $name at a routing marker" }
+    if {[$net isSpecial]} continue
+    dict set nets [$net getName] $net
+  }
+}
+utl::report "eco_repair: [regexp -all {violation type:} $markers] markers on [dict size $nets] nets"
+
+# ----------------------------------------------------------------------------
+# Routing again
+# ----------------------------------------------------------------------------
+
+set fillers {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[string match FILLER* [$master getName]]} { lappend fillers [$master getName] }
+}
+set fillers [lsort -unique $fillers]
+remove_fillers
+
+global_route -start_incremental
+set clocks 0
+foreach net [dict values $nets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    $net setNonDefaultRule NULL
+    incr clocks
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+utl::report "eco_repair: $clocks clock nets without their non-default rule"
+global_route -end_incremental
+
+detailed_route -output_drc $build_dir/reports/5_eco_repair_drc.rpt -verbose 1
+
+filler_placement $fillers
+check_placement
+global_connect
+
+write_db $build_dir/5_eco_repair.odb
