@@ -143,10 +143,16 @@ eco: route
 	  $(TIMED) $(OPENROAD_LATE) flow/scripts/eco_extract.tcl && \
 	  $(TIMED) $(OPENROAD_LATE) flow/scripts/eco.tcl, $(LATE_THREADS))
 
-# Markers that the ECO's routing leaves are cleared on their nets alone.
+# Markers that the ECO's routing leaves are cleared on their nets alone. A
+# pin that finds no access point sends the stage round again, at most three
+# times.
 eco_repair: eco
 	$(call stage,5_eco_repair,$(BUILD_DIR)/5_eco.inputs.sha flow/scripts/eco_repair.tcl,\
-	  $(TIMED) $(OPENROAD_LATE) flow/scripts/eco_repair.tcl, $(LATE_THREADS))
+	  rm -f $(BUILD_DIR)/reports/5_eco_repair_pins.txt && \
+	  for attempt in 1 2 3; do \
+	    $(TIMED) $(OPENROAD_LATE) flow/scripts/eco_repair.tcl && break; \
+	    [ $$attempt -lt 3 ] && [ -s $(BUILD_DIR)/reports/5_eco_repair_pins.txt ] || exit 1; \
+	  done, $(LATE_THREADS))
 
 final: eco_repair
 	$(call stage,final,$(BUILD_DIR)/5_eco_repair.inputs.sha flow/scripts/final.tcl flow/scripts/gds_picture.py \

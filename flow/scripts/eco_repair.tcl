@@ -47,6 +47,39 @@ foreach inst [$block getInsts] {
 set fillers [lsort -unique $fillers]
 remove_fillers
 
+# Pins that found no access point in an earlier attempt of this stage
+# (DRT-1231) have the nets of their cell and of the cells beside it routed
+# again as well.
+set pins_file $build_dir/reports/5_eco_repair_pins.txt
+set blocked {}
+if {[file exists $pins_file]} {
+  set handle [open $pins_file]
+  set blocked [split [string trim [read $handle]] "\n"]
+  close $handle
+}
+set rows [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+set reach [ord::microns_to_dbu 0.5]
+foreach pin $blocked {
+  if {$pin eq ""} continue
+  set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+  if {$inst eq "NULL"} { utl::error FLW 702 "no instance for $pin" }
+  set box [$inst getBBox]
+  foreach entry [dict get $rows [$box yMin]] {
+    lassign $entry x0 x1 neighbour
+    if {$x1 < [$box xMin] - $reach || $x0 > [$box xMax] + $reach} continue
+    foreach iterm [$neighbour getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      dict set nets [$net getName] $net
+    }
+  }
+}
+utl::report "eco_repair: [llength $blocked] pins from earlier attempts, [dict size $nets] nets in all"
+
 global_route -start_incremental
 set clocks 0
 foreach net [dict values $nets] {
@@ -60,7 +93,27 @@ foreach net [dict values $nets] {
 utl::report "eco_repair: $clocks clock nets without their non-default rule"
 global_route -end_incremental
 
-detailed_route -output_drc $build_dir/reports/5_eco_repair_drc.rpt -verbose 1
+# A pin without an access point stops the router. It is kept for the next
+# attempt, which starts again from the ECO's database.
+utl::teeStringBegin
+set failed [catch {detailed_route -output_drc $build_dir/reports/5_eco_repair_drc.rpt -verbose 1} message]
+set route_log [utl::teeStringEnd]
+if {$failed} {
+  set handle [open $pins_file a]
+  foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $route_log] {
+    puts $handle $pin
+  }
+  close $handle
+  utl::error FLW 703 "routing stopped: $message"
+}
+
+set violations 0
+if {[file exists $build_dir/reports/5_eco_repair_drc.rpt]} {
+  set handle [open $build_dir/reports/5_eco_repair_drc.rpt]
+  set violations [regexp -all -line {^\s*violation type} [read $handle]]
+  close $handle
+}
+utl::report "eco_repair: $violations violations after routing"
 
 filler_placement $fillers
 check_placement
