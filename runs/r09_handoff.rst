@@ -2,14 +2,16 @@
 Run record 9: hand-off views
 ==============================
 
-The hand-off views were written from the final views of run 11 (database,
-netlist, SPEF and GDS), which sign-off run 12 passed again unchanged. The
-recipe of ``make handoff``, ``flow/scripts/handoff.sh``, was run directly on
-``build/agadir_cpm`` into ``build/handoff``, without rebuilding the final
-stage. It opened one session at a time on four threads, none above 2.2 GB,
-and took 14.5 minutes. Every figure below comes from this build. When the
-closure run's final views replace those of run 11, ``make handoff``
-rebuilds every view and report from them.
+The hand-off views were written from the final views of run 14, the
+closure run (database, netlist, SPEF and GDS). The recipe of
+``make handoff``, ``flow/scripts/handoff.sh``, was run on run 14's build
+(``/var/cache/agadir_closure/agadir_cpm``) into
+``/var/cache/agadir_closure/handoff``, without rebuilding the final stage.
+It opened one session at a time on four threads, took about 12 minutes and
+ended with status 0. The netlist and GDS in the hand-off folder are
+byte-identical to run 14's ``final.v`` and ``final.gds``. Every figure
+below comes from this build unless it names run 11, where the first views
+were built from run 11's final views with the same scripts.
 
 Views
 =====
@@ -45,36 +47,41 @@ routed block at one corner, takes that register's propagated arrival, and
 writes each budget as a delay from the clock edge at the port. The arrival
 is added to an input delay and taken from an output delay. The late arrival
 sets ``-max`` and the early one ``-min``, as OpenSTA does with a reference
-pin. The arrivals move by about 240 ps between the corners, so each mode has
+pin. The arrivals move by about 250 ps between the corners, so each mode has
 one SDC a corner. The arrivals used are listed below. The shift mode takes
 other registers, since OpenSTA clocks fewer of them there (see below).
 
-=====  ======  ===============  ===============  ==========================================
+=====  ======  ===============  ===============  ==============================================
 Mode   Corner  clk (ps)         ctrl_clk (ps)    Reference registers (clk, ctrl_clk)
-=====  ======  ===============  ===============  ==========================================
-func   SS      560.01 / 482.01  286.30 / 241.49  lane 2 ``product_q[42]``, ``record_q[313]``
-func   FF      318.96 / 276.14  157.69 / 134.42  lane 2 ``product_i[39]``, ``record_q[248]``
-shift  SS      602.17 / 524.35  272.16 / 235.20  ``eng_wdata[21]``, ``snapshot_q[33]``
-shift  FF      355.25 / 310.58  152.22 / 132.10  ``read_macro_q[0]``, ``snapshot_q[95]``
-=====  ======  ===============  ===============  ==========================================
+=====  ======  ===============  ===============  ==============================================
+func   SS      570.16 / 490.54  291.91 / 246.25  lane 1 ``product_i[6]``, ``record_q[480]``
+func   FF      323.56 / 280.39  161.10 / 137.39  lane 1 ``data_q_phasor[11]``, ``record_q[111]``
+shift  SS      606.96 / 529.91  278.97 / 240.93  ``rec_slot[2]``, ``snapshot_q[124]``
+shift  FF      357.24 / 312.29  155.43 / 134.80  ``holding_q[9]``, ``snapshot_q[100]``
+=====  ======  ===============  ===============  ==============================================
 
 Each arrival is given late / early. At SS the channel inputs and the
 measurement outputs thus read::
 
-    set_input_delay  -clock clk      -max   970.01 [get_ports {chan_valid chan_data[*]}]
-    set_input_delay  -clock clk      -min   482.01 [get_ports {chan_valid chan_data[*]}]
-    set_output_delay -clock clk      -max   -50.01 [get_ports {meas_valid meas_data[*]}]
+    set_input_delay  -clock clk      -max   980.16 [get_ports {chan_valid chan_data[*]}]
+    set_input_delay  -clock clk      -min   490.54 [get_ports {chan_valid chan_data[*]}]
+    set_output_delay -clock clk      -max   -60.16 [get_ports {meas_valid meas_data[*]}]
 
 Each plain SDC was read in a plain ``sta`` session with the hand-off netlist
 and SPEF. On every port group and over the whole block it gave the same
 worst setup and hold slack as the mode SDC within 0.01 ps, in both modes and
-at both corners. The functional worst setup slack is +9.21 ps at SS and the
-worst hold slack +0.18 ps at FF, as in sign-off run 11.
+at both corners. The functional worst setup slack is -2.21 ps at SS (at
+``engine/refit/operand_c[10]``), so run 14 misses setup, and the worst hold
+slack is +5.48 ps at FF, at an SRAM data pin. Run 14's own final report
+gives -5.2 ps and +5.5 ps from the same database (see below).
 
-In shift mode, plain OpenSTA leaves ``chan_data``, ``chan_ready`` and the
-``meas_`` ports unconstrained under both SDCs, because a clock gate whose
-test enable is held at 1 passes no edge there. The sign-off command times
-those paths.
+In shift mode, plain OpenSTA leaves ``chan_data``, ``chan_ready``, the
+``meas_`` ports and every ``scan_out`` port unconstrained under both SDCs,
+because a clock gate whose test enable is held at 1 passes no edge there.
+The ``scan_out`` ports were still timed in run 11, and the worst scan input
+is now ``scan_in[0]``, on ``ctrl_clk``. The reports give only the worst
+port of each group, so whether ``scan_in[7:1]`` are still timed was not
+read out. The sign-off command times those paths.
 
 Timing models
 =============
@@ -83,11 +90,11 @@ The models were written by OpenSTA's ``write_timing_model`` in a session
 of their own for each corner, with that corner's Liberty, the SPEF and the
 plain functional SDC without ``set_driving_cell``. A driver on the clock
 port would otherwise be counted into every arc. The first comparison with
-flat timing showed two faults, and ``handoff_model.tcl`` mends both on the
-written model.
+flat timing (run 11) showed two faults, and ``handoff_model.tcl`` mends
+both on the written model.
 
-``write_timing_model`` leaves ``set_timing_derate`` out. The written setup
-value of ``chan_valid`` is -55.63 ps, which is the underated data arrival
+``write_timing_model`` leaves ``set_timing_derate`` out. In run 11's model
+the written setup value of ``chan_valid`` is -55.63 ps, which is the underated data arrival
 (385.5 ps) less the underated capture clock (459.4 ps) plus the flop's
 setup time (18.3 ps). With the 5% derates the value is -13.39 ps. A top's
 cell derate acts on the model's clock-to-output and latency arcs (the
@@ -102,7 +109,7 @@ delay of its longest path, which a top also takes for hold. The ``_min``
 models differ only there: each clock-to-output table is moved by the
 underated gap between the shortest and the longest path to its output at
 the SDC's 5 fF load. The longest path sat on the written table within
-0.26 ps for every output.
+0.28 ps at SS and 0.29 ps at FF for every output.
 
 A top uses the models as follows:
 
@@ -127,60 +134,66 @@ Each model was placed in a wrapper that passes every port to one instance,
 and timed in ``sta`` with the same plain SDC as the flat design (BUFx2
 drivers, 5 fF loads, 5% derates). The table gives the worst flat slack of
 each port group, and each model's slack less the flat one, in ps (a
-positive figure is optimistic). "SS written" is the model as ``write_timing_model``
-wrote it, read the same way in a one-off session outside ``make handoff``.
+positive figure is optimistic). The figures are those of
+``compare_func_ss.txt`` and ``compare_func_ff.txt``.
 
-================  ========  ==========  ========  ========  ========
-Path              SS flat   SS written  SS model  FF flat   FF model
-================  ========  ==========  ========  ========  ========
-chan_valid setup  63.52     +46.38      +4.13     313.78    +3.69
-chan_valid hold   76.57     +40.62      +7.40     11.68     -0.66
-chan_data setup   186.18    +38.46      +1.64     397.05    +3.86
-chan_data hold    70.66     +34.77      +3.03     10.80     -0.98
-chan_ready setup  339.98    +19.25      +19.25    450.74    +4.86
-chan_ready hold   184.57    +19.80      -13.32    99.72     -2.85
-meas_ready setup  19.84     +36.71      -3.04     220.39    +1.72
-meas_ready hold   54.80     +42.16      +10.33    12.49     +0.96
-meas_valid setup  217.61    +19.04      +19.04    340.64    +4.98
-meas_valid hold   206.63    +24.27      -13.15    107.47    -2.96
-meas_data setup   227.78    +19.04      +19.04    348.77    +4.95
-meas_data hold    132.39    +15.26      -13.05    70.65     -2.82
-reg_req setup     1642.27   +30.74      +3.17     1902.42   +2.81
-reg_req hold      59.63     +18.37      +5.72     15.35     +0.14
-reg_write setup   1935.87   +16.38      +3.10     2046.99   +2.77
-reg_write hold    63.79     +22.23      +9.02     20.08     +0.16
-reg_addr setup    1934.66   +15.27      +1.90     2047.23   +2.47
-reg_addr hold     53.60     +22.99      +10.01    14.83     +0.56
-reg_wdata setup   1926.87   +15.42      +2.32     2040.89   +2.60
-reg_wdata hold    37.09     +21.38      +9.44     6.41      +0.32
-reg_ack setup     2030.53   +22.20      +22.20    2088.19   +6.20
-reg_ack hold      98.00     -3.31       -15.68    46.29     -4.09
-reg_rdata setup   2002.85   +22.26      +22.26    2079.26   +6.22
-reg_rdata hold    99.05     -3.80       -15.69    44.88     -4.20
-reg_irq setup     2021.22   +22.26      +22.26    2084.69   +6.26
-reg_irq hold      104.57    -3.10       -15.71    49.62     -4.15
-scan_in setup     155.83    +35.74      +2.35     334.25    +4.44
-scan_in hold      52.39     +33.75      +6.82     10.74     +0.81
-scan_out setup    214.17    +19.67      +19.67    341.43    +5.27
-scan_out hold     108.48    +21.25      -13.09    43.70     -2.83
-================  ========  ==========  ========  ========  ========
+================  ========  ========  ========  ========
+Path              SS flat   SS model  FF flat   FF model
+================  ========  ========  ========  ========
+chan_valid setup  38.51     +5.09     312.14    +4.21
+chan_valid hold   103.45    +6.52     24.52     -1.35
+chan_data setup   155.07    +0.71     383.36    +3.88
+chan_data hold    83.23     +6.29     15.05     -1.20
+chan_ready setup  336.42    +19.34    448.79    +4.64
+chan_ready hold   188.42    -13.41    101.58    -2.67
+meas_ready setup  9.54      -2.89     210.41    +1.23
+meas_ready hold   76.25     +10.09    25.10     +0.78
+meas_valid setup  218.29    +19.13    341.25    +4.67
+meas_valid hold   206.67    -13.27    107.03    -2.76
+meas_data setup   232.58    +19.16    350.32    +4.70
+meas_data hold    131.47    -13.05    69.78     -2.49
+reg_req setup     1636.64   +3.25     1900.21   +3.01
+reg_req hold      59.55     +5.73     15.65     -0.10
+reg_write setup   1938.91   +2.40     2046.95   +2.69
+reg_write hold    60.63     +9.71     19.80     +0.14
+reg_addr setup    1937.44   +1.35     2045.96   +2.49
+reg_addr hold     53.57     +10.48    13.82     +0.53
+reg_wdata setup   1923.14   +2.17     2039.31   +2.69
+reg_wdata hold    45.67     +9.95     11.97     +0.24
+reg_ack setup     2027.18   +22.73    2086.84   +6.10
+reg_ack hold      101.08    -16.18    47.53     -4.09
+reg_rdata setup   1962.18   +22.85    2060.75   +6.23
+reg_rdata hold    100.88    -16.19    46.79     -4.12
+reg_irq setup     2011.09   +22.86    2080.47   +6.22
+reg_irq hold      113.39    -16.27    53.62     -4.22
+scan_in setup     64.60     +6.70     289.08    +4.59
+scan_in hold      33.73     +6.99     15.22     -1.41
+scan_out setup    147.76    +19.66    288.34    +4.96
+scan_out hold     128.59    -13.20    51.21     -2.63
+================  ========  ========  ========  ========
+
+In run 11 the model as ``write_timing_model`` wrote it, before both
+repairs, was read the same way in a one-off session outside
+``make handoff``. It was optimistic by up to 46.38 ps in setup and 42.16 ps
+in hold at SS. That session was not repeated on run 14.
 
 The remaining difference comes from the drive of the ports. The model takes
 an ideal edge at every input, and the top's driver sees only the lumped pin
 capacitance, while the flat timing drives the block's own input wire with
-BUFx2. At the clock port that costs the flat design 10.3 ps of driver delay
-at SS and about 9 ps more in the tree, whose first buffer sees a 150 ps
-input slew.
-With the clock port driven ideally on both sides, the outputs agreed within
-0.7 ps at SS and the inputs differed by 8 to 19 ps, which is the same
-effect at the data ports. Characterizing the data ports at their BUFx2 slews
-(36 to 59 ps) moved the input figures to between -13 and -15 ps for setup
-and +19 and +22 ps for hold, since the clock-port part then stands alone,
-so it was not kept. Both trials were one-off sessions at SS.
+BUFx2. Two one-off trials at SS on run 11 showed the size of each part, and
+they were not repeated on run 14. At the clock port the BUFx2 cost the flat
+design 10.3 ps of driver delay at SS and about 9 ps more in the tree, whose
+first buffer saw a 150 ps input slew. With the clock port driven ideally on
+both sides, the outputs agreed within 0.7 ps at SS and the inputs differed
+by 8 to 19 ps, which is the same effect at the data ports. Characterizing
+the data ports at their BUFx2 slews (36 to 59 ps) moved the input figures
+to between -13 and -15 ps for setup and +19 and +22 ps for hold, since the
+clock-port part then stands alone, so it was not kept.
 
-Against the drive that sign-off assumes, the models are optimistic by up to
-22.3 ps in setup and 10.3 ps in hold at SS, and by up to 6.3 ps and 1.0 ps
-at FF. A top that drives the block's pins as weakly should time the port
+Against the drive that sign-off assumes, run 14's models are optimistic by
+up to 22.86 ps in setup and 10.48 ps in hold at SS, and by up to 6.23 ps
+and 0.78 ps at FF (run 11: 22.26 and 10.33 ps at SS, 6.26 and 0.96 ps at
+FF). A top that drives the block's pins as weakly should time the port
 paths with that much more uncertainty. A top clock tree that drives ``clk``
 and ``ctrl_clk`` with sharp edges brings the output figures close to zero.
 
@@ -202,19 +215,20 @@ Each view was read back once in a fresh session.
   equal to the netlist's port bits. The pins are ``chan_`` on the west edge
   (50, M4), ``meas_`` on the east edge (66, M4), and ``reg_`` (80),
   ``scan_`` (17), clocks and resets (4) on the south edge on M5. VDD and VSS
-  have 11 straps each on M9, and M1 to M9 carry one obstruction each. The
-  obstructions end at y = 147.929 um, the top of the block's shapes, which
-  leaves a strip of 0.571 um under the north edge without pin or shape.
+  have 22 straps each on M9 (11 in run 11), and M1 to M9 carry one
+  obstruction each. The obstructions end at y = 148.019 um, the top of the
+  block's shapes, which leaves a strip of 0.481 um under the north edge
+  without pin or shape (0.571 um in run 11).
 * GDS in KLayout: top cell ``agadir_cpm`` alone, extent 0 to 237.600 um by
-  0 to 148.500 um, equal to the LEF outline, 227 cells, and eight instances
-  of ``fakeram_256x64`` with no shapes.
+  0 to 148.500 um, equal to the LEF outline, 225 cells (227 in run 11), and
+  eight instances of ``fakeram_256x64`` with no shapes.
 * Netlist and SPEF in OpenSTA at each corner and mode: the netlist links,
   and every net with a load carries parasitics. Sixteen drivers have no
   load and no parasitics: eleven inverters in ``engine/peak`` (unread
   ``pick_delay`` and ``pick_metric`` bits), one in ``engine/refit/fma``
   (``fma_done``), and four tie cells in the seed ROMs of the refit and
-  Kalman units. These
-  cells serve no function and belong to the closure run.
+  Kalman units. These cells serve no function. They were to be removed in
+  the closure run and are still present in run 14, with the same names.
 * Liberty in OpenSTA: each model's pins match the netlist's ports bit by
   bit, with 318 timing arcs on the instance, and the ``_min`` model loads
   beside it.
@@ -222,7 +236,9 @@ Each view was read back once in a fresh session.
 Checks seen to fail
 ===================
 
-Each check of the hand-off scripts was run once on a bad input.
+Each check of the hand-off scripts was run once on a bad input, on the
+views of run 11. The scripts have not changed since, so this was not
+repeated on run 14.
 
 =====================  ================================================  ============================================================
 Check                  Bad input                                         Result
@@ -240,9 +256,10 @@ Estimates and gaps
 
 No port path of either model starts or ends at an SRAM pin: the scripts
 found no timed path from any port group to a macro or from a macro to an
-output. The block's worst hold slack at FF (+0.18 ps, at
-``bank/g_macro[0].sram/macro/wd_in[12]``) rests on the typical-only
-``fakeram_256x64`` view and is an estimate.
+output. The block's worst hold slack at FF (+5.48 ps, at
+``bank/g_macro[0].sram/macro/wd_in[13]``) rests on the typical-only
+``fakeram_256x64`` view and is an estimate, as does the worst hold slack in
+shift mode at FF (+9.17 ps, at ``bank/g_macro[7].sram/macro/addr_in[2]``).
 
 Not compared or not done:
 
@@ -252,3 +269,6 @@ Not compared or not done:
 * models at TT and in shift mode, which were not written;
 * the LEF in a top's router, since no top exists yet;
 * power and leakage, which the models do not carry.
+* the shift-mode figures of each scan port, since the reports give only the
+  worst port of a group;
+* the bad-input runs and the one-off model trials, which date from run 11.
