@@ -9,22 +9,26 @@ Block
 
 Agadir-CPM is delivered as one flat hard block, ``agadir_cpm``, on ASAP7.
 The modem carries one instance. It contains eight ``fakeram_256x64`` SRAM
-macros and about 104,000 standard cells, and it runs from a 983.04 MHz compute
-clock and a 245.76 MHz control clock. Its ports, registers and transfer rules
-are given in *Agadir-CPM interface* (doc/interface.rst), and its function in
-*Agadir-CPM carrier-phase measurement* (doc/spec.rst).
+macros and 99,392 standard cells (run 14), and it runs from a 983.04 MHz
+compute clock and a 245.76 MHz control clock. Its ports, registers and
+transfer rules are given in *Agadir-CPM interface* (doc/interface.rst), and
+its function in *Agadir-CPM carrier-phase measurement* (doc/spec.rst).
 
 The block is not signed off. The figures below come from the final database
-of run 11 (``build/agadir_cpm/final.odb`` and the views written with it) and
-from sign-off run 12, which checked those views (runs/index.rst). Each table
-names its run. Figures that rest on the abstract SRAM model are marked as
-estimates, because the model's timing view is typical only and its power is
-a placeholder.
+of run 14, the closure run, from the views written with it, and from the
+sign-off of run 14, which checked those views (runs/index.rst). Its verdict
+is FAIL. The slack check failed because one endpoint,
+``engine/refit/operand_c[10]``, misses setup at SS by 2.2 ps, and the
+mutants check is open, with 25 of 30 mutants caught against 85%. Every other
+check passed or does not apply. Each table names its run. Figures that
+rest on the abstract SRAM model are marked as estimates, because the
+model's timing view is typical only and its power is a placeholder.
 
-The next implementation pass changes the power grid (denser M5 and M6 mesh,
-M7 straps, denser M8 and M9 straps) and the order of the scan chains. The
-tables marked *refresh* hold the figures that it will change. Each carries a
-comment in the source that names the script or report it comes from.
+Run 14 is the closure run. It rebuilt the block from an empty build with
+the denser power grid (M5 and M6 mesh, M7 straps, M8 and M9 straps at
+10.8 um) and with the scan chains ordered by clock-gate branch. Every table
+carries a comment in the source that names the script or report it comes
+from.
 
 Physical view
 =============
@@ -34,11 +38,13 @@ Outline
 
 The die is the exact 1.6:1 rectangle that the scanned netlist gives at 56%
 starting utilization (55.82% at the floorplan of run 6). The table below was
-written by ``flow/scripts/pin_table.tcl`` from the final database of run 11.
+written by ``flow/scripts/pin_table.tcl`` from the final database of run 14.
 
-.. Written by flow/scripts/pin_table.tcl from build/agadir_cpm/final.odb (run 11).
-   The four tables of this script are refreshed from its output, written by
-   BUILD_DIR=build/agadir_cpm PIN_DB=final.odb PIN_TABLE=build/integration/pin_table.rst
+.. Written by flow/scripts/pin_table.tcl from the final database of run 14
+   (/var/cache/agadir_closure/agadir_cpm/final.odb). The four tables of this
+   script are pasted from its output, written by
+   BUILD_DIR=/var/cache/agadir_closure/agadir_cpm PIN_DB=final.odb
+   PIN_TABLE=build/integration/pin_table.rst
    openroad -no_init -exit flow/scripts/pin_table.tcl
 
 ========  ======================================
@@ -50,9 +56,10 @@ die area  35283.6 um2
 macros    8, fakeram_256x64
 ========  ======================================
 
-Signals route on M2 to M7, and the power grid takes M1, M2, M5, M6, M8 and M9.
-The kit has only V9 and the Pad layer above M9. Until the abstract LEF
-exists (section 8), the whole outline should be taken as blocked on M1 to M9.
+Signals route on M2 to M7, and the power grid takes M1, M2 and M5 to M9.
+The kit has only V9 and the Pad layer above M9. The abstract LEF
+(section 8) obstructs the whole outline on M1 to M9, apart from a strip of
+0.481 um under the north edge that holds no pin or shape.
 
 Signal pins
 -----------
@@ -63,9 +70,9 @@ are pin centres along the edge, x from the south-west corner for the south
 edge and y for the others. Bits of a bus are listed as one row when they stand
 at an even pitch in bit order, bit 0 at the first position. The table below
 was written by ``flow/scripts/pin_table.tcl`` from the final database of
-run 11 (*refresh*).
+run 14.
 
-.. Written by flow/scripts/pin_table.tcl from build/agadir_cpm/final.odb (run 11).
+.. Written by flow/scripts/pin_table.tcl from the final database of run 14.
 
 ===================  ===  =====  =====  =============  ====================  ==========
 Port                 Dir  Side   Layer  Shape (um)     Position (um)         Pitch (um)
@@ -116,16 +123,16 @@ Supply pins and power grid
 
 The supply pins are the M9 straps of the block's grid. They run the full
 core height, VDD and VSS interleaved 3.2 um apart. The tables below were
-written by ``flow/scripts/pin_table.tcl`` from the final database of run 11
-(*refresh*). The first gives the pins.
+written by ``flow/scripts/pin_table.tcl`` from the final database of run 14.
+The first gives the pins.
 
-.. Written by flow/scripts/pin_table.tcl from build/agadir_cpm/final.odb (run 11).
+.. Written by flow/scripts/pin_table.tcl from the final database of run 14.
 
 ===  =====  ===  ======  ==========  ===========  =============  ==========
 Net  Layer  Dir  Straps  Width (um)  Length (um)  First at (um)  Pitch (um)
 ===  =====  ===  ======  ==========  ===========  =============  ==========
-VDD  M9     V    11      1.600       144.198      x 9.360        21.600
-VSS  M9     V    11      1.600       144.198      x 6.160        21.600
+VDD  M9     V    22      1.600       144.198      x 7.360        10.800
+VSS  M9     V    22      1.600       144.198      x 4.160        10.800
 ===  =====  ===  ======  ==========  ===========  =============  ==========
 
 The second lists the stripes of each layer on VDD. VSS has the same stripes,
@@ -133,46 +140,49 @@ offset, and each pitch is between stripes of one net. A stripe over the
 macros lies within 3 um of a macro outline, where the macro grid picks up the
 SRAM's M4 supply pins.
 
-.. Written by flow/scripts/pin_table.tcl from build/agadir_cpm/final.odb (run 11).
+.. Written by flow/scripts/pin_table.tcl from the final database of run 14.
 
 =====  ===  ==========  ==========  ===========
 Layer  Dir  Width (um)  Pitch (um)  Where
 =====  ===  ==========  ==========  ===========
 M1     H    0.018       0.540       core
 M2     H    0.018       0.540       core
-M5     V    0.120       10.800      core
+M5     V    0.120       2.976       core
 M5     V    0.120       2.160       over macros
-M6     H    0.288       10.800      core
-M8     H    1.600       21.600      core
-M9     V    1.600       21.600      core
+M6     H    0.288       5.400       core
+M7     V    0.544       10.800      core
+M8     H    1.600       10.800      core
+M9     V    1.600       10.800      core
 =====  ===  ==========  ==========  ===========
 
 The supply is 0.7 V. The specification allows a static drop of 3% per rail,
 21 mV, from the block's M9 pins to any cell or macro pin, with each SRAM
 taken at 3 mW. The drop in the chip's own grid up to those pins comes on top
 of it, so the chip's IR budget must leave the block its 21 mV. The table
-below gives the drop that sign-off run 12 measured with ideal supplies on the
-eleven M9 straps of each net (*refresh*). It rests on the SRAM model's power
-and is an estimate.
+below gives the drop that the sign-off of run 14 measured with ideal
+supplies on the 22 M9 straps of each net. It rests on the SRAM model's
+power and is an estimate.
 
-.. From build/signoff/agadir_cpm/report.json (sign-off run 12), check ir.
+.. From /var/cache/agadir_closure/signoff/agadir_cpm/report.json (sign-off of
+   run 14), check ir.
 
 =====  ===========  =======  ==================================
 Rail   Budget       Drop     Worst at
 =====  ===========  =======  ==================================
-VDD    3% (21 mV)   14.73%   103.1 mV, ``bank/g_macro[0].sram``
-VSS    3% (21 mV)   13.83%   96.8 mV, ``bank/g_macro[4].sram``
+VDD    3% (21 mV)   0.51%    3.58 mV, ``bank/g_macro[6].sram``
+VSS    3% (21 mV)   0.45%    3.17 mV, ``bank/g_macro[6].sram``
 =====  ===========  =======  ==================================
 
-Both rails are over the budget (section 8).
+Both rails are within the budget. With the grid of run 11 (M5 and M6 at
+10.8 um, M8 and M9 at 21.6 um, no M7) the drop was 14.7% on VDD.
 
 Floorplan
 ---------
 
-The picture below shows the final database of run 11. It was drawn by
+The picture below shows the final database of run 14. It was drawn by
 ``flow/scripts/floorplan_picture.py``, which colours every standard cell by
 the top-level prefix of its instance name and lays the M5, M6, M8 and M9
-supply stripes over the cells.
+supply stripes over the cells. The M7 straps are not drawn.
 
 .. image:: ../runs/floorplan.png
    :width: 100%
@@ -184,31 +194,32 @@ north row, the peak picker and the refit unit in the middle of the die, and
 CORDIC north-east of the refit unit. The Kalman unit takes the east part,
 with the output queue at the ``meas_`` pins, and the register block and the
 crossings lie in the south-east, near the register port. The colours, and
-each unit's share of the run 11 database, are listed below (*refresh*, from
-the picture's legend).
+each unit's share of the run 14 database, are listed below, from the
+picture's legend.
 
-.. From the legend of runs/floorplan.png (run 11), drawn by
-   BUILD_DIR=build/agadir_cpm PICTURE_DB=final.odb PICTURE=runs/floorplan.png
+.. From the legend of runs/floorplan.png (run 14), drawn by
+   BUILD_DIR=/var/cache/agadir_closure/agadir_cpm PICTURE_DB=final.odb
+   PICTURE=runs/floorplan.png
    openroad -python -no_init -exit flow/scripts/floorplan_picture.py
 
 =======  ====================  =======================================  ======  ==========
 Colour   Unit                  Instance prefix                          Cells   Cell area
 =======  ====================  =======================================  ======  ==========
-orange   ingest                ``ingest/``                              1,524   1.5%
-purple   bank                  ``bank/``                                2,719   1.9%
-red      lane bank             ``engine/lane_bank/``                    17,682  16.2%
-yellow   peak picker           ``engine/peak/``                         8,349   8.0%
-green    residual updater      ``engine/update/``                       12,316  11.1%
-blue     refit unit            ``engine/refit/``                        17,697  17.6%
-cyan     CORDIC                ``engine/cordic/``                       3,424   2.8%
-olive    engine sequencer      ``engine/``, the rest                    1,303   1.3%
-magenta  Kalman unit           ``kalman/``                              18,561  19.4%
-brown    output queue          ``meas_fifo/``                           2,549   2.8%
-teal     register block        ``regs/``                                4,986   5.4%
-navy     crossings             ``snapshot_crossing/``,                  4,448   4.7%
+orange   ingest                ``ingest/``                              1,539   1.6%
+purple   bank                  ``bank/``                                2,723   1.9%
+red      lane bank             ``engine/lane_bank/``                    17,687  16.6%
+yellow   peak picker           ``engine/peak/``                         8,354   8.2%
+green    residual updater      ``engine/update/``                       12,372  11.4%
+blue     refit unit            ``engine/refit/``                        17,927  18.2%
+cyan     CORDIC                ``engine/cordic/``                       3,446   2.9%
+olive    engine sequencer      ``engine/``, the rest                    1,327   1.4%
+magenta  Kalman unit           ``kalman/``                              18,585  19.9%
+brown    output queue          ``meas_fifo/``                           2,551   2.9%
+teal     register block        ``regs/``                                4,986   5.6%
+navy     crossings             ``snapshot_crossing/``,                  4,474   4.9%
                                ``records_crossing/``, reset
                                synchronizers
-grey     others                hold, repair and clock-tree buffers      8,880   7.3%
+grey     others                hold, repair and clock-tree buffers      3,421   4.6%
 =======  ====================  =======================================  ======  ==========
 
 Taps and fillers are not drawn. The M1 and M2 rails are left out, since
@@ -219,7 +230,7 @@ Clocks
 
 Both clocks enter on the south edge and are asynchronous to each other, and
 both must run while either reset is asserted. The clocks of each mode are
-listed below, with the uncertainty that the block was signed off with.
+listed below, with the uncertainty that the block is checked with.
 
 ============  =====  ==========  ===========  ==================  =================
 Clock         Mode   Frequency   Period (ps)  Setup uncert. (ps)  Hold uncert. (ps)
@@ -232,28 +243,28 @@ both          shift  100 MHz     10,000       30                  8
 ``clk`` is built as one tree from the die centre, with a clock gate in each
 unit. The SRAM clock pins hang on a buffer of their own from the nearest leaf
 net. ``ctrl_clk`` has a small tree over the register block. The insertion
-delay at each corner is given below (*refresh*). The mean is taken over the
+delay at each corner is given below. The mean is taken over the
 register clock pins, midway between the early and late arrival, and is the
 reference edge of the port budgets (section 5). The figures are those of
-sign-off run 12.
+the sign-off of run 14.
 
-.. From build/signoff/agadir_cpm/report.json (sign-off run 12): figures
-   clock_arrival_*_func_*_ns, clock_skew_ns and clock_slew_ps, and the
-   port_skew items of check clocks.
+.. From /var/cache/agadir_closure/signoff/agadir_cpm/report.json (sign-off of
+   run 14): figures clock_arrival_*_func_*_ns, clock_skew_ns and
+   clock_slew_ps, and the port_skew items of check clocks.
 
 =====================================  ========  ========  ========
 Figure                                 SS (ps)   TT (ps)   FF (ps)
 =====================================  ========  ========  ========
-``clk`` mean insertion delay           521.0     376.7     297.2
-``clk`` spread at port registers       47.6      42.2      37.9
-``ctrl_clk`` mean insertion delay      263.9     187.8     146.1
-``ctrl_clk`` spread at port registers  16.4      11.3      8.9
+``clk`` mean insertion delay           530.4     382.5     301.4
+``clk`` spread at port registers       30.7      28.0      26.1
+``ctrl_clk`` mean insertion delay      269.1     191.5     149.2
+``ctrl_clk`` spread at port registers  13.5      9.2       7.3
 =====================================  ========  ========  ========
 
 The spread at the port registers is the largest distance of a register on a
 port path from the mean, held within 5% of the period (50.9 ps for ``clk``).
-The skew of ``clk`` is 92.2 ps at SS, and the worst clock-pin slew is
-43.7 ps at TT. The shift mode uses the same trees and gives the same
+The skew of ``clk`` is 82.3 ps at SS, and the worst clock-pin slew is
+38.8 ps at TT. The shift mode uses the same trees and gives the same
 figures.
 
 Resets
@@ -326,7 +337,10 @@ In the shift mode (constraints/agadir_cpm_shift.sdc) ``scan_en`` is held at
 ``ctrl_clk`` for the register port, ``scan_in[0]`` and ``scan_out[0]``, and
 ``clk`` for the rest. Each reset path is bounded by 10,000 ps.
 
-Sign-off run 12 met every port budget at SS, TT and FF in both modes.
+The sign-off of run 14 met every port budget at SS, TT and FF in both
+modes. Its one failing endpoint lies inside the refit unit and is on no port
+path. The least functional port slack at SS is +9.5 ps, on the setup of
+``meas_ready``, from the flat timing of the hand-off build.
 
 Test
 ====
@@ -336,9 +350,12 @@ runs on ``ctrl_clk`` and chains 1 to 7 on ``clk``, and no chain mixes clocks.
 ``scan_en`` high selects the scan input of every flip-flop, opens every clock
 gate through its test enable and blocks the SRAM chip enables. The SRAMs are
 not on the chains. The chains of the final netlist are listed below, as the
-scan flush check of sign-off run 12 traced and shifted them (*refresh*).
+scan flush check among the own checks of run 14's sign-off traced and
+shifted them. Ordering the chains by clock-gate branch left their lengths
+as they were in run 11.
 
-.. From build/scan_flush/final/chains.txt and flush.log (own checks of sign-off run 12).
+.. From /var/cache/agadir_closure/scan_flush/final/chains.txt and flush.log
+   (own checks of the sign-off of run 14, SCAN FLUSH PASS, 8 of 8 chains).
 
 =====  ============  ==============  ===============  ======  ========
 Chain  Clock         Input port      Output port      Flops   Polarity
@@ -361,15 +378,16 @@ flush check shifts with both resets released.
 Power
 =====
 
-The power below was measured by sign-off run 12 at TT on the sustained
-workload of the testbench (three base stations per occasion, 224.4 us), in
-the functional mode (*refresh*). Most of it is in the eight SRAM models,
+The power below was measured by the sign-off of run 14 at TT on the
+sustained workload of the testbench (three base stations per occasion,
+224.4 us), in the functional mode. Most of it is in the eight SRAM models,
 whose power comes from their placeholder Liberty view and the 3 mW per macro
 that the specification sets, so every figure is an estimate. The activity
 comes from a simulation without cell delays, so glitch power is not
 included. The slow and fast corners were not measured.
 
-.. From build/signoff/agadir_cpm/report.json (sign-off run 12), check power.
+.. From /var/cache/agadir_closure/signoff/agadir_cpm/report.json (sign-off of
+   run 14), check power.
 
 ===============================  ==========
 Item                             Value
@@ -378,7 +396,7 @@ total                            58.5 mW
 SRAM macros (8)                  46.2 mW
 combinational cells              6.1 mW
 sequential cells                 3.4 mW
-clock network                    2.8 mW
+clock network                    2.9 mW
 leakage, included above          1.1 mW
 supply current at 0.7 V          83.6 mA
 energy over the workload         13.13 uJ
@@ -387,41 +405,59 @@ energy over the workload         13.13 uJ
 Hand-off and open items
 =======================
 
-The flow writes the views below from the final database (``make final``).
+The views below are written from the final database. ``make final`` writes
+the layout, DEF, netlist and parasitics, and ``make handoff`` copies them
+into ``build/handoff`` with the abstract LEF, the timing models and the
+SDCs by mode and corner, and reads each view back (*Run record 9: hand-off
+views*). Run 14's views were built this way, and every hand-off view was
+read back once.
 
-=====================  =============================================  =================
-View                   File                                           State
-=====================  =============================================  =================
-layout                 ``build/agadir_cpm/final.gds``                 written
-placed and routed DEF  ``build/agadir_cpm/final.def``                 written
-netlist                ``build/agadir_cpm/final.v``                   written
-parasitics             ``build/agadir_cpm/final.spef``                written
-constraints            ``constraints/agadir_cpm_{func,shift}.sdc``    in the repository
-abstract LEF                                                          not built
-Liberty at SS and FF                                                  not built
-=====================  =============================================  =================
+===============================  ==================================================  ============
+View                             File                                                Written by
+===============================  ==================================================  ============
+layout                           ``build/handoff/agadir_cpm.gds``                    make final
+placed and routed DEF            ``build/agadir_cpm/final.def``                      make final
+netlist                          ``build/handoff/agadir_cpm.v``                      make final
+parasitics                       ``build/handoff/agadir_cpm.spef``                   make final
+abstract LEF                     ``build/handoff/agadir_cpm.lef``                    make handoff
+Liberty, functional, SS and FF   ``build/handoff/agadir_cpm_func_{ss,ff}.lib``       make handoff
+Liberty for hold, SS and FF      ``build/handoff/agadir_cpm_func_{ss,ff}_min.lib``   make handoff
+constraints by mode              ``constraints/agadir_cpm_{func,shift}.sdc``         repository
+constraints by mode and corner   ``build/handoff/sdc/agadir_cpm_MODE_CC.sdc``        make handoff
+===============================  ==================================================  ============
+
+The Liberty models time the functional mode only, and a top also uses them
+in shift mode. Against the flat timing of run 14 at the drive that sign-off
+assumes, they are optimistic by up to 22.9 ps in setup and 10.5 ps in hold
+at SS, and by up to 6.2 ps and 0.8 ps at FF. The kit has no layout for
+``fakeram_256x64``, so the GDS holds its eight instances as empty cells,
+which the real memory's layout must replace.
 
 The items that are still open are listed below, each with its latest figure.
+The static IR drop, the DRC markers in the power grid, the scan order and
+the missing LEF and Liberty views, open in run 12, were closed by run 14.
 
 =================================  ==================================================  =======
 Item                               Figure and effect on integration                    Run
 =================================  ==================================================  =======
-static IR drop                     14.7% on VDD, 13.8% on VSS against 3%. The next     12
-                                   pass makes the grid denser, which will change
-                                   the stripe tables of section 2.3.
-DRC in the power grid              50 M6.W.2 and 10 V7.M7.EN.1 markers at the M5 to    12
-                                   M8 via stacks
-hold margin                        +0.2 ps at FF on an SRAM data pin (estimate)        12
-scan stitching                     chains are to be ordered by clock-gate branch,      12
-                                   which may change the chain lengths of section 6
-mutants                            25 of 30 caught, against 85%. No survivor           12
-                                   changes a port.
-abstract LEF and Liberty           not built, so the chip can be timed only on the     n/a
-                                   netlist and SPEF, and blockages are taken whole
+setup slack                        -2.2 ps at SS on one endpoint,                      14
+                                   ``engine/refit/operand_c[10]``, inside the refit
+                                   unit. No port path is affected, but the block
+                                   cannot be signed off until it is met.
+hold margin                        +5.5 ps at FF on an SRAM data pin (estimate)        14
+mutants                            25 of 30 caught, against 85%. The five survivors    14
+                                   are those of run 12, and none changes a port.
+DRC sample                         the kit deck ran on 72 of the die's 360 windows,    14
+                                   with no marker in a judged rule. The other
+                                   windows were not checked.
+timing models                      optimistic against flat timing by up to 22.9 ps     14
+                                   in setup and 10.5 ps in hold at SS with BUFx2
+                                   drivers on the ports, so a top that drives the
+                                   pins as weakly needs that much more margin
 SRAM model                         ``fakeram_256x64`` is an abstract model, so every   n/a
                                    figure through the SRAMs is an estimate
 =================================  ==================================================  =======
 
 Not run for these notes: timing of the block within the chip, power and IR
-drop at the slow and fast corners, and any check of the picture or the
-tables against the GDS.
+drop at the slow and fast corners, DRC outside the 72 windows, and any check
+of the picture or the tables against the GDS.
