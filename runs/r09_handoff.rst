@@ -11,7 +11,9 @@ It opened one session at a time on four threads, took about 12 minutes and
 ended with status 0. The netlist and GDS in the hand-off folder are
 byte-identical to run 14's ``final.v`` and ``final.gds``. Every figure
 below comes from this build unless it names run 11, where the first views
-were built from run 11's final views with the same scripts.
+were built from run 11's final views with the same scripts. The sign-off of
+run 14 gave the verdict FAIL on the setup slack below, so these views serve
+integration trials and not tape-out.
 
 Views
 =====
@@ -72,8 +74,12 @@ and SPEF. On every port group and over the whole block it gave the same
 worst setup and hold slack as the mode SDC within 0.01 ps, in both modes and
 at both corners. The functional worst setup slack is -2.21 ps at SS (at
 ``engine/refit/operand_c[10]``), so run 14 misses setup, and the worst hold
-slack is +5.48 ps at FF, at an SRAM data pin. Run 14's own final report
-gives -5.2 ps and +5.5 ps from the same database (see below).
+slack is +5.48 ps at FF, at an SRAM data pin. The sign-off of run 14 gives
+the same -2.21 ps and +5.48 ps. The flow's own final report of run 14 gives
+-5.2 ps at SS instead, on ``meas_fifo/ring_q[276]`` from ``meas_ready``,
+because it launches the port at a clock latency of 584.9 ps where the mode
+SDC takes 570.16 ps. The sign-off command and the plain SDCs give that port
++9.54 ps.
 
 In shift mode, plain OpenSTA leaves ``chan_data``, ``chan_ready``, the
 ``meas_`` ports and every ``scan_out`` port unconstrained under both SDCs,
