@@ -78,8 +78,8 @@ slack is +5.48 ps at FF, at an SRAM data pin. The sign-off of run 14 gives
 the same -2.21 ps and +5.48 ps. The flow's own final report of run 14 gives
 -5.2 ps at SS instead, on ``meas_fifo/ring_q[276]`` from ``meas_ready``,
 because it launches the port at a clock latency of 584.9 ps where the mode
-SDC takes 570.16 ps. The sign-off command and the plain SDCs give that port
-+9.54 ps.
+SDC takes 570.16 ps. The sign-off command finds the refit endpoint alone
+failing, and the mode and plain SDCs give that port +9.54 ps.
 
 In shift mode, plain OpenSTA leaves ``chan_data``, ``chan_ready``, the
 ``meas_`` ports and every ``scan_out`` port unconstrained under both SDCs,
