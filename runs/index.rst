@@ -30,6 +30,9 @@ Run  Design                                  Stage        WNS (ps)  TNS (ps)    
 10   sign-off of run 9                       sign-off     -1.4      -1.6        -12.5  n/m       60     19,602      103,889
 11   ECO, final views and their sign-off     sign-off     +9.2      0.0         +0.2   n/m       60     19,642      104,438
 12   sign-off of run 11 again, rows fixed    sign-off     +9.2      0.0         +0.2   n/m       60     19,642      104,438
+13   trial power grids, run 12's placement  IR estimate  n/m       n/m         n/m    n/m       0      n/m         n/m
+14   closure: new grid, scan by branch,      sign-off     -2.2      -2.2        +5.5   0         0      19,277      99,392
+     ECO and routing repair, empty build
 ===  ======================================  ===========  ========  ==========  =====  ========  =====  ==========  ==================
 
 "n/m" marks a figure that the run did not measure. The overflow column is the
@@ -39,7 +42,11 @@ wires; run 4 is the unit alone with a 300 ps input budget. Run 8 gives the
 timing after repair on global-route wires, and stopped at fill after a clean
 detailed route. Runs 7 to 10 come from one build of commit 17ea2e9's RTL with
 the flow of commits 43ededd and e4071bf; run 11 adds the ECO stage of
-commit c48a999 to the same build.
+commit c48a999 to the same build. Run 13 built trial grids on the placed
+database of run 12 and estimated their drop (no routing; DRC is the grid
+alone on the scanned floorplan). Run 14 began from an empty build of commit
+7965ff2 and ran to sign-off at commit 108fa72, with the same stage inputs
+(runs/r12_closure.rst); its overflow is the global router's.
 
 Records
 =======
@@ -56,10 +63,20 @@ The runs that decided something have a record each.
   views.
 * r08_signoff.rst: runs 10 to 12, the first sign-off, the ECO and the
   sign-offs of its views.
+* r09_handoff.rst: the hand-off views of run 11, read back and compared with
+  flat timing.
+* r10_power_grid.rst: run 13, the trial power grids and the DRC draw of the
+  chosen one.
+* r11_scan_hold.rst: the scan order by clock-gate branch and the hold repair
+  of run 14.
+* r12_closure.rst: run 14, the closure run from an empty build, and its
+  sign-off.
 
 The layout picture of run 6 is placed.png, and placed_*.txt hold excerpts of
-its reports. The routed picture of run 11, drawn from its GDS with the metal
-layers only, is routed.png. From sign-off run 11, signoff_worst_paths.txt
+its reports. The routed picture of run 14, drawn from its GDS with the metal
+layers only, is routed.png, and floorplan.png shows run 14's final database
+with the units in colour (flow/scripts/floorplan_picture.py). From sign-off
+run 14, signoff_worst_paths.txt
 gives the worst path of each mode, corner and check, signoff_setup_path.txt
 and signoff_hold_path.txt the worst setup path at SS and hold path at FF in
 full, and signoff.csv the figures that the run recorded.
