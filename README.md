@@ -9,14 +9,26 @@ tracks each phase difference against a reference station with a Kalman
 filter. It is one flat level, `agadir_cpm`, in SystemVerilog, implemented on
 ASAP7 at 983.04 MHz with eight 256x64 SRAMs (`fakeram_256x64`).
 
-![Routed layout](runs/routed.png)
+![Floorplan: SRAM macros, units by colour, power grid (run 14)](runs/floorplan.png)
 
-The block is **not signed off**. It has been taken from RTL to GDS and through
-the whole sign-off run, with an ECO on the routed database (runs/r08_signoff.rst).
-The latest run (run 12) ends in SIGNOFF OPEN: 26 checks pass, timing, slew,
-routing, LVS and the function checks among them, and static IR drop, two
-DRC rules in the power grid and the mutant score remain open, each listed
-below with its figure.
+The picture shows the final database of run 14, drawn by
+`flow/scripts/floorplan_picture.py`, with the colours listed in
+doc/integration.rst (section 2.4). The full-size routed layout, drawn from
+the GDS, is runs/routed.png.
+
+## Release 1.0
+
+Release 1.0 is the commit tagged `v1.0`. Its figures come from run 14, one
+`make signoff SIGNOFF_ARGS=--record` that began from an empty build in a
+fresh clone and was carried forward over the ECO fixes to commit 108fa72,
+whose stage inputs equal the release's (runs/r12_closure.rst). A second
+`make signoff` from a fresh clone of the tagged commit has not been run.
+
+The block is **not signed off**. Run 14 ends in SIGNOFF FAIL: 26 checks
+pass, among them static IR drop (0.51%), DRC, routing, LVS, hold, slew and
+the function checks, and the project's own five checks pass. One setup
+endpoint inside the refit unit misses by 2.2 ps at SS, and the mutant score
+stays at 25 of 30 against 26, both listed below and in signoff/pending.
 
 ## RTL freeze and outline
 
@@ -29,55 +41,61 @@ of **237.600 x 148.500 um** (exactly 1.6:1) around a core of 233.280 x
 
 ## Targets and results
 
-The table gives each target of the specification against the latest
-measurement, with the run that made it (runs/index.rst) and the commit of its
-inputs. Figures from the sign-off run are the `signoff` command's own.
+The table gives each target of the specification against run 14, the
+release run, from commit 108fa72. Figures from the sign-off run are the
+`signoff` command's own.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Function | every word bit-exact with the reference model | 12 of 12 testbench runs pass on the RTL, and on the synthesized and final netlists (gatesim, 24 of 24) | sign-off run 11, c48a999 |
-| Throughput | at most 4 x (16,384/LANES + 1,600) = 28,245 cycles per station at 3 lanes | 24,527 cycles | sign-off run 11 (goals), c48a999 |
-| Compute clock, setup | 983.04 MHz at SS with OCV, no negative slack | +9.2 ps (-1.4 ps before the ECO, run 10) | sign-off run 11, c48a999 |
-| Hold, both modes | no negative slack at SS and FF | +0.2 ps at FF in both modes, on an SRAM data pin (*estimate*) | sign-off run 11, c48a999 |
-| Accumulate path group | no negative slack at SS with OCV, routed | +245.8 ps | own check, run 11, c48a999 |
-| Control clock | 245.76 MHz | met; worst `ctrl_clk` path +1,638 ps at SS | run 11 final report, c48a999 |
-| Slew, capacitance, fanout | within Liberty's limits | met; worst slew 0.283 ns against 0.32 ns at SS | sign-off run 11, c48a999 |
-| Static IR drop | within 3% per rail, SRAMs at 3 mW | 14.7% on VDD, 13.8% on VSS (pending) | sign-off run 11, c48a999 |
-| DRC | none | 50 M6.W.2 and 10 V7.M7.EN.1 markers, all in the power grid (pending) | sign-off run 11, c48a999 |
-| Routing, LVS, equivalence | clean | clean (router 0 violations; LVS by tracing, see below) | sign-off run 11, c48a999 |
-| Outline | 1.6:1 at 56% starting utilization | 237.600 x 148.500 um, 55.82% at floorplan | run 6, 8c82783 |
-| SLVT share | at most 28% of cells | 0.63% (661 of 104,438 cells) | own check, run 11, c48a999 |
-| Power | reported | 58.5 mW at TT on the sustained workload, 46.2 mW of it in the SRAMs (*estimate*) | sign-off run 11, c48a999 |
-| Cells | about 51,000 placed (estimate) | 97,977 at synthesis, 104,438 routed without taps or fill, at LANES = 3 | sign-off run 11, c48a999 |
-| Coverage | 90% of lines and of branches | 92.0% of lines, 93.4% of branches | sign-off run 11, c48a999 |
-| Mutants | 85% of 30, and 70% of 20 in control | 25 of 30 (83%, pending); 16 of 20 in control (80%) | sign-off run 11, c48a999 |
-| Scan | eight chains, each flushes | 1,214 and 7 x 1,486 flops, all eight flush | own check, run 11, c48a999 |
+| Function | every word bit-exact with the reference model | 12 of 12 testbench runs pass on the RTL, and on the synthesized and final netlists (gatesim, 24 of 24) | sign-off run 14, 108fa72 |
+| Throughput | at most 4 x (16,384/LANES + 1,600) = 28,245 cycles per station at 3 lanes | 24,527 cycles | sign-off run 14 (goals), 108fa72 |
+| Compute clock, setup | 983.04 MHz at SS with OCV, no negative slack | **-2.2 ps**, one endpoint of 23,897 (pending) | sign-off run 14, 108fa72 |
+| Hold, both modes | no negative slack at SS and FF | +5.5 ps at FF in both modes, on an SRAM data pin (*estimate*) | sign-off run 14, 108fa72 |
+| Accumulate path group | no negative slack at SS with OCV, routed | +232.8 ps | own check, run 14, 108fa72 |
+| Control clock | 245.76 MHz | met; worst `ctrl_clk` path +1,634.9 ps at SS | run 14 final report, 108fa72 |
+| Slew, capacitance, fanout | within Liberty's limits | met | sign-off run 14, 108fa72 |
+| Static IR drop | within 3% per rail, SRAMs at 3 mW | 0.51% on VDD (3.6 mV), 0.45% on VSS (*estimate*) | sign-off run 14, 108fa72 |
+| DRC | no class of error beyond a stock block's | 0 markers in judged rules (72 of 360 windows) | sign-off run 14, 108fa72 |
+| Routing, LVS, equivalence | clean | clean (router 0 violations; LVS by tracing, see below) | sign-off run 14, 108fa72 |
+| Outline | 1.6:1 at 56% starting utilization | 237.600 x 148.500 um, 55.82% at floorplan | run 6, 8c82783; goal `die_area_um2` met in run 14 |
+| SLVT share | at most 28% of cells | 0.67% (668 of 99,392 cells) | own check, run 14, 108fa72 |
+| Power | reported | 58.5 mW at TT on the sustained workload, 46.2 mW of it in the SRAMs (*estimate*) | sign-off run 14, 108fa72 |
+| Cells | about 51,000 placed (estimate) | 97,977 at synthesis, 99,392 routed without taps or fill, at LANES = 3 | sign-off run 14, 108fa72 |
+| Coverage | 90% of lines and of branches | 92.0% of lines, 93.4% of branches | sign-off run 14, 108fa72 |
+| Mutants | 26 of 30, and 14 of 20 in control | 25 of 30 (83%, pending, tool row); 16 of 20 in control | sign-off run 14, 108fa72 |
+| Scan | eight chains, each flushes | 1,214 and 7 x 1,486 flops, all eight flush | own check, run 14, 108fa72 |
 
 `LANES` is 3 (runs/r03_lane_count.rst): the design is about twice the
 estimated cell count at any lane count, and three lanes come nearest.
 
 Figures marked *estimate* rest on the abstract SRAM model (`fakeram_256x64`,
-typical-only Liberty, no transistor view), whose timing and power are
-placeholders for a real memory. Every timing figure that passes through an
-SRAM is an estimate in the same sense.
+typical-only Liberty, no transistor view, no layout), whose timing and power
+are placeholders for a real memory: the hold slack (its worst path ends on
+an SRAM data pin), the power and its SRAM share, the static IR drop (whose
+current is mostly the SRAMs'), and every timing figure of a path through an
+SRAM.
 
 ## Open items
 
 Each stands in signoff/pending with its figure.
 
-- Static IR drop (14.7% against 3%). The M5 straps are 10.8 um apart, so the
-  M2 rails carry each cell's current up to 5.4 um, and the drop is worst at
-  the SRAMs' supply pins. The grid needs M5 and M6 straps at about 3 um pitch
-  and denser straps over the macros.
-- DRC in the power grid. The stacked vias from M5 to M8 land pads of the M8
-  strap's width on M6 and M7, wider than M6.W.2 allows and without the
-  enclosure that V7.M7.EN.1 wants.
-- The hold margin is thin: +0.2 ps at FF on an SRAM data pin, whose timing
-  rests on the abstract SRAM view. The ECO stage (`flow/scripts/eco.tcl`)
-  repaired with a 5 ps margin on estimated wires for the new nets.
-- Mutants: 25 of 30 caught. The five survivors change no port (two
-  clock-gate enables, a reciprocal seed bit that Newton steps erase, an
-  unreachable seed branch, a CORDIC table bit that is 0 modulo 2^20).
+- Setup at SS misses by 2.2 ps on one endpoint inside the refit unit
+  (`engine/refit/phase[3]` to `engine/refit/operand_c[10]`). The ECO's SLVT
+  swaps had closed it on estimated wires before the routing repair rerouted
+  528 nets; a swap-only round on the repaired database is the fix
+  (runs/r12_closure.rst).
+- Mutants: 25 of 30 caught (tool row). Survivors 0 and 19 only hold a clock
+  gate open, which no port shows; the bench may not reach inside the design,
+  and the command's proof that would set them aside stops at its CPU limit
+  on this design. `tests/unit/run_gates.sh` stands in and catches both.
+  Survivors 20, 22 and 23 are argued equivalent in the row.
+- The ECO's neighbour rule reroutes clock nets beside changed cells under
+  their double-spaced rule, which left 940 markers that the routing repair
+  stage clears. The next change to `eco.tcl` should leave clock nets out of
+  that rule.
+- The hand-off timing models are optimistic by up to 22.9 ps in setup and
+  10.5 ps in hold at SS against flat timing, because they take a sharp edge
+  at every port (runs/r09_handoff.rst).
 
 The LVS check of the `signoff` command traces the GDS's metal and vias to the
 cells' pins, since the kit has no LVS deck, and takes the SRAMs as their LEF
@@ -90,7 +108,7 @@ make ci
 ```
 
 `make ci` runs the model checks, `signoff run signoff/agadir_cpm.toml --only
-lock,design,bench,mutants`, the flow through global placement, `signoff run
+lock,design,bench,mutants,coverage`, the flow through global placement, `signoff run
 --early` on the placed database, and the floorplan and scan check. `.ci/run`
 installs what it needs and calls it.
 
@@ -109,6 +127,25 @@ slow and fast corners), then the project's own checks in
 
 The SDCs set no clock-path slew limit, so no clock-slew check is needed.
 `make signoff SIGNOFF_ARGS=--record` renews runs/signoff.csv.
+
+Further checks outside `make signoff` are the unit testbenches of
+tests/unit (doc/verification.rst), among them `tests/unit/run_gates.sh`,
+which holds every lane's clock gate and the update unit's gate to the
+clocking rules, and `tests/unit/run_cdc_sweep.sh`, which applies each reset
+at every edge of a transfer between the clocks.
+
+## Hand-off views
+
+`make handoff` writes the views for modem integration from the final
+database into build/handoff/, reads each back once in a fresh session and
+compares the timing models with flat timing (runs/r09_handoff.rst): the GDS,
+an abstract LEF with signal pins on their edges and M9 supply pins, Liberty
+timing models of mode `func` at SS and FF (each with a `_min` companion for
+hold), the final netlist and SPEF, and SDCs by mode and corner with every
+port delay written as a number. The kit ships no layout for
+`fakeram_256x64`, so the GDS holds the eight macros as empty cells, which the
+real memory's layout replaces. doc/integration.rst gives the outline, pins,
+supplies, clocks, resets and port budgets for the integrator.
 
 ## Tools
 
@@ -134,7 +171,7 @@ The project needs these installed tools:
 | constraints/ | SDC by mode (`func`, `shift`) |
 | flow/ | ORFS synthesis settings and the project's Tcl stages |
 | signoff/ | sign-off configuration, locked limits, pending items |
-| doc/ | specification, interface, verification plan, design review |
+| doc/ | specification, interface, integration notes, verification plan, design review |
 | runs/ | run table, run records, layout pictures, report excerpts, sign-off figures |
 
 Each stage of the flow keeps a hash of its inputs and is rerun only when their
