@@ -25,7 +25,7 @@ DONT_USE   := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 export FLOW_HOME BUILD_DIR SDC_FILE
 
-.PHONY: all synth floorplan scan pdn global_place place report cts scan_hold global_route detail_route route eco eco_repair final \
+.PHONY: all synth floorplan scan pdn global_place place report cts scan_hold global_route detail_route route eco eco_repair eco_swap final \
         signoff ci ci-model ci-function ci-flow ci-early check-floorplan \
         check-slvt bench clean handoff
 
@@ -154,8 +154,17 @@ eco_repair: eco
 	    [ $$attempt -lt 3 ] && [ -s $(BUILD_DIR)/reports/5_eco_repair_pins.txt ] || exit 1; \
 	  done, $(LATE_THREADS))
 
-final: eco_repair
-	$(call stage,final,$(BUILD_DIR)/5_eco_repair.inputs.sha flow/scripts/final.tcl flow/scripts/gds_picture.py \
+# The routing repair moves setup by a few picoseconds. A swap-only round on
+# the repaired database mends it without touching a wire.
+eco_swap: eco_repair
+	$(call stage,5_eco_swap,$(BUILD_DIR)/5_eco_repair.inputs.sha flow/scripts/eco_swap.tcl \
+	  flow/scripts/corners.tcl $(SDC_FILE),\
+	  for phase in extract swap check; do \
+	    ECO_SWAP_PHASE=$$phase $(TIMED) $(OPENROAD_LATE) flow/scripts/eco_swap.tcl || exit 1; \
+	  done, $(LATE_THREADS))
+
+final: eco_swap
+	$(call stage,final,$(BUILD_DIR)/5_eco_swap.inputs.sha flow/scripts/final.tcl flow/scripts/gds_picture.py \
 	  flow/scripts/report.tcl flow/scripts/corners.tcl constraints/agadir_cpm_func.sdc \
 	  constraints/agadir_cpm_shift.sdc,\
 	  $(TIMED) $(OPENROAD_LATE) flow/scripts/final.tcl && \
