@@ -26,13 +26,15 @@ Run  Design                                  Stage        WNS (ps)  TNS (ps)    
 6    LANES 3, one-FMA refit                  placement    -4.4      -5.2        n/m    0         n/m    18,841      95,527
 7    clock trees, shift-mode hold repair     clock tree   +11.7     0.0         +1.5   n/m       n/m    n/m         103,679
 8    global and detailed route               route        +4.9      0.0         +5.0   0         0      n/m         103,889
-9    detailed route again, fill, final views final        -1.4      -1.6        -12.5  0         0      19,602      103,889
+9    route again, fill, final views          final        -1.4      -1.6        -12.5  0         0      19,602      103,889
 10   sign-off of run 9                       sign-off     -1.4      -1.6        -12.5  n/m       60     19,602      103,889
 11   ECO, final views and their sign-off     sign-off     +9.2      0.0         +0.2   n/m       60     19,642      104,438
 12   sign-off of run 11 again, rows fixed    sign-off     +9.2      0.0         +0.2   n/m       60     19,642      104,438
-13   trial power grids, run 12's placement  IR estimate  n/m       n/m         n/m    n/m       0      n/m         n/m
+13   trial power grids, run 12's placement   IR estimate  n/m       n/m         n/m    n/m       0      n/m         n/m
 14   closure: new grid, scan by branch,      sign-off     -2.2      -2.2        +5.5   0         0      19,277      99,392
      ECO and routing repair, empty build
+15   swap-only round on run 14's repaired    sign-off     +11.3     0.0         +5.5   n/m       n/m    n/m         99,392
+     database (timing checks only)
 ===  ======================================  ===========  ========  ==========  =====  ========  =====  ==========  ==================
 
 "n/m" marks a figure that the run did not measure. The overflow column is the
@@ -46,7 +48,9 @@ commit c48a999 to the same build. Run 13 built trial grids on the placed
 database of run 12 and estimated their drop (no routing; DRC is the grid
 alone on the scanned floorplan). Run 14 began from an empty build of commit
 7965ff2 and ran to sign-off at commit 108fa72, with the same stage inputs
-(runs/r12_closure.rst); its overflow is the global router's.
+(runs/r12_closure.rst); its overflow is the global router's. Run 15 swapped
+cells on the repaired database of run 14 in a scratch folder and ran only
+the sign-off timing checks on the result (runs/r13_eco_swap.rst).
 
 Records
 =======
@@ -71,6 +75,8 @@ The runs that decided something have a record each.
   of run 14.
 * r12_closure.rst: run 14, the closure run from an empty build, and its
   sign-off.
+* r13_eco_swap.rst: run 15, the swap-only setup round on run 14's repaired
+  database, and the mutant check under signoff 1.6d.
 
 The layout picture of run 6 is placed.png, and placed_*.txt hold excerpts of
 its reports. The routed picture of run 14, drawn from its GDS with the metal

@@ -177,4 +177,5 @@ The project needs these installed tools:
 Each stage of the flow keeps a hash of its inputs and is rerun only when their
 content changes: synthesis, floorplan, scan replacement, power grid, global
 and detailed placement, clock trees, shift-mode hold repair, global route,
-detailed route, fill, ECO and the final views.
+detailed route, fill, ECO, routing repair, the swap-only setup round and
+the final views.
