@@ -9,26 +9,33 @@ Block
 
 Agadir-CPM is delivered as one flat hard block, ``agadir_cpm``, on ASAP7.
 The modem carries one instance. It contains eight ``fakeram_256x64`` SRAM
-macros and 99,392 standard cells (run 14), and it runs from a 983.04 MHz
+macros and 99,392 standard cells (run 16), and it runs from a 983.04 MHz
 compute clock and a 245.76 MHz control clock. Its ports, registers and
 transfer rules are given in *Agadir-CPM interface* (doc/interface.rst), and
 its function in *Agadir-CPM carrier-phase measurement* (doc/spec.rst).
 
 The block is not signed off. The figures below come from the final database
-of run 14, the closure run, from the views written with it, and from the
-sign-off of run 14, which checked those views (runs/index.rst). Its verdict
-is FAIL. The slack check failed because one endpoint,
-``engine/refit/operand_c[10]``, misses setup at SS by 2.2 ps, and the
-mutants check is open, with 25 of 30 mutants caught against 85%. Every other
-check passed or does not apply. Each table names its run. Figures that
-rest on the abstract SRAM model are marked as estimates, because the
-model's timing view is typical only and its power is a placeholder.
+of run 16, the release run, from the views written with it, and from the
+sign-off of run 16, which checked those views (runs/index.rst). Its verdict
+is OPEN. The mutants check is open, with 25 of 30 mutants caught against
+85%, and it is held as a fault of the command rather than of the design.
+Every other check passed or does not apply, and the worst setup slack is
++11.3 ps at SS. Each table names its run. Figures that rest on the abstract
+SRAM model are marked as estimates, because the model's timing view is
+typical only and its power is a placeholder.
 
-Run 14 is the closure run. It rebuilt the block from an empty build with
-the denser power grid (M5 and M6 mesh, M7 straps, M8 and M9 straps at
-10.8 um) and with the scan chains ordered by clock-gate branch. Every table
-carries a comment in the source that names the script or report it comes
-from.
+Run 14, the closure run, rebuilt the block from an empty build with the
+denser power grid (M5 and M6 mesh, M7 straps, M8 and M9 straps at 10.8 um)
+and with the scan chains ordered by clock-gate branch. It missed setup at SS
+by 2.2 ps on one endpoint. Run 16 rebuilt the block from an empty build
+again, reproduced run 14's databases up to the routing repair, and then ran
+the stage ``eco_swap``. That stage swapped the logic cells of every setup
+path under 5 ps at SS to SLVT, 128 cells in all (113 in ``meas_fifo`` and 15
+in ``engine/refit``), without moving a wire. Placement, routing, pins and
+the power grid are therefore those of run 14, and only the masters of these
+cells differ. SLVT cells make up 0.80% of the block (796 of 99,392, run 16),
+against the 28% that the specification allows. Every table carries a
+comment in the source that names the script or report it comes from.
 
 Physical view
 =============
@@ -38,12 +45,12 @@ Outline
 
 The die is the exact 1.6:1 rectangle that the scanned netlist gives at 56%
 starting utilization (55.82% at the floorplan of run 6). The table below was
-written by ``flow/scripts/pin_table.tcl`` from the final database of run 14.
+written by ``flow/scripts/pin_table.tcl`` from the final database of run 16.
 
-.. Written by flow/scripts/pin_table.tcl from the final database of run 14
-   (/var/cache/agadir_closure/agadir_cpm/final.odb). The four tables of this
+.. Written by flow/scripts/pin_table.tcl from the final database of run 16
+   (/var/cache/agadir_release/agadir_cpm/final.odb). The four tables of this
    script are pasted from its output, written by
-   BUILD_DIR=/var/cache/agadir_closure/agadir_cpm PIN_DB=final.odb
+   BUILD_DIR=/var/cache/agadir_release/agadir_cpm PIN_DB=final.odb
    PIN_TABLE=build/integration/pin_table.rst
    openroad -no_init -exit flow/scripts/pin_table.tcl
 
@@ -70,9 +77,9 @@ are pin centres along the edge, x from the south-west corner for the south
 edge and y for the others. Bits of a bus are listed as one row when they stand
 at an even pitch in bit order, bit 0 at the first position. The table below
 was written by ``flow/scripts/pin_table.tcl`` from the final database of
-run 14.
+run 16.
 
-.. Written by flow/scripts/pin_table.tcl from the final database of run 14.
+.. Written by flow/scripts/pin_table.tcl from the final database of run 16.
 
 ===================  ===  =====  =====  =============  ====================  ==========
 Port                 Dir  Side   Layer  Shape (um)     Position (um)         Pitch (um)
@@ -123,10 +130,10 @@ Supply pins and power grid
 
 The supply pins are the M9 straps of the block's grid. They run the full
 core height, VDD and VSS interleaved 3.2 um apart. The tables below were
-written by ``flow/scripts/pin_table.tcl`` from the final database of run 14.
+written by ``flow/scripts/pin_table.tcl`` from the final database of run 16.
 The first gives the pins.
 
-.. Written by flow/scripts/pin_table.tcl from the final database of run 14.
+.. Written by flow/scripts/pin_table.tcl from the final database of run 16.
 
 ===  =====  ===  ======  ==========  ===========  =============  ==========
 Net  Layer  Dir  Straps  Width (um)  Length (um)  First at (um)  Pitch (um)
@@ -140,7 +147,7 @@ offset, and each pitch is between stripes of one net. A stripe over the
 macros lies within 3 um of a macro outline, where the macro grid picks up the
 SRAM's M4 supply pins.
 
-.. Written by flow/scripts/pin_table.tcl from the final database of run 14.
+.. Written by flow/scripts/pin_table.tcl from the final database of run 16.
 
 =====  ===  ==========  ==========  ===========
 Layer  Dir  Width (um)  Pitch (um)  Where
@@ -159,12 +166,12 @@ The supply is 0.7 V. The specification allows a static drop of 3% per rail,
 21 mV, from the block's M9 pins to any cell or macro pin, with each SRAM
 taken at 3 mW. The drop in the chip's own grid up to those pins comes on top
 of it, so the chip's IR budget must leave the block its 21 mV. The table
-below gives the drop that the sign-off of run 14 measured with ideal
+below gives the drop that the sign-off of run 16 measured with ideal
 supplies on the 22 M9 straps of each net. It rests on the SRAM model's
 power and is an estimate.
 
-.. From /var/cache/agadir_closure/signoff/agadir_cpm/report.json (sign-off of
-   run 14), check ir.
+.. From /var/cache/agadir_release/signoff/agadir_cpm/report.json (sign-off of
+   run 16), check ir.
 
 =====  ===========  =======  ==================================
 Rail   Budget       Drop     Worst at
@@ -179,7 +186,7 @@ Both rails are within the budget. With the grid of run 11 (M5 and M6 at
 Floorplan
 ---------
 
-The picture below shows the final database of run 14. It was drawn by
+The picture below shows the final database of run 16. It was drawn by
 ``flow/scripts/floorplan_picture.py``, which colours every standard cell by
 the top-level prefix of its instance name and lays the M5, M6, M8 and M9
 supply stripes over the cells. The M7 straps are not drawn.
@@ -194,11 +201,11 @@ north row, the peak picker and the refit unit in the middle of the die, and
 CORDIC north-east of the refit unit. The Kalman unit takes the east part,
 with the output queue at the ``meas_`` pins, and the register block and the
 crossings lie in the south-east, near the register port. The colours, and
-each unit's share of the run 14 database, are listed below, from the
-picture's legend.
+each unit's share of the run 16 database, are listed below, from the
+picture's legend. Run 14's database gives the same legend.
 
-.. From the legend of runs/floorplan.png (run 14), drawn by
-   BUILD_DIR=/var/cache/agadir_closure/agadir_cpm PICTURE_DB=final.odb
+.. From the legend of runs/floorplan.png (run 16), drawn by
+   BUILD_DIR=/var/cache/agadir_release/agadir_cpm PICTURE_DB=final.odb
    PICTURE=runs/floorplan.png
    openroad -python -no_init -exit flow/scripts/floorplan_picture.py
 
@@ -246,10 +253,10 @@ net. ``ctrl_clk`` has a small tree over the register block. The insertion
 delay at each corner is given below. The mean is taken over the
 register clock pins, midway between the early and late arrival, and is the
 reference edge of the port budgets (section 5). The figures are those of
-the sign-off of run 14.
+the sign-off of run 16, and equal those of run 14.
 
-.. From /var/cache/agadir_closure/signoff/agadir_cpm/report.json (sign-off of
-   run 14): figures clock_arrival_*_func_*_ns, clock_skew_ns and
+.. From /var/cache/agadir_release/signoff/agadir_cpm/report.json (sign-off of
+   run 16): figures clock_arrival_*_func_*_ns, clock_skew_ns and
    clock_slew_ps, and the port_skew items of check clocks.
 
 =====================================  ========  ========  ========
@@ -337,10 +344,11 @@ In the shift mode (constraints/agadir_cpm_shift.sdc) ``scan_en`` is held at
 ``ctrl_clk`` for the register port, ``scan_in[0]`` and ``scan_out[0]``, and
 ``clk`` for the rest. Each reset path is bounded by 10,000 ps.
 
-The sign-off of run 14 met every port budget at SS, TT and FF in both
-modes. Its one failing endpoint lies inside the refit unit and is on no port
-path. The least functional port slack at SS is +9.5 ps, on the setup of
-``meas_ready``, from the flat timing of the hand-off build.
+The sign-off of run 16 met every port budget at SS, TT and FF in both
+modes. The least functional port slack at SS is +33.7 ps, on the hold of
+``scan_in[4]``, from the flat timing of the hand-off build of run 16. Run 14
+gave +9.5 ps on the setup of ``meas_ready``, which the cell swaps in
+``meas_fifo`` raised to +48.1 ps.
 
 Test
 ====
@@ -350,12 +358,12 @@ runs on ``ctrl_clk`` and chains 1 to 7 on ``clk``, and no chain mixes clocks.
 ``scan_en`` high selects the scan input of every flip-flop, opens every clock
 gate through its test enable and blocks the SRAM chip enables. The SRAMs are
 not on the chains. The chains of the final netlist are listed below, as the
-scan flush check among the own checks of run 14's sign-off traced and
+scan flush check among the own checks of run 16's sign-off traced and
 shifted them. Ordering the chains by clock-gate branch left their lengths
 as they were in run 11.
 
-.. From /var/cache/agadir_closure/scan_flush/final/chains.txt and flush.log
-   (own checks of the sign-off of run 14, SCAN FLUSH PASS, 8 of 8 chains).
+.. From /var/cache/agadir_release/scan_flush/final/chains.txt and flush.log
+   (own checks of the sign-off of run 16, SCAN FLUSH PASS, 8 of 8 chains).
 
 =====  ============  ==============  ===============  ======  ========
 Chain  Clock         Input port      Output port      Flops   Polarity
@@ -378,16 +386,18 @@ flush check shifts with both resets released.
 Power
 =====
 
-The power below was measured by the sign-off of run 14 at TT on the
+The power below was measured by the sign-off of run 16 at TT on the
 sustained workload of the testbench (three base stations per occasion,
 224.4 us), in the functional mode. Most of it is in the eight SRAM models,
 whose power comes from their placeholder Liberty view and the 3 mW per macro
 that the specification sets, so every figure is an estimate. The activity
 comes from a simulation without cell delays, so glitch power is not
-included. The slow and fast corners were not measured.
+included. The slow and fast corners were not measured. The SLVT cells of
+run 16 raise the leakage by 0.002 mW over run 14, which changes no figure
+below at the precision given.
 
-.. From /var/cache/agadir_closure/signoff/agadir_cpm/report.json (sign-off of
-   run 14), check power.
+.. From /var/cache/agadir_release/signoff/agadir_cpm/report.json (sign-off of
+   run 16), check power.
 
 ===============================  ==========
 Item                             Value
@@ -409,7 +419,7 @@ The views below are written from the final database. ``make final`` writes
 the layout, DEF, netlist and parasitics, and ``make handoff`` copies them
 into ``build/handoff`` with the abstract LEF, the timing models and the
 SDCs by mode and corner, and reads each view back (*Run record 9: hand-off
-views*). Run 14's views were built this way, and every hand-off view was
+views*). Run 16's views were built this way, and every hand-off view was
 read back once.
 
 ===============================  ==================================================  ============
@@ -427,30 +437,29 @@ constraints by mode and corner   ``build/handoff/sdc/agadir_cpm_MODE_CC.sdc``   
 ===============================  ==================================================  ============
 
 The Liberty models time the functional mode only, and a top also uses them
-in shift mode. Against the flat timing of run 14 at the drive that sign-off
+in shift mode. Against the flat timing of run 16 at the drive that sign-off
 assumes, they are optimistic by up to 22.9 ps in setup and 10.5 ps in hold
-at SS, and by up to 6.2 ps and 0.8 ps at FF. The kit has no layout for
+at SS, and by up to 6.2 ps and 1.1 ps at FF. The kit has no layout for
 ``fakeram_256x64``, so the GDS holds its eight instances as empty cells,
 which the real memory's layout must replace.
 
 The items that are still open are listed below, each with its latest figure.
 The static IR drop, the DRC markers in the power grid, the scan order and
 the missing LEF and Liberty views, open in run 12, were closed by run 14.
+The setup slack, 2.2 ps short at SS in run 14, was closed by the cell swaps
+of run 16.
 
 =================================  ==================================================  =======
 Item                               Figure and effect on integration                    Run
 =================================  ==================================================  =======
-setup slack                        -2.2 ps at SS on one endpoint,                      14
-                                   ``engine/refit/operand_c[10]``, inside the refit
-                                   unit. No port path is affected, but the block
-                                   cannot be signed off until it is met.
-hold margin                        +5.5 ps at FF on an SRAM data pin (estimate)        14
-mutants                            25 of 30 caught, against 85%. The five survivors    14
-                                   are those of run 12, and none changes a port.
-DRC sample                         the kit deck ran on 72 of the die's 360 windows,    14
+hold margin                        +5.5 ps at FF on an SRAM data pin (estimate)        16
+mutants                            25 of 30 caught, against 85%, held as a fault of    16
+                                   the command. The five survivors are those of
+                                   run 12, and none changes a port.
+DRC sample                         the kit deck ran on 72 of the die's 360 windows,    16
                                    with no marker in a judged rule. The other
                                    windows were not checked.
-timing models                      optimistic against flat timing by up to 22.9 ps     14
+timing models                      optimistic against flat timing by up to 22.9 ps     16
                                    in setup and 10.5 ps in hold at SS with BUFx2
                                    drivers on the ports, so a top that drives the
                                    pins as weakly needs that much more margin

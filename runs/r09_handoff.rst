@@ -2,18 +2,24 @@
 Run record 9: hand-off views
 ==============================
 
-The hand-off views were written from the final views of run 14, the
-closure run (database, netlist, SPEF and GDS). The recipe of
-``make handoff``, ``flow/scripts/handoff.sh``, was run on run 14's build
-(``/var/cache/agadir_closure/agadir_cpm``) into
-``/var/cache/agadir_closure/handoff``, without rebuilding the final stage.
-It opened one session at a time on four threads, took about 12 minutes and
-ended with status 0. The netlist and GDS in the hand-off folder are
-byte-identical to run 14's ``final.v`` and ``final.gds``. Every figure
-below comes from this build unless it names run 11, where the first views
-were built from run 11's final views with the same scripts. The sign-off of
-run 14 gave the verdict FAIL on the setup slack below, so these views serve
-integration trials and not tape-out.
+The hand-off views were written from the final views of run 16, the
+release run (database, netlist, SPEF and GDS). Run 16 rebuilt the block from
+an empty build and reproduced run 14's databases up to the routing repair.
+The stage ``eco_swap`` then swapped 128 logic cells to SLVT (113 in
+``meas_fifo``, 15 in ``engine/refit``) without moving a wire, so its final
+views differ from run 14's in those cell masters alone. The recipe of
+``make handoff``, ``flow/scripts/handoff.sh``, was run on run 16's build
+(``/var/cache/agadir_release/agadir_cpm``) into
+``/var/cache/agadir_release/handoff``, without rebuilding the final stage.
+It opened one session at a time on four threads, took about 10 minutes and
+completed every step. The netlist, SPEF and GDS in the hand-off folder are
+byte-identical to run 16's ``final.v``, ``final.spef`` and ``final.gds``,
+and the LEF and the four mode SDCs are byte-identical to those of run 14.
+Every figure below comes from this build unless it names run 11 or run 14.
+Run 11 gave the first views, and run 14's views were built with the same
+scripts. The sign-off of run 16 gave the verdict OPEN, so the block is not
+signed off. Every timing check passed, and the mutants check alone is open,
+held as a fault of the command.
 
 Views
 =====
@@ -50,8 +56,9 @@ writes each budget as a delay from the clock edge at the port. The arrival
 is added to an input delay and taken from an output delay. The late arrival
 sets ``-max`` and the early one ``-min``, as OpenSTA does with a reference
 pin. The arrivals move by about 250 ps between the corners, so each mode has
-one SDC a corner. The arrivals used are listed below. The shift mode takes
-other registers, since OpenSTA clocks fewer of them there (see below).
+one SDC a corner. The arrivals used are listed below, and they are the same
+as in run 14. The shift mode takes other registers, since OpenSTA clocks
+fewer of them there (see below).
 
 =====  ======  ===============  ===============  ==============================================
 Mode   Corner  clk (ps)         ctrl_clk (ps)    Reference registers (clk, ctrl_clk)
@@ -72,14 +79,17 @@ measurement outputs thus read::
 Each plain SDC was read in a plain ``sta`` session with the hand-off netlist
 and SPEF. On every port group and over the whole block it gave the same
 worst setup and hold slack as the mode SDC within 0.01 ps, in both modes and
-at both corners. The functional worst setup slack is -2.21 ps at SS (at
-``engine/refit/operand_c[10]``), so run 14 misses setup, and the worst hold
-slack is +5.48 ps at FF, at an SRAM data pin. The sign-off of run 14 gives
-the same -2.21 ps and +5.48 ps. The flow's own final report of run 14 gives
--5.2 ps at SS instead, on ``meas_fifo/ring_q[276]`` from ``meas_ready``,
-because it launches the port at a clock latency of 584.9 ps where the mode
-SDC takes 570.16 ps. The sign-off command finds the refit endpoint alone
-failing, and the mode and plain SDCs give that port +9.54 ps.
+at both corners. The functional worst setup slack is +11.33 ps at SS, at
+``engine/peak/square[52]`` (run 14: -2.21 ps at
+``engine/refit/operand_c[10]``), and the worst hold slack is +5.48 ps at FF,
+at an SRAM data pin, as in run 14. The sign-off of run 16 gives the same
++11.33 ps and +5.48 ps, and the flow's own final report of run 16 gives
++11.3 ps at SS on ``engine/peak/square[52]``. In run 14 the flow's report
+gave -5.2 ps on ``meas_fifo/ring_q[276]`` from ``meas_ready``, because it
+launches that port at a clock latency of 584.9 ps where the mode SDC takes
+570.16 ps. The swaps in ``meas_fifo`` raised the setup slack of
+``meas_ready`` at SS from +9.54 ps to +48.07 ps under the mode and plain
+SDCs, and lowered its hold slack at FF from +25.10 ps to +16.62 ps.
 
 In shift mode, plain OpenSTA leaves ``chan_data``, ``chan_ready``, the
 ``meas_`` ports and every ``scan_out`` port unconstrained under both SDCs,
@@ -152,12 +162,12 @@ chan_data setup   155.07    +0.71     383.36    +3.88
 chan_data hold    83.23     +6.29     15.05     -1.20
 chan_ready setup  336.42    +19.34    448.79    +4.64
 chan_ready hold   188.42    -13.41    101.58    -2.67
-meas_ready setup  9.54      -2.89     210.41    +1.23
-meas_ready hold   76.25     +10.09    25.10     +0.78
-meas_valid setup  218.29    +19.13    341.25    +4.67
-meas_valid hold   206.67    -13.27    107.03    -2.76
+meas_ready setup  48.07     -3.06     220.65    +1.16
+meas_ready hold   52.79     +10.25    16.62     +1.14
+meas_valid setup  217.70    +19.13    340.70    +4.67
+meas_valid hold   207.51    -13.27    107.57    -2.76
 meas_data setup   232.58    +19.16    350.32    +4.70
-meas_data hold    131.47    -13.05    69.78     -2.49
+meas_data hold    131.53    -13.11    69.89     -2.49
 reg_req setup     1636.64   +3.25     1900.21   +3.01
 reg_req hold      59.55     +5.73     15.65     -0.10
 reg_write setup   1938.91   +2.40     2046.95   +2.69
@@ -181,27 +191,28 @@ scan_out hold     128.59    -13.20    51.21     -2.63
 In run 11 the model as ``write_timing_model`` wrote it, before both
 repairs, was read the same way in a one-off session outside
 ``make handoff``. It was optimistic by up to 46.38 ps in setup and 42.16 ps
-in hold at SS. That session was not repeated on run 14.
+in hold at SS. That session was not repeated on run 14 or run 16.
 
 The remaining difference comes from the drive of the ports. The model takes
 an ideal edge at every input, and the top's driver sees only the lumped pin
 capacitance, while the flat timing drives the block's own input wire with
 BUFx2. Two one-off trials at SS on run 11 showed the size of each part, and
-they were not repeated on run 14. At the clock port the BUFx2 cost the flat
-design 10.3 ps of driver delay at SS and about 9 ps more in the tree, whose
-first buffer saw a 150 ps input slew. With the clock port driven ideally on
-both sides, the outputs agreed within 0.7 ps at SS and the inputs differed
-by 8 to 19 ps, which is the same effect at the data ports. Characterizing
-the data ports at their BUFx2 slews (36 to 59 ps) moved the input figures
-to between -13 and -15 ps for setup and +19 and +22 ps for hold, since the
-clock-port part then stands alone, so it was not kept.
+they were not repeated on run 14 or run 16. At the clock port the BUFx2 cost
+the flat design 10.3 ps of driver delay at SS and about 9 ps more in the
+tree, whose first buffer saw a 150 ps input slew. With the clock port driven
+ideally on both sides, the outputs agreed within 0.7 ps at SS and the inputs
+differed by 8 to 19 ps, which is the same effect at the data ports.
+Characterizing the data ports at their BUFx2 slews (36 to 59 ps) moved the
+input figures to between -13 and -15 ps for setup and +19 and +22 ps for
+hold, since the clock-port part then stands alone, so it was not kept.
 
-Against the drive that sign-off assumes, run 14's models are optimistic by
-up to 22.86 ps in setup and 10.48 ps in hold at SS, and by up to 6.23 ps
-and 0.78 ps at FF (run 11: 22.26 and 10.33 ps at SS, 6.26 and 0.96 ps at
-FF). A top that drives the block's pins as weakly should time the port
-paths with that much more uncertainty. A top clock tree that drives ``clk``
-and ``ctrl_clk`` with sharp edges brings the output figures close to zero.
+Against the drive that sign-off assumes, run 16's models are optimistic by
+up to 22.86 ps in setup and 10.48 ps in hold at SS, and by up to 6.23 ps and
+1.14 ps at FF (run 14: 22.86 and 10.48 ps at SS, 6.23 and 0.78 ps at FF).
+Only the hold figure at FF moved, on ``meas_ready``. A top that drives the
+block's pins as weakly should time the port paths with that much more
+uncertainty. A top clock tree that drives ``clk`` and ``ctrl_clk`` with
+sharp edges brings the output figures close to zero.
 
 No shift-mode model was written. Every port path that shift uses (scan
 inputs to the first flop of each chain, the last flop to the scan outputs,
@@ -226,15 +237,17 @@ Each view was read back once in a fresh session.
   block's shapes, which leaves a strip of 0.481 um under the north edge
   without pin or shape (0.571 um in run 11).
 * GDS in KLayout: top cell ``agadir_cpm`` alone, extent 0 to 237.600 um by
-  0 to 148.500 um, equal to the LEF outline, 225 cells (227 in run 11), and
-  eight instances of ``fakeram_256x64`` with no shapes.
+  0 to 148.500 um, equal to the LEF outline, 227 cells, and eight instances
+  of ``fakeram_256x64`` with no shapes. Run 14's GDS had 225 cells, and the
+  two more are ``AOI22x1_ASAP7_75t_SL`` and ``OA33x2_ASAP7_75t_SL``, which
+  only the swapped cells use.
 * Netlist and SPEF in OpenSTA at each corner and mode: the netlist links,
   and every net with a load carries parasitics. Sixteen drivers have no
   load and no parasitics: eleven inverters in ``engine/peak`` (unread
   ``pick_delay`` and ``pick_metric`` bits), one in ``engine/refit/fma``
   (``fma_done``), and four tie cells in the seed ROMs of the refit and
   Kalman units. These cells serve no function. They were to be removed in
-  the closure run and are still present in run 14, with the same names.
+  the closure run and are still present in run 16, with the same names.
 * Liberty in OpenSTA: each model's pins match the netlist's ports bit by
   bit, with 318 timing arcs on the instance, and the ``_min`` model loads
   beside it.
@@ -244,7 +257,7 @@ Checks seen to fail
 
 Each check of the hand-off scripts was run once on a bad input, on the
 views of run 11. The scripts have not changed since, so this was not
-repeated on run 14.
+repeated on run 14 or run 16.
 
 =====================  ================================================  ============================================================
 Check                  Bad input                                         Result
