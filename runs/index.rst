@@ -35,6 +35,8 @@ Run  Design                                  Stage        WNS (ps)  TNS (ps)    
      ECO and routing repair, empty build
 15   swap-only round on run 14's repaired    sign-off     +11.3     0.0         +5.5   n/m       n/m    n/m         99,392
      database (timing checks only)
+16   release: empty build of a722868,        sign-off     +11.3     0.0         +5.5   0         0      19,277      99,392
+     swap-only round, sign-off at 14a6a5f
 ===  ======================================  ===========  ========  ==========  =====  ========  =====  ==========  ==================
 
 "n/m" marks a figure that the run did not measure. The overflow column is the
@@ -50,7 +52,8 @@ alone on the scanned floorplan). Run 14 began from an empty build of commit
 7965ff2 and ran to sign-off at commit 108fa72, with the same stage inputs
 (runs/r12_closure.rst); its overflow is the global router's. Run 15 swapped
 cells on the repaired database of run 14 in a scratch folder and ran only
-the sign-off timing checks on the result (runs/r13_eco_swap.rst).
+the sign-off timing checks on the result (runs/r13_eco_swap.rst). Run 16 is
+the release run from an empty build in a fresh clone (runs/r14_release.rst).
 
 Records
 =======
@@ -77,12 +80,14 @@ The runs that decided something have a record each.
   sign-off.
 * r13_eco_swap.rst: run 15, the swap-only setup round on run 14's repaired
   database, and the mutant check under signoff 1.6d.
+* r14_release.rst: run 16, the release run from an empty build, and its
+  sign-off.
 
 The layout picture of run 6 is placed.png, and placed_*.txt hold excerpts of
-its reports. The routed picture of run 14, drawn from its GDS with the metal
-layers only, is routed.png, and floorplan.png shows run 14's final database
+its reports. The routed picture of run 16, drawn from its GDS with the metal
+layers only, is routed.png, and floorplan.png shows run 16's final database
 with the units in colour (flow/scripts/floorplan_picture.py). From sign-off
-run 14, signoff_worst_paths.txt
+run 16, signoff_worst_paths.txt
 gives the worst path of each mode, corner and check, signoff_setup_path.txt
 and signoff_hold_path.txt the worst setup path at SS and hold path at FF in
 full, and signoff.csv the figures that the run recorded.

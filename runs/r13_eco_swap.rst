@@ -69,6 +69,12 @@ register than sign-off (sign-off gave them +9.5 ps in run 14); most swaps
 land there. The stage time was 0.6 min for extraction, 2.3 min for the
 swaps and 2.0 min for the check, at four threads.
 
+The hold guard is judged for each cell alone, before any swap, so several
+swaps on one hold path add up. The hand-off comparison of run 16 shows it at
+the ``meas_ready`` port: its hold slack at FF fell from 25.10 to 16.62 ps
+(runs/r09_handoff.rst), below the 20 ps guard, though well above the block's
+worst hold slack of +5.48 ps.
+
 Not run in run 15: DRC, LVS, power and IR on the swapped views. The swaps
 change only the threshold-voltage layer of 128 cells; the closure run with
 this stage judges them.

@@ -10,8 +10,8 @@ agadir_cpm,exceptions,18
 agadir_cpm,hold_slack_ns,0.005484
 agadir_cpm,max_delays_ns,15.0863
 agadir_cpm,period_ns,1.01725
-agadir_cpm,power_mw,58.5142
-agadir_cpm,setup_slack_ns,-0.002206
+agadir_cpm,power_mw,58.5162
+agadir_cpm,setup_slack_ns,0.011325
 agadir_cpm,synth_cells,97977
 agadir_cpm,timed_endpoints,48002
 agadir_cpm,wire_length_um,543669

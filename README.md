@@ -9,26 +9,29 @@ tracks each phase difference against a reference station with a Kalman
 filter. It is one flat level, `agadir_cpm`, in SystemVerilog, implemented on
 ASAP7 at 983.04 MHz with eight 256x64 SRAMs (`fakeram_256x64`).
 
-![Floorplan: SRAM macros, units by colour, power grid (run 14)](runs/floorplan.png)
+![Floorplan: SRAM macros, units by colour, power grid (run 16)](runs/floorplan.png)
 
-The picture shows the final database of run 14, drawn by
+The picture shows the final database of run 16, drawn by
 `flow/scripts/floorplan_picture.py`, with the colours listed in
 doc/integration.rst (section 2.4). The full-size routed layout, drawn from
 the GDS, is runs/routed.png.
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `v1.0`. Its figures come from run 14, one
-`make signoff SIGNOFF_ARGS=--record` that began from an empty build in a
-fresh clone and was carried forward over the ECO fixes to commit 108fa72,
-whose stage inputs equal the release's (runs/r12_closure.rst). A second
-`make signoff` from a fresh clone of the tagged commit has not been run.
+Release 1.0 is the commit tagged `v1.0`. Its figures come from run 16, one
+`make signoff SIGNOFF_ARGS=--record` in a fresh clone begun from an empty
+build of commit a722868, whose sign-off ran again at commit 14a6a5f after
+the stale setup row was dropped from signoff/pending, every stage reporting
+"inputs unchanged" (runs/r14_release.rst). Later commits change only
+documents, records and pictures. The tag was first set on 38501b8, ahead of
+this run, and was moved to the release commit once run 16 had confirmed its
+figures.
 
-The block is **not signed off**. Run 14 ends in SIGNOFF FAIL: 26 checks
-pass, among them static IR drop (0.51%), DRC, routing, LVS, hold, slew and
-the function checks, and the project's own five checks pass. One setup
-endpoint inside the refit unit misses by 2.2 ps at SS, and the mutant score
-stays at 25 of 30 against 26, both listed below and in signoff/pending.
+The block is **not signed off**. Run 16 ends in SIGNOFF OPEN: 27 checks
+pass, among them setup (+11.3 ps at SS), hold, static IR drop (0.51%), DRC,
+routing, LVS and the function checks, and the project's own five checks
+pass. The one open item is the mutant score, 25 of 30 against 26, held as a
+'tool:' row in signoff/pending and listed below.
 
 ## RTL freeze and outline
 
@@ -41,29 +44,29 @@ of **237.600 x 148.500 um** (exactly 1.6:1) around a core of 233.280 x
 
 ## Targets and results
 
-The table gives each target of the specification against run 14, the
-release run, from commit 108fa72. Figures from the sign-off run are the
+The table gives each target of the specification against run 16, the
+release run, from an empty build of commit a722868. Figures from the sign-off run are the
 `signoff` command's own.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Function | every word bit-exact with the reference model | 12 of 12 testbench runs pass on the RTL, and on the synthesized and final netlists (gatesim, 24 of 24) | sign-off run 14, 108fa72 |
-| Throughput | at most 4 x (16,384/LANES + 1,600) = 28,245 cycles per station at 3 lanes | 24,527 cycles | sign-off run 14 (goals), 108fa72 |
-| Compute clock, setup | 983.04 MHz at SS with OCV, no negative slack | **-2.2 ps**, one endpoint of 23,897 (pending) | sign-off run 14, 108fa72 |
-| Hold, both modes | no negative slack at SS and FF | +5.5 ps at FF in both modes, on an SRAM data pin (*estimate*) | sign-off run 14, 108fa72 |
-| Accumulate path group | no negative slack at SS with OCV, routed | +232.8 ps | own check, run 14, 108fa72 |
-| Control clock | 245.76 MHz | met; worst `ctrl_clk` path +1,634.9 ps at SS | run 14 final report, 108fa72 |
-| Slew, capacitance, fanout | within Liberty's limits | met | sign-off run 14, 108fa72 |
-| Static IR drop | within 3% per rail, SRAMs at 3 mW | 0.51% on VDD (3.6 mV), 0.45% on VSS (*estimate*) | sign-off run 14, 108fa72 |
-| DRC | no class of error beyond a stock block's | 0 markers in judged rules (72 of 360 windows) | sign-off run 14, 108fa72 |
-| Routing, LVS, equivalence | clean | clean (router 0 violations; LVS by tracing, see below) | sign-off run 14, 108fa72 |
-| Outline | 1.6:1 at 56% starting utilization | 237.600 x 148.500 um, 55.82% at floorplan | run 6, 8c82783; goal `die_area_um2` met in run 14 |
-| SLVT share | at most 28% of cells | 0.67% (668 of 99,392 cells) | own check, run 14, 108fa72 |
-| Power | reported | 58.5 mW at TT on the sustained workload, 46.2 mW of it in the SRAMs (*estimate*) | sign-off run 14, 108fa72 |
-| Cells | about 51,000 placed (estimate) | 97,977 at synthesis, 99,392 routed without taps or fill, at LANES = 3 | sign-off run 14, 108fa72 |
-| Coverage | 90% of lines and of branches | 92.0% of lines, 93.4% of branches | sign-off run 14, 108fa72 |
-| Mutants | 26 of 30, and 14 of 20 in control | 25 of 30 (83%, pending, tool row); 16 of 20 in control | sign-off run 14, 108fa72 |
-| Scan | eight chains, each flushes | 1,214 and 7 x 1,486 flops, all eight flush | own check, run 14, 108fa72 |
+| Function | every word bit-exact with the reference model | 12 of 12 testbench runs pass on the RTL, and on the synthesized and final netlists (gatesim, 24 of 24) | sign-off run 16, a722868 |
+| Throughput | at most 4 x (16,384/LANES + 1,600) = 28,245 cycles per station at 3 lanes | 24,527 cycles | sign-off run 16 (goals), a722868 |
+| Compute clock, setup | 983.04 MHz at SS with OCV, no negative slack | +11.3 ps (`engine/peak/square[52]`) | sign-off run 16, a722868 |
+| Hold, both modes | no negative slack at SS and FF | +5.5 ps at FF in both modes, on an SRAM data pin (*estimate*) | sign-off run 16, a722868 |
+| Accumulate path group | no negative slack at SS with OCV, routed | +232.8 ps | own check, run 16, a722868 |
+| Control clock | 245.76 MHz | met; worst `ctrl_clk` path +1,634.9 ps at SS | run 16 final report, a722868 |
+| Slew, capacitance, fanout | within Liberty's limits | met | sign-off run 16, a722868 |
+| Static IR drop | within 3% per rail, SRAMs at 3 mW | 0.51% on VDD (3.6 mV), 0.45% on VSS (3.2 mV) (*estimate*) | sign-off run 16, a722868 |
+| DRC | no class of error beyond a stock block's | 0 markers in judged rules (72 of 360 windows) | sign-off run 16, a722868 |
+| Routing, LVS, equivalence | clean | clean (router 0 violations; LVS by tracing, see below) | sign-off run 16, a722868 |
+| Outline | 1.6:1 at 56% starting utilization | 237.600 x 148.500 um, 55.82% at floorplan | run 6, 8c82783; goal `die_area_um2` met in run 16 |
+| SLVT share | at most 28% of cells | 0.80% (796 of 99,392 cells) | own check, run 16, a722868 |
+| Power | reported | 58.5 mW at TT on the sustained workload, 46.2 mW of it in the SRAMs (*estimate*) | sign-off run 16, a722868 |
+| Cells | about 51,000 placed (estimate) | 97,977 at synthesis, 99,392 routed without taps or fill, at LANES = 3 | sign-off run 16, a722868 |
+| Coverage | 90% of lines and of branches | 92.0% of lines, 93.4% of branches | sign-off run 16, a722868 |
+| Mutants | 26 of 30, and 14 of 20 in control | 25 of 30 (83%, pending, tool row); 16 of 20 in control | sign-off run 16, a722868 |
+| Scan | eight chains, each flushes | 1,214 and 7 x 1,486 flops, all eight flush | own check, run 16, a722868 |
 
 `LANES` is 3 (runs/r03_lane_count.rst): the design is about twice the
 estimated cell count at any lane count, and three lanes come nearest.
@@ -77,22 +80,21 @@ SRAM.
 
 ## Open items
 
-Each stands in signoff/pending with its figure.
+Each item that a check judges stands in signoff/pending with its figure.
 
-- Setup at SS misses by 2.2 ps on one endpoint inside the refit unit
-  (`engine/refit/phase[3]` to `engine/refit/operand_c[10]`). The ECO's SLVT
-  swaps had closed it on estimated wires before the routing repair rerouted
-  528 nets; a swap-only round on the repaired database is the fix
-  (runs/r12_closure.rst).
 - Mutants: 25 of 30 caught (tool row). Survivors 0 and 19 only hold a clock
-  gate open, which no port shows; the bench may not reach inside the design,
-  and the command's proof that would set them aside stops at its CPU limit
-  on this design. `tests/unit/run_gates.sh` stands in and catches both.
-  Survivors 20, 22 and 23 are argued equivalent in the row.
+  gate open, which no port shows. The bench may not reach inside the design,
+  and the command's proof that would set them aside stops at its CPU limit on
+  this design (24 s under signoff 1.6d, at patience 4 and 16 alike, run 15).
+  `tests/unit/run_gates.sh` stands in and catches both. Survivors 20, 22 and
+  23 are argued equivalent in the row.
 - The ECO's neighbour rule reroutes clock nets beside changed cells under
-  their double-spaced rule, which left 940 markers that the routing repair
-  stage clears. The next change to `eco.tcl` should leave clock nets out of
-  that rule.
+  their double-spaced rule, which leaves 940 markers that the routing repair
+  stage clears in three attempts (46 minutes in run 16). The next change to
+  `eco.tcl` should leave clock nets out of that rule.
+- The swap-only round judges its 20 ps hold guard for each cell alone, so
+  swaps on one hold path add up: the `meas_ready` hold slack at FF fell from
+  25.1 to 16.6 ps (runs/r13_eco_swap.rst).
 - The hand-off timing models are optimistic by up to 22.9 ps in setup and
   10.5 ps in hold at SS against flat timing, because they take a sharp edge
   at every port (runs/r09_handoff.rst).
