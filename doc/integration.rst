@@ -18,7 +18,8 @@ The block is not signed off. The figures below come from the final database
 of run 16, the release run, from the views written with it, and from the
 sign-off of run 16, which checked those views (runs/index.rst). Its verdict
 is OPEN. The mutants check is open, with 25 of 30 mutants caught against
-85%, and it is held as a fault of the command rather than of the design.
+85%. It is held as a 'tool:' row, since the command's proof cannot settle
+the two clock-gate survivors on this design (runs/r13_eco_swap.rst).
 Every other check passed or does not apply, and the worst setup slack is
 +11.3 ps at SS. Each table names its run. Figures that rest on the abstract
 SRAM model are marked as estimates, because the model's timing view is
