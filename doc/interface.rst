@@ -180,9 +180,9 @@ Address    Name                Access  Reset         Fields
 0x020      Q_PHASE             RW      0x3727_C5AC   FP32 phase process noise, 1e-5 cycle^2
 0x024      Q_RATE              RW      0x3586_37BD   FP32 rate process noise, 1e-6 (cycle/occasion)^2
 0x028      R_MEAS              RW      0x3A83_126F   FP32 measurement noise, 1e-3 cycle^2
-0x030      STATUS              RO      0             [0] framing error, [1] compute reset seen,
+0x030      STATUS              RO      0x0000_0002   [0] framing error, [1] compute reset seen,
                                                      [31:16] occasions measured, modulo 2^16
-0x034      IRQ_STATUS          W1C     0             [0] framing error, [1] compute reset seen,
+0x034      IRQ_STATUS          W1C     0x0000_0002   [0] framing error, [1] compute reset seen,
                                                      [2] occasion measured
 0x038      IRQ_ENABLE          RW      0             [2:0] enables of IRQ_STATUS
 0x100+8s   RECORD_LO[s]        RO      0             [31:0] of the last word of slot s
@@ -192,8 +192,13 @@ Address    Name                Access  Reset         Fields
 STATUS[1:0] read the same bits as IRQ_STATUS[1:0]. ``reg_irq`` is the OR of
 the bitwise AND of IRQ_STATUS and IRQ_ENABLE, from a flip-flop, one cycle after
 the status changes. The occasion count restarts at zero after a compute reset.
-Because the compute side reports its own reset, IRQ_STATUS[1] reads 1 after
-power-up until it is cleared.
+
+The reset column gives the value to check after power-up. ``ctrl_rst_n``
+clears STATUS and IRQ_STATUS to 0, and the compute side then reports its own
+reset through the clock-domain crossing, which sets bit 1 a few ``ctrl_clk``
+cycles after both resets are released. Both registers therefore read
+0x0000_0002 from then on, until IRQ_STATUS[1] is cleared. A read in the first
+cycles after the resets may still return 0.
 
 Write ranges
 ------------

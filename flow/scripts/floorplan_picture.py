@@ -70,7 +70,7 @@ def collect(build_dir, db_name):
         return [box.xMin() * scale, box.yMin() * scale, box.xMax() * scale, box.yMax() * scale]
 
     shapes = {
-        "title": "%s  %s" % (block.getName(), os.path.join(build_dir, db_name)),
+        "title": "%s  %s" % (block.getName(), db_name),
         "die": box_of(block.getDieArea()),
         "core": box_of(block.getCoreArea()),
         "macros": [],
