@@ -50,3 +50,10 @@ export SYNTH_ARGS       = -noabc
 # The phasor, Gram and seed tables are constant arrays that map to logic.
 # The largest holds 7,936 bits, over the stock guard against inferred RAM.
 export SYNTH_MEMORY_MAX_BITS = 8192
+
+# A kept module keeps driving output bits that its parent leaves unread (the
+# peak picker's pick_delay and pick_metric, the refit FMA's out_valid, the
+# top nine bits of each reciprocal seed table), through inverters or from tie
+# cells through port buffers. The step that writes 1_synth.odb removes every
+# gate left without a load.
+export POST_SYNTH_TCL   = $(PROJECT_ROOT)/flow/scripts/synth_unloaded.tcl
