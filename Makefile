@@ -230,6 +230,8 @@ bench:
 check-floorplan:
 	CHECK_DB=$(if $(CHECK_DB),$(CHECK_DB),$(BUILD_DIR)/3_global_place.odb) \
 	  $(OPENROAD) tests/flow/check_floorplan.tcl
+	CHECK_DB=$(if $(CHECK_DB),$(CHECK_DB),$(BUILD_DIR)/3_global_place.odb) \
+	  $(OPENROAD) tests/flow/unloaded_cells.tcl
 
 check-slvt:
 	CHECK_DB=$(if $(CHECK_DB),$(CHECK_DB),$(BUILD_DIR)/3_place.odb) \

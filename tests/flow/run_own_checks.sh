@@ -49,6 +49,7 @@ echo "own checks on $CHECK_DB and $SCAN_NETLIST"
 run_check power_up         '^POWER-UP PASS$'               tests/power_up/run.sh
 run_check slvt_share       '^PASS  slvt_share '            $openroad tests/flow/slvt_share.tcl
 run_check check_floorplan  '^check_floorplan: all passed$' $openroad tests/flow/check_floorplan.tcl
+run_check unloaded_cells   '^PASS  unloaded_cells '        $openroad tests/flow/unloaded_cells.tcl
 run_check accumulate_slack '^PASS  accumulate_slack '      $openroad tests/flow/accumulate_slack.tcl
 run_check scan_flush       '^SCAN FLUSH PASS$'             tests/flow/scan_flush.sh
 
