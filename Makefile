@@ -62,7 +62,7 @@ TIMED := /usr/bin/time -f 'elapsed %e s peak %M kB'
 # ----------------------------------------------------------------------------
 
 synth:
-	$(call stage,1_synth,$(RTL) flow/config.mk $(SDC_FILE),\
+	$(call stage,1_synth,$(RTL) flow/config.mk flow/scripts/synth_unloaded.tcl $(SDC_FILE),\
 	  rm -rf $(ORFS_WORK) && \
 	  $(TIMED) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	    DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ORFS_WORK) \
@@ -159,8 +159,9 @@ eco_repair: eco
 eco_swap: eco_repair
 	$(call stage,5_eco_swap,$(BUILD_DIR)/5_eco_repair.inputs.sha flow/scripts/eco_swap.tcl \
 	  flow/scripts/corners.tcl $(SDC_FILE),\
-	  for phase in extract swap check; do \
-	    ECO_SWAP_PHASE=$$phase $(TIMED) $(OPENROAD_LATE) flow/scripts/eco_swap.tcl || exit 1; \
+	  for step in extract:slow swap:slow guard:fast check:slow check:fast; do \
+	    ECO_SWAP_PHASE=$${step%:*} FLOW_CORNERS=$${step#*:} \
+	      $(TIMED) $(OPENROAD_LATE) flow/scripts/eco_swap.tcl || exit 1; \
 	  done, $(LATE_THREADS))
 
 final: eco_swap
@@ -179,10 +180,12 @@ final: eco_swap
 	    -rd gds=$(BUILD_DIR)/final.gds -rd lyp=$(PLATFORM_DIR)/KLayout/asap7.lyp \
 	    -rd out=$(BUILD_DIR)/reports/final_gds.png && \
 	  for mode in func shift; do \
-	    REPORT_STAGE=final REPORT_MODE=$$mode QT_QPA_PLATFORM=offscreen \
-	      $(TIMED) $(OPENROAD_LATE) flow/scripts/report.tcl || exit 1; \
+	    for corner in slow fast; do \
+	      REPORT_STAGE=final REPORT_MODE=$$mode FLOW_CORNERS=$$corner QT_QPA_PLATFORM=offscreen \
+	        $(TIMED) $(OPENROAD_LATE) flow/scripts/report.tcl || exit 1; \
+	    done; \
 	  done, $(LATE_THREADS))
-	@cat $(BUILD_DIR)/reports/final_func_summary.txt $(BUILD_DIR)/reports/final_shift_summary.txt
+	@cat $(foreach mode,func shift,$(foreach corner,slow fast,$(BUILD_DIR)/reports/final_$(mode)_$(corner)_summary.txt))
 
 # The whole sign-off on the views that final writes, then the project's own
 # checks. Both always run; the target fails if either does.

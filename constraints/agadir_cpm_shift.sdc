@@ -17,9 +17,14 @@ set_clock_uncertainty -hold   8 [get_clocks {clk ctrl_clk}]
 # Mode
 # ----------------------------------------------------------------------------
 
-# Scan enable held high: every scan flop takes its scan input and every
-# clock gate is open through its test enable.
-set_case_analysis 1 [get_ports scan_en]
+# Every scan flop takes its scan input. The constant is set on the flops'
+# SE pins, not on scan_en, because an ICG whose SE is held at 1 passes only
+# falling edges in OpenSTA: the true condition of its conditional GCLK arc
+# disables the default arc, which alone carries the rising edge, and every
+# register behind a gate is then left unclocked. The gates' SE pins and the
+# memory enables stay on scan_en, which is timed as an input below.
+set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] \
+  -filter "lib_pin_name == SE"]
 
 # ----------------------------------------------------------------------------
 # Port drive, load and derates
@@ -55,6 +60,13 @@ set_input_delay  {*}$compute_outside -max 2000 [get_ports {scan_in[7] scan_in[6]
 set_input_delay  {*}$compute_outside -min    0 [get_ports {scan_in[7] scan_in[6] scan_in[5] scan_in[4] scan_in[3] scan_in[2] scan_in[1]}]
 set_output_delay {*}$compute_outside -max 2000 [get_ports {scan_out[7] scan_out[6] scan_out[5] scan_out[4] scan_out[3] scan_out[2] scan_out[1]}]
 set_output_delay {*}$compute_outside -min    0 [get_ports {scan_out[7] scan_out[6] scan_out[5] scan_out[4] scan_out[3] scan_out[2] scan_out[1]}]
+
+# scan_en is set ahead of the first shift clock and reaches the gates of
+# both domains, so it carries the same fifth of the period against each.
+set_input_delay  {*}$compute_outside -max 2000 [get_ports scan_en]
+set_input_delay  {*}$compute_outside -min    0 [get_ports scan_en]
+set_input_delay  {*}$control_outside -max 2000 -add_delay [get_ports scan_en]
+set_input_delay  {*}$control_outside -min    0 -add_delay [get_ports scan_en]
 
 # ----------------------------------------------------------------------------
 # Functional ports

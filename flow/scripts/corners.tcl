@@ -10,25 +10,29 @@ set lib_dir      $platform_dir/lib/NLDM
 # Standard cells at SS and FF
 # ----------------------------------------------------------------------------
 
-define_corners slow fast
+# A session that only reports timing loads one corner, as sign-off does, so
+# that the SDC picks the reference register of each port budget at that
+# corner alone. With both corners loaded it takes the register nearest the
+# mean at both, which sits up to a few picoseconds off either.
+set flow_corners [expr {[info exists ::env(FLOW_CORNERS)] ? $::env(FLOW_CORNERS) : "slow fast"}]
+define_corners {*}$flow_corners
 
-foreach vt {LVT RVT} {
-  read_liberty -corner slow $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
-  read_liberty -corner slow $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
-  read_liberty -corner slow $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
-  read_liberty -corner slow $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
-  read_liberty -corner slow $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
-  read_liberty -corner fast $lib_dir/asap7sc7p5t_AO_${vt}_FF_nldm_211120.lib.gz
-  read_liberty -corner fast $lib_dir/asap7sc7p5t_INVBUF_${vt}_FF_nldm_220122.lib.gz
-  read_liberty -corner fast $lib_dir/asap7sc7p5t_OA_${vt}_FF_nldm_211120.lib.gz
-  read_liberty -corner fast $lib_dir/asap7sc7p5t_SEQ_${vt}_FF_nldm_220123.lib
-  read_liberty -corner fast $lib_dir/asap7sc7p5t_SIMPLE_${vt}_FF_nldm_211120.lib.gz
+foreach corner $flow_corners {
+  set process [dict get {slow SS fast FF} $corner]
+  foreach vt {LVT RVT} {
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_${vt}_${process}_nldm_211120.lib.gz
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_OA_${vt}_${process}_nldm_211120.lib.gz
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${process}_nldm_211120.lib.gz
+  }
 }
 
 # SLVT is read only once the database holds its cells, which placement adds
 # for timing repair.
 if {[[ord::get_db] findMaster INVx1_ASAP7_75t_SL] ne "NULL"} {
-  foreach corner {slow fast} process {SS FF} {
+  foreach corner $flow_corners {
+    set process [dict get {slow SS fast FF} $corner]
     read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_SLVT_${process}_nldm_211120.lib.gz
     read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_SLVT_${process}_nldm_220122.lib.gz
     read_liberty -corner $corner $lib_dir/asap7sc7p5t_OA_SLVT_${process}_nldm_211120.lib.gz
@@ -42,8 +46,9 @@ if {[[ord::get_db] findMaster INVx1_ASAP7_75t_SL] ne "NULL"} {
 # ----------------------------------------------------------------------------
 
 # The macro has one typical view, which both corners share; the SDC derates it.
-read_liberty -corner slow $lib_dir/fakeram_256x64.lib
-read_liberty -corner fast $lib_dir/fakeram_256x64.lib
+foreach corner $flow_corners {
+  read_liberty -corner $corner $lib_dir/fakeram_256x64.lib
+}
 
 # ----------------------------------------------------------------------------
 # Wire parasitics
@@ -58,3 +63,35 @@ source $platform_dir/setRC.tcl
 # DFFHQx4 has no scan twin, and the platform bars the fractional drives.
 # SLVT stays out of buffering and sizing; only setup repair may swap to it.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* *_ASAP7_75t_SL}
+
+# ----------------------------------------------------------------------------
+# Constraints on the session's parasitics
+# ----------------------------------------------------------------------------
+
+# The SDC takes each port budget from the register nearest the mean clock
+# arrival, so the parasitics must be in place before it is read, as in
+# sign-off. A load that the SDC sets afterwards is timed only once the
+# parasitics are read again. parasitics is a SPEF or "placement" or
+# "global_routing" for the estimate.
+proc read_constraints {sdc parasitics} {
+  foreach pass {1 2} {
+    if {$parasitics in {placement global_routing}} {
+      estimate_parasitics -$parasitics
+    } else {
+      foreach corner $::flow_corners { read_spef -corner $corner $parasitics }
+    }
+    if {$pass == 1} { read_sdc $sdc }
+  }
+}
+
+# A real memory's hold time is not known yet, so the stages that repair
+# hold give the SRAM inputs 10 ps more than the other endpoints. The clock
+# uncertainty at the macros' clock pins replaces the SDCs' 8 ps there.
+# Reports and sign-off keep the SDCs' own figure.
+proc sram_hold_guard {} {
+  set pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == fakeram_256x64"] \
+    -filter "lib_pin_name == clk"]
+  if {[llength $pins] != 8} { utl::error FLW 101 "[llength $pins] SRAM clock pins, not 8" }
+  set_clock_uncertainty -hold [expr {8 + $::sram_hold_extra}] $pins
+}
+set sram_hold_extra 10

@@ -127,13 +127,12 @@ foreach sram $srams {
 # ----------------------------------------------------------------------------
 
 # Port budgets count from the mean clock arrival at the registers, which
-# the SDC finds only once the tree exists.
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-
+# the SDC finds only once the tree exists and its wires are estimated.
 set_placement_padding -global -left 0 -right 0
 detailed_placement
-estimate_parasitics -placement
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE) placement
+sram_hold_guard
 
 report_clock_skew -setup
 report_worst_slack -max

@@ -8,11 +8,10 @@ set out_db    [expr {[info exists ::env(ECO_OUT)] ? $::env(ECO_OUT) : "$build_di
 read_db $build_dir/5_eco_in.odb
 source [file dirname [info script]]/corners.tcl
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
 
 # Parasitics extracted from the same database by eco_extract.tcl
-read_spef -corner slow $build_dir/5_eco_in.spef
-read_spef -corner fast $build_dir/5_eco_in.spef
+read_constraints $::env(SDC_FILE) $build_dir/5_eco_in.spef
+sram_hold_guard
 
 report_worst_slack -max
 report_worst_slack -min
@@ -54,7 +53,7 @@ for {set round 0} {$round < 40} {incr round} {
 
 # Routed wires came out faster than the global route's estimate, and scan
 # inputs and a few data pins missed hold at the fast corner. Buffers go in
-# on the routed database, and only the nets of new or moved cells are
+# on the routed database, and only the nets of new or resized cells are
 # routed again.
 set block [ord::get_db_block]
 set fillers {}
@@ -67,7 +66,7 @@ remove_fillers
 
 set before [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
 global_route -start_incremental
@@ -76,60 +75,67 @@ global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 
 # Hold is repaired on the extracted wires with a 10 ps margin, which covers
-# the estimate on the new nets. The scan inputs keep an unconditional hold
-# check in the Liberty with scan_en low, and the shift mode runs on the same
-# trees with every port's minimum delay at 0, so this one pass serves both
-# modes.
+# the estimate on the new nets, and the SRAM inputs with 20 ps. The scan
+# inputs keep an unconditional hold check in the Liberty with scan_en low,
+# and the shift mode runs on the same trees with every port's minimum
+# delay at 0, so this one pass serves both modes.
 set hold_margin 10
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2 -max_utilization 75
+
+# ----------------------------------------------------------------------------
+# Legal placement of the new cells
+# ----------------------------------------------------------------------------
+
+# Only new and resized cells may move: a moved flop would take its clock
+# net, with its double-spaced rule, back to the router. Each new cell keeps
+# one site free on both sides, so that no pin of an untouched cell loses
+# its access point to a new neighbour.
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+    continue
+  }
+  lappend changed $inst
+  if {![dict exists $before $name]} {
+    set_placement_padding -instances [get_cells $name] -left 1 -right 1
+  }
+}
 detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+}
+set_placement_padding -global -left 0 -right 0
 check_placement
 
-# The nets of every new, moved or resized cell are routed again, and so are
-# those of the cells beside them: an untouched pin next to a new buffer can
-# lose its access point, which stops the router (DRT-1231).
-proc add_nets {touched_name inst} {
-  upvar $touched_name touched
+# ----------------------------------------------------------------------------
+# Routing of the changed nets
+# ----------------------------------------------------------------------------
+
+set touched [dict create]
+set clocks {}
+foreach inst $changed {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net isSpecial]} continue
+    if {[$net getSigType] eq "CLOCK"} { lappend clocks [$net getName] }
     dict set touched [$net getName] $net
-  }
-}
-
-set rows [dict create]
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
-}
-
-set touched [dict create]
-set changed 0
-set reach [ord::microns_to_dbu 0.2]
-foreach inst [$block getInsts] {
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-  incr changed
-  add_nets touched $inst
-  set box [$inst getBBox]
-  if {![dict exists $rows [$box yMin]]} continue
-  foreach entry [dict get $rows [$box yMin]] {
-    lassign $entry x0 x1 neighbour
-    if {$x1 >= [$box xMin] - $reach && $x0 <= [$box xMax] + $reach} {
-      add_nets touched $neighbour
-    }
   }
 }
 foreach net [dict values $touched] {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-utl::report "eco: $changed cells changed, [dict size $touched] nets to route again"
+utl::report "eco: [llength $changed] cells new or resized, [dict size $touched] nets to route again,\
+  [llength [lsort -unique $clocks]] of them clock nets"
 global_route -end_incremental
 
-# A pin that still finds no access point has its net routed again as well,
-# and the router runs once more.
+file delete -force $build_dir/reports/5_eco_drc.rpt
+
+# A pin without an access point stops the router (DRT-1231). It is reported
+# with its neighbours, its net is routed again and the router runs once
+# more; the stage fails after three attempts.
 for {set attempt 1} {1} {incr attempt} {
   utl::teeStringBegin
   set failed [catch {detailed_route -output_drc $build_dir/reports/5_eco_drc.rpt -verbose 1} message]
@@ -141,7 +147,9 @@ for {set attempt 1} {1} {incr attempt} {
   foreach {line pin} $pins {
     set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
     if {$inst eq "NULL"} { error "eco: no instance for $pin" }
-    add_nets touched $inst
+    set box [$inst getBBox]
+    utl::report "eco: $pin without access, [[$inst getMaster] getName] at\
+      ([ord::dbu_to_microns [$box xMin]], [ord::dbu_to_microns [$box yMin]])"
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net isSpecial]} continue

@@ -18,9 +18,12 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # the router could not clear. Every net at a marker is ripped up, and a
 # clock net among them gives up its non-default rule, so that its pin
 # stubs fit beside the rails. Its trunk keeps the wide wires elsewhere.
-set report [open $build_dir/reports/5_eco_drc.rpt]
-set markers [read $report]
-close $report
+set markers ""
+if {[file exists $build_dir/reports/5_eco_drc.rpt]} {
+  set report [open $build_dir/reports/5_eco_drc.rpt]
+  set markers [read $report]
+  close $report
+}
 
 set nets [dict create]
 foreach {line sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $markers] {
@@ -34,6 +37,15 @@ foreach {line sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $markers] {
   }
 }
 utl::report "eco_repair: [regexp -all {violation type:} $markers] markers on [dict size $nets] nets"
+
+# With no marker and no blocked pin from an earlier attempt the database
+# passes through unchanged.
+set pins_file $build_dir/reports/5_eco_repair_pins.txt
+if {![dict size $nets] && ![file exists $pins_file]} {
+  utl::report "eco_repair: nothing to repair"
+  write_db $build_dir/5_eco_repair.odb
+  exit
+}
 
 # ----------------------------------------------------------------------------
 # Routing again
@@ -50,7 +62,6 @@ remove_fillers
 # Pins that found no access point in an earlier attempt of this stage
 # (DRT-1231) have the nets of their cell and of the cells beside it routed
 # again as well.
-set pins_file $build_dir/reports/5_eco_repair_pins.txt
 set blocked {}
 if {[file exists $pins_file]} {
   set handle [open $pins_file]

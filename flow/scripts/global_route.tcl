@@ -6,9 +6,6 @@
 set build_dir $::env(BUILD_DIR)
 read_db $build_dir/4_scan_hold.odb
 source [file dirname [info script]]/corners.tcl
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-
 set reports $build_dir/reports
 file mkdir $reports
 
@@ -27,7 +24,9 @@ set route_log [utl::teeStringEnd]
 set overflow -1
 regexp {\nTotal\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $route_log -> overflow
 
-estimate_parasitics -global_routing
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE) global_routing
+sram_hold_guard
 report_worst_slack -max
 report_worst_slack -min
 

@@ -8,16 +8,16 @@ set stage     $::env(REPORT_STAGE)
 read_db $build_dir/$stage.odb
 source [file dirname [info script]]/corners.tcl
 
-# A routed stage is timed in the mode given, on its extracted parasitics,
-# with the port budgets that follow the tree.
+# A routed stage is timed in the mode given, one corner a session, on its
+# extracted parasitics, with the port budgets that follow the tree.
 set routed [info exists ::env(REPORT_MODE)]
 if {$routed} {
-  set mode $::env(REPORT_MODE)
-  set tag  ${stage}_$mode
+  set mode   $::env(REPORT_MODE)
+  set corner $::env(FLOW_CORNERS)
+  set tag    ${stage}_${mode}_$corner
   set ::clock_tree_built 1
-  read_sdc [file dirname [info script]]/../../constraints/agadir_cpm_$mode.sdc
-  read_spef -corner slow $build_dir/$stage.spef
-  read_spef -corner fast $build_dir/$stage.spef
+  read_constraints [file dirname [info script]]/../../constraints/agadir_cpm_$mode.sdc \
+    $build_dir/$stage.spef
 } else {
   set mode func
   set tag  $stage
@@ -33,35 +33,28 @@ set block [ord::get_db_block]
 proc dbu {value} { return [ord::dbu_to_microns $value] }
 
 # ----------------------------------------------------------------------------
-# Timing at the slow corner
+# Timing
 # ----------------------------------------------------------------------------
 
-report_checks -path_delay max -scenes slow -group_path_count 3 \
+set scene [expr {$routed ? $corner : "slow"}]
+report_checks -path_delay max -scenes $scene -group_path_count 3 \
   -fields {slew cap fanout} -digits 1 > $reports/${tag}_setup_paths.txt
 if {$mode eq "func"} {
-  report_checks -path_delay max -scenes slow -path_group accumulate -group_path_count 3 \
+  report_checks -path_delay max -scenes $scene -path_group accumulate -group_path_count 3 \
     -fields {slew cap fanout} -digits 1 > $reports/${tag}_accumulate_paths.txt
 }
-report_checks -path_delay max -scenes slow -group_path_count 20 -format end \
+report_checks -path_delay max -scenes $scene -group_path_count 20 -format end \
   > $reports/${tag}_setup_endpoints.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators \
   > $reports/${tag}_electrical.txt
 check_setup -verbose > $reports/${tag}_check_setup.txt
 
-# ----------------------------------------------------------------------------
-# Hold and clocks at both corners
-# ----------------------------------------------------------------------------
-
 if {$routed} {
-  foreach corner {slow fast} {
-    report_checks -path_delay min -scenes $corner -group_path_count 3 \
-      -fields {slew cap fanout} -digits 1 > $reports/${tag}_hold_paths_$corner.txt
-    report_checks -path_delay min -scenes $corner -group_path_count 20 -format end \
-      > $reports/${tag}_hold_endpoints_$corner.txt
-    report_clock_skew -setup -scenes $corner -digits 1 > $reports/${tag}_skew_$corner.txt
-  }
-  report_checks -path_delay max -scenes fast -group_path_count 3 \
-    -fields {slew cap fanout} -digits 1 > $reports/${tag}_setup_paths_fast.txt
+  report_checks -path_delay min -group_path_count 3 \
+    -fields {slew cap fanout} -digits 1 > $reports/${tag}_hold_paths.txt
+  report_checks -path_delay min -group_path_count 20 -format end \
+    > $reports/${tag}_hold_endpoints.txt
+  report_clock_skew -setup -digits 1 > $reports/${tag}_skew.txt
 }
 
 # ----------------------------------------------------------------------------
@@ -96,16 +89,13 @@ set summary [open $reports/${tag}_summary.txt w]
 puts $summary [format "%-28s %12s" "figure" "value"]
 if {$routed} {
   puts $summary [format "%-28s %12s" "mode" $mode]
-  foreach corner {slow fast} {
-    foreach {check delay} {setup max hold min} {
-      set path [lindex [find_timing_paths -path_delay $delay -scenes $corner -sort_by_slack] 0]
-      puts $summary [format "%-28s %12.1f" "$check WNS, $corner (ps)" [get_property $path slack]]
-    }
-  }
+  puts $summary [format "%-28s %12s" "corner" $corner]
+  puts $summary [format "%-28s %12.1f" "hold WNS (ps)" \
+    [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 }
-puts $summary [format "%-28s %12.1f" "setup WNS, slow (ps)" \
+puts $summary [format "%-28s %12.1f" "setup WNS, $scene (ps)" \
   [sta::time_sta_ui [sta::worst_slack_cmd max]]]
-puts $summary [format "%-28s %12.1f" "setup TNS, slow (ps)" \
+puts $summary [format "%-28s %12.1f" "setup TNS, $scene (ps)" \
   [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
 foreach group [expr {$mode eq "func" ? {accumulate clk ctrl_clk} : {clk ctrl_clk}}] {
   set path [lindex [find_timing_paths -path_delay max -path_group $group] 0]
@@ -143,7 +133,7 @@ close $summary
 # Layout picture
 # ----------------------------------------------------------------------------
 
-if {$mode ne "func"} { exit }
+if {$mode ne "func" || ($routed && $corner ne "slow")} { exit }
 
 set picture $reports/${stage}.png
 gui::show "

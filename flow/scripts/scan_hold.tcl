@@ -11,12 +11,11 @@ source [file dirname [info script]]/corners.tcl
 # untimed, so the chains get their hold repair here against the shift
 # SDC. The shift clocks run on the same trees, and only scan input pins
 # and SRAM pins can take buffers.
-set ::clock_tree_built 1
-read_sdc [file dirname [info script]]/../../constraints/agadir_cpm_shift.sdc
-
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+set ::clock_tree_built 1
+read_constraints [file dirname [info script]]/../../constraints/agadir_cpm_shift.sdc placement
+sram_hold_guard
 
 report_worst_slack -min
 report_tns -min
