@@ -52,7 +52,8 @@ set hold_guard   20.0
 proc slvt_count {block} {
   set count 0
   foreach inst [$block getInsts] {
-    if {[string match *_ASAP7_75t_SL [[$inst getMaster] getName]]} { incr count }
+    set master [[$inst getMaster] getName]
+    if {[string match *_ASAP7_75t_SL $master] && ![regexp {^(FILLER|TAPCELL|DECAP)} $master]} { incr count }
   }
   return $count
 }
