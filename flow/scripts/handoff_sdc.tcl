@@ -18,6 +18,28 @@ read_spef $::env(BUILD_DIR)/final.spef
 set ::clock_tree_built 1
 read_sdc $source_sdc
 
+# ----------------------------------------------------------------------------
+# Reset inputs
+# ----------------------------------------------------------------------------
+
+# The resets have no input delay, and plain OpenSTA then leaves the bound of
+# their set_max_delay unchecked. The plain SDC gives each a zero input delay
+# on its own clock, so that the bound applies from the pin. The same lines
+# are applied here, so that the two SDCs are compared with them.
+set reset_clocks {rst_n clk ctrl_rst_n ctrl_clk}
+set channel [open $source_sdc]
+set text [read $channel]
+close $channel
+set reset_lines {}
+foreach {line port} [regexp -all -inline -line \
+    {^set_max_delay +[\d.]+ +-ignore_clock_latency +-from +\[get_ports (\w+)\]$} $text] {
+  if {![dict exists $reset_clocks $port]} { error "$source_sdc: no clock known for $port" }
+  set added "set_input_delay  -clock [dict get $reset_clocks $port] 0 \[get_ports $port\]"
+  dict set reset_lines $line $added
+  eval $added
+}
+if {[dict size $reset_lines] != [dict size $reset_clocks]} { error "$source_sdc: reset bounds not found" }
+
 source $scripts/handoff_paths.tcl
 write_port_slacks $::env(HANDOFF_DIR)/reports/slack_${mode}_${corner}_source.txt 1
 
@@ -29,10 +51,6 @@ write_port_slacks $::env(HANDOFF_DIR)/reports/slack_${mode}_${corner}_source.txt
 # nearest the mean. OpenSTA takes that register's late arrival for -max and
 # its early arrival for -min, inputs and outputs alike, so the same arrivals
 # turn each budget into a delay from the edge at the clock port.
-set channel [open $source_sdc]
-set text [read $channel]
-close $channel
-
 set arrivals {}
 foreach {line variable clock} [regexp -all -inline -line {^set (\w+) +\[at_mean_arrival (\w+)\]$} $text] {
   set pin [dict get [at_mean_arrival $clock] -reference_pin]
@@ -78,13 +96,20 @@ foreach line [split $text \n] {
   if {[regexp {^source /opt/signoff/sdc.tcl$} $line] || [regexp {^set \w+ +\[at_mean_arrival \w+\]$} $line]} {
     continue
   }
-  if {[regexp {^(set_(?:input|output)_delay) +\{\*\}\$(\w+) +-(max|min) +([-\d.]+) +(\[get_ports .*\])$} \
-         $line -> command variable side budget ports]} {
+  if {[regexp {^(set_(?:input|output)_delay) +\{\*\}\$(\w+) +-(max|min) +([-\d.]+)( +-add_delay)? +(\[get_ports .*\])$} \
+         $line -> command variable side budget add ports]} {
     if {![dict exists $arrivals $variable]} { error "$source_sdc: unknown budget reference \$$variable" }
     set arrival [dict get $arrivals $variable $side]
     set delay [expr {[string match set_input* $command] ? $budget + $arrival : $budget - $arrival}]
-    set line [format "%-16s -clock %-8s -%s %8.2f %s" $command [dict get $arrivals $variable clock] $side $delay $ports]
+    set line [format "%-16s -clock %-8s -%s %8.2f%s %s" $command [dict get $arrivals $variable clock] \
+      $side $delay $add $ports]
     incr delays
+  }
+  if {[dict exists $reset_lines $line]} {
+    puts $output $line
+    puts $output "# Added for plain STA: the reset enters at the edge of its own clock, so"
+    puts $output "# that the bound above applies from the pin."
+    set line [dict get $reset_lines $line]
   }
 
   # The propagated clocks follow the last create_clock.
