@@ -251,9 +251,9 @@ clean:
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-# GDS, abstract LEF, timing models at SS and FF, netlist, SPEF and the SDC of
-# each mode. Every view is read back once, and the models are compared with
-# flat timing.
+# GDS, abstract LEF, timing models of both modes at SS and FF, netlist, SPEF
+# and the SDC of each mode and corner. Every view is read back once, and every
+# port arc of the models is compared with flat timing.
 HANDOFF_DIR ?= build/handoff
 
 handoff: final

@@ -49,10 +49,6 @@ for mode in func shift; do
   done
 done
 
-for corner in ss ff; do
-  HANDOFF_CORNER=$corner run model_func_$corner sta -threads "$threads" -no_init -exit $scripts/handoff_model.tcl
-done
-
 # ----------------------------------------------------------------------------
 # Read back
 # ----------------------------------------------------------------------------
@@ -68,9 +64,21 @@ for mode in func shift; do
   done
 done
 
-for corner in ss ff; do
-  HANDOFF_CORNER=$corner run read_model_func_$corner sta -threads "$threads" -no_init -exit $scripts/handoff_read_model.tcl
+# ----------------------------------------------------------------------------
+# Timing models
+# ----------------------------------------------------------------------------
+
+# Each model is written at the port slews of the flat read-back, moved on
+# every arc that is optimistic against it, and read back in a new session.
+for mode in func shift; do
+  for corner in ss ff; do
+    export HANDOFF_MODE=$mode HANDOFF_CORNER=$corner
+    run model_${mode}_$corner sta -threads "$threads" -no_init -exit $scripts/handoff_model.tcl
+    run correction_${mode}_$corner sta -threads "$threads" -no_init -exit $scripts/handoff_correction.tcl
+    run read_model_${mode}_$corner sta -threads "$threads" -no_init -exit $scripts/handoff_read_model.tcl
+  done
 done
+unset HANDOFF_MODE HANDOFF_CORNER
 
 run compare python3 $scripts/handoff_compare.py "$HANDOFF_DIR/reports"
 rm -rf "$HANDOFF_DIR/work"
@@ -91,6 +99,8 @@ agadir_cpm_func_ss.lib        timing model, functional mode, SS (read_liberty -m
 agadir_cpm_func_ss_min.lib    the same with early clock-to-output (read_liberty -min)
 agadir_cpm_func_ff.lib        timing model, functional mode, FF (read_liberty -max)
 agadir_cpm_func_ff_min.lib    the same with early clock-to-output (read_liberty -min)
+agadir_cpm_shift_CC.lib       timing models of the scan shift mode, SS and FF,
+agadir_cpm_shift_CC_min.lib   read in the same way
 agadir_cpm.v                  final netlist, without taps and fillers
 agadir_cpm.spef               extracted parasitics of the final layout
 sdc/agadir_cpm_MODE_CORNER.sdc  constraints by mode and corner, port delays in ps
@@ -98,10 +108,12 @@ sdc/agadir_cpm_MODE_CORNER.sdc  constraints by mode and corner, port delays in p
 
 The setup and hold values of the models carry the block's 5% derates. The
 clock-to-output and latency arcs do not: the top's own cell derate acts on
-them. Each model takes an ideal edge at clk and ctrl_clk.
+them. Each model was characterized at the slew that a BUFx2_ASAP7_75t_R
+driver gives at each input, clk and ctrl_clk included, and no arc is faster
+than the flat timing of the block with those drivers and 5 fF loads.
 
 reports/ holds the read-back results and the comparison of each model with
-the flat timing (compare_func_CORNER.txt).
+the flat timing, arc by arc (compare_MODE_CORNER.txt, compare_summary.txt).
 TEXT
 (cd "$HANDOFF_DIR" && sha256sum agadir_cpm.* agadir_cpm_*.lib sdc/*.sdc > SHA256SUMS)
 echo "handoff: views in $HANDOFF_DIR"

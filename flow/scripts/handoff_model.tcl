@@ -4,24 +4,36 @@
 # ----------------------------------------------------------------------------
 
 set corner  $::env(HANDOFF_CORNER)
-set mode    func
+set mode    $::env(HANDOFF_MODE)
 set scripts [file dirname [info script]]
 set work    $::env(HANDOFF_DIR)/work
 file mkdir $work
 
 source $scripts/handoff_corner.tcl
-read_verilog $::env(BUILD_DIR)/final.v
+read_verilog $::env(HANDOFF_DIR)/agadir_cpm.v
 link_design agadir_cpm
-read_spef $::env(BUILD_DIR)/final.spef
+read_spef $::env(HANDOFF_DIR)/agadir_cpm.spef
 
-# The model is written without set_driving_cell. A driver on the clock port
-# would be counted into every arc of the model, and the top places its own.
+# The model is written without set_driving_cell, since the top drives the
+# model's pins with its own cells. Each input, clocks included, gets instead
+# the slew that the SDC's driver gives it in the flat design. With an ideal
+# edge at the clock port, the first buffers of the tree were faster than
+# under the driver's 150 ps, and every arc was optimistic by up to 23 ps.
 set channel [open $::env(HANDOFF_DIR)/sdc/agadir_cpm_${mode}_$corner.sdc]
 set text [read $channel]
 close $channel
 set model_sdc $work/agadir_cpm_${mode}_${corner}_model.sdc
 set channel [open $model_sdc w]
 puts -nonewline $channel [regsub -all -line {^set_driving_cell .*$} $text ""]
+puts $channel "\n# Slews of the flat design at its inputs"
+set slews [open $work/slews_${mode}_$corner.txt]
+while {[gets $slews line] >= 0} {
+  lassign $line port max_rise max_fall min_rise min_fall
+  foreach {side edge slew} [list max rise $max_rise max fall $max_fall min rise $min_rise min fall $min_fall] {
+    puts $channel [format "set_input_transition -%s -%s %8.3f \[get_ports {%s}\]" $side $edge $slew $port]
+  }
+}
+close $slews
 close $channel
 read_sdc $model_sdc
 
@@ -36,71 +48,86 @@ write_timing_model -library_name agadir_cpm_${mode}_$corner -cell_name agadir_cp
 # acts on the clock-to-output and latency arcs as on any cell, but never on
 # a setup or hold value, so those are taken from the derated flat timing
 # here. With a zero input delay and no uncertainty, a setup value is the
-# period less the worst slack from the port, and a hold value the worst hold
-# slack negated. The resets keep their written values, since their bound is
-# a set_max_delay and not a setup check.
+# period less the worst slack from the port to the arc's clock, and a hold
+# value the worst hold slack negated. Under a set_max_delay with the
+# period as its bound, as for the resets, the setup value is then the data
+# delay and the setup time, which keeps the bound right in a top.
 set model_file $::env(HANDOFF_DIR)/agadir_cpm_${mode}_$corner.lib
 set channel [open $model_file]
 set model [read $channel]
 close $channel
 
+# The check arcs of each input, by clock
 set related {}
-set types {}
-set checks 0
 set pin ""
+set clock ""
 foreach line [split $model \n] {
   regexp {^\s*pin\("(.+)"\)} $line -> pin
+  if {[regexp {^\s*timing\(\)} $line]} { set clock "" }
   regexp {^\s*related_pin : "(\w+)";} $line -> clock
-  if {[regexp {^\s*timing_type : ((?:setup|hold)_rising);} $line -> type] && $pin ni {rst_n ctrl_rst_n}} {
-    if {[dict exists $related $pin] && [dict get $related $pin] ne $clock} {
-      error "$pin has checks against two clocks"
-    }
-    dict set related $pin $clock
-    dict lappend types $pin $type
-    incr checks 2
+  if {[regexp {^\s*timing_type : ((?:setup|hold)_rising);} $line -> type]} {
+    dict lappend related $pin $clock $type
   }
 }
 
 set_clock_uncertainty -setup 0 [all_clocks]
 set_clock_uncertainty -hold  0 [all_clocks]
-dict for {pin clock} $related {
-  set_input_delay 0 -clock $clock [get_ports $pin]
+dict for {pin arcs} $related {
+  set add {}
+  foreach clock [lsort -unique [dict keys $arcs]] {
+    set_input_delay 0 -clock $clock {*}$add [get_ports $pin]
+    set add -add_delay
+  }
 }
 
+source $scripts/handoff_paths.tcl
 set values {}
-dict for {pin clock} $related {
-  set period [get_property [get_clocks $clock] period]
-  foreach type [dict get $types $pin] {
+set kept {}
+dict for {pin arcs} $related {
+  foreach {clock type} $arcs {
+    set period [get_property [get_clocks $clock] period]
+    set check [dict get {setup_rising setup hold_rising hold} $type]
     foreach edge {rise fall} {
-      set slack [get_property [get_ports $pin] [dict get {setup_rising slack_max hold_rising slack_min} $type]_$edge]
-      if {![string is double -strict $slack] || abs($slack) > 1e6} { error "$pin has no $type $edge path" }
-      dict set values $pin $type $edge [expr {$type eq "setup_rising" ? $period - $slack : -$slack}]
+      set worst [worst_arc [get_ports $pin] $check $edge $clock]
+      if {![llength $worst]} {
+        lappend kept "$pin $check $edge"
+        continue
+      }
+      set slack [lindex $worst 0]
+      dict set values $pin $clock $type $edge [expr {$check eq "setup" ? $period - $slack : -$slack}]
     }
   }
 }
 
-# Each rise_constraint or fall_constraint of an input gets its value.
+# Each rise_constraint or fall_constraint of an input gets its value. An
+# arc that the flat design does not time, such as the hold of a reset under
+# its false path, keeps the written value.
 set patched 0
 set lines {}
+set pin ""
+set clock ""
 set type ""
 set edge ""
 foreach line [split $model \n] {
   regexp {^\s*pin\("(.+)"\)} $line -> pin
+  if {[regexp {^\s*timing\(\)} $line]} { set clock "" }
+  regexp {^\s*related_pin : "(\w+)";} $line -> clock
   regexp {^\s*timing_type : (\w+);} $line -> type
   regexp {^\s*(rise|fall)_constraint} $line -> edge
-  if {[regexp {^(\s*values\(")[-\d.]+("\);)$} $line -> head tail] && [dict exists $values $pin $type $edge]} {
-    set line [format "%s%.5f%s" $head [dict get $values $pin $type $edge] $tail]
+  if {[regexp {^(\s*values\(")[-\d.]+("\);)$} $line -> head tail] && [dict exists $values $pin $clock $type $edge]} {
+    set line [format "%s%.5f%s" $head [dict get $values $pin $clock $type $edge] $tail]
     incr patched
   }
   lappend lines $line
 }
-if {$patched != $checks} { error "$patched check values patched, $checks expected" }
+set expected [expr {[llength [join [dict values $related]]] - [llength $kept]}]
+if {$patched != $expected} { error "$patched check values patched, $expected expected" }
 
 set model [join $lines \n]
 set channel [open $model_file w]
 puts -nonewline $channel $model
 close $channel
-puts "handoff: $model_file, $patched check values from the derated flat timing"
+puts "handoff: $model_file, $patched check values from the derated flat timing, [llength $kept] kept ([join $kept {, }])"
 
 # ----------------------------------------------------------------------------
 # Early clock-to-output
