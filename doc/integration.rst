@@ -340,8 +340,11 @@ Ports                                                    Clock         Input (ps
 its synchronizer is bounded by one period of its own clock, and carries no
 hold check.
 
-In the shift mode (constraints/agadir_cpm_shift.sdc) ``scan_en`` is held at
-1, and every port has 0 to 2,000 ps on each side against its own clock:
+In the shift mode (constraints/agadir_cpm_shift.sdc) the scan enable of
+every flip-flop is held at 1 by case analysis on its SE pin. ``scan_en``
+itself is timed as an input with 0 to 2,000 ps against both clocks, because
+it reaches the clock gates of both domains and the SRAM chip enables. Every
+other port has 0 to 2,000 ps on each side against its own clock:
 ``ctrl_clk`` for the register port, ``scan_in[0]`` and ``scan_out[0]``, and
 ``clk`` for the rest. Each reset path is bounded by 10,000 ps.
 
@@ -432,17 +435,89 @@ netlist                          ``build/handoff/agadir_cpm.v``                 
 parasitics                       ``build/handoff/agadir_cpm.spef``                   make final
 abstract LEF                     ``build/handoff/agadir_cpm.lef``                    make handoff
 Liberty, functional, SS and FF   ``build/handoff/agadir_cpm_func_{ss,ff}.lib``       make handoff
-Liberty for hold, SS and FF      ``build/handoff/agadir_cpm_func_{ss,ff}_min.lib``   make handoff
+Liberty for hold, functional     ``build/handoff/agadir_cpm_func_{ss,ff}_min.lib``   make handoff
+Liberty, shift, SS and FF        ``build/handoff/agadir_cpm_shift_{ss,ff}.lib``      make handoff
+Liberty for hold, shift          ``build/handoff/agadir_cpm_shift_{ss,ff}_min.lib``  make handoff
 constraints by mode              ``constraints/agadir_cpm_{func,shift}.sdc``         repository
 constraints by mode and corner   ``build/handoff/sdc/agadir_cpm_MODE_CC.sdc``        make handoff
 ===============================  ==================================================  ============
 
-The Liberty models time the functional mode only, and a top also uses them
-in shift mode. Against the flat timing of run 16 at the drive that sign-off
-assumes, they are optimistic by up to 22.9 ps in setup and 10.5 ps in hold
-at SS, and by up to 6.2 ps and 1.1 ps at FF. The kit has no layout for
-``fakeram_256x64``, so the GDS holds its eight instances as empty cells,
-which the real memory's layout must replace.
+The kit has no layout for ``fakeram_256x64``, so the GDS holds its eight
+instances as empty cells, which the real memory's layout must replace.
+
+The SDCs by mode and corner give every port delay as a number from the
+clock edge at the clock port, so that a plain STA session reads them. They
+also give ``rst_n`` and ``ctrl_rst_n`` a zero input delay on their own
+clocks, so that the ``set_max_delay`` bound of each reset applies from its
+pin. With the hand-off netlist, SPEF and Liberty of the
+kit, ``check_setup -verbose`` in OpenSTA then reports no unclocked
+register, no unconstrained endpoint and no input without a delay, in both
+modes at SS and FF. ``make handoff`` fails on any item that it reports
+beyond those listed in ``flow/scripts/handoff_unconstrained.txt``, which is
+empty, and on a listed item that no longer occurs.
+
+Each mode has a Liberty model at SS and FF, written by OpenSTA from the
+hand-off netlist and SPEF under the plain SDC of that mode and corner. A top
+reads it with ``read_liberty -max`` and its early companion (``_min``),
+which differs only in the clock-to-output tables, with
+``read_liberty -min``. The setup and hold values carry the block's 5%
+derates, and the top's own cell derate acts on the clock-to-output and
+latency arcs. Each model is characterized at the slew that the SDC's
+``BUFx2_ASAP7_75t_R`` driver gives at every input of the flat design,
+``clk`` and ``ctrl_clk`` included (153 ps rising at ``clk`` at SS). The
+earlier models took an ideal edge at every input, so the first buffers of
+each clock tree were faster than in the block, and every arc was optimistic.
+At the port slews up to 6.6 ps remain at SS. An ideal ramp of the driver's
+slew delays the first tree buffer more than the driver's own waveform does,
+while the top's driver is faster into the model's lumped clock-pin load than
+into the block's clock net. Every arc that is still faster than the flat
+timing is therefore moved by the difference and 0.05 ps, in its setup or
+hold value or its clock-to-output table.
+
+``make handoff`` times every port arc of each model (each port, setup and
+hold, rising and falling, against each clock) in a wrapper under the plain
+SDC, and compares it with the flat timing of the hand-off netlist and SPEF.
+It fails on any arc where the model gives more slack than the flat design.
+The table below gives the model's slack less the flat slack over all arcs,
+in ps, with the SDC's drivers and 5 fF loads, from ``make handoff`` on the
+final views of run 16. A negative figure is pessimistic. The column of the
+earlier models gives their greatest optimism, without the resets.
+
+.. From compare_summary.txt and compare_MODE_CC.txt of make handoff on
+   /var/cache/agadir_release/agadir_cpm; the earlier models are run 16's
+   agadir_cpm_func_CC.lib read by the same comparison.
+
+=====  ======  =====  ====  ==============  =======  ========
+Mode   Corner  Check  Arcs  Earlier models  Least    Greatest
+=====  ======  =====  ====  ==============  =======  ========
+func   SS      setup  428   +23.20          -2.85    -0.05
+func   SS      hold   424   +10.81          -3.04    -0.05
+func   FF      setup  428   +6.60           -2.94    -0.04
+func   FF      hold   424   +1.24           -3.33    -0.05
+shift  SS      setup  432   none written    -247.44  -0.04
+shift  SS      hold   428   none written    -3.04    -0.05
+shift  FF      setup  432   none written    -165.75  -0.04
+shift  FF      hold   428   none written    -3.33    -0.05
+=====  ======  =====  ====  ==============  =======  ========
+
+Apart from one arc, no model is more than 3.4 ps pessimistic. The shift
+model's setup arc of ``scan_en`` against ``clk`` is pessimistic by
+247.4 ps at SS and 165.8 ps at FF, and keeps 5,495 ps of slack at SS (an
+estimate, since the path ends at an SRAM chip enable). Its
+one setup value must also hold the ``set_max_delay`` bound from the
+``ctrl_clk`` budget of ``scan_en``, which ignores clock latency, so it
+cannot take off the latency of the SRAM clock pins. The setup values of the
+resets are taken under their ``set_max_delay`` bound. The earlier models
+kept the values as written, with the clock latency taken off, which gave a
+top that times that bound from the pin up to 499 ps of false slack at SS.
+
+The figures hold at the drive that the SDC states. A top that drives
+``clk`` or ``ctrl_clk`` with a sharper edge clocks the block earlier than
+the models assume. With ``BUFx16f_ASAP7_75t_R`` on both clock ports (27 ps
+at ``clk``), the functional model at SS was optimistic by up to 11.7 ps on
+input setup and output hold, and pessimistic by up to 20.1 ps on input hold,
+in a one-off comparison outside ``make handoff``. Such a top should time
+the flat views under its own drivers, or add that difference as margin.
 
 The items that are still open are listed below, each with its latest figure.
 The static IR drop, the DRC markers in the power grid, the scan order and
@@ -460,10 +535,10 @@ mutants                            25 of 30 caught, against 85%, held as a fault
 DRC sample                         the kit deck ran on 72 of the die's 360 windows,    16
                                    with no marker in a judged rule. The other
                                    windows were not checked.
-timing models                      optimistic against flat timing by up to 22.9 ps     16
-                                   in setup and 10.5 ps in hold at SS with BUFx2
-                                   drivers on the ports, so a top that drives the
-                                   pins as weakly needs that much more margin
+timing models                      no arc optimistic against flat timing at the        16
+                                   SDC's drive, and at most 3.4 ps pessimistic apart
+                                   from ``scan_en`` in shift mode. A sharper clock
+                                   edge at the top needs its own check.
 SRAM model                         ``fakeram_256x64`` is an abstract model, so every   n/a
                                    figure through the SRAMs is an estimate
 =================================  ==================================================  =======
