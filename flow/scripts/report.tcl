@@ -92,6 +92,26 @@ if {$routed} {
   puts $summary [format "%-28s %12s" "corner" $corner]
   puts $summary [format "%-28s %12.1f" "hold WNS (ps)" \
     [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+
+  # Hold at the SRAM inputs, repaired to 20 ps, apart from the rest
+  set sram_inputs [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == fakeram_256x64"] \
+    -filter "direction == input && lib_pin_name != clk"]
+  set sram_hold INF
+  foreach pin $sram_inputs {
+    set slack [get_property $pin slack_min]
+    if {$slack ne "INF" && ($sram_hold eq "INF" || $slack < $sram_hold)} { set sram_hold $slack }
+  }
+  set other_hold INF
+  foreach path [find_timing_paths -path_delay min -sort_by_slack -group_path_count 2000 \
+      -endpoint_path_count 1] {
+    set cell [get_cells -of_objects [get_property $path endpoint]]
+    if {$cell ne "" && [get_property $cell ref_name] eq "fakeram_256x64"} continue
+    set other_hold [get_property $path slack]
+    break
+  }
+  puts $summary [format "%-28s %12s" "hold WNS, SRAM inputs (ps)" [format %.1f $sram_hold]]
+  puts $summary [format "%-28s %12s" "hold WNS, other (ps)" \
+    [expr {$other_hold eq "INF" ? "none" : [format %.1f $other_hold]}]]
 }
 puts $summary [format "%-28s %12.1f" "setup WNS, $scene (ps)" \
   [sta::time_sta_ui [sta::worst_slack_cmd max]]]
