@@ -9,34 +9,35 @@ Block
 
 Agadir-CPM is delivered as one flat hard block, ``agadir_cpm``, on ASAP7.
 The modem carries one instance. It contains eight ``fakeram_256x64`` SRAM
-macros and 99,392 standard cells (run 16), and it runs from a 983.04 MHz
+macros and 99,545 standard cells (run 18), and it runs from a 983.04 MHz
 compute clock and a 245.76 MHz control clock. Its ports, registers and
-transfer rules are given in *Agadir-CPM interface* (doc/interface.rst), and
-its function in *Agadir-CPM carrier-phase measurement* (doc/spec.rst).
+transfer rules are given in *Agadir-CPM interface*, and its function in
+*Agadir-CPM carrier-phase measurement*.
 
 The block is not signed off. The figures below come from the final database
-of run 16, the release run, from the views written with it, and from the
-sign-off of run 16, which checked those views (runs/index.rst). Its verdict
-is OPEN. The mutants check is open, with 25 of 30 mutants caught against
-85%. It is held as a 'tool:' row, since the command's proof cannot settle
-the two clock-gate survivors on this design (runs/r13_eco_swap.rst).
-Every other check passed or does not apply, and the worst setup slack is
-+11.3 ps at SS. Each table names its run. Figures that rest on the abstract
-SRAM model are marked as estimates, because the model's timing view is
-typical only and its power is a placeholder.
+of run 18, the release run, from the views written with it, and from the
+sign-off of run 18, which checked those views (*Agadir-CPM runs*). Its
+verdict is OPEN. The mutants check is open, with 25 of 30 mutants caught
+against 85%, and the five survivors are those of run 16. It is held as a
+'tool:' row, since the command's proof cannot settle the two clock-gate
+survivors on this design (*Run record 13: swap-only setup round*). Every
+other check passed or does not apply, and the worst setup slack is +5.4 ps
+at SS (+11.3 ps in run 16). Each table names its run. Figures that rest on
+the abstract SRAM model are marked as estimates, because the model's timing
+view is typical only and its power is a placeholder.
 
-Run 14, the closure run, rebuilt the block from an empty build with the
-denser power grid (M5 and M6 mesh, M7 straps, M8 and M9 straps at 10.8 um)
-and with the scan chains ordered by clock-gate branch. It missed setup at SS
-by 2.2 ps on one endpoint. Run 16 rebuilt the block from an empty build
-again, reproduced run 14's databases up to the routing repair, and then ran
-the stage ``eco_swap``. That stage swapped the logic cells of every setup
-path under 5 ps at SS to SLVT, 128 cells in all (113 in ``meas_fifo`` and 15
-in ``engine/refit``), without moving a wire. Placement, routing, pins and
-the power grid are therefore those of run 14, and only the masters of these
-cells differ. SLVT cells make up 0.80% of the block (796 of 99,392, run 16),
-against the 28% that the specification allows. Every table carries a
-comment in the source that names the script or report it comes from.
+Run 18, the release run of release 1.1, rebuilt the block from an empty
+build with the flow corrected in *Run record 15: corrections for release
+1.1*. The RTL, the outline, the pins, the power grid and the scan chain
+lengths are those of run 16, but the block was placed and routed afresh.
+Synthesis now removes gates that drive nothing, and the hold repair gives
+the SRAM inputs a larger margin (section 5). Before the stage ``eco_swap``
+the worst setup slack at SS was -17.7 ps, and the stage swapped 66 logic
+cells on the ten paths under 5 ps to SLVT (43 in ``kalman`` and 23 in
+``engine/refit``), without moving a wire. SLVT cells make up 1.41% of the
+block (1,408 of 99,545, run 18), against the 28% that the specification
+allows. Every table carries a comment in the source that names the script or
+report it comes from.
 
 Physical view
 =============
@@ -45,15 +46,19 @@ Outline
 -------
 
 The die is the exact 1.6:1 rectangle that the scanned netlist gives at 56%
-starting utilization (55.82% at the floorplan of run 6). The table below was
-written by ``flow/scripts/pin_table.tcl`` from the final database of run 16.
+starting utilization (55.81% at the floorplan of run 18, 55.82% in run 16).
+The table below was written by ``flow/scripts/pin_table.tcl`` from the final
+database of run 18. It and the three tables that follow are equal to those
+of run 16, written by the same script and compared line by line.
 
-.. Written by flow/scripts/pin_table.tcl from the final database of run 16
-   (/var/cache/agadir_release/agadir_cpm/final.odb). The four tables of this
+.. Written by flow/scripts/pin_table.tcl from the final database of run 18
+   (/var/cache/agadir_r17/agadir_cpm/final.odb). The four tables of this
    script are pasted from its output, written by
-   BUILD_DIR=/var/cache/agadir_release/agadir_cpm PIN_DB=final.odb
-   PIN_TABLE=build/integration/pin_table.rst
+   BUILD_DIR=/var/cache/agadir_r17/agadir_cpm PIN_DB=final.odb
+   PIN_TABLE=/var/cache/agadir_scratch/doc18/pin_table.rst
    openroad -no_init -exit flow/scripts/pin_table.tcl
+   and compared with the same script's output on run 16's
+   /var/cache/agadir_release/agadir_cpm/final.odb: no difference.
 
 ========  ======================================
 Item      Value
@@ -67,7 +72,8 @@ macros    8, fakeram_256x64
 Signals route on M2 to M7, and the power grid takes M1, M2 and M5 to M9.
 The kit has only V9 and the Pad layer above M9. The abstract LEF
 (section 8) obstructs the whole outline on M1 to M9, apart from a strip of
-0.481 um under the north edge that holds no pin or shape.
+1.111 um under the north edge that holds no pin or shape (run 18, 0.481 um
+in run 16).
 
 Signal pins
 -----------
@@ -78,9 +84,10 @@ are pin centres along the edge, x from the south-west corner for the south
 edge and y for the others. Bits of a bus are listed as one row when they stand
 at an even pitch in bit order, bit 0 at the first position. The table below
 was written by ``flow/scripts/pin_table.tcl`` from the final database of
-run 16.
+run 18.
 
-.. Written by flow/scripts/pin_table.tcl from the final database of run 16.
+.. Written by flow/scripts/pin_table.tcl from the final database of run 18
+   (/var/cache/agadir_r17/agadir_cpm/final.odb).
 
 ===================  ===  =====  =====  =============  ====================  ==========
 Port                 Dir  Side   Layer  Shape (um)     Position (um)         Pitch (um)
@@ -131,10 +138,11 @@ Supply pins and power grid
 
 The supply pins are the M9 straps of the block's grid. They run the full
 core height, VDD and VSS interleaved 3.2 um apart. The tables below were
-written by ``flow/scripts/pin_table.tcl`` from the final database of run 16.
+written by ``flow/scripts/pin_table.tcl`` from the final database of run 18.
 The first gives the pins.
 
-.. Written by flow/scripts/pin_table.tcl from the final database of run 16.
+.. Written by flow/scripts/pin_table.tcl from the final database of run 18
+   (/var/cache/agadir_r17/agadir_cpm/final.odb).
 
 ===  =====  ===  ======  ==========  ===========  =============  ==========
 Net  Layer  Dir  Straps  Width (um)  Length (um)  First at (um)  Pitch (um)
@@ -148,7 +156,8 @@ offset, and each pitch is between stripes of one net. A stripe over the
 macros lies within 3 um of a macro outline, where the macro grid picks up the
 SRAM's M4 supply pins.
 
-.. Written by flow/scripts/pin_table.tcl from the final database of run 16.
+.. Written by flow/scripts/pin_table.tcl from the final database of run 18
+   (/var/cache/agadir_r17/agadir_cpm/final.odb).
 
 =====  ===  ==========  ==========  ===========
 Layer  Dir  Width (um)  Pitch (um)  Where
@@ -167,17 +176,18 @@ The supply is 0.7 V. The specification allows a static drop of 3% per rail,
 21 mV, from the block's M9 pins to any cell or macro pin, with each SRAM
 taken at 3 mW. The drop in the chip's own grid up to those pins comes on top
 of it, so the chip's IR budget must leave the block its 21 mV. The table
-below gives the drop that the sign-off of run 16 measured with ideal
+below gives the drop that the sign-off of run 18 measured with ideal
 supplies on the 22 M9 straps of each net. It rests on the SRAM model's
-power and is an estimate.
+power and is an estimate. Run 16 gave 3.58 mV on VDD and 3.17 mV on VSS at
+the same macro.
 
-.. From /var/cache/agadir_release/signoff/agadir_cpm/report.json (sign-off of
-   run 16), check ir.
+.. From /var/cache/agadir_r17/signoff/agadir_cpm/report.json (sign-off of
+   run 18), check ir.
 
 =====  ===========  =======  ==================================
 Rail   Budget       Drop     Worst at
 =====  ===========  =======  ==================================
-VDD    3% (21 mV)   0.51%    3.58 mV, ``bank/g_macro[6].sram``
+VDD    3% (21 mV)   0.51%    3.59 mV, ``bank/g_macro[6].sram``
 VSS    3% (21 mV)   0.45%    3.17 mV, ``bank/g_macro[6].sram``
 =====  ===========  =======  ==================================
 
@@ -190,7 +200,9 @@ Floorplan
 The picture below shows the final database of run 16. It was drawn by
 ``flow/scripts/floorplan_picture.py``, which colours every standard cell by
 the top-level prefix of its instance name and lays the M5, M6, M8 and M9
-supply stripes over the cells. The M7 straps are not drawn.
+supply stripes over the cells. The M7 straps are not drawn. The same script
+drew the final database of run 18, whose picture shows the same
+arrangement of units.
 
 .. image:: ../runs/floorplan.png
    :width: 100%
@@ -202,32 +214,35 @@ north row, the peak picker and the refit unit in the middle of the die, and
 CORDIC north-east of the refit unit. The Kalman unit takes the east part,
 with the output queue at the ``meas_`` pins, and the register block and the
 crossings lie in the south-east, near the register port. The colours, and
-each unit's share of the run 16 database, are listed below, from the
-picture's legend. Run 14's database gives the same legend.
+each unit's share of the run 18 database, are listed below, from the legend
+of run 18's picture. Against run 16 no unit moves by more than 200 cells or
+0.1% of the cell area.
 
-.. From the legend of runs/floorplan.png (run 16), drawn by
-   BUILD_DIR=/var/cache/agadir_release/agadir_cpm PICTURE_DB=final.odb
-   PICTURE=runs/floorplan.png
+.. From the legend of run 18's picture, drawn by
+   BUILD_DIR=/var/cache/agadir_r17/agadir_cpm PICTURE_DB=final.odb
+   PICTURE=/var/cache/agadir_scratch/doc18/floorplan.png
    openroad -python -no_init -exit flow/scripts/floorplan_picture.py
+   (99,545 cells, 8 macros, 403 stripes). runs/floorplan.png is run 16's
+   picture, drawn the same way from /var/cache/agadir_release/agadir_cpm.
 
 =======  ====================  =======================================  ======  ==========
 Colour   Unit                  Instance prefix                          Cells   Cell area
 =======  ====================  =======================================  ======  ==========
-orange   ingest                ``ingest/``                              1,539   1.6%
-purple   bank                  ``bank/``                                2,723   1.9%
-red      lane bank             ``engine/lane_bank/``                    17,687  16.6%
-yellow   peak picker           ``engine/peak/``                         8,354   8.2%
-green    residual updater      ``engine/update/``                       12,372  11.4%
-blue     refit unit            ``engine/refit/``                        17,927  18.2%
-cyan     CORDIC                ``engine/cordic/``                       3,446   2.9%
-olive    engine sequencer      ``engine/``, the rest                    1,327   1.4%
-magenta  Kalman unit           ``kalman/``                              18,585  19.9%
-brown    output queue          ``meas_fifo/``                           2,551   2.9%
-teal     register block        ``regs/``                                4,986   5.6%
-navy     crossings             ``snapshot_crossing/``,                  4,474   4.9%
+orange   ingest                ``ingest/``                              1,551   1.6%
+purple   bank                  ``bank/``                                2,785   2.0%
+red      lane bank             ``engine/lane_bank/``                    17,650  16.6%
+yellow   peak picker           ``engine/peak/``                         8,274   8.1%
+green    residual updater      ``engine/update/``                       12,423  11.4%
+blue     refit unit            ``engine/refit/``                        18,127  18.3%
+cyan     CORDIC                ``engine/cordic/``                       3,412   2.9%
+olive    engine sequencer      ``engine/``, the rest                    1,358   1.4%
+magenta  Kalman unit           ``kalman/``                              18,601  19.9%
+brown    output queue          ``meas_fifo/``                           2,554   2.9%
+teal     register block        ``regs/``                                4,983   5.6%
+navy     crossings             ``snapshot_crossing/``,                  4,452   4.9%
                                ``records_crossing/``, reset
                                synchronizers
-grey     others                hold, repair and clock-tree buffers      3,421   4.6%
+grey     others                hold, repair and clock-tree buffers      3,375   4.6%
 =======  ====================  =======================================  ======  ==========
 
 Taps and fillers are not drawn. The M1 and M2 rails are left out, since
@@ -254,25 +269,27 @@ net. ``ctrl_clk`` has a small tree over the register block. The insertion
 delay at each corner is given below. The mean is taken over the
 register clock pins, midway between the early and late arrival, and is the
 reference edge of the port budgets (section 5). The figures are those of
-the sign-off of run 16, and equal those of run 14.
+the sign-off of run 18. The trees of run 18 were built afresh, and the mean
+insertion delay of ``clk`` is 11.1 ps shorter at SS than in run 16.
 
-.. From /var/cache/agadir_release/signoff/agadir_cpm/report.json (sign-off of
-   run 16): figures clock_arrival_*_func_*_ns, clock_skew_ns and
-   clock_slew_ps, and the port_skew items of check clocks.
+.. From /var/cache/agadir_r17/signoff/agadir_cpm/report.json (sign-off of
+   run 18): figures clock_arrival_*_func_*_ns, clock_skew_ns and
+   clock_slew_ps, and the port_skew items of check clocks. Run 16's figures
+   from /var/cache/agadir_release/signoff/agadir_cpm/report.json.
 
 =====================================  ========  ========  ========
 Figure                                 SS (ps)   TT (ps)   FF (ps)
 =====================================  ========  ========  ========
-``clk`` mean insertion delay           530.4     382.5     301.4
-``clk`` spread at port registers       30.7      28.0      26.1
-``ctrl_clk`` mean insertion delay      269.1     191.5     149.2
-``ctrl_clk`` spread at port registers  13.5      9.2       7.3
+``clk`` mean insertion delay           519.3     374.1     294.5
+``clk`` spread at port registers       35.3      29.2      25.8
+``ctrl_clk`` mean insertion delay      263.6     187.8     146.1
+``ctrl_clk`` spread at port registers  8.8       4.8       2.9
 =====================================  ========  ========  ========
 
 The spread at the port registers is the largest distance of a register on a
 port path from the mean, held within 5% of the period (50.9 ps for ``clk``).
-The skew of ``clk`` is 82.3 ps at SS, and the worst clock-pin slew is
-38.8 ps at TT. The shift mode uses the same trees and gives the same
+The skew of ``clk`` is 80.3 ps at SS, and the worst clock-pin slew is
+36.7 ps at TT. The shift mode uses the same trees and gives the same
 figures.
 
 Resets
@@ -348,11 +365,47 @@ other port has 0 to 2,000 ps on each side against its own clock:
 ``ctrl_clk`` for the register port, ``scan_in[0]`` and ``scan_out[0]``, and
 ``clk`` for the rest. Each reset path is bounded by 10,000 ps.
 
-The sign-off of run 16 met every port budget at SS, TT and FF in both
-modes. The least functional port slack at SS is +33.7 ps, on the hold of
-``scan_in[4]``, from the flat timing of the hand-off build of run 16. Run 14
-gave +9.5 ps on the setup of ``meas_ready``, which the cell swaps in
-``meas_fifo`` raised to +48.1 ps.
+The sign-off of run 18 met every port budget at SS, TT and FF in both modes.
+The least functional port slack at SS is +19.2 ps, on the setup of
+``meas_ready``, from the flat timing of the hand-off build of run 18.
+
+The flow repairs hold with margins beyond the SDC's own check. Every
+endpoint is repaired to 10 ps of hold slack at FF, and every SRAM input
+(data, address and enables) to 20 ps, because the hold time of the real
+memory is not yet known. The slack counts the SDC's 8 ps hold uncertainty,
+and sign-off judges it against zero. The worst hold slack of each kind at FF
+is given below, from the flow's final report of run 18. The figures at the
+SRAM inputs rest on the typical-only SRAM view and are estimates.
+
+.. From /var/cache/agadir_r17/agadir_cpm/reports/final_func_fast_summary.txt
+   and final_shift_fast_summary.txt (final report of run 18), lines
+   "hold WNS, SRAM inputs" and "hold WNS, other".
+
+=====  ===========  ===========  ================
+Mode   Endpoints    Margin (ps)  Slack at FF (ps)
+=====  ===========  ===========  ================
+func   SRAM inputs  20           +17.7
+func   other        10           +7.4
+shift  SRAM inputs  20           +17.7
+shift  other        10           +7.4
+=====  ===========  ===========  ================
+
+Hold is met at every endpoint, but neither kind reaches its margin in run
+18. The ECO repaired hold on the routed wires, and its router then stopped
+on DRT-1231, a scan enable pin without an access point (``SE`` of
+``engine/refit/word[8].value[12]``). Its retry routed the whole block again,
+after the hold repair had been judged on the earlier wires, so the hold
+repair never saw the final wires. In both modes the worst endpoint is
+``engine/cordic/operand_im[11]`` (D pin) and the worst SRAM input is
+``wd_in[51]`` of ``bank/g_macro[6]``, and 36 endpoints lie under 10 ps and
+two SRAM inputs under 20 ps. The shortfall is an open item (section 8, and
+*Run record 15: corrections for release 1.1*, Hold margins and cells). The
+sign-off of run 18 gives the same worst hold slack, +7.4 ps at FF on
+``engine/cordic/operand_im[11]``, and judges it against zero.
+
+.. Endpoints and counts from a session on run 18's final.odb and final.spef
+   at FF under each mode SDC, as the final report times them
+   (/var/cache/agadir_scratch/doc18/hold/sram_hold.tcl and count.tcl).
 
 Test
 ====
@@ -362,12 +415,14 @@ runs on ``ctrl_clk`` and chains 1 to 7 on ``clk``, and no chain mixes clocks.
 ``scan_en`` high selects the scan input of every flip-flop, opens every clock
 gate through its test enable and blocks the SRAM chip enables. The SRAMs are
 not on the chains. The chains of the final netlist are listed below, as the
-scan flush check among the own checks of run 16's sign-off traced and
+scan flush check among the own checks of run 18's sign-off traced and
 shifted them. Ordering the chains by clock-gate branch left their lengths
-as they were in run 11.
+as they were in run 11, and run 18's trace equals run 16's.
 
-.. From /var/cache/agadir_release/scan_flush/final/chains.txt and flush.log
-   (own checks of the sign-off of run 16, SCAN FLUSH PASS, 8 of 8 chains).
+.. From /var/cache/agadir_r17/scan_flush/final/chains.txt and flush.log
+   (own checks of the sign-off of run 18, SCAN FLUSH PASS, 8 of 8 chains),
+   compared with /var/cache/agadir_release/scan_flush/final/chains.txt of
+   run 16: no difference.
 
 =====  ============  ==============  ===============  ======  ========
 Chain  Clock         Input port      Output port      Flops   Polarity
@@ -390,18 +445,20 @@ flush check shifts with both resets released.
 Power
 =====
 
-The power below was measured by the sign-off of run 16 at TT on the
+The power below was measured by the sign-off of run 18 at TT on the
 sustained workload of the testbench (three base stations per occasion,
 224.4 us), in the functional mode. Most of it is in the eight SRAM models,
 whose power comes from their placeholder Liberty view and the 3 mW per macro
 that the specification sets, so every figure is an estimate. The activity
 comes from a simulation without cell delays, so glitch power is not
-included. The slow and fast corners were not measured. The SLVT cells of
-run 16 raise the leakage by 0.002 mW over run 14, which changes no figure
-below at the precision given.
+included. The slow and fast corners were not measured. At the precision
+given, only the energy differs from run 16 (13.13 uJ). The leakage of run
+18, with 1,408 SLVT cells against 796, is 1.128 mW against 1.121 mW.
 
-.. From /var/cache/agadir_release/signoff/agadir_cpm/report.json (sign-off of
-   run 16), check power.
+.. From /var/cache/agadir_r17/signoff/agadir_cpm/report.json (sign-off of
+   run 18), check power and figures *_power_mw, workload_ns and
+   workload_energy_nj; run 16's from
+   /var/cache/agadir_release/signoff/agadir_cpm/report.json.
 
 ===============================  ==========
 Item                             Value
@@ -413,7 +470,7 @@ sequential cells                 3.4 mW
 clock network                    2.9 mW
 leakage, included above          1.1 mW
 supply current at 0.7 V          83.6 mA
-energy over the workload         13.13 uJ
+energy over the workload         13.14 uJ
 ===============================  ==========
 
 Hand-off and open items
@@ -423,7 +480,7 @@ The views below are written from the final database. ``make final`` writes
 the layout, DEF, netlist and parasitics, and ``make handoff`` copies them
 into ``build/handoff`` with the abstract LEF, the timing models and the
 SDCs by mode and corner, and reads each view back (*Run record 9: hand-off
-views*). Run 16's views were built this way, and every hand-off view was
+views*). Run 18's views were built this way, and every hand-off view was
 read back once.
 
 ===============================  ==================================================  ============
@@ -452,9 +509,9 @@ clocks, so that the ``set_max_delay`` bound of each reset applies from its
 pin. With the hand-off netlist, SPEF and Liberty of the
 kit, ``check_setup -verbose`` in OpenSTA then reports no unclocked
 register, no unconstrained endpoint and no input without a delay, in both
-modes at SS and FF. ``make handoff`` fails on any item that it reports
-beyond those listed in ``flow/scripts/handoff_unconstrained.txt``, which is
-empty, and on a listed item that no longer occurs.
+modes at SS and FF (run 18). ``make handoff`` fails on any item that it
+reports beyond those listed in ``flow/scripts/handoff_unconstrained.txt``,
+which is empty, and on a listed item that no longer occurs.
 
 Each mode has a Liberty model at SS and FF, written by OpenSTA from the
 hand-off netlist and SPEF under the plain SDC of that mode and corner. A top
@@ -464,15 +521,16 @@ which differs only in the clock-to-output tables, with
 derates, and the top's own cell derate acts on the clock-to-output and
 latency arcs. Each model is characterized at the slew that the SDC's
 ``BUFx2_ASAP7_75t_R`` driver gives at every input of the flat design,
-``clk`` and ``ctrl_clk`` included (153 ps rising at ``clk`` at SS). The
-earlier models took an ideal edge at every input, so the first buffers of
-each clock tree were faster than in the block, and every arc was optimistic.
-At the port slews up to 6.6 ps remain at SS. An ideal ramp of the driver's
-slew delays the first tree buffer more than the driver's own waveform does,
-while the top's driver is faster into the model's lumped clock-pin load than
-into the block's clock net. Every arc that is still faster than the flat
-timing is therefore moved by the difference and 0.05 ps, in its setup or
-hold value or its clock-to-output table.
+``clk`` and ``ctrl_clk`` included (159 ps rising at ``clk`` at SS in run
+18). The models of run 16 took an ideal edge at every input, so the first
+buffers of each clock tree were faster than in the block, and every arc was
+optimistic. At the port slews up to 6.45 ps remained at SS in run 18. An
+ideal ramp of the driver's slew delays the first tree buffer more than the
+driver's own waveform does, while the top's driver is faster into the
+model's lumped clock-pin load than into the block's clock net. Every arc
+that is still faster than the flat timing is therefore moved by the
+difference and 0.05 ps, in its setup or hold value or its clock-to-output
+table.
 
 ``make handoff`` times every port arc of each model (each port, setup and
 hold, rising and falling, against each clock) in a wrapper under the plain
@@ -480,34 +538,37 @@ SDC, and compares it with the flat timing of the hand-off netlist and SPEF.
 It fails on any arc where the model gives more slack than the flat design.
 The table below gives the model's slack less the flat slack over all arcs,
 in ps, with the SDC's drivers and 5 fF loads, from ``make handoff`` on the
-final views of run 16. A negative figure is pessimistic. The column of the
-earlier models gives their greatest optimism, without the resets.
+final views of run 18. A negative figure is pessimistic. The column of run
+16's models gives their greatest optimism, without the resets, from the same
+comparison on run 16's views (run 17).
 
-.. From compare_summary.txt and compare_MODE_CC.txt of make handoff on
-   /var/cache/agadir_release/agadir_cpm; the earlier models are run 16's
-   agadir_cpm_func_CC.lib read by the same comparison.
+.. From /var/cache/agadir_r17/handoff/reports/compare_summary.txt and
+   compare_MODE_CC.txt, written by make handoff on
+   /var/cache/agadir_r17/agadir_cpm (run 18). Run 16's models are
+   /var/cache/agadir_release/handoff/agadir_cpm_func_CC.lib, read by the same
+   comparison on run 16's views in run 17.
 
 =====  ======  =====  ====  ==============  =======  ========
-Mode   Corner  Check  Arcs  Earlier models  Least    Greatest
+Mode   Corner  Check  Arcs  Run 16 models   Least    Greatest
 =====  ======  =====  ====  ==============  =======  ========
-func   SS      setup  428   +23.20          -2.85    -0.05
-func   SS      hold   424   +10.81          -3.04    -0.05
-func   FF      setup  428   +6.60           -2.94    -0.04
-func   FF      hold   424   +1.24           -3.33    -0.05
-shift  SS      setup  432   none written    -247.44  -0.04
-shift  SS      hold   428   none written    -3.04    -0.05
-shift  FF      setup  432   none written    -165.75  -0.04
-shift  FF      hold   428   none written    -3.33    -0.05
+func   SS      setup  428   +23.20          -2.16    -0.04
+func   SS      hold   424   +10.81          -2.46    -0.04
+func   FF      setup  428   +6.60           -2.17    -0.04
+func   FF      hold   424   +1.24           -2.68    -0.05
+shift  SS      setup  432   none written    -239.23  -0.04
+shift  SS      hold   428   none written    -2.46    -0.04
+shift  FF      setup  432   none written    -159.96  -0.04
+shift  FF      hold   428   none written    -2.68    -0.05
 =====  ======  =====  ====  ==============  =======  ========
 
-Apart from one arc, no model is more than 3.4 ps pessimistic. The shift
+Apart from one arc, no model is more than 2.7 ps pessimistic. The shift
 model's setup arc of ``scan_en`` against ``clk`` is pessimistic by
-247.4 ps at SS and 165.8 ps at FF, and keeps 5,495 ps of slack at SS (an
+239.2 ps at SS and 160.0 ps at FF, and keeps 5,644 ps of slack at SS (an
 estimate, since the path ends at an SRAM chip enable). Its
 one setup value must also hold the ``set_max_delay`` bound from the
 ``ctrl_clk`` budget of ``scan_en``, which ignores clock latency, so it
 cannot take off the latency of the SRAM clock pins. The setup values of the
-resets are taken under their ``set_max_delay`` bound. The earlier models
+resets are taken under their ``set_max_delay`` bound. Run 16's models
 kept the values as written, with the clock latency taken off, which gave a
 top that times that bound from the pin up to 499 ps of false slack at SS.
 
@@ -516,27 +577,32 @@ The figures hold at the drive that the SDC states. A top that drives
 the models assume. With ``BUFx16f_ASAP7_75t_R`` on both clock ports (27 ps
 at ``clk``), the functional model at SS was optimistic by up to 11.7 ps on
 input setup and output hold, and pessimistic by up to 20.1 ps on input hold,
-in a one-off comparison outside ``make handoff``. Such a top should time
-the flat views under its own drivers, or add that difference as margin.
+in a one-off comparison on run 16's views outside ``make handoff`` (run 17),
+which was not repeated on run 18. Such a top should time the flat views
+under its own drivers, or add that difference as margin.
 
 The items that are still open are listed below, each with its latest figure.
 The static IR drop, the DRC markers in the power grid, the scan order and
 the missing LEF and Liberty views, open in run 12, were closed by run 14.
 The setup slack, 2.2 ps short at SS in run 14, was closed by the cell swaps
-of run 16.
+of run 16. The hold item now gives both repair margins, 10 ps and 20 ps at
+the SRAM inputs (section 5), which release 1.1 set.
 
 =================================  ==================================================  =======
 Item                               Figure and effect on integration                    Run
 =================================  ==================================================  =======
-hold margin                        +5.5 ps at FF on an SRAM data pin (estimate)        16
-mutants                            25 of 30 caught, against 85%, held as a fault of    16
+hold margins                       +17.7 ps at FF at the SRAM inputs against 20 ps     18
+                                   (estimate) and +7.4 ps elsewhere against 10 ps,
+                                   in both modes. Hold is met, but a memory with a
+                                   longer hold time than the model's may not be.
+mutants                            25 of 30 caught, against 85%, held as a fault of    18
                                    the command. The five survivors are those of
                                    run 12, and none changes a port.
-DRC sample                         the kit deck ran on 72 of the die's 360 windows,    16
+DRC sample                         the kit deck ran on 72 of the die's 360 windows,    18
                                    with no marker in a judged rule. The other
                                    windows were not checked.
-timing models                      no arc optimistic against flat timing at the        16
-                                   SDC's drive, and at most 3.4 ps pessimistic apart
+timing models                      no arc optimistic against flat timing at the        18
+                                   SDC's drive, and at most 2.7 ps pessimistic apart
                                    from ``scan_en`` in shift mode. A sharper clock
                                    edge at the top needs its own check.
 SRAM model                         ``fakeram_256x64`` is an abstract model, so every   n/a
