@@ -197,12 +197,10 @@ Both rails are within the budget. With the grid of run 11 (M5 and M6 at
 Floorplan
 ---------
 
-The picture below shows the final database of run 16. It was drawn by
+The picture below shows the final database of run 18. It was drawn by
 ``flow/scripts/floorplan_picture.py``, which colours every standard cell by
 the top-level prefix of its instance name and lays the M5, M6, M8 and M9
-supply stripes over the cells. The M7 straps are not drawn. The same script
-drew the final database of run 18, whose picture shows the same
-arrangement of units.
+supply stripes over the cells. The M7 straps are not drawn.
 
 .. image:: ../runs/floorplan.png
    :width: 100%
@@ -222,8 +220,7 @@ of run 18's picture. Against run 16 no unit moves by more than 200 cells or
    BUILD_DIR=/var/cache/agadir_r17/agadir_cpm PICTURE_DB=final.odb
    PICTURE=/var/cache/agadir_scratch/doc18/floorplan.png
    openroad -python -no_init -exit flow/scripts/floorplan_picture.py
-   (99,545 cells, 8 macros, 403 stripes). runs/floorplan.png is run 16's
-   picture, drawn the same way from /var/cache/agadir_release/agadir_cpm.
+   (99,545 cells, 8 macros, 403 stripes), and copied to runs/floorplan.png.
 
 =======  ====================  =======================================  ======  ==========
 Colour   Unit                  Instance prefix                          Cells   Cell area

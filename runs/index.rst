@@ -37,6 +37,10 @@ Run  Design                                  Stage        WNS (ps)  TNS (ps)    
      database (timing checks only)
 16   release: empty build of a722868,        sign-off     +11.3     0.0         +5.5   0         0      19,277      99,392
      swap-only round, sign-off at 14a6a5f
+17   trials on run 16: shift SDC, ECO,       sign-off     +9.5      0.0         +5.5   n/m       n/m    n/m         99,392
+     swap stage, hand-off (timing checks)
+18   release 1.1: empty build begun at       sign-off     +5.4      0.0         +7.4   0         0      19,290      99,545
+     bd72331, carried to 82e408d
 ===  ======================================  ===========  ========  ==========  =====  ========  =====  ==========  ==================
 
 "n/m" marks a figure that the run did not measure. The overflow column is the
@@ -53,7 +57,12 @@ alone on the scanned floorplan). Run 14 began from an empty build of commit
 (runs/r12_closure.rst); its overflow is the global router's. Run 15 swapped
 cells on the repaired database of run 14 in a scratch folder and ran only
 the sign-off timing checks on the result (runs/r13_eco_swap.rst). Run 16 is
-the release run from an empty build in a fresh clone (runs/r14_release.rst).
+the release run from an empty build in a fresh clone (runs/r14_release.rst). Run 17
+tried the corrections of release 1.1 on run 16's databases and views in
+scratch folders: the shift SDC under sign-off's timing checks, the new ECO
+(stopped in its router retry), the swap stage and the hand-off. Its WNS is
+the swap stage's own check at SS. Run 18 is the release 1.1 run from an
+empty build in a fresh clone (runs/r15_release_1_1.rst).
 
 Records
 =======
@@ -82,12 +91,14 @@ The runs that decided something have a record each.
   database, and the mutant check under signoff 1.6d.
 * r14_release.rst: run 16, the release run from an empty build, and its
   sign-off.
+* r15_release_1_1.rst: runs 17 and 18, the corrections of release 1.1, their
+  trials on run 16's databases and the release run.
 
 The layout picture of run 6 is placed.png, and placed_*.txt hold excerpts of
-its reports. The routed picture of run 16, drawn from its GDS with the metal
-layers only, is routed.png, and floorplan.png shows run 16's final database
+its reports. The routed picture of run 18, drawn from its GDS with the metal
+layers only, is routed.png, and floorplan.png shows run 18's final database
 with the units in colour (flow/scripts/floorplan_picture.py). From sign-off
-run 16, signoff_worst_paths.txt
+run 18, signoff_worst_paths.txt
 gives the worst path of each mode, corner and check, signoff_setup_path.txt
 and signoff_hold_path.txt the worst setup path at SS and hold path at FF in
 full, and signoff.csv the figures that the run recorded.

@@ -9,29 +9,42 @@ tracks each phase difference against a reference station with a Kalman
 filter. It is one flat level, `agadir_cpm`, in SystemVerilog, implemented on
 ASAP7 at 983.04 MHz with eight 256x64 SRAMs (`fakeram_256x64`).
 
-![Floorplan: SRAM macros, units by colour, power grid (run 16)](runs/floorplan.png)
+![Floorplan: SRAM macros, units by colour, power grid (run 18)](runs/floorplan.png)
 
-The picture shows the final database of run 16, drawn by
+The picture shows the final database of run 18, drawn by
 `flow/scripts/floorplan_picture.py`, with the colours listed in
 doc/integration.rst (section 2.4). The full-size routed layout, drawn from
 the GDS, is runs/routed.png.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is the commit tagged `v1.0`. Its figures come from run 16, one
-`make signoff SIGNOFF_ARGS=--record` in a fresh clone begun from an empty
-build of commit a722868, whose sign-off ran again at commit 14a6a5f after
-the stale setup row was dropped from signoff/pending, every stage reporting
-"inputs unchanged" (runs/r14_release.rst). Later commits change only
-documents, records and pictures. The tag was first set on 38501b8, ahead of
-this run, and was moved to the release commit once run 16 had confirmed its
-figures.
+Each release is named by its commit and by the run that confirmed its
+figures. The figures in this README are those of the latest release.
 
-The block is **not signed off**. Run 16 ends in SIGNOFF OPEN: 27 checks
-pass, among them setup (+11.3 ps at SS), hold, static IR drop (0.51%), DRC,
-routing, LVS and the function checks, and the project's own five checks
-pass. The one open item is the mutant score, 25 of 30 against 26, held as a
-'tool:' row in signoff/pending and listed below.
+| Release | Commit | Run | Verdict |
+|---|---|---|---|
+| 1.0 | c280be3 | 16, empty build of a722868, sign-off at 14a6a5f (runs/r14_release.rst) | SIGNOFF OPEN, open: mutants |
+| 1.1 | 82e408d | 18, empty build begun at bd72331 (runs/r15_release_1_1.rst) | SIGNOFF OPEN, open: mutants |
+
+Release 1.1 corrects the hand-off and the flow of release 1.0: timing models
+that are never optimistic against flat timing, shift-mode constraints that
+clock every register in plain STA, port budgets taken in the flow as
+sign-off takes them, an ECO that routes only the nets it changed, hold
+repair to 20 ps at the SRAM inputs, and no cell that drives nothing
+(runs/r15_release_1_1.rst). Run 18 is one `make signoff
+SIGNOFF_ARGS=--record` in a fresh clone, begun from an empty build of
+bd72331. The clone was moved to 82e408d before the swap stage, for that
+stage's SLVT count and the final report's hold figures at the SRAM inputs;
+no input of an earlier stage differs between the two, so every stage's hash
+equals that of an empty build of 82e408d. Later commits change only
+documents, records and pictures.
+
+The block is **not signed off**. Run 18 ends in SIGNOFF OPEN: 27 checks
+pass, among them setup (+5.4 ps at SS), hold (+7.4 ps at FF), static IR
+drop (0.51%), DRC, routing, LVS and the function checks, and the project's
+own six checks pass. The one open item is the mutant score, 25 of 30
+against 26, held as a 'tool:' row in signoff/pending and listed below, with
+the hold margins that run 18 left under the flow's targets.
 
 ## RTL freeze and outline
 
@@ -44,39 +57,38 @@ of **237.600 x 148.500 um** (exactly 1.6:1) around a core of 233.280 x
 
 ## Targets and results
 
-The table gives each target of the specification against run 16, the
-release run, from an empty build of commit a722868. Figures from the sign-off run are the
-`signoff` command's own.
+The table gives each target of the specification against run 18, the
+release 1.1 run. Figures from the sign-off run are the `signoff` command's
+own.
 
-| Target | Required | Measured | Run, commit |
+| Target | Required | Measured | Run |
 |---|---|---|---|
-| Function | every word bit-exact with the reference model | 12 of 12 testbench runs pass on the RTL, and on the synthesized and final netlists (gatesim, 24 of 24) | sign-off run 16, a722868 |
-| Throughput | at most 4 x (16,384/LANES + 1,600) = 28,245 cycles per station at 3 lanes | 24,527 cycles | sign-off run 16 (goals), a722868 |
-| Compute clock, setup | 983.04 MHz at SS with OCV, no negative slack | +11.3 ps (`engine/peak/square[52]`) | sign-off run 16, a722868 |
-| Hold, both modes | no negative slack at SS and FF | +5.5 ps at FF in both modes, on an SRAM data pin (*estimate*) | sign-off run 16, a722868 |
-| Accumulate path group | no negative slack at SS with OCV, routed | +232.8 ps | own check, run 16, a722868 |
-| Control clock | 245.76 MHz | met; worst `ctrl_clk` path +1,634.9 ps at SS | run 16 final report, a722868 |
-| Slew, capacitance, fanout | within Liberty's limits | met | sign-off run 16, a722868 |
-| Static IR drop | within 3% per rail, SRAMs at 3 mW | 0.51% on VDD (3.6 mV), 0.45% on VSS (3.2 mV) (*estimate*) | sign-off run 16, a722868 |
-| DRC | no class of error beyond a stock block's | 0 markers in judged rules (72 of 360 windows) | sign-off run 16, a722868 |
-| Routing, LVS, equivalence | clean | clean (router 0 violations; LVS by tracing, see below) | sign-off run 16, a722868 |
-| Outline | 1.6:1 at 56% starting utilization | 237.600 x 148.500 um, 55.82% at floorplan | run 6, 8c82783; goal `die_area_um2` met in run 16 |
-| SLVT share | at most 28% of cells | 0.80% (796 of 99,392 cells) | own check, run 16, a722868 |
-| Power | reported | 58.5 mW at TT on the sustained workload, 46.2 mW of it in the SRAMs (*estimate*) | sign-off run 16, a722868 |
-| Cells | about 51,000 placed (estimate) | 97,977 at synthesis, 99,392 routed without taps or fill, at LANES = 3 | sign-off run 16, a722868 |
-| Coverage | 90% of lines and of branches | 92.0% of lines, 93.4% of branches | sign-off run 16, a722868 |
-| Mutants | 26 of 30, and 14 of 20 in control | 25 of 30 (83%, pending, tool row); 16 of 20 in control | sign-off run 16, a722868 |
-| Scan | eight chains, each flushes | 1,214 and 7 x 1,486 flops, all eight flush | own check, run 16, a722868 |
+| Function | every word bit-exact with the reference model | 16 of 16 testbench items pass on the RTL, and the synthesized and final netlists pass (gatesim, 24 of 24) | sign-off run 18 |
+| Throughput | at most 4 x (16,384/LANES + 1,600) = 28,245 cycles per station at 3 lanes | 24,527 cycles | sign-off run 18 (goals) |
+| Compute clock, setup | 983.04 MHz at SS with OCV, no negative slack | +5.4 ps (`engine/refit/operand_c[18]`) | sign-off run 18 |
+| Hold, both modes | no negative slack at SS and FF | +7.4 ps at FF in both modes (`engine/cordic/operand_im[11]`); SRAM inputs +17.7 ps (*estimate*) | sign-off run 18; final report, run 18 |
+| Accumulate path group | no negative slack at SS with OCV, routed | +246.6 ps | own check, run 18 |
+| Control clock | 245.76 MHz | met; worst `ctrl_clk` path +1,663.6 ps at SS | run 18 final report |
+| Slew, capacitance, fanout | within Liberty's limits | met | sign-off run 18 |
+| Static IR drop | within 3% per rail, SRAMs at 3 mW | 0.51% on VDD (3.59 mV) (*estimate*) | sign-off run 18 |
+| DRC | no class of error beyond a stock block's | 0 markers in judged rules (59,508 stock markers not judged) | sign-off run 18 |
+| Routing, LVS, equivalence | clean | clean (router 0 violations; LVS by tracing, see below) | sign-off run 18 |
+| Outline | 1.6:1 at 56% starting utilization | 237.600 x 148.500 um, 55.81% at floorplan | run 18; goal `die_area_um2` met |
+| SLVT share | at most 28% of cells | 1.41% (1,408 of 99,545 cells) | own check, run 18 |
+| Power | reported | 58.5 mW at TT on the sustained workload, 46.2 mW of it in the SRAMs (*estimate*); leakage 1.13 mW | sign-off run 18 |
+| Cells | about 51,000 placed (estimate) | 97,977 in the synthesis netlist, 99,545 routed without taps or fill, at LANES = 3 | sign-off run 18 |
+| Coverage | 90% of lines and of branches | 92.0% of lines, 93.4% of branches | sign-off run 18 |
+| Mutants | 26 of 30, and 14 of 20 in control | 25 of 30 (83%, pending, tool row); 16 of 20 in control | sign-off run 18 |
+| Scan | eight chains, each flushes | 1,214 and 7 x 1,486 flops, all eight flush | own check, run 18 |
 
 `LANES` is 3 (runs/r03_lane_count.rst): the design is about twice the
 estimated cell count at any lane count, and three lanes come nearest.
 
 Figures marked *estimate* rest on the abstract SRAM model (`fakeram_256x64`,
 typical-only Liberty, no transistor view, no layout), whose timing and power
-are placeholders for a real memory: the hold slack (its worst path ends on
-an SRAM data pin), the power and its SRAM share, the static IR drop (whose
-current is mostly the SRAMs'), and every timing figure of a path through an
-SRAM.
+are placeholders for a real memory: the hold slack at the SRAM inputs, the
+power and its SRAM share, the static IR drop (whose current is mostly the
+SRAMs'), and every timing figure of a path through an SRAM.
 
 ## Open items
 
@@ -85,19 +97,22 @@ Each item that a check judges stands in signoff/pending with its figure.
 - Mutants: 25 of 30 caught (tool row). Survivors 0 and 19 only hold a clock
   gate open, which no port shows. The bench may not reach inside the design,
   and the command's proof that would set them aside stops at its CPU limit on
-  this design (24 s under signoff 1.6d, at patience 4 and 16 alike, run 15).
-  `tests/unit/run_gates.sh` stands in and catches both. Survivors 20, 22 and
-  23 are argued equivalent in the row.
-- The ECO's neighbour rule reroutes clock nets beside changed cells under
-  their double-spaced rule, which leaves 940 markers that the routing repair
-  stage clears in three attempts (46 minutes in run 16). The next change to
-  `eco.tcl` should leave clock nets out of that rule.
-- The swap-only round judges its 20 ps hold guard for each cell alone, so
-  swaps on one hold path add up: the `meas_ready` hold slack at FF fell from
-  25.1 to 16.6 ps (runs/r13_eco_swap.rst).
-- The hand-off timing models are optimistic by up to 22.9 ps in setup and
-  10.5 ps in hold at SS against flat timing, because they take a sharp edge
-  at every port (runs/r09_handoff.rst).
+  this design (24 s under signoff 1.6d, at patience 4 and 16 alike, runs 15
+  and 17). `tests/unit/run_gates.sh` stands in and catches both. Survivors
+  20, 22 and 23 are argued equivalent in the row.
+- Hold margins: the flow repairs hold at FF to 10 ps at every endpoint and
+  to 20 ps at every SRAM input, but run 18's final views keep 7.4 and 17.7 ps
+  (sign-off passes). The ECO's router stopped on DRT-1231, and its retry
+  rerouted the whole block after the repair had been judged on the earlier
+  wires (runs/r15_release_1_1.rst).
+- DRT-1231: the ECO's router stops on a pin without an access point on a net
+  that the ECO did not change, in runs 16, 17 and 18. Its cause was not
+  found. The retry reroutes the block, so the ECO took 69.4 min and 40.7 GB
+  in run 18, against 58.7 min and 36.5 GB for the detailed route; no routing
+  repair was needed (46.4 min in run 16).
+- The hand-off models are never optimistic at the drive that the hand-off
+  SDCs state. A top that drives `clk` with a sharper edge makes them up to
+  11.7 ps optimistic (doc/integration.rst).
 
 The LVS check of the `signoff` command traces the GDS's metal and vias to the
 cells' pins, since the kit has no LVS deck, and takes the SRAMs as their LEF
@@ -126,6 +141,7 @@ slow and fast corners), then the project's own checks in
 | `tests/flow/check_floorplan.tcl` | utilization at the floorplan, die ratio, pin edges, macro orientation, routing layers |
 | `tests/flow/accumulate_slack.tcl` | accumulate group setup slack at SS with OCV on the routed database and its SPEF |
 | `tests/flow/scan_flush.sh` | a random pattern flushes through every chain of the final netlist |
+| `tests/flow/unloaded_cells.tcl` | no cell output without a load in the final database (also run by CI on the placed one) |
 
 The SDCs set no clock-path slew limit, so no clock-slew check is needed.
 `make signoff SIGNOFF_ARGS=--record` renews runs/signoff.csv.
@@ -139,15 +155,18 @@ at every edge of a transfer between the clocks.
 ## Hand-off views
 
 `make handoff` writes the views for modem integration from the final
-database into build/handoff/, reads each back once in a fresh session and
-compares the timing models with flat timing (runs/r09_handoff.rst): the GDS,
-an abstract LEF with signal pins on their edges and M9 supply pins, Liberty
-timing models of mode `func` at SS and FF (each with a `_min` companion for
-hold), the final netlist and SPEF, and SDCs by mode and corner with every
-port delay written as a number. The kit ships no layout for
-`fakeram_256x64`, so the GDS holds the eight macros as empty cells, which the
-real memory's layout replaces. doc/integration.rst gives the outline, pins,
-supplies, clocks, resets and port budgets for the integrator.
+database into build/handoff/ and reads each back once in a fresh session: the
+GDS, an abstract LEF with signal pins on their edges and M9 supply pins,
+Liberty timing models of modes `func` and `shift` at SS and FF (each with a
+`_min` companion for hold), the final netlist and SPEF, and SDCs by mode and
+corner with every port delay written as a number. The models are
+characterized at the port slews of the SDC's drivers, clock ports included,
+and every port arc is compared with flat timing; the recipe fails on any arc
+where a model is optimistic, and on any unclocked register or unconstrained
+endpoint in plain OpenSTA. The kit ships no layout for `fakeram_256x64`, so
+the GDS holds the eight macros as empty cells, which the real memory's
+layout replaces. doc/integration.rst gives the outline, pins, supplies,
+clocks, resets, port budgets and hold margins for the integrator.
 
 ## Tools
 
