@@ -154,6 +154,15 @@ error came in the first iteration of run 18 and in the third of runs 16
 and 17. Neither the neighbour rule of run 16 nor the locked placement and
 padding of this release prevented it.
 
+The stop repeats outside the ECO session. Run 18's ECO was replayed up to
+its incremental global route in a scratch folder and written out, and a
+fresh session that only reads that database and runs ``detailed_route``
+stopped on the same pin, about three minutes into the first iteration. The
+cell of that pin has no new or moved cell within 1 um, its pin SE has an M2
+shape, and its net keeps its wires. That the router's pin access on a
+routed block counts the existing wires, and finds none free on such pins,
+is a guess that was not tested.
+
 Hold margins and cells
 ======================
 
