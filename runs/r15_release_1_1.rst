@@ -159,9 +159,11 @@ its incremental global route in a scratch folder and written out, and a
 fresh session that only reads that database and runs ``detailed_route``
 stopped on the same pin, about three minutes into the first iteration. The
 cell of that pin has no new or moved cell within 1 um, its pin SE has an M2
-shape, and its net keeps its wires. That the router's pin access on a
-routed block counts the existing wires, and finds none free on such pins,
-is a guess that was not tested.
+shape, and its net keeps its wires. ``pin_access`` on the same database
+gives that pin one preferred access point, with the block's wires in place
+and with every signal wire destroyed alike, so the guess that the existing
+wires leave the pin without access is not borne out. The stop comes from
+inside the router's worker, and its cause remains open.
 
 Hold margins and cells
 ======================
