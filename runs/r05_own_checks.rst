@@ -16,6 +16,7 @@ slvt_share            tests/flow/slvt_share.tcl               SLVT at most 28% o
 check_floorplan       tests/flow/check_floorplan.tcl          outline, pins, macros, layers, chains
 accumulate_slack      tests/flow/accumulate_slack.tcl         accumulate group setup slack >= 0 at SS, OCV
 scan_flush            tests/flow/scan_flush.sh                every chain shifts a pattern bit for bit
+unloaded_cells        tests/flow/unloaded_cells.tcl           no cell output without a load
 ====================  ======================================  ==============================================
 
 The SDCs set no ``set_max_transition -clock_path``, so no clock-slew script is
@@ -73,6 +74,10 @@ missing database                                   ``FAIL  accumulate_slack  no 
 runner on the cut SDC, 4_scan_hold                 ``FAIL  accumulate_slack     66 s  ... -74.1 ps worst``,
                                                    ``own_checks: 4 passed, 1 failed``, exit 1
 runner before the final views exist                ``own_checks: 1 passed, 4 failed``, exit 1
+run 16's final database (unloaded_cells)           ``FAIL  unloaded_cells  16 of 99400 cells drive nothing,
+                                                   final.odb``, exit 1
+a text file given as the database                  ``FAIL ... cannot read ...: database file is not an
+                                                   OpenDB Database``, exit 1
 =================================================  ============================================================
 
 Each ended with ``SCAN FLUSH FAIL`` or a FAIL line and exit 1. The copy with

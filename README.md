@@ -126,7 +126,8 @@ make ci
 
 `make ci` runs the model checks, `signoff run signoff/agadir_cpm.toml --only
 lock,design,bench,mutants,coverage`, the flow through global placement, `signoff run
---early` on the placed database, and the floorplan and scan check. `.ci/run`
+--early` on the placed database, the floorplan and scan check, and the check
+that no cell output is left without a load. `.ci/run`
 installs what it needs and calls it.
 
 `make signoff` rebuilds the level from a clean checkout to GDS and runs
