@@ -162,8 +162,13 @@ cell of that pin has no new or moved cell within 1 um, its pin SE has an M2
 shape, and its net keeps its wires. ``pin_access`` on the same database
 gives that pin one preferred access point, with the block's wires in place
 and with every signal wire destroyed alike, so the guess that the existing
-wires leave the pin without access is not borne out. The stop comes from
-inside the router's worker, and its cause remains open.
+wires leave the pin without access is not borne out. Running
+``pin_access`` first and then ``detailed_route -no_pin_access`` stopped on
+the same pin, and so did the router at four threads in place of ten, so the
+stop is neither the session's own pin access nor a race between threads. It
+comes from inside the router's worker, and its cause remains open. The SE
+pins that stopped it (in runs 16, 17 and 18) all have an M2 shape in the
+cell.
 
 Hold margins and cells
 ======================
