@@ -53,8 +53,7 @@ for {set round 0} {$round < 40} {incr round} {
 
 # Routed wires came out faster than the global route's estimate, and scan
 # inputs and a few data pins missed hold at the fast corner. Buffers go in
-# on the routed database, and only the nets of new or resized cells are
-# routed again.
+# on the routed database, and the block is then routed again (see Routing).
 set block [ord::get_db_block]
 set fillers {}
 foreach inst [$block getInsts] {
@@ -74,22 +73,24 @@ global_route -start_incremental
 # Sign-off found ten Kalman pins over the slew limit on extracted wires.
 repair_design -slew_margin 10 -cap_margin 10
 
-# Hold is repaired on the extracted wires with a 10 ps margin, which covers
-# the estimate on the new nets, and the SRAM inputs with 20 ps. The scan
+# Hold is repaired on the extracted wires with a 14 ps margin, and the SRAM
+# inputs with 24 ps (sram_hold_guard), so that 10 and 20 ps stand in the
+# final views: the route below replaces every wire, and in run 18 that took
+# 2.3 ps from the SRAM inputs and 2.6 ps from the other endpoints. The scan
 # inputs keep an unconditional hold check in the Liberty with scan_en low,
 # and the shift mode runs on the same trees with every port's minimum
 # delay at 0, so this one pass serves both modes.
-set hold_margin 10
+set hold_margin 14
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2 -max_utilization 75
 
 # ----------------------------------------------------------------------------
 # Legal placement of the new cells
 # ----------------------------------------------------------------------------
 
-# Only new and resized cells may move: a moved flop would take its clock
-# net, with its double-spaced rule, back to the router. Each new cell keeps
-# one site free on both sides, so that no pin of an untouched cell loses
-# its access point to a new neighbour.
+# Only new and resized cells may move, so that the cells that the repair
+# timed on extracted wires stay where they were. Each new cell keeps one
+# site free on both sides, so that no pin of an untouched cell loses its
+# access point to a new neighbour.
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -110,9 +111,19 @@ set_placement_padding -global -left 0 -right 0
 check_placement
 
 # ----------------------------------------------------------------------------
-# Routing of the changed nets
+# Routing
 # ----------------------------------------------------------------------------
 
+# global_route -end_incremental writes a guide for every net, and the
+# detailed router routes every net that has one, whatever wire it has: in
+# run 18 the ECO's route was a whole route of the block (750,000 wires in
+# track assignment, 32,132 markers after the first iteration, like the
+# detailed-route stage). A net without a guide loses its wire instead
+# (run 19). So every net is routed again here, from its guide and without
+# its old wire. With the old wires in place the router stopped on DRT-1231
+# in runs 17 and 18, each time at a pin of a net that kept its old wire
+# (run 18: SE of engine/refit/word[8].value[12], net net14725), and it
+# routed the block once the wire of that one net was gone (run 19).
 set touched [dict create]
 set clocks {}
 foreach inst $changed {
@@ -123,43 +134,18 @@ foreach inst $changed {
     dict set touched [$net getName] $net
   }
 }
-foreach net [dict values $touched] {
+set wires 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
   set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire; incr wires }
 }
-utl::report "eco: [llength $changed] cells new or resized, [dict size $touched] nets to route again,\
-  [llength [lsort -unique $clocks]] of them clock nets"
+utl::report "eco: [llength $changed] cells new or resized on [dict size $touched] nets,\
+  [llength [lsort -unique $clocks]] of them clock nets; $wires wires taken off for the route"
 global_route -end_incremental
 
 file delete -force $build_dir/reports/5_eco_drc.rpt
-
-# A pin without an access point stops the router (DRT-1231). It is reported
-# with its neighbours, its net is routed again and the router runs once
-# more; the stage fails after three attempts.
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $build_dir/reports/5_eco_drc.rpt -verbose 1} message]
-  set route_log [utl::teeStringEnd]
-  if {!$failed} break
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
-  if {$attempt >= 3 || ![llength $pins]} { error $message }
-  global_route -start_incremental
-  foreach {line pin} $pins {
-    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-    if {$inst eq "NULL"} { error "eco: no instance for $pin" }
-    set box [$inst getBBox]
-    utl::report "eco: $pin without access, [[$inst getMaster] getName] at\
-      ([ord::dbu_to_microns [$box xMin]], [ord::dbu_to_microns [$box yMin]])"
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial]} continue
-      set wire [$net getWire]
-      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    }
-  }
-  global_route -end_incremental
-  utl::report "eco: route attempt $attempt stopped at [expr {[llength $pins] / 2}] pins without access, their nets routed again"
-}
+detailed_route -output_drc $build_dir/reports/5_eco_drc.rpt -verbose 1
 
 filler_placement $fillers
 check_placement
