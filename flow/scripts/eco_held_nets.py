@@ -1,0 +1,304 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# eco_held_nets.py
+# DEF for the ECO's scratch route: every routed net that the ECO did not
+# change becomes a special net, with its wires as special wires
+# ----------------------------------------------------------------------------
+"""Usage: eco_held_nets.py hold IN.def CHANGED.txt WIDTHS.txt OUT.def GUIDES.txt OUT_GUIDES.txt
+       eco_held_nets.py take ROUTED.def CHANGED.txt OUT.txt
+
+The detailed router routes every regular net that has a guide and drops the
+wire of every regular net without one, but takes special wires as they are.
+So the ECO routes its changed nets in a scratch design in which each other
+routed net is special: its pins stay connected and its wires become
+obstacles of the same shapes.
+
+CHANGED.txt names the nets to route, one a line, as the DEF writes them.
+WIDTHS.txt gives each routing layer's default width, "LAYER WIDTH" a line.
+OUT_GUIDES.txt keeps the changed nets' guides of GUIDES.txt (write_guides).
+"take" lists the wiring of the changed nets in the routed scratch DEF for
+eco.tcl, a statement a line:
+    net NAME RULE|-
+    seg LAYER TAPER X1 Y1 EXT1|- X2 Y2 EXT2|-
+    via LAYER TAPER X Y VIA
+    rect LAYER TAPER X Y DX1 DY1 DX2 DY2
+    end
+
+A regular wire ends half its width past each point unless the point states
+its own extension; here every point states it. A patch (RECT) becomes a
+wire segment along its longer side, one unit wider where its centre would
+fall between units. A net that has no wires stays a regular net. Any other
+statement stops the script.
+"""
+
+import re
+import sys
+
+POINT = re.compile(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+(-?\d+))?\s*\)")
+RECT = re.compile(r"RECT\s*\(\s*(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\s*\)")
+
+
+def fail(message):
+    sys.exit(f"eco_held_nets: {message}")
+
+
+def read_rules(lines):
+    """Widths of each non-default rule, by layer."""
+    rules = {}
+    rule = None
+    for line in lines:
+        m = re.match(r"\s*-\s+(\S+)\s*$", line)
+        if m:
+            rule = rules.setdefault(m.group(1), {})
+            continue
+        m = re.match(r"\s*\+ LAYER (\S+) WIDTH (\d+)", line)
+        if m and rule is not None:
+            rule[m.group(1)] = int(m.group(2))
+    return rules
+
+
+def segment(layer, width, x1, y1, e1, x2, y2, e2):
+    return f"{layer} {width} ( {x1} {y1} {e1} ) ( {x2} {y2} {e2} )"
+
+
+def patch(layer, x, y, box):
+    """A RECT patch as a wire segment of the same extent."""
+    left, bottom, right, top = x + box[0], y + box[1], x + box[2], y + box[3]
+    if right - left >= top - bottom:
+        if (bottom + top) % 2:
+            top += 1
+        centre = (bottom + top) // 2
+        return segment(layer, top - bottom, left, centre, 0, right, centre, 0)
+    if (left + right) % 2:
+        right += 1
+    centre = (left + right) // 2
+    return segment(layer, right - left, centre, bottom, 0, centre, top, 0)
+
+
+def convert(name, statements, widths, rule):
+    """Special wiring for the regular wiring statements of one net."""
+    out = []
+    for text in statements:
+        m = re.match(r"(\S+)(\s+TAPER)?\s+(.*)$", text)
+        if not m:
+            fail(f"net {name}: cannot read '{text}'")
+        layer, taper, rest = m.group(1), m.group(2), m.group(3)
+        if layer not in widths:
+            fail(f"net {name}: no width for layer {layer}")
+        width = widths[layer] if taper or rule is None else rule.get(layer, widths[layer])
+        half = width // 2
+        points = []
+        position = 0
+        while position < len(rest):
+            chunk = rest[position:].lstrip()
+            if not chunk:
+                break
+            skip = len(rest) - position - len(chunk)
+            m = POINT.match(chunk)
+            if m:
+                x = points[-1][0] if m.group(1) == "*" else int(m.group(1))
+                y = points[-1][1] if m.group(2) == "*" else int(m.group(2))
+                ext = half if m.group(3) is None else int(m.group(3))
+                points.append((x, y, ext))
+                position += skip + m.end()
+                continue
+            m = RECT.match(chunk)
+            if m:
+                if len(points) != 1:
+                    fail(f"net {name}: RECT after {len(points)} points in '{text}'")
+                box = [int(v) for v in m.groups()]
+                out.append(patch(layer, points[0][0], points[0][1], box))
+                position += skip + m.end()
+                points = []
+                break
+            m = re.match(r"([A-Za-z]\w*)", chunk)
+            if m:
+                if len(points) != 1 or chunk[m.end():].strip():
+                    fail(f"net {name}: via not alone after one point in '{text}'")
+                out.append(f"{layer} 0 ( {points[0][0]} {points[0][1]} ) {m.group(1)}")
+                points = []
+                break
+            fail(f"net {name}: cannot read '{chunk}' in '{text}'")
+        if len(points) == 2:
+            (x1, y1, e1), (x2, y2, e2) = points
+            out.append(segment(layer, width, x1, y1, e1, x2, y2, e2))
+        elif points:
+            fail(f"net {name}: {len(points)} points in '{text}'")
+    return out
+
+
+def split_entries(lines):
+    """Net entries of a NETS section, each as its list of lines."""
+    entries, current = [], []
+    for line in lines:
+        if re.match(r"\s*-\s", line) and not current:
+            current = [line]
+        elif current:
+            current.append(line)
+        else:
+            fail(f"text outside a net: '{line.strip()}'")
+        if current and line.rstrip().endswith(";"):
+            entries.append(current)
+            current = []
+    if current:
+        fail("last net has no end")
+    return entries
+
+
+def read_changed(path):
+    with open(path) as handle:
+        return {line.strip() for line in handle if line.strip()}
+
+
+def section(lines, keyword):
+    start = next((i for i, l in enumerate(lines) if l.startswith(keyword + " ")), None)
+    end = next((i for i, l in enumerate(lines) if l.startswith("END " + keyword)), None)
+    if start is None or end is None:
+        fail(f"no {keyword} section")
+    return start, end
+
+
+def guides(source, changed, target):
+    """The guides of the changed nets."""
+    kept = 0
+    keep = False
+    with open(source) as handle, open(target, "w") as out:
+        for line in handle:
+            text = line.strip()
+            if text and text not in "()" and len(text.split()) == 1:
+                keep = text in changed
+                kept += keep
+            if keep:
+                out.write(line)
+    return kept
+
+
+def hold(source, changed_file, widths_file, target, guides_in, guides_out):
+    changed = read_changed(changed_file)
+    widths = {}
+    with open(widths_file) as handle:
+        for line in handle:
+            layer, width = line.split()
+            widths[layer] = int(width)
+    with open(source) as handle:
+        lines = handle.read().split("\n")
+
+    rule_start, rule_end = section(lines, "NONDEFAULTRULES") if any(
+        l.startswith("NONDEFAULTRULES ") for l in lines) else (0, 0)
+    rules = read_rules(lines[rule_start + 1:rule_end]) if rule_end else {}
+    special_start, special_end = section(lines, "SPECIALNETS")
+    nets_start, nets_end = section(lines, "NETS")
+
+    kept, held = [], []
+    found = set()
+    for entry in split_entries(lines[nets_start + 1:nets_end]):
+        name = entry[0].split()[1]
+        text = " ".join(l.strip() for l in entry)
+        head, routed, wiring = text.partition("+ ROUTED")
+        if name in changed:
+            found.add(name)
+            if routed:
+                fail(f"changed net {name} still has wires")
+            kept.append(entry)
+            continue
+        if not routed:
+            kept.append(entry)
+            continue
+        wiring = wiring.rstrip().rstrip(";")
+        statements = [s.strip() for s in wiring.split(" NEW ")]
+        m = re.search(r"\+ NONDEFAULTRULE (\S+)", head)
+        rule = None
+        if m:
+            if m.group(1) not in rules:
+                fail(f"net {name}: no rule {m.group(1)}")
+            rule = rules[m.group(1)]
+            head = head.replace(m.group(0), " ")
+        special = convert(name, statements, widths, rule)
+        body = "\n      NEW ".join(special)
+        held.append(f"    {head.strip()}\n      + ROUTED {body} ;")
+    missing = changed - found
+    if missing:
+        fail(f"{len(missing)} changed nets not in the DEF, such as {sorted(missing)[0]}")
+
+    specials = split_entries(lines[special_start + 1:special_end])
+    out = lines[:special_start]
+    out.append(f"SPECIALNETS {len(specials) + len(held)} ;")
+    for entry in specials:
+        out.extend(entry)
+    out.extend(held)
+    out.append("END SPECIALNETS")
+    out.extend(lines[special_end + 1:nets_start])
+    out.append(f"NETS {len(kept)} ;")
+    for entry in kept:
+        out.extend(entry)
+    out.extend(lines[nets_end:])
+    with open(target, "w") as handle:
+        handle.write("\n".join(out))
+    guided = guides(guides_in, changed, guides_out)
+    print(f"eco_held_nets: {len(held)} nets held as special wiring, {len(kept)} regular nets"
+          f" ({len(found)} changed, {guided} with guides)")
+
+
+def take(routed, changed_file, target):
+    """The wiring of the changed nets, a statement a line."""
+    changed = read_changed(changed_file)
+    with open(routed) as handle:
+        lines = handle.read().split("\n")
+    nets_start, nets_end = section(lines, "NETS")
+    out = []
+    found = set()
+    for entry in split_entries(lines[nets_start + 1:nets_end]):
+        name = entry[0].split()[1]
+        if name not in changed:
+            continue
+        found.add(name)
+        text = " ".join(l.strip() for l in entry)
+        head, routed_word, wiring = text.partition("+ ROUTED")
+        m = re.search(r"\+ NONDEFAULTRULE (\S+)", head)
+        out.append(f"net {name} {m.group(1) if m else '-'}")
+        wiring = wiring.rstrip().rstrip(";")
+        for statement in (s.strip() for s in wiring.split(" NEW ") if routed_word):
+            m = re.match(r"(\S+)(\s+TAPER)?\s+(.*)$", statement)
+            if not m:
+                fail(f"net {name}: cannot read '{statement}'")
+            layer, taper, rest = m.group(1), 1 if m.group(2) else 0, m.group(3)
+            points = POINT.findall(rest)
+            tail = POINT.sub("", rest).strip()
+            if len(points) == 2 and not tail:
+                (x1, y1, e1), (x2, y2, e2) = points
+                x2 = x1 if x2 == "*" else x2
+                y2 = y1 if y2 == "*" else y2
+                out.append(f"seg {layer} {taper} {x1} {y1} {e1 or '-'} {x2} {y2} {e2 or '-'}")
+            elif len(points) == 1 and RECT.fullmatch(tail):
+                x, y, e = points[0]
+                if e:
+                    fail(f"net {name}: extension on a patch in '{statement}'")
+                box = " ".join(RECT.fullmatch(tail).groups())
+                out.append(f"rect {layer} {taper} {x} {y} {box}")
+            elif len(points) == 1 and re.fullmatch(r"[A-Za-z]\w*", tail):
+                x, y, e = points[0]
+                if e:
+                    fail(f"net {name}: extension on a via in '{statement}'")
+                out.append(f"via {layer} {taper} {x} {y} {tail}")
+            else:
+                fail(f"net {name}: cannot read '{statement}'")
+        out.append("end")
+    missing = changed - found
+    if missing:
+        fail(f"{len(missing)} changed nets not in the routed DEF, such as {sorted(missing)[0]}")
+    with open(target, "w") as handle:
+        handle.write("\n".join(out) + "\n")
+    print(f"eco_held_nets: wiring of {len(found)} routed nets taken")
+
+
+def main():
+    if len(sys.argv) == 8 and sys.argv[1] == "hold":
+        hold(*sys.argv[2:])
+    elif len(sys.argv) == 5 and sys.argv[1] == "take":
+        take(*sys.argv[2:])
+    else:
+        sys.exit(__doc__)
+
+
+if __name__ == "__main__":
+    main()
