@@ -277,7 +277,7 @@ the first cycle after it.
 =================  ==========================================  ==============================================
 Reset              During reset                                First cycle after reset
 =================  ==========================================  ==============================================
-``rst_n``          ``chan_ready`` and ``meas_valid`` low;       A channel beat is accepted and discarded unless
+``rst_n``          ``chan_ready`` and ``meas_valid`` low;      A channel beat is accepted and discarded unless
                    registers keep their values                 it is index 0 of a well-formed station, which
                                                                starts a station. ``meas_ready`` has no effect
                                                                until a word is valid. STATUS[1] is set once the

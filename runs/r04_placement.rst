@@ -1,6 +1,6 @@
-=====================================
+======================================
 Run record 4: placement at three lanes
-=====================================
+======================================
 
 Run 6 took the three-lane netlist through the project's stages: floorplan,
 scan replacement, power grid, timing-driven global placement with scan
