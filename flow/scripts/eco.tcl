@@ -156,12 +156,18 @@ foreach layer [[[ord::get_db] getTech] getLayers] {
   if {[$layer getType] eq "ROUTING"} { puts $channel "[$layer getName] [$layer getWidth]" }
 }
 close $channel
+set channel [open $work/cells.txt w]
+foreach inst $changed {
+  set box [$inst getBBox]
+  puts $channel "[$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+}
+close $channel
 write_def $work/patched.def
 write_guides $work/guides.txt
 
 set scripts [file dirname [info script]]
-exec python3 $scripts/eco_held_nets.py hold $work/patched.def $work/changed.txt \
-  $work/widths.txt $work/held.def $work/guides.txt $work/held_guides.txt >@ stdout
+exec python3 $scripts/eco_held_nets.py hold $work/patched.def $work/changed.txt $work/cells.txt \
+  $work/widths.txt $work/guides.txt $work/held.def $work/held_guides.txt $work/route.txt >@ stdout
 file delete -force $build_dir/reports/5_eco_drc.rpt
 set start [clock seconds]
 set env(ECO_HELD_DEF)    $work/held.def
@@ -174,8 +180,27 @@ if {[catch {exec /usr/bin/time -f "eco route: elapsed %e s peak %M kB" \
   error "eco: the scratch route failed ($message), log in $build_dir/logs/5_eco_route.log"
 }
 utl::report "eco: scratch route of the changed nets took [expr {[clock seconds] - $start}] s"
-exec python3 $scripts/eco_held_nets.py take $work/routed.def $work/changed.txt \
+exec python3 $scripts/eco_held_nets.py take $work/routed.def $work/route.txt \
   $work/wiring.txt >@ stdout
+
+# Nets released because they crossed a new or resized cell on M1 or M2 give
+# up their wires here for the routed ones.
+set channel [open $work/route.txt]
+set route [split [string trim [read $channel]] \n]
+close $channel
+set released 0
+set released_clocks 0
+foreach name $route {
+  if {[dict exists $touched $name]} continue
+  set net [$block findNet $name]
+  if {$net eq "NULL"} { error "eco: no net $name" }
+  odb::dbWire_destroy [$net getWire]
+  incr released
+  if {[$net getSigType] eq "CLOCK"} { incr released_clocks }
+  dict set touched $name $net
+}
+utl::report "eco: $released nets over new or resized cells routed again,\
+  $released_clocks of them clock nets"
 
 # The wiring of each changed net, written as the router writes its own:
 # a path for each segment, via and patch.

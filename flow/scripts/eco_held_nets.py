@@ -4,8 +4,9 @@
 # DEF for the ECO's scratch route: every routed net that the ECO did not
 # change becomes a special net, with its wires as special wires
 # ----------------------------------------------------------------------------
-"""Usage: eco_held_nets.py hold IN.def CHANGED.txt WIDTHS.txt OUT.def GUIDES.txt OUT_GUIDES.txt
-       eco_held_nets.py take ROUTED.def CHANGED.txt OUT.txt
+"""Usage: eco_held_nets.py hold IN.def CHANGED.txt CELLS.txt WIDTHS.txt GUIDES.txt
+                            OUT.def OUT_GUIDES.txt ROUTE.txt
+       eco_held_nets.py take ROUTED.def ROUTE.txt OUT.txt
 
 The detailed router routes every regular net that has a guide and drops the
 wire of every regular net without one, but takes special wires as they are.
@@ -13,22 +14,28 @@ So the ECO routes its changed nets in a scratch design in which each other
 routed net is special: its pins stay connected and its wires become
 obstacles of the same shapes.
 
-CHANGED.txt names the nets to route, one a line, as the DEF writes them.
+CHANGED.txt names the changed nets, one a line, as the DEF writes them, and
+CELLS.txt the new and resized cells, "NAME XMIN YMIN XMAX YMAX" a line.
+A net with an M1 or M2 wire, or a via from either, over one of those cells
+is routed again too (released): held, it would cover the new pins, which
+then have no way out (run 21: 102 shorts on M2 that no iteration cleared).
 WIDTHS.txt gives each routing layer's default width, "LAYER WIDTH" a line.
-OUT_GUIDES.txt keeps the changed nets' guides of GUIDES.txt (write_guides).
-"take" lists the wiring of the changed nets in the routed scratch DEF for
-eco.tcl, a statement a line:
-    net NAME RULE|-
-    seg LAYER TAPER X1 Y1 EXT1|- X2 Y2 EXT2|-
-    via LAYER TAPER X Y VIA
-    rect LAYER TAPER X Y DX1 DY1 DX2 DY2
-    end
+OUT_GUIDES.txt keeps the guides of GUIDES.txt (write_guides) for the nets to
+route, and ROUTE.txt names those nets: the changed and the released ones.
 
 A regular wire ends half its width past each point unless the point states
 its own extension; here every point states it. A patch (RECT) becomes a
 wire segment along its longer side, one unit wider where its centre would
 fall between units. A net that has no wires stays a regular net. Any other
 statement stops the script.
+
+"take" lists the wiring of the nets of ROUTE.txt in the routed scratch DEF
+for eco.tcl, a statement a line:
+    net NAME RULE|-
+    seg LAYER TAPER X1 Y1 EXT1|- X2 Y2 EXT2|-
+    via LAYER TAPER X Y VIA
+    rect LAYER TAPER X Y DX1 DY1 DX2 DY2
+    end
 """
 
 import re
@@ -173,8 +180,61 @@ def guides(source, changed, target):
     return kept
 
 
-def hold(source, changed_file, widths_file, target, guides_in, guides_out):
+BIN = 2000
+LOW_LAYERS = ("M1", "M2")
+LOW_VIAS = re.compile(r"VIA(12|23)")
+VIA_REACH = 50
+
+
+def read_cells(path):
+    """Boxes of the new and resized cells, in bins of BIN units."""
+    bins = {}
+    with open(path) as handle:
+        for line in handle:
+            fields = line.split()
+            if not fields:
+                continue
+            box = tuple(int(v) for v in fields[1:5])
+            for bx in range(box[0] // BIN, box[2] // BIN + 1):
+                for by in range(box[1] // BIN, box[3] // BIN + 1):
+                    bins.setdefault((bx, by), []).append(box)
+    return bins
+
+
+def low_boxes(special):
+    """M1 and M2 boxes of a net's special wiring, and of its vias from them."""
+    for text in special:
+        fields = text.replace("(", " ").replace(")", " ").split()
+        if len(fields) == 5:
+            if LOW_VIAS.match(fields[4]):
+                x, y = int(fields[2]), int(fields[3])
+                yield (x - VIA_REACH, y - VIA_REACH, x + VIA_REACH, y + VIA_REACH)
+            continue
+        if fields[0] not in LOW_LAYERS:
+            continue
+        half = int(fields[1]) // 2
+        x1, y1, e1, x2, y2, e2 = (int(v) for v in fields[2:8])
+        ext = max(e1, e2)
+        if y1 == y2:
+            yield (min(x1, x2) - ext, y1 - half, max(x1, x2) + ext, y1 + half)
+        else:
+            yield (x1 - half, min(y1, y2) - ext, x1 + half, max(y1, y2) + ext)
+
+
+def over_cells(special, bins):
+    for box in low_boxes(special):
+        for bx in range(box[0] // BIN, box[2] // BIN + 1):
+            for by in range(box[1] // BIN, box[3] // BIN + 1):
+                for cell in bins.get((bx, by), ()):
+                    if box[0] < cell[2] and cell[0] < box[2] and box[1] < cell[3] and cell[1] < box[3]:
+                        return True
+    return False
+
+
+def hold(source, changed_file, cells_file, widths_file, guides_in, target, guides_out,
+         route_file):
     changed = read_changed(changed_file)
+    bins = read_cells(cells_file)
     widths = {}
     with open(widths_file) as handle:
         for line in handle:
@@ -191,6 +251,7 @@ def hold(source, changed_file, widths_file, target, guides_in, guides_out):
 
     kept, held = [], []
     found = set()
+    released = []
     for entry in split_entries(lines[nets_start + 1:nets_end]):
         name = entry[0].split()[1]
         text = " ".join(l.strip() for l in entry)
@@ -214,6 +275,10 @@ def hold(source, changed_file, widths_file, target, guides_in, guides_out):
             rule = rules[m.group(1)]
             head = head.replace(m.group(0), " ")
         special = convert(name, statements, widths, rule)
+        if over_cells(special, bins):
+            released.append(name)
+            kept.append([f"    {head.strip()} ;"])
+            continue
         body = "\n      NEW ".join(special)
         held.append(f"    {head.strip()}\n      + ROUTED {body} ;")
     missing = changed - found
@@ -234,9 +299,12 @@ def hold(source, changed_file, widths_file, target, guides_in, guides_out):
     out.extend(lines[nets_end:])
     with open(target, "w") as handle:
         handle.write("\n".join(out))
-    guided = guides(guides_in, changed, guides_out)
-    print(f"eco_held_nets: {len(held)} nets held as special wiring, {len(kept)} regular nets"
-          f" ({len(found)} changed, {guided} with guides)")
+    route = changed | set(released)
+    guided = guides(guides_in, route, guides_out)
+    with open(route_file, "w") as handle:
+        handle.write("".join(f"{name}\n" for name in sorted(route)))
+    print(f"eco_held_nets: {len(held)} nets held as special wiring, {len(kept)} regular nets,"
+          f" {len(found)} changed and {len(released)} released to route ({guided} with guides)")
 
 
 def take(routed, changed_file, target):
@@ -292,7 +360,7 @@ def take(routed, changed_file, target):
 
 
 def main():
-    if len(sys.argv) == 8 and sys.argv[1] == "hold":
+    if len(sys.argv) == 10 and sys.argv[1] == "hold":
         hold(*sys.argv[2:])
     elif len(sys.argv) == 5 and sys.argv[1] == "take":
         take(*sys.argv[2:])

@@ -20,5 +20,7 @@ foreach net [$block getNets] {
 }
 utl::report "eco route: [llength [$block getNets]] nets, $routed of them to route"
 
+# The DEF carries no routing layers: those of the global route.
+set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route -output_drc $::env(ECO_HELD_DRC) -verbose 1
 write_def $::env(ECO_HELD_ROUTED)
