@@ -139,8 +139,7 @@ FINAL_GDS    := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220
 # extracted from it in a session of their own.
 eco: route
 	$(call stage,5_eco,$(BUILD_DIR)/5_route.inputs.sha flow/scripts/eco_extract.tcl \
-	  flow/scripts/eco.tcl flow/scripts/eco_held_nets.py flow/scripts/eco_route_held.tcl \
-	  flow/scripts/corners.tcl $(SDC_FILE),\
+	  flow/scripts/eco.tcl flow/scripts/corners.tcl $(SDC_FILE),\
 	  $(TIMED) $(OPENROAD_LATE) flow/scripts/eco_extract.tcl && \
 	  $(TIMED) $(OPENROAD_LATE) flow/scripts/eco.tcl, $(LATE_THREADS))
 

@@ -53,8 +53,7 @@ for {set round 0} {$round < 40} {incr round} {
 
 # Routed wires came out faster than the global route's estimate, and scan
 # inputs and a few data pins missed hold at the fast corner. Buffers go in
-# on the routed database, and only the nets of new or resized cells are
-# routed again.
+# on the routed database, and the block is then routed again (see Routing).
 set block [ord::get_db_block]
 set fillers {}
 foreach inst [$block getInsts] {
@@ -74,14 +73,14 @@ global_route -start_incremental
 # Sign-off found ten Kalman pins over the slew limit on extracted wires.
 repair_design -slew_margin 10 -cap_margin 10
 
-# Hold is repaired on the extracted wires with a 12 ps margin, and the SRAM
-# inputs with 22 ps (sram_hold_guard), so that 10 and 20 ps stand in the
-# final views: only the new and resized cells' nets are routed again below,
-# and the 2 ps cover the difference between their estimate and their
-# routed wires. The scan inputs keep an unconditional hold check in the
-# Liberty with scan_en low, and the shift mode runs on the same trees with
-# every port's minimum delay at 0, so this one pass serves both modes.
-set hold_margin 12
+# Hold is repaired on the extracted wires with a 14 ps margin, and the SRAM
+# inputs with 24 ps (sram_hold_guard), so that 10 and 20 ps stand in the
+# final views: the route below replaces every wire, and in run 18 that took
+# 2.3 ps from the SRAM inputs and 2.6 ps from the other endpoints. The scan
+# inputs keep an unconditional hold check in the Liberty with scan_en low,
+# and the shift mode runs on the same trees with every port's minimum
+# delay at 0, so this one pass serves both modes.
+set hold_margin 14
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2 -max_utilization 75
 
 # ----------------------------------------------------------------------------
@@ -112,21 +111,22 @@ set_placement_padding -global -left 0 -right 0
 check_placement
 
 # ----------------------------------------------------------------------------
-# Routing of the changed nets
+# Routing
 # ----------------------------------------------------------------------------
 
-# The detailed router routes every regular net that has a guide, and
-# global_route -end_incremental gives every net one, so with the other
-# nets' wires kept in place the ECO's route of run 18 was a whole route of
-# the block (750,000 wires in track assignment, 32,132 markers after its
-# first iteration). A regular net without a guide loses its wire instead
-# (run 19). So the changed nets are routed in a scratch design in which
-# every other routed net is a special net with its wires as special wires,
-# which the router takes as they are; their wiring is then taken back into
-# this database, where no other net's wire was ever removed. DRT-1231, which
-# stopped the whole-block routes of runs 17 and 18 at pins of nets that the
-# ECO had not changed, cannot arise there, since only the changed nets'
-# pins are routed.
+# global_route -end_incremental writes a guide for every net, and the
+# detailed router routes every net that has one, whatever wire it has: in
+# run 18 the ECO's route was a whole route of the block (750,000 wires in
+# track assignment, 32,132 markers after the first iteration, like the
+# detailed-route stage). A net without a guide loses its wire instead
+# (run 19). So every net is routed again here, from its guide and without
+# its old wire. With the old wires in place the router stopped on DRT-1231
+# in runs 17 and 18, each time at a pin of a net that kept its old wire
+# (run 18: SE of engine/refit/word[8].value[12], net net14725), and it
+# routed the block once the wire of that one net was gone (run 19).
+# Routing only the changed nets, with every other routed net held as special
+# wiring in a scratch design, left 30 markers against the held wires after
+# ten iterations at 38 GB (run 21, commit 75c11e7), so it is not used.
 set touched [dict create]
 set clocks {}
 foreach inst $changed {
@@ -137,134 +137,18 @@ foreach inst $changed {
     dict set touched [$net getName] $net
   }
 }
-foreach net [dict values $touched] {
+set wires 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
   set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire; incr wires }
 }
-utl::report "eco: [llength $changed] cells new or resized, [dict size $touched] nets to route again,\
-  [llength [lsort -unique $clocks]] of them clock nets"
+utl::report "eco: [llength $changed] cells new or resized on [dict size $touched] nets,\
+  [llength [lsort -unique $clocks]] of them clock nets; $wires wires taken off for the route"
 global_route -end_incremental
 
-set work $build_dir/eco_route
-file delete -force $work
-file mkdir $work
-set channel [open $work/changed.txt w]
-foreach name [dict keys $touched] { puts $channel $name }
-close $channel
-set channel [open $work/widths.txt w]
-foreach layer [[[ord::get_db] getTech] getLayers] {
-  if {[$layer getType] eq "ROUTING"} { puts $channel "[$layer getName] [$layer getWidth]" }
-}
-close $channel
-set channel [open $work/cells.txt w]
-foreach inst $changed {
-  set box [$inst getBBox]
-  puts $channel "[$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
-}
-close $channel
-write_def $work/patched.def
-write_guides $work/guides.txt
-
-set scripts [file dirname [info script]]
-exec python3 $scripts/eco_held_nets.py hold $work/patched.def $work/changed.txt $work/cells.txt \
-  $work/widths.txt $work/guides.txt $work/held.def $work/held_guides.txt $work/route.txt >@ stdout
 file delete -force $build_dir/reports/5_eco_drc.rpt
-set start [clock seconds]
-set env(ECO_HELD_DEF)    $work/held.def
-set env(ECO_HELD_GUIDES) $work/held_guides.txt
-set env(ECO_HELD_DRC)    $build_dir/reports/5_eco_drc.rpt
-set env(ECO_HELD_ROUTED) $work/routed.def
-if {[catch {exec /usr/bin/time -f "eco route: elapsed %e s peak %M kB" \
-      openroad -threads [thread_count] -no_init -exit $scripts/eco_route_held.tcl \
-      > $build_dir/logs/5_eco_route.log 2>@1} message]} {
-  error "eco: the scratch route failed ($message), log in $build_dir/logs/5_eco_route.log"
-}
-utl::report "eco: scratch route of the changed nets took [expr {[clock seconds] - $start}] s"
-exec python3 $scripts/eco_held_nets.py take $work/routed.def $work/route.txt \
-  $work/wiring.txt >@ stdout
-
-# Nets released because they crossed a new or resized cell on M1 or M2 give
-# up their wires here for the routed ones.
-set channel [open $work/route.txt]
-set route [split [string trim [read $channel]] \n]
-close $channel
-set released 0
-set released_clocks 0
-foreach name $route {
-  if {[dict exists $touched $name]} continue
-  set net [$block findNet $name]
-  if {$net eq "NULL"} { error "eco: no net $name" }
-  odb::dbWire_destroy [$net getWire]
-  incr released
-  if {[$net getSigType] eq "CLOCK"} { incr released_clocks }
-  dict set touched $name $net
-}
-utl::report "eco: $released nets over new or resized cells routed again,\
-  $released_clocks of them clock nets"
-
-# The wiring of each changed net, written as the router writes its own:
-# a path for each segment, via and patch.
-proc take_wiring {path block} {
-  set tech [[ord::get_db] getTech]
-  set encoder [odb::dbWireEncoder]
-  set channel [open $path]
-  set nets 0
-  while {[gets $channel line] >= 0} {
-    set fields [split $line " "]
-    lassign $fields kind
-    if {$kind eq "net"} {
-      set net [$block findNet [lindex $fields 1]]
-      if {$net eq "NULL"} { error "eco: no net [lindex $fields 1]" }
-      if {[$net getWire] ne "NULL"} { error "eco: net [$net getName] has a wire already" }
-      set rule [$net getNonDefaultRule]
-      $encoder begin [odb::dbWire_create $net]
-      incr nets
-      continue
-    }
-    if {$kind eq "end"} { $encoder end; continue }
-    lassign [lrange $fields 1 end] layer_name taper
-    set layer [$tech findLayer $layer_name]
-    if {$layer eq "NULL"} { error "eco: no layer $layer_name" }
-    if {$rule ne "NULL" && !$taper} {
-      $encoder newPath $layer ROUTED [$rule getLayerRule $layer]
-    } else {
-      $encoder newPath $layer ROUTED
-    }
-    switch -- $kind {
-      seg {
-        foreach {x y e} [lrange $fields 3 end] {
-          if {$e eq "-"} { $encoder addPoint $x $y } else { $encoder addPoint $x $y $e }
-        }
-      }
-      via {
-        lassign [lrange $fields 3 end] x y name
-        $encoder addPoint $x $y
-        set via [$tech findVia $name]
-        if {$via ne "NULL"} {
-          $encoder addTechVia $via
-        } else {
-          set via [$block findVia $name]
-          if {$via eq "NULL"} { error "eco: no via $name" }
-          $encoder addVia $via
-        }
-      }
-      rect {
-        lassign [lrange $fields 3 end] x y dx1 dy1 dx2 dy2
-        $encoder addPoint $x $y
-        $encoder addRect $dx1 $dy1 $dx2 $dy2
-      }
-      default { error "eco: cannot read '$line'" }
-    }
-  }
-  close $channel
-  return $nets
-}
-utl::report "eco: wiring of [take_wiring $work/wiring.txt $block] nets taken back"
-foreach net [dict values $touched] {
-  if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    error "eco: changed net [$net getName] has no wire after the route"
-  }
-}
+detailed_route -output_drc $build_dir/reports/5_eco_drc.rpt -verbose 1
 
 filler_placement $fillers
 check_placement
