@@ -9,35 +9,36 @@ Block
 
 Agadir-CPM is delivered as one flat hard block, ``agadir_cpm``, on ASAP7.
 The modem carries one instance. It contains eight ``fakeram_256x64`` SRAM
-macros and 99,545 standard cells (run 18), and it runs from a 983.04 MHz
+macros and 100,877 standard cells (run 22), and it runs from a 983.04 MHz
 compute clock and a 245.76 MHz control clock. Its ports, registers and
 transfer rules are given in *Agadir-CPM interface*, and its function in
 *Agadir-CPM carrier-phase measurement*.
 
 The block is not signed off. The figures below come from the final database
-of run 18, the release run, from the views written with it, and from the
-sign-off of run 18, which checked those views (*Agadir-CPM runs*). Its
-verdict is OPEN. The mutants check is open, with 25 of 30 mutants caught
-against 85%, and the five survivors are those of run 16. It is held as a
-'tool:' row, since the command's proof cannot settle the two clock-gate
-survivors on this design (*Run record 13: swap-only setup round*). Every
-other check passed or does not apply, and the worst setup slack is +5.4 ps
-at SS (+11.3 ps in run 16). Each table names its run. Figures that rest on
-the abstract SRAM model are marked as estimates, because the model's timing
-view is typical only and its power is a placeholder.
+of run 22, the release run of release 1.2, from the views written with it,
+and from the sign-off of run 22, which checked those views (*Agadir-CPM
+runs*). Its verdict is OPEN. The mutants check is open, with 25 of 30
+mutants caught against 85%, and the five survivors are those of run 16. It
+is held as a 'tool:' row, since the command's proof cannot settle the two
+clock-gate survivors on this design (*Run record 13: swap-only setup
+round*). Every other check passed or does not apply, and the worst setup
+slack is +11.6 ps at SS (+5.4 ps in run 18). Each table names its run.
+Figures that rest on the abstract SRAM model are marked as estimates,
+because the model's timing view is typical only and its power is a
+placeholder.
 
-Run 18, the release run of release 1.1, rebuilt the block from an empty
-build with the flow corrected in *Run record 15: corrections for release
-1.1*. The RTL, the outline, the pins, the power grid and the scan chain
-lengths are those of run 16, but the block was placed and routed afresh.
-Synthesis now removes gates that drive nothing, and the hold repair gives
-the SRAM inputs a larger margin (section 5). Before the stage ``eco_swap``
-the worst setup slack at SS was -17.7 ps, and the stage swapped 66 logic
-cells on the ten paths under 5 ps to SLVT (43 in ``kalman`` and 23 in
-``engine/refit``), without moving a wire. SLVT cells make up 1.41% of the
-block (1,408 of 99,545, run 18), against the 28% that the specification
-allows. Every table carries a comment in the source that names the script or
-report it comes from.
+Run 22, the release run of release 1.2, took run 18's build (release 1.1,
+rebuilt from an empty build with the flow of *Run record 15: corrections for
+release 1.1*) and ran every stage from the ECO on again, with the ECO of
+*Run record 16: ECO routing and hold margins*. The RTL, the outline, the
+pins, the power grid, the placement and clock trees before the ECO and the
+scan chains are those of run 18. The ECO now routes the whole block from
+fresh guides and repairs hold with 4 ps beyond the margins of section 5,
+which the final views of run 22 meet. It changed 2,004 cells on 3,974 nets,
+and the stage ``eco_swap`` found no path under 5 ps and swapped no cell.
+SLVT cells make up 1.33% of the block (1,342 of 100,877, run 22), against
+the 28% that the specification allows. Every table carries a comment in the
+source that names the script or report it comes from.
 
 Physical view
 =============
@@ -46,17 +47,20 @@ Outline
 -------
 
 The die is the exact 1.6:1 rectangle that the scanned netlist gives at 56%
-starting utilization (55.81% at the floorplan of run 18, 55.82% in run 16).
-The table below was written by ``flow/scripts/pin_table.tcl`` from the final
-database of run 18. It and the three tables that follow are equal to those
-of run 16, written by the same script and compared line by line.
+starting utilization (55.81% at the floorplan of runs 18 and 22, 55.82% in
+run 16). The table below was written by ``flow/scripts/pin_table.tcl`` from
+the final database of run 22. It and the three tables that follow are equal
+to those of runs 16 and 18, written by the same script and compared line by
+line.
 
-.. Written by flow/scripts/pin_table.tcl from the final database of run 18
-   (/var/cache/agadir_r17/agadir_cpm/final.odb). The four tables of this
+.. Written by flow/scripts/pin_table.tcl from the final database of run 22
+   (/var/cache/agadir_r20/agadir_cpm/final.odb). The four tables of this
    script are pasted from its output, written by
-   BUILD_DIR=/var/cache/agadir_r17/agadir_cpm PIN_DB=final.odb
-   PIN_TABLE=/var/cache/agadir_scratch/doc18/pin_table.rst
-   openroad -no_init -exit flow/scripts/pin_table.tcl
+   BUILD_DIR=/var/cache/agadir_r20/agadir_cpm PIN_DB=final.odb
+   PIN_TABLE=/var/cache/agadir_scratch/doc22/pin_table.rst
+   openroad -no_init -exit flow/scripts/pin_table.tcl; equal, but for its
+   first line, to the output on run 18's
+   /var/cache/agadir_r17/agadir_cpm/final.odb
    and compared with the same script's output on run 16's
    /var/cache/agadir_release/agadir_cpm/final.odb: no difference.
 
@@ -72,8 +76,8 @@ macros    8, fakeram_256x64
 Signals route on M2 to M7, and the power grid takes M1, M2 and M5 to M9.
 The kit has only V9 and the Pad layer above M9. The abstract LEF
 (section 8) obstructs the whole outline on M1 to M9, apart from a strip of
-1.111 um under the north edge that holds no pin or shape (run 18, 0.481 um
-in run 16).
+1.111 um under the north edge that holds no pin or shape (runs 18 and 22,
+0.481 um in run 16).
 
 Signal pins
 -----------
@@ -84,10 +88,10 @@ are pin centres along the edge, x from the south-west corner for the south
 edge and y for the others. Bits of a bus are listed as one row when they stand
 at an even pitch in bit order, bit 0 at the first position. The table below
 was written by ``flow/scripts/pin_table.tcl`` from the final database of
-run 18.
+run 22.
 
-.. Written by flow/scripts/pin_table.tcl from the final database of run 18
-   (/var/cache/agadir_r17/agadir_cpm/final.odb).
+.. Written by flow/scripts/pin_table.tcl from the final database of run 22
+   (/var/cache/agadir_r20/agadir_cpm/final.odb).
 
 ===================  ===  =====  =====  =============  ====================  ==========
 Port                 Dir  Side   Layer  Shape (um)     Position (um)         Pitch (um)
@@ -138,11 +142,11 @@ Supply pins and power grid
 
 The supply pins are the M9 straps of the block's grid. They run the full
 core height, VDD and VSS interleaved 3.2 um apart. The tables below were
-written by ``flow/scripts/pin_table.tcl`` from the final database of run 18.
+written by ``flow/scripts/pin_table.tcl`` from the final database of run 22.
 The first gives the pins.
 
-.. Written by flow/scripts/pin_table.tcl from the final database of run 18
-   (/var/cache/agadir_r17/agadir_cpm/final.odb).
+.. Written by flow/scripts/pin_table.tcl from the final database of run 22
+   (/var/cache/agadir_r20/agadir_cpm/final.odb).
 
 ===  =====  ===  ======  ==========  ===========  =============  ==========
 Net  Layer  Dir  Straps  Width (um)  Length (um)  First at (um)  Pitch (um)
@@ -156,8 +160,8 @@ offset, and each pitch is between stripes of one net. A stripe over the
 macros lies within 3 um of a macro outline, where the macro grid picks up the
 SRAM's M4 supply pins.
 
-.. Written by flow/scripts/pin_table.tcl from the final database of run 18
-   (/var/cache/agadir_r17/agadir_cpm/final.odb).
+.. Written by flow/scripts/pin_table.tcl from the final database of run 22
+   (/var/cache/agadir_r20/agadir_cpm/final.odb).
 
 =====  ===  ==========  ==========  ===========
 Layer  Dir  Width (um)  Pitch (um)  Where
@@ -176,13 +180,13 @@ The supply is 0.7 V. The specification allows a static drop of 3% per rail,
 21 mV, from the block's M9 pins to any cell or macro pin, with each SRAM
 taken at 3 mW. The drop in the chip's own grid up to those pins comes on top
 of it, so the chip's IR budget must leave the block its 21 mV. The table
-below gives the drop that the sign-off of run 18 measured with ideal
+below gives the drop that the sign-off of run 22 measured with ideal
 supplies on the 22 M9 straps of each net. It rests on the SRAM model's
-power and is an estimate. Run 16 gave 3.58 mV on VDD and 3.17 mV on VSS at
-the same macro.
+power and is an estimate. Run 18 gave the same figures, and run 16 3.58 mV
+on VDD and 3.17 mV on VSS at the same macro.
 
-.. From /var/cache/agadir_r17/signoff/agadir_cpm/report.json (sign-off of
-   run 18), check ir.
+.. From /var/cache/agadir_r20/signoff/agadir_cpm/report.json (sign-off of
+   run 22), check ir.
 
 =====  ===========  =======  ==================================
 Rail   Budget       Drop     Worst at
@@ -197,7 +201,7 @@ Both rails are within the budget. With the grid of run 11 (M5 and M6 at
 Floorplan
 ---------
 
-The picture below shows the final database of run 18. It was drawn by
+The picture below shows the final database of run 22. It was drawn by
 ``flow/scripts/floorplan_picture.py``, which colours every standard cell by
 the top-level prefix of its instance name and lays the M5, M6, M8 and M9
 supply stripes over the cells. The M7 straps are not drawn.
@@ -212,34 +216,36 @@ north row, the peak picker and the refit unit in the middle of the die, and
 CORDIC north-east of the refit unit. The Kalman unit takes the east part,
 with the output queue at the ``meas_`` pins, and the register block and the
 crossings lie in the south-east, near the register port. The colours, and
-each unit's share of the run 18 database, are listed below, from the legend
-of run 18's picture. Against run 16 no unit moves by more than 200 cells or
-0.1% of the cell area.
+each unit's share of the run 22 database, are listed below, from the legend
+of run 22's picture. Against run 18 the ECO's buffers add 1,212 cells to
+the others, and no unit moves by more than 40 cells.
 
-.. From the legend of run 18's picture, drawn by
-   BUILD_DIR=/var/cache/agadir_r17/agadir_cpm PICTURE_DB=final.odb
-   PICTURE=/var/cache/agadir_scratch/doc18/floorplan.png
+.. From the legend of run 22's picture, drawn by
+   BUILD_DIR=/var/cache/agadir_r20/agadir_cpm PICTURE_DB=final.odb
+   PICTURE=/var/cache/agadir_scratch/doc22/floorplan.png
    openroad -python -no_init -exit flow/scripts/floorplan_picture.py
-   (99,545 cells, 8 macros, 403 stripes), and copied to runs/floorplan.png.
+   (100,877 cells, 8 macros, 403 stripes), and copied to runs/floorplan.png.
+   Counts by unit from the picture script's collect() on both runs
+   (/var/cache/agadir_scratch/doc22/legend.py).
 
 =======  ====================  =======================================  ======  ==========
 Colour   Unit                  Instance prefix                          Cells   Cell area
 =======  ====================  =======================================  ======  ==========
-orange   ingest                ``ingest/``                              1,551   1.6%
-purple   bank                  ``bank/``                                2,785   2.0%
-red      lane bank             ``engine/lane_bank/``                    17,650  16.6%
+orange   ingest                ``ingest/``                              1,560   1.6%
+purple   bank                  ``bank/``                                2,796   2.0%
+red      lane bank             ``engine/lane_bank/``                    17,656  16.5%
 yellow   peak picker           ``engine/peak/``                         8,274   8.1%
-green    residual updater      ``engine/update/``                       12,423  11.4%
-blue     refit unit            ``engine/refit/``                        18,127  18.3%
-cyan     CORDIC                ``engine/cordic/``                       3,412   2.9%
-olive    engine sequencer      ``engine/``, the rest                    1,358   1.4%
-magenta  Kalman unit           ``kalman/``                              18,601  19.9%
-brown    output queue          ``meas_fifo/``                           2,554   2.9%
-teal     register block        ``regs/``                                4,983   5.6%
-navy     crossings             ``snapshot_crossing/``,                  4,452   4.9%
+green    residual updater      ``engine/update/``                       12,437  11.3%
+blue     refit unit            ``engine/refit/``                        18,162  18.2%
+cyan     CORDIC                ``engine/cordic/``                       3,416   2.9%
+olive    engine sequencer      ``engine/``, the rest                    1,378   1.4%
+magenta  Kalman unit           ``kalman/``                              18,610  19.7%
+brown    output queue          ``meas_fifo/``                           2,554   2.8%
+teal     register block        ``regs/``                                4,983   5.5%
+navy     crossings             ``snapshot_crossing/``,                  4,464   4.8%
                                ``records_crossing/``, reset
                                synchronizers
-grey     others                hold, repair and clock-tree buffers      3,375   4.6%
+grey     others                hold, repair and clock-tree buffers      4,587   5.2%
 =======  ====================  =======================================  ======  ==========
 
 Taps and fillers are not drawn. The M1 and M2 rails are left out, since
@@ -266,27 +272,27 @@ net. ``ctrl_clk`` has a small tree over the register block. The insertion
 delay at each corner is given below. The mean is taken over the
 register clock pins, midway between the early and late arrival, and is the
 reference edge of the port budgets (section 5). The figures are those of
-the sign-off of run 18. The trees of run 18 were built afresh, and the mean
-insertion delay of ``clk`` is 11.1 ps shorter at SS than in run 16.
+the sign-off of run 22. The trees are those of run 18, whose wires the ECO
+of run 22 routed again; no figure moves by more than 0.7 ps.
 
-.. From /var/cache/agadir_r17/signoff/agadir_cpm/report.json (sign-off of
-   run 18): figures clock_arrival_*_func_*_ns, clock_skew_ns and
-   clock_slew_ps, and the port_skew items of check clocks. Run 16's figures
-   from /var/cache/agadir_release/signoff/agadir_cpm/report.json.
+.. From /var/cache/agadir_r20/signoff/agadir_cpm/report.json (sign-off of
+   run 22): figures clock_arrival_*_func_*_ns, clock_skew_ns and
+   clock_slew_ps, and the port_skew items of check clocks. Run 18's figures
+   from /var/cache/agadir_r17/signoff/agadir_cpm/report.json.
 
 =====================================  ========  ========  ========
 Figure                                 SS (ps)   TT (ps)   FF (ps)
 =====================================  ========  ========  ========
-``clk`` mean insertion delay           519.3     374.1     294.5
-``clk`` spread at port registers       35.3      29.2      25.8
-``ctrl_clk`` mean insertion delay      263.6     187.8     146.1
-``ctrl_clk`` spread at port registers  8.8       4.8       2.9
+``clk`` mean insertion delay           519.3     374.2     294.6
+``clk`` spread at port registers       35.2      29.2      25.7
+``ctrl_clk`` mean insertion delay      264.3     188.3     146.5
+``ctrl_clk`` spread at port registers  8.1       4.1       3.3
 =====================================  ========  ========  ========
 
 The spread at the port registers is the largest distance of a register on a
 port path from the mean, held within 5% of the period (50.9 ps for ``clk``).
-The skew of ``clk`` is 80.3 ps at SS, and the worst clock-pin slew is
-36.7 ps at TT. The shift mode uses the same trees and gives the same
+The skew of ``clk`` is 80.9 ps at SS, and the worst clock-pin slew is
+36.3 ps at TT. The shift mode uses the same trees and gives the same
 figures.
 
 Resets
@@ -362,47 +368,44 @@ other port has 0 to 2,000 ps on each side against its own clock:
 ``ctrl_clk`` for the register port, ``scan_in[0]`` and ``scan_out[0]``, and
 ``clk`` for the rest. Each reset path is bounded by 10,000 ps.
 
-The sign-off of run 18 met every port budget at SS, TT and FF in both modes.
-The least functional port slack at SS is +19.2 ps, on the setup of
-``meas_ready``, from the flat timing of the hand-off build of run 18.
+The sign-off of run 22 met every port budget at SS, TT and FF in both modes.
+The least functional port slack at SS is +20.4 ps, on the setup of
+``chan_valid``, from the flat timing of the hand-off build of run 22.
 
 The flow repairs hold with margins beyond the SDC's own check. Every
 endpoint is repaired to 10 ps of hold slack at FF, and every SRAM input
 (data, address and enables) to 20 ps, because the hold time of the real
 memory is not yet known. The slack counts the SDC's 8 ps hold uncertainty,
-and sign-off judges it against zero. The worst hold slack of each kind at FF
-is given below, from the flow's final report of run 18. The figures at the
-SRAM inputs rest on the typical-only SRAM view and are estimates.
+and sign-off judges it against zero. The ECO repairs with 4 ps more than
+these margins, since the route that follows it replaces every wire (*Run
+record 16: ECO routing and hold margins*). The worst hold slack of each kind
+at FF is given below, from the flow's final report of run 22. The figures at
+the SRAM inputs rest on the typical-only SRAM view and are estimates.
 
-.. From /var/cache/agadir_r17/agadir_cpm/reports/final_func_fast_summary.txt
-   and final_shift_fast_summary.txt (final report of run 18), lines
+.. From /var/cache/agadir_r20/agadir_cpm/reports/final_func_fast_summary.txt
+   and final_shift_fast_summary.txt (final report of run 22), lines
    "hold WNS, SRAM inputs" and "hold WNS, other".
 
 =====  ===========  ===========  ================
 Mode   Endpoints    Margin (ps)  Slack at FF (ps)
 =====  ===========  ===========  ================
-func   SRAM inputs  20           +17.7
-func   other        10           +7.4
-shift  SRAM inputs  20           +17.7
-shift  other        10           +7.4
+func   SRAM inputs  20           +21.5
+func   other        10           +10.6
+shift  SRAM inputs  20           +21.5
+shift  other        10           +10.6
 =====  ===========  ===========  ================
 
-Hold is met at every endpoint, but neither kind reaches its margin in run
-18. The ECO repaired hold on the routed wires, and its router then stopped
-on DRT-1231, a scan enable pin without an access point (``SE`` of
-``engine/refit/word[8].value[12]``). Its retry routed the whole block again,
-after the hold repair had been judged on the earlier wires, so the hold
-repair never saw the final wires. In both modes the worst endpoint is
-``engine/cordic/operand_im[11]`` (D pin) and the worst SRAM input is
-``wd_in[51]`` of ``bank/g_macro[6]``, and 36 endpoints lie under 10 ps and
-two SRAM inputs under 20 ps. The shortfall is an open item (section 8, and
-*Run record 15: corrections for release 1.1*, Hold margins and cells). The
-sign-off of run 18 gives the same worst hold slack, +7.4 ps at FF on
-``engine/cordic/operand_im[11]``, and judges it against zero.
+Both margins are met in both modes. The worst endpoint is
+``engine/update/gain_q_pass[32]`` (D pin) and the worst SRAM input is
+``wd_in[46]`` of ``bank/g_macro[4]``; no endpoint lies under 10 ps and no
+SRAM input under 20 ps. The sign-off of run 22 gives the same worst hold
+slack, +10.6 ps at FF, and judges it against zero. In run 18 the margins
+were missed (+7.4 and +17.7 ps), because the ECO's router routed the block
+again after the repair had been judged on the earlier wires.
 
-.. Endpoints and counts from a session on run 18's final.odb and final.spef
+.. Endpoints and counts from a session on run 22's final.odb and final.spef
    at FF under each mode SDC, as the final report times them
-   (/var/cache/agadir_scratch/doc18/hold/sram_hold.tcl and count.tcl).
+   (/var/cache/agadir_scratch/doc22/hold/sram_hold.tcl and count.tcl).
 
 Test
 ====
@@ -412,14 +415,14 @@ runs on ``ctrl_clk`` and chains 1 to 7 on ``clk``, and no chain mixes clocks.
 ``scan_en`` high selects the scan input of every flip-flop, opens every clock
 gate through its test enable and blocks the SRAM chip enables. The SRAMs are
 not on the chains. The chains of the final netlist are listed below, as the
-scan flush check among the own checks of run 18's sign-off traced and
+scan flush check among the own checks of run 22's sign-off traced and
 shifted them. Ordering the chains by clock-gate branch left their lengths
-as they were in run 11, and run 18's trace equals run 16's.
+as they were in run 11, and run 22's trace equals those of runs 16 and 18.
 
-.. From /var/cache/agadir_r17/scan_flush/final/chains.txt and flush.log
-   (own checks of the sign-off of run 18, SCAN FLUSH PASS, 8 of 8 chains),
-   compared with /var/cache/agadir_release/scan_flush/final/chains.txt of
-   run 16: no difference.
+.. From /var/cache/agadir_r20/scan_flush/final/chains.txt and flush.log
+   (own checks of the sign-off of run 22, SCAN FLUSH PASS, 8 of 8 chains),
+   compared with /var/cache/agadir_r17/scan_flush/final/chains.txt of run 18:
+   no difference.
 
 =====  ============  ==============  ===============  ======  ========
 Chain  Clock         Input port      Output port      Flops   Polarity
@@ -442,20 +445,20 @@ flush check shifts with both resets released.
 Power
 =====
 
-The power below was measured by the sign-off of run 18 at TT on the
+The power below was measured by the sign-off of run 22 at TT on the
 sustained workload of the testbench (three base stations per occasion,
 224.4 us), in the functional mode. Most of it is in the eight SRAM models,
 whose power comes from their placeholder Liberty view and the 3 mW per macro
 that the specification sets, so every figure is an estimate. The activity
 comes from a simulation without cell delays, so glitch power is not
 included. The slow and fast corners were not measured. At the precision
-given, only the energy differs from run 16 (13.13 uJ). The leakage of run
-18, with 1,408 SLVT cells against 796, is 1.128 mW against 1.121 mW.
+given, no figure differs from run 18. The leakage of run 22, with 1,342
+SLVT cells, is 1.127 mW, against 1.128 mW in run 18 with 1,408.
 
-.. From /var/cache/agadir_r17/signoff/agadir_cpm/report.json (sign-off of
-   run 18), check power and figures *_power_mw, workload_ns and
-   workload_energy_nj; run 16's from
-   /var/cache/agadir_release/signoff/agadir_cpm/report.json.
+.. From /var/cache/agadir_r20/signoff/agadir_cpm/report.json (sign-off of
+   run 22), check power and figures *_power_mw, workload_ns and
+   workload_energy_nj; run 18's from
+   /var/cache/agadir_r17/signoff/agadir_cpm/report.json.
 
 ===============================  ==========
 Item                             Value
@@ -477,7 +480,7 @@ The views below are written from the final database. ``make final`` writes
 the layout, DEF, netlist and parasitics, and ``make handoff`` copies them
 into ``build/handoff`` with the abstract LEF, the timing models and the
 SDCs by mode and corner, and reads each view back (*Run record 9: hand-off
-views*). Run 18's views were built this way, and every hand-off view was
+views*). Run 22's views were built this way, and every hand-off view was
 read back once.
 
 ===============================  ==================================================  ============
@@ -506,7 +509,7 @@ clocks, so that the ``set_max_delay`` bound of each reset applies from its
 pin. With the hand-off netlist, SPEF and Liberty of the
 kit, ``check_setup -verbose`` in OpenSTA then reports no unclocked
 register, no unconstrained endpoint and no input without a delay, in both
-modes at SS and FF (run 18). ``make handoff`` fails on any item that it
+modes at SS and FF (run 22). ``make handoff`` fails on any item that it
 reports beyond those listed in ``flow/scripts/handoff_unconstrained.txt``,
 which is empty, and on a listed item that no longer occurs.
 
@@ -521,7 +524,7 @@ latency arcs. Each model is characterized at the slew that the SDC's
 ``clk`` and ``ctrl_clk`` included (159 ps rising at ``clk`` at SS in run
 18). The models of run 16 took an ideal edge at every input, so the first
 buffers of each clock tree were faster than in the block, and every arc was
-optimistic. At the port slews up to 6.45 ps remained at SS in run 18. An
+optimistic. At the port slews up to 6.41 ps remained at SS in run 22. An
 ideal ramp of the driver's slew delays the first tree buffer more than the
 driver's own waveform does, while the top's driver is faster into the
 model's lumped clock-pin load than into the block's clock net. Every arc
@@ -535,32 +538,32 @@ SDC, and compares it with the flat timing of the hand-off netlist and SPEF.
 It fails on any arc where the model gives more slack than the flat design.
 The table below gives the model's slack less the flat slack over all arcs,
 in ps, with the SDC's drivers and 5 fF loads, from ``make handoff`` on the
-final views of run 18. A negative figure is pessimistic. The column of run
+final views of run 22. A negative figure is pessimistic. The column of run
 16's models gives their greatest optimism, without the resets, from the same
 comparison on run 16's views (run 17).
 
-.. From /var/cache/agadir_r17/handoff/reports/compare_summary.txt and
+.. From /var/cache/agadir_r20/handoff/reports/compare_summary.txt and
    compare_MODE_CC.txt, written by make handoff on
-   /var/cache/agadir_r17/agadir_cpm (run 18). Run 16's models are
+   /var/cache/agadir_r20/agadir_cpm (run 22). Run 16's models are
    /var/cache/agadir_release/handoff/agadir_cpm_func_CC.lib, read by the same
    comparison on run 16's views in run 17.
 
 =====  ======  =====  ====  ==============  =======  ========
 Mode   Corner  Check  Arcs  Run 16 models   Least    Greatest
 =====  ======  =====  ====  ==============  =======  ========
-func   SS      setup  428   +23.20          -2.16    -0.04
-func   SS      hold   424   +10.81          -2.46    -0.04
-func   FF      setup  428   +6.60           -2.17    -0.04
-func   FF      hold   424   +1.24           -2.68    -0.05
-shift  SS      setup  432   none written    -239.23  -0.04
-shift  SS      hold   428   none written    -2.46    -0.04
-shift  FF      setup  432   none written    -159.96  -0.04
-shift  FF      hold   428   none written    -2.68    -0.05
+func   SS      setup  428   +23.20          -2.21    -0.05
+func   SS      hold   424   +10.81          -2.40    -0.04
+func   FF      setup  428   +6.60           -2.21    -0.05
+func   FF      hold   424   +1.24           -2.63    -0.05
+shift  SS      setup  432   none written    -239.24  -0.04
+shift  SS      hold   428   none written    -2.40    -0.04
+shift  FF      setup  432   none written    -159.91  -0.04
+shift  FF      hold   428   none written    -2.63    -0.05
 =====  ======  =====  ====  ==============  =======  ========
 
 Apart from one arc, no model is more than 2.7 ps pessimistic. The shift
 model's setup arc of ``scan_en`` against ``clk`` is pessimistic by
-239.2 ps at SS and 160.0 ps at FF, and keeps 5,644 ps of slack at SS (an
+239.2 ps at SS and 159.9 ps at FF, and keeps 5,658 ps of slack at SS (an
 estimate, since the path ends at an SRAM chip enable). Its
 one setup value must also hold the ``set_max_delay`` bound from the
 ``ctrl_clk`` budget of ``scan_en``, which ignores clock latency, so it
@@ -575,30 +578,26 @@ the models assume. With ``BUFx16f_ASAP7_75t_R`` on both clock ports (27 ps
 at ``clk``), the functional model at SS was optimistic by up to 11.7 ps on
 input setup and output hold, and pessimistic by up to 20.1 ps on input hold,
 in a one-off comparison on run 16's views outside ``make handoff`` (run 17),
-which was not repeated on run 18. Such a top should time the flat views
+which was not repeated on runs 18 and 22. Such a top should time the flat views
 under its own drivers, or add that difference as margin.
 
 The items that are still open are listed below, each with its latest figure.
 The static IR drop, the DRC markers in the power grid, the scan order and
 the missing LEF and Liberty views, open in run 12, were closed by run 14.
 The setup slack, 2.2 ps short at SS in run 14, was closed by the cell swaps
-of run 16. The hold item now gives both repair margins, 10 ps and 20 ps at
-the SRAM inputs (section 5), which release 1.1 set.
+of run 16. The hold margins that release 1.1 set, 10 ps and 20 ps at the
+SRAM inputs (section 5), were missed in run 18 and are met in run 22.
 
 =================================  ==================================================  =======
 Item                               Figure and effect on integration                    Run
 =================================  ==================================================  =======
-hold margins                       +17.7 ps at FF at the SRAM inputs against 20 ps     18
-                                   (estimate) and +7.4 ps elsewhere against 10 ps,
-                                   in both modes. Hold is met, but a memory with a
-                                   longer hold time than the model's may not be.
-mutants                            25 of 30 caught, against 85%, held as a fault of    18
+mutants                            25 of 30 caught, against 85%, held as a fault of    22
                                    the command. The five survivors are those of
                                    run 12, and none changes a port.
-DRC sample                         the kit deck ran on 72 of the die's 360 windows,    18
+DRC sample                         the kit deck ran on 72 of the die's 360 windows,    22
                                    with no marker in a judged rule. The other
                                    windows were not checked.
-timing models                      no arc optimistic against flat timing at the        18
+timing models                      no arc optimistic against flat timing at the        22
                                    SDC's drive, and at most 2.7 ps pessimistic apart
                                    from ``scan_en`` in shift mode. A sharper clock
                                    edge at the top needs its own check.

@@ -41,6 +41,14 @@ Run  Design                                  Stage        WNS (ps)  TNS (ps)    
      swap stage, hand-off (timing checks)
 18   release 1.1: empty build begun at       sign-off     +5.4      0.0         +7.4   0         0      19,290      99,545
      bd72331, carried to 82e408d
+19   trials on run 18's ECO input: router    route        n/m       n/m         n/m    n/m       n/m    n/m         n/m
+     guides, DRT-1231, mutants
+20   ECO routing every net afresh, run 18's  stopped      n/m       n/m         n/m    n/m       n/m    n/m         n/m
+     build (stopped in its route)
+21   ECO routing the changed nets alone      stopped      n/m       n/m         n/m    n/m       30     n/m         n/m
+     (two trials, both stopped)
+22   release 1.2: run 18's build from the    sign-off     +11.6     0.0         +10.6  0         0      19,387      100,877
+     ECO on, clone of aaaf036
 ===  ======================================  ===========  ========  ==========  =====  ========  =====  ==========  ==================
 
 "n/m" marks a figure that the run did not measure. The overflow column is the
@@ -62,7 +70,12 @@ tried the corrections of release 1.1 on run 16's databases and views in
 scratch folders: the shift SDC under sign-off's timing checks, the new ECO
 (stopped in its router retry), the swap stage and the hand-off. Its WNS is
 the swap stage's own check at SS. Run 18 is the release 1.1 run from an
-empty build in a fresh clone (runs/r15_release_1_1.rst).
+empty build in a fresh clone (runs/r15_release_1_1.rst). Runs 19 to 21
+tried the ECO's routing on run 18's databases (runs/r16_eco_routing.rst):
+run 19 in a scratch folder, runs 20 and 21 in a copy of run 18's build. The
+DRC column of run 21 counts the router's markers of a scratch route that was
+stopped. Run 22 is the release 1.2 run:
+run 18's build with every stage from the ECO on run again in a fresh clone.
 
 Records
 =======
@@ -93,12 +106,14 @@ The runs that decided something have a record each.
   sign-off.
 * r15_release_1_1.rst: runs 17 and 18, the corrections of release 1.1, their
   trials on run 16's databases and the release run.
+* r16_eco_routing.rst: runs 19 to 22, the ECO's routing and hold margins,
+  and the release 1.2 run.
 
 The layout picture of run 6 is placed.png, and placed_*.txt hold excerpts of
-its reports. The routed picture of run 18, drawn from its GDS with the metal
-layers only, is routed.png, and floorplan.png shows run 18's final database
+its reports. The routed picture of run 22, drawn from its GDS with the metal
+layers only, is routed.png, and floorplan.png shows run 22's final database
 with the units in colour (flow/scripts/floorplan_picture.py). From sign-off
-run 18, signoff_worst_paths.txt
+run 22, signoff_worst_paths.txt
 gives the worst path of each mode, corner and check, signoff_setup_path.txt
 and signoff_hold_path.txt the worst setup path at SS and hold path at FF in
 full, and signoff.csv the figures that the run recorded.

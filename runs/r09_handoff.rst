@@ -2,6 +2,20 @@
 Run record 9: hand-off views
 ==============================
 
+Release 1.2 (run 22) rebuilt the hand-off views with the same recipe from
+run 22's final views, in run 22's clone on its build
+(``/var/cache/agadir_r20/agadir_cpm``) into ``/var/cache/agadir_r20/handoff``,
+from 09:08 to 09:30 UTC beside run 22's sign-off. Every step passed, with no
+``check_setup`` item in either mode at SS and FF, and no model arc
+optimistic. Before the correction step, 428 of 852 functional arcs were
+optimistic by up to 6.41 ps at SS and 4.07 ps at FF (run 18: 6.45 and
+4.11 ps). After it, model less flat slack lay between -2.21 and -0.04 ps in
+setup and between -2.63 and -0.04 ps in hold, in both modes, apart from the
+setup of ``scan_en`` in shift (-239.24 ps at SS, -159.91 ps at FF). The
+least functional port slack of the flat timing at SS is +20.35 ps, on the
+setup of ``chan_valid``. The rest of this record gives run 18's hand-off,
+whose tables were not written again for run 22.
+
 The hand-off views were written from the final views of run 18, the release
 run of release 1.1 (database, netlist, SPEF and GDS). Run 18 rebuilt the
 block from an empty build with the flow and the hand-off corrected in *Run

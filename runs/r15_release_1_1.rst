@@ -168,7 +168,9 @@ the same pin, and so did the router at four threads in place of ten, so the
 stop is neither the session's own pin access nor a race between threads. It
 comes from inside the router's worker, and its cause remains open. The SE
 pins that stopped it (in runs 16, 17 and 18) all have an M2 shape in the
-cell.
+cell. Run record 16 narrows it: the router stops only at pins of nets
+that it routes again over their old wires, and routes the block once those
+wires are gone.
 
 Hold margins and cells
 ======================

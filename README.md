@@ -9,9 +9,9 @@ tracks each phase difference against a reference station with a Kalman
 filter. It is one flat level, `agadir_cpm`, in SystemVerilog, implemented on
 ASAP7 at 983.04 MHz with eight 256x64 SRAMs (`fakeram_256x64`).
 
-![Floorplan: SRAM macros, units by colour, power grid (run 18)](runs/floorplan.png)
+![Floorplan: SRAM macros, units by colour, power grid (run 22)](runs/floorplan.png)
 
-The picture shows the final database of run 18, drawn by
+The picture shows the final database of run 22, drawn by
 `flow/scripts/floorplan_picture.py`, with the colours listed in
 doc/integration.rst (section 2.4). The full-size routed layout, drawn from
 the GDS, is runs/routed.png.
@@ -25,26 +25,34 @@ figures. The figures in this README are those of the latest release.
 |---|---|---|---|
 | 1.0 | c280be3 | 16, empty build of a722868, sign-off at 14a6a5f (runs/r14_release.rst) | SIGNOFF OPEN, open: mutants |
 | 1.1 | 82e408d | 18, empty build begun at bd72331 (runs/r15_release_1_1.rst) | SIGNOFF OPEN, open: mutants |
+| 1.2 | aaaf036 | 22, run 18's build with every stage from the ECO on run again (runs/r16_eco_routing.rst) | SIGNOFF OPEN, open: mutants |
 
-Release 1.1 corrects the hand-off and the flow of release 1.0: timing models
-that are never optimistic against flat timing, shift-mode constraints that
-clock every register in plain STA, port budgets taken in the flow as
-sign-off takes them, an ECO that routes only the nets it changed, hold
-repair to 20 ps at the SRAM inputs, and no cell that drives nothing
-(runs/r15_release_1_1.rst). Run 18 is one `make signoff
+Release 1.1 corrected the hand-off and the flow of release 1.0: timing
+models that are never optimistic against flat timing, shift-mode constraints
+that clock every register in plain STA, port budgets taken in the flow as
+sign-off takes them, hold repair to 20 ps at the SRAM inputs, and no cell
+that drives nothing (runs/r15_release_1_1.rst). Run 18 is one `make signoff
 SIGNOFF_ARGS=--record` in a fresh clone, begun from an empty build of
-bd72331. The clone was moved to 82e408d before the swap stage, for that
-stage's SLVT count and the final report's hold figures at the SRAM inputs;
-no input of an earlier stage differs between the two, so every stage's hash
-equals that of an empty build of 82e408d. Later commits change only
-documents, records and pictures.
+bd72331 and carried to 82e408d before the swap stage, with every stage's
+hash equal to that of an empty build of 82e408d.
 
-The block is **not signed off**. Run 18 ends in SIGNOFF OPEN: 27 checks
-pass, among them setup (+5.4 ps at SS), hold (+7.4 ps at FF), static IR
+Release 1.2 corrects the ECO (runs/r16_eco_routing.rst). The router of this
+build routes every net that has a guide, so the ECO's route of run 18 was a
+route of the whole block, which stopped on DRT-1231 at a pin of a net that
+kept its old wire and rerouted the block after the hold repair. The ECO now
+takes every old wire off and routes the block from its guides, and repairs
+hold 4 ps beyond the 10 ps and 20 ps margins, which the final views of run
+22 meet. Run 22 is `make signoff SIGNOFF_ARGS=--record` and `make handoff`
+in a fresh clone of aaaf036 on a copy of run 18's build: every stage up to
+the detailed route has the same inputs as in run 18 and was not run again,
+and the ECO and every later stage ran. Later commits change only documents,
+records and pictures.
+
+The block is **not signed off**. Run 22 ends in SIGNOFF OPEN: 27 checks
+pass, among them setup (+11.6 ps at SS), hold (+10.6 ps at FF), static IR
 drop (0.51%), DRC, routing, LVS and the function checks, and the project's
 own six checks pass. The one open item is the mutant score, 25 of 30
-against 26, held as a 'tool:' row in signoff/pending and listed below, with
-the hold margins that run 18 left under the flow's targets.
+against 26, held as a 'tool:' row in signoff/pending and listed below.
 
 ## RTL freeze and outline
 
@@ -57,29 +65,29 @@ of **237.600 x 148.500 um** (exactly 1.6:1) around a core of 233.280 x
 
 ## Targets and results
 
-The table gives each target of the specification against run 18, the
-release 1.1 run. Figures from the sign-off run are the `signoff` command's
+The table gives each target of the specification against run 22, the
+release 1.2 run. Figures from the sign-off run are the `signoff` command's
 own.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Function | every word bit-exact with the reference model | 16 of 16 testbench items pass on the RTL, and the synthesized and final netlists pass (gatesim, 24 of 24) | sign-off run 18 |
-| Throughput | at most 4 x (16,384/LANES + 1,600) = 28,245 cycles per station at 3 lanes | 24,527 cycles | sign-off run 18 (goals) |
-| Compute clock, setup | 983.04 MHz at SS with OCV, no negative slack | +5.4 ps (`engine/refit/operand_c[18]`) | sign-off run 18 |
-| Hold, both modes | no negative slack at SS and FF | +7.4 ps at FF in both modes (`engine/cordic/operand_im[11]`); SRAM inputs +17.7 ps (*estimate*) | sign-off run 18; final report, run 18 |
-| Accumulate path group | no negative slack at SS with OCV, routed | +246.6 ps | own check, run 18 |
-| Control clock | 245.76 MHz | met; worst `ctrl_clk` path +1,663.6 ps at SS | run 18 final report |
-| Slew, capacitance, fanout | within Liberty's limits | met | sign-off run 18 |
-| Static IR drop | within 3% per rail, SRAMs at 3 mW | 0.51% on VDD (3.59 mV) (*estimate*) | sign-off run 18 |
-| DRC | no class of error beyond a stock block's | 0 markers in judged rules (59,508 stock markers not judged) | sign-off run 18 |
-| Routing, LVS, equivalence | clean | clean (router 0 violations; LVS by tracing, see below) | sign-off run 18 |
-| Outline | 1.6:1 at 56% starting utilization | 237.600 x 148.500 um, 55.81% at floorplan | run 18; goal `die_area_um2` met |
-| SLVT share | at most 28% of cells | 1.41% (1,408 of 99,545 cells) | own check, run 18 |
-| Power | reported | 58.5 mW at TT on the sustained workload, 46.2 mW of it in the SRAMs (*estimate*); leakage 1.13 mW | sign-off run 18 |
-| Cells | about 51,000 placed (estimate) | 97,977 in the synthesis netlist, 99,545 routed without taps or fill, at LANES = 3 | sign-off run 18 |
-| Coverage | 90% of lines and of branches | 92.0% of lines, 93.4% of branches | sign-off run 18 |
-| Mutants | 26 of 30, and 14 of 20 in control | 25 of 30 (83%, pending, tool row); 16 of 20 in control | sign-off run 18 |
-| Scan | eight chains, each flushes | 1,214 and 7 x 1,486 flops, all eight flush | own check, run 18 |
+| Function | every word bit-exact with the reference model | 16 of 16 testbench items pass on the RTL, and the synthesized and final netlists pass (gatesim, 24 of 24) | sign-off run 22 |
+| Throughput | at most 4 x (16,384/LANES + 1,600) = 28,245 cycles per station at 3 lanes | 24,527 cycles | sign-off run 22 (goals) |
+| Compute clock, setup | 983.04 MHz at SS with OCV, no negative slack | +11.6 ps (`engine/refit/operand_c[18]`) | sign-off run 22 |
+| Hold, both modes | no negative slack at SS and FF | +10.6 ps at FF in both modes (`engine/update/gain_q_pass[32]`); SRAM inputs +21.5 ps (*estimate*); flow margins 10 and 20 ps met | sign-off run 22; final report, run 22 |
+| Accumulate path group | no negative slack at SS with OCV, routed | +249.9 ps | own check, run 22 |
+| Control clock | 245.76 MHz | met; worst `ctrl_clk` path +1,668.4 ps at SS | run 22 final report |
+| Slew, capacitance, fanout | within Liberty's limits | met | sign-off run 22 |
+| Static IR drop | within 3% per rail, SRAMs at 3 mW | 0.51% on VDD (3.59 mV) (*estimate*) | sign-off run 22 |
+| DRC | no class of error beyond a stock block's | 0 markers in judged rules (59,491 stock markers not judged) | sign-off run 22 |
+| Routing, LVS, equivalence | clean | clean (router 0 violations; LVS by tracing, see below) | sign-off run 22 |
+| Outline | 1.6:1 at 56% starting utilization | 237.600 x 148.500 um, 55.81% at floorplan | runs 18 and 22; goal `die_area_um2` met |
+| SLVT share | at most 28% of cells | 1.33% (1,342 of 100,877 cells) | own check, run 22 |
+| Power | reported | 58.5 mW at TT on the sustained workload, 46.2 mW of it in the SRAMs (*estimate*); leakage 1.13 mW | sign-off run 22 |
+| Cells | about 51,000 placed (estimate) | 97,977 in the synthesis netlist, 100,877 routed without taps or fill, at LANES = 3 | sign-off run 22 |
+| Coverage | 90% of lines and of branches | 92.0% of lines, 93.4% of branches | sign-off run 22 |
+| Mutants | 26 of 30, and 14 of 20 in control | 25 of 30 (83%, pending, tool row); 16 of 20 in control | sign-off run 22 |
+| Scan | eight chains, each flushes | 1,214 and 7 x 1,486 flops, all eight flush | own check, run 22 |
 
 `LANES` is 3 (runs/r03_lane_count.rst): the design is about twice the
 estimated cell count at any lane count, and three lanes come nearest.
@@ -97,19 +105,22 @@ Each item that a check judges stands in signoff/pending with its figure.
 - Mutants: 25 of 30 caught (tool row). Survivors 0 and 19 only hold a clock
   gate open, which no port shows. The bench may not reach inside the design,
   and the command's proof that would set them aside stops at its CPU limit on
-  this design (24 s under signoff 1.6d, at patience 4 and 16 alike, runs 15
-  and 17). `tests/unit/run_gates.sh` stands in and catches both. Survivors
+  this design (24 s under signoff 1.6d, at patience 4 and 16 alike, runs 15,
+  17 and 19). `tests/unit/run_gates.sh` stands in and catches both. Survivors
   20, 22 and 23 are argued equivalent in the row.
-- Hold margins: the flow repairs hold at FF to 10 ps at every endpoint and
-  to 20 ps at every SRAM input, but run 18's final views keep 7.4 and 17.7 ps
-  (sign-off passes). The ECO's router stopped on DRT-1231, and its retry
-  rerouted the whole block after the repair had been judged on the earlier
-  wires (runs/r15_release_1_1.rst).
-- DRT-1231: the ECO's router stops on a pin without an access point on a net
-  that the ECO did not change, in runs 16, 17 and 18. Its cause was not
-  found. The retry reroutes the block, so the ECO took 69.4 min and 40.7 GB
-  in run 18, against 58.7 min and 36.5 GB for the detailed route; no routing
-  repair was needed (46.4 min in run 16).
+- ECO time: the ECO routes the whole block, since the router routes every
+  net that has a guide and drops the wire of every regular net without one.
+  It took 66.0 min and 40.3 GB in run 22 (69.4 min and 40.7 GB in run 18),
+  above the detailed route's 58.7 min and 36.5 GB, against the aim of well
+  under the detailed route. Three ways of routing less were tried: only the
+  changed nets' wires taken off (runs 17 and 18, a whole route all the
+  same), guides taken off the other nets (run 19, their wires lost) and the
+  other nets held as special wiring in a scratch route (run 21, 30 markers
+  left that the router could not clear). No routing repair was needed in
+  runs 18 and 22.
+- DRT-1231 stopped the router only at pins of nets that it routed again over
+  their old wires; with the old wires taken off it no longer arises (run
+  22). Its cause inside the router was not traced.
 - The hand-off models are never optimistic at the drive that the hand-off
   SDCs state. A top that drives `clk` with a sharper edge makes them up to
   11.7 ps optimistic (doc/integration.rst).
