@@ -84,8 +84,19 @@ proc read_constraints {sdc parasitics} {
   }
 }
 
+# ----------------------------------------------------------------------------
+# Hold margins before routing
+# ----------------------------------------------------------------------------
+
+# The final views must keep 10 ps of hold at every endpoint and 20 ps at
+# the SRAM inputs. Each repair before detailed routing adds the spread of
+# the estimate against extraction to those figures (doc/integration.rst,
+# section 5): 12 ps for the other endpoints and 14 ps for the SRAM inputs.
+set hold_margin     22
+set sram_hold_extra 12
+
 # A real memory's hold time is not known yet, so the stages that repair
-# hold give the SRAM inputs 10 ps more than the other endpoints. The clock
+# hold give the SRAM inputs more than the other endpoints. The clock
 # uncertainty at the macros' clock pins replaces the SDCs' 8 ps there.
 # Reports and sign-off keep the SDCs' own figure.
 proc sram_hold_guard {} {
@@ -94,4 +105,28 @@ proc sram_hold_guard {} {
   if {[llength $pins] != 8} { utl::error FLW 101 "[llength $pins] SRAM clock pins, not 8" }
   set_clock_uncertainty -hold [expr {8 + $::sram_hold_extra}] $pins
 }
-set sram_hold_extra 10
+
+# ----------------------------------------------------------------------------
+# Wire estimate for hold
+# ----------------------------------------------------------------------------
+
+# Against extraction of the routed block, the global-route estimate puts
+# 10% more capacitance and 7% more resistance on every layer of the nets
+# that wires dominate, and the clock arrivals at FF come out 34 ps late.
+# Hold is repaired on layers scaled to the extracted figures. Setup keeps
+# the platform's values, which are pessimistic for most paths and leave
+# the few long-wire misses to the swaps after routing.
+proc layer_rc {purpose} {
+  lassign [dict get {setup {1.0 1.0} hold {0.90 0.93}} $purpose] c_scale r_scale
+  set handle [open $::platform_dir/setRC.tcl]
+  set stock [read $handle]
+  close $handle
+  set layers 0
+  foreach {line layer resistance capacitance} [regexp -all -inline -line \
+      {^set_layer_rc -layer (M[2-7]) -resistance (\S+) -capacitance (\S+)$} $stock] {
+    set_layer_rc -layer $layer -resistance [expr {$resistance * $r_scale}] \
+      -capacitance [expr {$capacitance * $c_scale}]
+    incr layers
+  }
+  if {$layers != 6} { utl::error FLW 102 "setRC.tcl gave $layers of the layers M2 to M7" }
+}

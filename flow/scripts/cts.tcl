@@ -152,9 +152,9 @@ set_dont_use *_ASAP7_75t_SL
 # The SRAM inputs need 50 ps of hold at every corner, so each of the 592
 # macro inputs takes a few buffers. Most other misses are scan paths
 # between gated and free branches, whose skew opens up at the fast corner
-# because the tree is balanced at the slow one. The margin covers the
-# routed wires.
-repair_timing -hold -hold_margin 5 -max_buffer_percent 25 -max_utilization 75
+# because the tree is balanced at the slow one. Most buffers go in here,
+# at the margins of the final repair after global route.
+repair_timing -hold -hold_margin $::hold_margin -max_buffer_percent 25 -max_utilization 75
 
 # ----------------------------------------------------------------------------
 # Legal placement

@@ -9,9 +9,14 @@ source [file dirname [info script]]/corners.tcl
 set reports $build_dir/reports
 file mkdir $reports
 
-# Placement saw the same layers and adjustment.
+# Three quarters of the detailed router's first markers lay on M2, where
+# the cell pins are reached, with M2 the most used layer here. Half of
+# M2 is kept back for pin access, and the upper layers take the rest.
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M2    0.50
+set_global_routing_layer_adjustment M3    0.30
+set_global_routing_layer_adjustment M4    0.25
+set_global_routing_layer_adjustment M5-M7 0.10
 
 # ----------------------------------------------------------------------------
 # Global route
@@ -34,7 +39,9 @@ report_worst_slack -min
 # Repair on routed wires
 # ----------------------------------------------------------------------------
 
-repair_design
+# Slew at SS came out up to 13% higher on extracted wires than estimated
+# here (99th percentile), and wire capacitance up to 10% higher.
+repair_design -slew_margin 15 -cap_margin 15
 
 global_route -start_incremental
 detailed_placement
@@ -44,10 +51,30 @@ estimate_parasitics -global_routing
 unset_dont_use *_ASAP7_75t_SL
 repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 70
 set_dont_use *_ASAP7_75t_SL
-# The hold margin is the same as after the tree. With 15 ps, 4,767
-# endpoints fell under it and the repair on routed wires ran for over
-# 40 minutes without a result.
-repair_timing -hold -hold_margin 5 -max_buffer_percent 10 -max_utilization 75
+
+# Hold is repaired to the final margins on the corrected estimate, in the
+# functional mode alone. At FF the shift mode differs from it at nine scan
+# inputs, each with more slack than in the functional mode.
+layer_rc hold
+estimate_parasitics -global_routing
+report_worst_slack -min
+repair_timing -hold -hold_margin $::hold_margin -max_buffer_percent 10 -max_utilization 75
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+report_worst_slack -min
+report_tns -min
+
+# Setup repair moves loads to faster flavours, whose pins take more
+# capacitance. In run 25 that put one 70-load select net of the Kalman
+# unit at 317.7 ps here and 348 ps on extracted wires, over the 320 ps
+# limit, so slew is repaired once more after the timing repairs.
+layer_rc setup
+estimate_parasitics -global_routing
+repair_design -slew_margin 15 -cap_margin 15
 
 global_route -start_incremental
 detailed_placement
@@ -55,9 +82,7 @@ global_route -end_incremental
 
 estimate_parasitics -global_routing
 report_worst_slack -max
-report_worst_slack -min
 report_tns -max
-report_tns -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # ----------------------------------------------------------------------------

@@ -20,7 +20,7 @@ sram_hold_guard
 report_worst_slack -min
 report_tns -min
 
-repair_timing -hold -hold_margin 5 -max_buffer_percent 10 -max_utilization 75
+repair_timing -hold -hold_margin $::hold_margin -max_buffer_percent 10 -max_utilization 75
 
 detailed_placement
 optimize_mirroring
