@@ -25,7 +25,7 @@ DONT_USE   := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 export FLOW_HOME BUILD_DIR SDC_FILE
 
-.PHONY: all synth floorplan scan pdn global_place place report cts scan_hold global_route detail_route route eco eco_repair eco_swap final \
+.PHONY: all synth floorplan scan pdn global_place place report cts scan_hold global_route detail_route route eco eco_repair swap correlation final \
         signoff ci ci-model ci-function ci-flow ci-early check-floorplan \
         check-slvt bench clean handoff
 
@@ -135,8 +135,27 @@ FINAL_LEFS   := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                 $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 FINAL_GDS    := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-# The last setup misses are mended on the routed database, on parasitics
-# extracted from it in a session of their own.
+# Setup and hold are closed on the routed block by flavour swaps, which keep
+# every wire. The hold phase and the setup guard run twice, so that a cell
+# can move two flavours slower. ROUTE_ECO=1 puts the route ECO below ahead
+# of the swaps.
+ROUTE_ECO ?= 0
+SWAP_IN   := $(if $(filter 1,$(ROUTE_ECO)),5_eco_repair,5_route)
+SWAP_STEPS := extract:slow setup:slow hold:fast setup_guard:slow hold:fast setup_guard:slow \
+              check:slow check:fast
+
+swap: $(if $(filter 1,$(ROUTE_ECO)),eco_repair,route)
+	$(call stage,5_swap,$(BUILD_DIR)/$(SWAP_IN).inputs.sha flow/scripts/swap.tcl \
+	  flow/scripts/corners.tcl $(SDC_FILE),\
+	  for step in $(SWAP_STEPS); do \
+	    SWAP_IN=$(SWAP_IN) SWAP_PHASE=$${step%:*} FLOW_CORNERS=$${step#*:} \
+	      $(TIMED) $(OPENROAD_LATE) flow/scripts/swap.tcl || exit 1; \
+	  done && cp $(BUILD_DIR)/5_swap_work.odb $(BUILD_DIR)/5_swap.odb, $(LATE_THREADS) $(SWAP_IN))
+
+# Route ECO, outside the default build: hold buffers and setup swaps on the
+# routed database, on parasitics extracted from it in a session of their
+# own. This build's detailed router has no incremental mode, so the stage
+# routes the whole block again.
 eco: route
 	$(call stage,5_eco,$(BUILD_DIR)/5_route.inputs.sha flow/scripts/eco_extract.tcl \
 	  flow/scripts/eco.tcl flow/scripts/corners.tcl $(SDC_FILE),\
@@ -154,18 +173,8 @@ eco_repair: eco
 	    [ $$attempt -lt 3 ] && [ -s $(BUILD_DIR)/reports/5_eco_repair_pins.txt ] || exit 1; \
 	  done, $(LATE_THREADS))
 
-# The routing repair moves setup by a few picoseconds. A swap-only round on
-# the repaired database mends it without touching a wire.
-eco_swap: eco_repair
-	$(call stage,5_eco_swap,$(BUILD_DIR)/5_eco_repair.inputs.sha flow/scripts/eco_swap.tcl \
-	  flow/scripts/corners.tcl $(SDC_FILE),\
-	  for step in extract:slow swap:slow guard:fast check:slow check:fast; do \
-	    ECO_SWAP_PHASE=$${step%:*} FLOW_CORNERS=$${step#*:} \
-	      $(TIMED) $(OPENROAD_LATE) flow/scripts/eco_swap.tcl || exit 1; \
-	  done, $(LATE_THREADS))
-
-final: eco_swap
-	$(call stage,final,$(BUILD_DIR)/5_eco_swap.inputs.sha flow/scripts/final.tcl flow/scripts/gds_picture.py \
+final: swap
+	$(call stage,final,$(BUILD_DIR)/5_swap.inputs.sha flow/scripts/final.tcl flow/scripts/gds_picture.py \
 	  flow/scripts/report.tcl flow/scripts/corners.tcl constraints/agadir_cpm_func.sdc \
 	  constraints/agadir_cpm_shift.sdc,\
 	  $(TIMED) $(OPENROAD_LATE) flow/scripts/final.tcl && \
@@ -246,6 +255,26 @@ power-up:
 
 clean:
 	rm -rf $(BUILD_DIR)
+
+# Estimate against extraction: endpoint slacks and pin slews on the global
+# route's estimate (platform layers and the layers scaled for hold) and on
+# the routed block's extraction ahead of the swaps.
+CORRELATION_DIR := $(BUILD_DIR)/correlation
+
+correlation: swap
+	$(if $(filter 1,$(ROUTE_ECO)),$(error correlation reads 5_route.odb, which ROUTE_ECO=1 does not extract))
+	@mkdir -p $(CORRELATION_DIR)
+	@for run in estimate:setup estimate:hold extracted:setup; do \
+	  for check in func:fast shift:fast func:slow; do echo $$run:$$check; done; \
+	done | xargs -P 5 -I{} sh -c 'set -- $$(echo {} | tr : " "); \
+	  CORRELATION_SOURCE=$$1 CORRELATION_RC=$$2 CORRELATION_MODE=$$3 FLOW_CORNERS=$$4 \
+	  CORRELATION_OUT=$(CORRELATION_DIR)/$$1_$$2_$$3_$$4.tsv \
+	  $(OPENROAD) flow/scripts/correlation.tcl > $(CORRELATION_DIR)/$$1_$$2_$$3_$$4.log 2>&1 || \
+	  { echo "correlation: $$* failed"; exit 255; }'
+	@for rc in setup hold; do \
+	  echo "Global-route estimate with the $$rc layers against extraction"; \
+	  python3 flow/scripts/correlation.py $(CORRELATION_DIR) estimate_$$rc extracted_setup || exit 1; \
+	done | tee $(BUILD_DIR)/reports/correlation.txt
 
 # ----------------------------------------------------------------------------
 # Hand-off views

@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # eco.tcl
-# Setup swaps and hold buffers on the routed database
+# Route ECO: hold buffers and setup swaps on the routed block
 # ----------------------------------------------------------------------------
 
 set build_dir $::env(BUILD_DIR)
@@ -9,8 +9,11 @@ read_db $build_dir/5_eco_in.odb
 source [file dirname [info script]]/corners.tcl
 set ::clock_tree_built 1
 
-# Parasitics extracted from the same database by eco_extract.tcl
+# Parasitics extracted from the same database by eco_extract.tcl. The SRAM
+# inputs are repaired 10 ps above the other endpoints, as in the final
+# views, not with the wider guard of the repairs before routing.
 read_constraints $::env(SDC_FILE) $build_dir/5_eco_in.spef
+set sram_hold_extra 10
 sram_hold_guard
 
 report_worst_slack -max
@@ -76,12 +79,15 @@ repair_design -slew_margin 10 -cap_margin 10
 # Hold is repaired on the extracted wires with a 14 ps margin, and the SRAM
 # inputs with 24 ps (sram_hold_guard), so that 10 and 20 ps stand in the
 # final views: the route below replaces every wire, and in run 18 that took
-# 2.3 ps from the SRAM inputs and 2.6 ps from the other endpoints. The scan
-# inputs keep an unconditional hold check in the Liberty with scan_en low,
-# and the shift mode runs on the same trees with every port's minimum
-# delay at 0, so this one pass serves both modes.
+# 2.3 ps from the SRAM inputs and 2.6 ps from the other endpoints. Only the
+# endpoints that the repairs before routing left under those figures take
+# buffers. The scan inputs keep an unconditional hold check in the Liberty
+# with scan_en low, and the shift mode runs on the same trees with every
+# port's minimum delay at 0, so this one pass serves both modes. A cap of
+# 2% stopped the stage on another machine's route (RSZ-0060 after 2,061
+# buffers).
 set hold_margin 14
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2 -max_utilization 75
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5 -max_utilization 75
 
 # ----------------------------------------------------------------------------
 # Legal placement of the new cells

@@ -4,7 +4,7 @@
 # ----------------------------------------------------------------------------
 
 set build_dir $::env(BUILD_DIR)
-read_db $build_dir/5_eco_swap.odb
+read_db $build_dir/5_swap.odb
 
 # Cells added by repair after the last connection get their supplies.
 global_connect
