@@ -521,65 +521,101 @@ which differs only in the clock-to-output tables, with
 derates, and the top's own cell derate acts on the clock-to-output and
 latency arcs. Each model is characterized at the slew that the SDC's
 ``BUFx2_ASAP7_75t_R`` driver gives at every input of the flat design,
-``clk`` and ``ctrl_clk`` included (159 ps rising at ``clk`` at SS in run
-18). The models of run 16 took an ideal edge at every input, so the first
-buffers of each clock tree were faster than in the block, and every arc was
-optimistic. At the port slews up to 6.41 ps remained at SS in run 22. An
-ideal ramp of the driver's slew delays the first tree buffer more than the
-driver's own waveform does, while the top's driver is faster into the
-model's lumped clock-pin load than into the block's clock net. Every arc
-that is still faster than the flat timing is therefore moved by the
+``clk`` and ``ctrl_clk`` included.
+
+The models hold over a range of drive, which is a requirement on the top.
+Every input of the block, ``clk`` and ``ctrl_clk`` included, must be driven
+with an edge no sharper than the one that ``BUFx16f_ASAP7_75t_R`` gives at
+the port and no slower than the one that ``BUFx2_ASAP7_75t_R`` gives, each
+with the SDC's 5 fF load on the port. The clocks and the data inputs may
+lie anywhere in the range, independently of each other. A top outside it
+must time the flat views under its own drivers. The table gives the
+transitions at the ends of the range, in ps at the ports of the flat
+design, from ``make handoff`` on the final views of run 22 (run 23).
+
+======  ============  ============  ============  ============  ============
+Driver                BUFx16f_ASAP7_75t_R         BUFx2_ASAP7_75t_R
+--------------------  --------------------------  --------------------------
+Corner  Input         Rising        Falling       Rising        Falling
+======  ============  ============  ============  ============  ============
+SS      ``clk``       27.2          23.6          158.6         117.2
+SS      ``ctrl_clk``  26.2          23.3          137.3         101.2
+SS      data inputs   13.4 to 15.0  13.3 to 14.4  47.1 to 59.5  36.2 to 45.1
+FF      ``clk``       11.7          10.7          70.4          60.3
+FF      ``ctrl_clk``  12.5          11.5          62.1          53.2
+FF      data inputs   6.9 to 7.7    6.6 to 7.3    20.4 to 25.6  17.7 to 22.2
+======  ============  ============  ============  ============  ============
+
+A model holds each arc as one setup or hold value, or one clock-to-output
+table over load. In the block, a sharper clock edge speeds up the first
+buffers of the tree, and a sharper data edge the first gate behind an input.
+The written models are therefore optimistic somewhere in the range. Because
+each arc depends on the edge at its own port and at its clock port,
+``make handoff`` times every port arc (each port, setup and hold, rising
+and falling, against each clock) at the four corners of the range:
+``BUFx2_ASAP7_75t_R`` on every input, ``BUFx16f_ASAP7_75t_R`` on every
+input, and ``BUFx16f_ASAP7_75t_R`` on the clocks alone or on the data
+inputs alone. It times each arc in the flat design and through the model
+in a wrapper, under the plain SDC with its drivers replaced. Each arc that
+gives more slack through the model at any corner is moved by the largest
 difference and 0.05 ps, in its setup or hold value or its clock-to-output
-table.
+table. Before this step the functional model at SS was optimistic by up to
+6.41 ps with ``BUFx2_ASAP7_75t_R`` on every input, 16.62 ps with
+``BUFx16f_ASAP7_75t_R`` on every input, 17.19 ps with it on the clocks
+alone and 10.64 ps on the data inputs alone (FF: 4.07, 6.24, 6.83 and
+3.28 ps). The driver's own delay is counted in the clock arrival of both
+timings.
 
-``make handoff`` times every port arc of each model (each port, setup and
-hold, rising and falling, against each clock) in a wrapper under the plain
-SDC, and compares it with the flat timing of the hand-off netlist and SPEF.
-It fails on any arc where the model gives more slack than the flat design.
-The table below gives the model's slack less the flat slack over all arcs,
-in ps, with the SDC's drivers and 5 fF loads, from ``make handoff`` on the
-final views of run 22. A negative figure is pessimistic. The column of run
-16's models gives their greatest optimism, without the resets, from the same
-comparison on run 16's views (run 17).
+The corrected models are timed again at the four corners, and
+``make handoff`` fails on any arc where the model gives more slack than the
+flat design. The table gives the model's slack less the flat slack over all
+arcs, in ps, with 5 fF loads, from ``make handoff`` on the final views of
+run 22 (run 23). A negative figure is pessimistic.
 
-.. From /var/cache/agadir_r20/handoff/reports/compare_summary.txt and
-   compare_MODE_CC.txt, written by make handoff on
-   /var/cache/agadir_r20/agadir_cpm (run 22). Run 16's models are
-   /var/cache/agadir_release/handoff/agadir_cpm_func_CC.lib, read by the same
-   comparison on run 16's views in run 17.
+.. From /var/cache/agadir_handoff_work/handoff/reports/compare_summary.txt
+   and compare_MODE_CC.txt, written by flow/scripts/handoff.sh (the recipe
+   of make handoff) on /var/cache/agadir_r20/agadir_cpm (run 22's final
+   views), run 23.
 
-=====  ======  =====  ====  ==============  =======  ========
-Mode   Corner  Check  Arcs  Run 16 models   Least    Greatest
-=====  ======  =====  ====  ==============  =======  ========
-func   SS      setup  428   +23.20          -2.21    -0.05
-func   SS      hold   424   +10.81          -2.40    -0.04
-func   FF      setup  428   +6.60           -2.21    -0.05
-func   FF      hold   424   +1.24           -2.63    -0.05
-shift  SS      setup  432   none written    -239.24  -0.04
-shift  SS      hold   428   none written    -2.40    -0.04
-shift  FF      setup  432   none written    -159.91  -0.04
-shift  FF      hold   428   none written    -2.63    -0.05
-=====  ======  =====  ====  ==============  =======  ========
+=====  ======  =====  ====  =======  ========  =======  ========  =======  ========  =======  ========
+Clock / data driver         BUFx2 / BUFx2      BUFx16f / BUFx16f  BUFx16f / BUFx2    BUFx2 / BUFx16f
+--------------------------  -----------------  -----------------  -----------------  -----------------
+Mode   Corner  Check  Arcs  Least    Greatest  Least    Greatest  Least    Greatest  Least    Greatest
+=====  ======  =====  ====  =======  ========  =======  ========  =======  ========  =======  ========
+func   SS      setup  428   -11.24   -0.05     -18.68   -8.77     -18.68   -0.04     -25.49   -1.16
+func   SS      hold   424   -12.82   -7.44     -16.53   -0.05     -28.86   -0.05     -11.24   -0.05
+func   FF      setup  428   -3.02    -0.05     -6.96    -3.82     -6.96    -0.04     -7.72    -0.74
+func   FF      hold   424   -4.24    -1.81     -4.80    -0.05     -8.88    -0.05     -3.02    -0.05
+shift  SS      setup  432   -239.24  -0.05     -306.49  -8.77     -292.61  -0.04     -253.12  -1.16
+shift  SS      hold   428   -12.82   -7.44     -16.53   -0.05     -28.86   -0.05     -11.24   -0.05
+shift  FF      setup  432   -159.91  -0.05     -187.26  -3.82     -182.61  -0.04     -164.56  -0.73
+shift  FF      hold   428   -4.24    -1.81     -4.80    -0.05     -8.88    -0.05     -3.02    -0.05
+=====  ======  =====  ====  =======  ========  =======  ========  =======  ========  =======  ========
 
-Apart from one arc, no model is more than 2.7 ps pessimistic. The shift
-model's setup arc of ``scan_en`` against ``clk`` is pessimistic by
-239.2 ps at SS and 159.9 ps at FF, and keeps 5,658 ps of slack at SS (an
-estimate, since the path ends at an SRAM chip enable). Its
-one setup value must also hold the ``set_max_delay`` bound from the
-``ctrl_clk`` budget of ``scan_en``, which ignores clock latency, so it
-cannot take off the latency of the SRAM clock pins. The setup values of the
-resets are taken under their ``set_max_delay`` bound. Run 16's models
-kept the values as written, with the clock latency taken off, which gave a
-top that times that bound from the pin up to 499 ps of false slack at SS.
+One value for the whole range costs margin at the other end. At the SDC's
+drive the functional models are now up to 12.82 ps pessimistic at SS and
+4.24 ps at FF, against 2.40 and 2.63 ps in run 22, whose models were
+corrected at that drive alone. Read by the same comparison, run 22's models
+were optimistic at SS by up to 11.14 ps with ``BUFx16f_ASAP7_75t_R`` on the
+clocks and 10.64 ps with it on the data inputs (2.92 and 1.77 ps at FF). Run
+16's models, which took an ideal edge at every input, were optimistic by up
+to 23.20 ps in setup and 10.81 ps in hold at SS at the SDC's drive (run 17).
+A one-off check outside ``make handoff`` with ``BUFx4f_ASAP7_75t_R``, which
+gives 82.9 ps at ``clk`` at SS, on the clocks, on the data inputs and on
+both, found no functional arc optimistic at SS or FF (run 23). Other points
+inside the range were not checked.
 
-The figures hold at the drive that the SDC states. A top that drives
-``clk`` or ``ctrl_clk`` with a sharper edge clocks the block earlier than
-the models assume. With ``BUFx16f_ASAP7_75t_R`` on both clock ports (27 ps
-at ``clk``), the functional model at SS was optimistic by up to 11.7 ps on
-input setup and output hold, and pessimistic by up to 20.1 ps on input hold,
-in a one-off comparison on run 16's views outside ``make handoff`` (run 17),
-which was not repeated on runs 18 and 22. Such a top should time the flat views
-under its own drivers, or add that difference as margin.
+Apart from one arc, no model is more than 28.9 ps pessimistic. The shift
+model's setup arc of ``scan_en`` against ``clk`` is pessimistic by 239.2 ps
+at SS and 159.9 ps at FF with ``BUFx2_ASAP7_75t_R`` drivers, and by up to
+306.5 ps and 187.3 ps in the range. It keeps at least 5,604 ps of slack at
+SS (an estimate, since the path ends at an SRAM chip enable). Its one setup
+value must also hold the ``set_max_delay`` bound from the ``ctrl_clk``
+budget of ``scan_en``, which ignores clock latency, so it cannot take off
+the latency of the SRAM clock pins. The setup values of the resets are taken
+under their ``set_max_delay`` bound. Run 16's models kept the values as
+written, with the clock latency taken off, which gave a top that times that
+bound from the pin up to 499 ps of false slack at SS.
 
 The items that are still open are listed below, each with its latest figure.
 The static IR drop, the DRC markers in the power grid, the scan order and
@@ -597,10 +633,11 @@ mutants                            25 of 30 caught, against 85%, held as a fault
 DRC sample                         the kit deck ran on 72 of the die's 360 windows,    22
                                    with no marker in a judged rule. The other
                                    windows were not checked.
-timing models                      no arc optimistic against flat timing at the        22
-                                   SDC's drive, and at most 2.7 ps pessimistic apart
-                                   from ``scan_en`` in shift mode. A sharper clock
-                                   edge at the top needs its own check.
+timing models                      no arc optimistic against flat timing at the        23
+                                   four corners of the drive range, and at most
+                                   28.9 ps pessimistic apart from ``scan_en`` in
+                                   shift mode. A top outside the range times the
+                                   flat views.
 SRAM model                         ``fakeram_256x64`` is an abstract model, so every   n/a
                                    figure through the SRAMs is an estimate
 =================================  ==================================================  =======

@@ -2,6 +2,20 @@
 Run record 9: hand-off views
 ==============================
 
+Run 23 rebuilt the hand-off views from the final views of run 22
+(``/var/cache/agadir_r20/agadir_cpm``) with models that hold over a range of
+drive at the ports, into ``/var/cache/agadir_handoff_work/handoff``. The
+recipe of ``make handoff``, ``flow/scripts/handoff.sh``, was run directly
+with ``BUILD_DIR``, ``HANDOFF_DIR`` and four threads. The make target
+first checks run 22's build stage by stage against the scripts of the
+working tree, and would rebuild any stage whose scripts differ. It ran from 12:49 to 13:25 UTC, 35.6 minutes against
+22 for run 22, because each mode and corner is now timed flat at four
+drives. For its first 8 minutes the one-off check of *Drive range* ran
+beside it. Every step passed, with no ``check_setup`` item in either mode at
+SS and FF, and ended with ``the plain SDCs time the flat design as the mode
+SDCs do, and no model arc is optimistic at any corner of the drive range``.
+*Drive range* below gives the cause, the change and the figures.
+
 Release 1.2 (run 22) rebuilt the hand-off views with the same recipe from
 run 22's final views, in run 22's clone on its build
 (``/var/cache/agadir_r20/agadir_cpm``) into ``/var/cache/agadir_r20/handoff``,
@@ -13,8 +27,9 @@ optimistic by up to 6.41 ps at SS and 4.07 ps at FF (run 18: 6.45 and
 setup and between -2.63 and -0.04 ps in hold, in both modes, apart from the
 setup of ``scan_en`` in shift (-239.24 ps at SS, -159.91 ps at FF). The
 least functional port slack of the flat timing at SS is +20.35 ps, on the
-setup of ``chan_valid``. The rest of this record gives run 18's hand-off,
-whose tables were not written again for run 22.
+setup of ``chan_valid``. Apart from *Drive range* and *Checks seen to
+fail*, the rest of this record gives run 18's hand-off, whose tables were
+not written again for runs 22 and 23.
 
 The hand-off views were written from the final views of run 18, the release
 run of release 1.1 (database, netlist, SPEF and GDS). Run 18 rebuilt the
@@ -267,30 +282,126 @@ Each view was read back once in a fresh session.
   by bit, with 318 timing arcs on the instance in the functional models and
   322 in the shift models, and each ``_min`` model loads beside its model.
 
+Drive range
+===========
+
+The models of runs 18 and 22 were corrected at the drive that the SDC
+states, ``BUFx2_ASAP7_75t_R`` on every input. A one-off trial on run 16's
+views (run 17) had found the functional model at SS optimistic by up to
+11.7 ps with ``BUFx16f_ASAP7_75t_R`` on both clock ports. A model keeps each
+arc as one setup or hold value, or one clock-to-output table over load,
+while in the block a sharper clock edge speeds up the first buffers of the
+tree and a sharper data edge the first gate behind an input.
+
+The hand-off now states a range of drive as a requirement on the top
+(*Agadir-CPM integration notes*, section 8): every input, clocks included,
+takes an edge between those of ``BUFx16f_ASAP7_75t_R`` and
+``BUFx2_ASAP7_75t_R``, with clocks and data inputs free of each other. An
+arc depends on the edge at its own port and at its clock port, so the range
+has four corners, named by the clock and data drivers. ``handoff_paths.tcl``
+holds them (``drive_range``, ``apply_drive``). The flat read-back, the
+correction step and the model read-back time every port arc at each corner.
+The correction moves each arc by the largest excess over the four and
+0.05 ps, and the comparison fails on an optimistic arc at any of them. The
+models are still written at the slews that the SDC's driver gives
+(158.6 ps rising at ``clk`` at SS, against 27.2 ps with
+``BUFx16f_ASAP7_75t_R``). The correction
+step of run 23 reported, for the functional model at SS::
+
+    handoff: agadir_cpm_func_ss, sdc drive, 428 of 852 arcs optimistic before correction, by up to 6.41 ps
+    handoff: agadir_cpm_func_ss, sharp drive, 424 of 852 arcs optimistic before correction, by up to 16.62 ps
+    handoff: agadir_cpm_func_ss, sharp_clock drive, 428 of 852 arcs optimistic before correction, by up to 17.19 ps
+    handoff: agadir_cpm_func_ss, sharp_data drive, 424 of 852 arcs optimistic before correction, by up to 10.64 ps
+    handoff: agadir_cpm_func_ss, 636 of 852 arcs moved
+
+The table gives the greatest model less flat slack of the functional
+models, in ps, before and after. Run 22's models were read by the unchanged
+model read-back and comparison of run 23 against run 23's flat timing (a
+positive figure is optimistic). The shift models give the same figures
+within 0.01 ps, apart from the hold of ``scan_en`` in run 22's shift model
+at FF with ``BUFx16f_ASAP7_75t_R`` on the data inputs, +2.49 ps.
+
+======  =================  ========  ========  ========  ========
+                           Run 22 models       Run 23 models
+                           ------------------  ------------------
+Corner  Clock / data       Setup     Hold      Setup     Hold
+======  =================  ========  ========  ========  ========
+SS      BUFx2 / BUFx2      -0.05     -0.04     -0.05     -7.44
+SS      BUFx16f / BUFx16f  +2.05     +11.14    -8.77     -0.05
+SS      BUFx16f / BUFx2    +11.14    +11.14    -0.04     -0.05
+SS      BUFx2 / BUFx16f    -1.16     +10.64    -1.16     -0.05
+FF      BUFx2 / BUFx2      -0.05     -0.05     -0.05     -1.81
+FF      BUFx16f / BUFx16f  -1.06     +2.92     -3.82     -0.05
+FF      BUFx16f / BUFx2    +2.92     +2.92     -0.04     -0.05
+FF      BUFx2 / BUFx16f    -0.74     +1.77     -0.74     -0.05
+======  =================  ========  ========  ========  ========
+
+The cost is pessimism at the other corners. The most pessimistic functional
+arc is the hold of ``reg_wdata[17]`` with ``BUFx16f_ASAP7_75t_R`` on the
+clocks, -28.86 ps at SS and -8.88 ps at FF, and at the SDC's drive the
+models are up to 12.82 ps pessimistic at SS (``chan_data[15]`` hold),
+against 2.40 ps in run 22. The integration notes give every corner. One
+value per arc cannot follow the edge. Check and delay tables indexed by the
+clock and data transitions would remove this margin, and were not written.
+
+A one-off check outside ``make handoff`` timed the functional models of run
+23 and the flat design with ``BUFx4f_ASAP7_75t_R``, a point inside the range
+(82.9 ps rising at ``clk`` at SS), on the clocks, on the data inputs and on
+both. Model less flat slack lay between -21.36 and -0.05 ps at SS and
+between -6.91 and -0.05 ps at FF, so no arc was optimistic there.
+
+The flat slack of the port arcs itself moves with the drive, since the
+driver's own delay is part of the clock arrival and the plain SDC's budgets
+count from arrivals taken with ``BUFx2_ASAP7_75t_R``. With
+``BUFx16f_ASAP7_75t_R`` on the clocks the setup of ``chan_valid`` has
+-43.62 ps of flat slack at SS (+20.35 ps at the SDC's drive), and the model
+gives -43.67 ps. The model follows the flat design there, and how a top
+balances its tree against the block's insertion delay at a sharper edge was
+not examined.
+
 Checks seen to fail
 ===================
 
-Each check of the hand-off scripts was run once on a bad input. The first
-six were run on the views of run 11. The LEF and GDS read-backs have not
-changed since. The other four checks were moved or rewritten with the
-corrections of release 1.1, and their bad inputs were not run again. The
-last three rows are checks that release 1.1 added, run on the views of run
-16 (run 17).
+Each check of the hand-off scripts was run once on a bad input. The LEF
+and GDS read-backs were run on the views of run 11 and have not changed
+since. The checks that release 1.1 rewrote, and the model comparison that
+run 23 extended to the drive range, were run again in run 23. Each ran the
+unchanged script of run 23, as ``handoff.sh`` runs it, on a scratch copy
+under ``/var/cache/agadir_handoff_work`` with one thing broken: run 22's
+SPEF for the annotation, a copy of the functional mode SDC for the plain
+SDC (``handoff_sdc.tcl`` on run 22's final database, from a scratch
+directory holding the copy), run 23's functional SS model for the ports and
+run 23's reports for the SDC equivalence. The model comparison read run
+22's models, which were corrected at the SDC's drive alone, with run 23's
+flat timing. Each of these runs exited with status 1. The two rows of
+constraint coverage were run on the views of run 16 (run 17).
 
-=====================  ================================================  ============================================================
-Check                  Bad input                                         Result
-=====================  ================================================  ============================================================
-LEF read-back          VDD moved to M8                                   ``VDD is POWER on M8, not POWER on M9``
-GDS read-back          LEF outline of 200 um width                       ``layout extent (0,0;237.6,148.5) leaves the ... outline``
-SPEF annotation        one loaded net's ``D_NET`` deleted                ``engine\/_1078_/Y drives a loaded net without parasitics``
-Model ports            model pin ``meas_ready`` renamed                  ``model alone has {meas_rdy}, netlist alone has {meas_ready}``
-Plain SDC              a budget written as ``[expr {400 + 10}]``         ``keeps '$': set_input_delay {*}$compute_outside ...``
-SDC equivalence        one plain-SDC slack changed by 1 ps               ``6.40 with the mode SDC, 7.41 with the plain SDC``
-Model optimism         correction step skipped                           ``func ss chan_data[0] setup fall clk: model optimistic by
-                                                                         5.62 ps (260.19 against 254.57 flat)``
-Constraint coverage    shift SDC of run 16                               ``not listed: unconstrained chan_ready``
-Constraint coverage    ``rst_n`` listed, with its input delay in place   ``listed but not reported: no_input_delay rst_n``
-=====================  ================================================  ============================================================
+=====================  ===  ====================================================  ============================================================
+Check                  Run  Bad input                                             Result
+=====================  ===  ====================================================  ============================================================
+LEF read-back          11   VDD moved to M8                                       ``VDD is POWER on M8, not POWER on M9``
+GDS read-back          11   LEF outline of 200 um width                           ``layout extent (0,0;237.6,148.5) leaves the ... outline``
+SPEF annotation        23   ``D_NET`` of ``engine/cordic/_1078_`` deleted         ``engine\/cordic\/_4078_/Y drives a loaded net without
+                                                                                  parasitics``
+Model ports            23   model pin ``meas_ready`` renamed ``meas_rdy``         ``model and netlist differ: model alone has {meas_rdy},
+                                                                                  netlist alone has {meas_ready}``
+Plain SDC              23   channel input budget written as                       ``agadir_cpm_func_ss.sdc keeps '$': set_input_delay
+                            ``[expr {400 + 10}]``                                 {*}$compute_outside -max [expr {400 + 10}] [get_ports
+                                                                                  {chan_valid chan_data[*]}]``
+SDC equivalence        23   plain-SDC slack of ``chan_valid`` setup rise at SS    ``func ss chan_valid setup rise clk: 20.34 with the mode
+                            raised by 1 ps                                        SDC, 21.35 with the plain SDC``
+Model optimism         23   run 22's models, corrected at the SDC's drive alone   ``func ss sharp_clock reg_wdata[4] setup fall ctrl_clk: model
+                                                                                  optimistic by 11.14 ps (1885.87 against 1874.73 flat)``,
+                                                                                  one of 3,553 arcs
+Constraint coverage    17   shift SDC of run 16                                   ``not listed: unconstrained chan_ready``
+Constraint coverage    17   ``rst_n`` listed, with its input delay in place       ``listed but not reported: no_input_delay rst_n``
+=====================  ===  ====================================================  ============================================================
+
+The plain-SDC check looks for what only the sign-off helpers define (``$``,
+``{*}``, ``at_mean_arrival``, ``source``). The budget written as an
+expression failed it because the line then kept its variable. A bracketed
+``expr`` without a variable would pass into the plain SDC, which OpenSTA
+reads.
 
 Estimates and gaps
 ==================
@@ -312,6 +423,7 @@ Not compared or not done:
 * models at TT, which were not written;
 * the LEF in a top's router, since no top exists yet;
 * power and leakage, which the models do not carry;
-* a top with clock drivers other than the SDC's, apart from the one-off
-  trial on run 16's views;
-* the bad inputs of the four rewritten checks, which date from run 11.
+* drives inside the range other than its four corners, apart from the
+  one-off check with ``BUFx4f_ASAP7_75t_R``, and any drive outside it;
+* a top's clock balancing against the block's insertion delay at a sharper
+  edge.

@@ -69,7 +69,8 @@ done
 # ----------------------------------------------------------------------------
 
 # Each model is written at the port slews of the flat read-back, moved on
-# every arc that is optimistic against it, and read back in a new session.
+# every arc that is optimistic against it at any corner of the drive range,
+# and read back in a new session.
 for mode in func shift; do
   for corner in ss ff; do
     export HANDOFF_MODE=$mode HANDOFF_CORNER=$corner
@@ -109,8 +110,11 @@ sdc/agadir_cpm_MODE_CORNER.sdc  constraints by mode and corner, port delays in p
 The setup and hold values of the models carry the block's 5% derates. The
 clock-to-output and latency arcs do not: the top's own cell derate acts on
 them. Each model was characterized at the slew that a BUFx2_ASAP7_75t_R
-driver gives at each input, clk and ctrl_clk included, and no arc is faster
-than the flat timing of the block with those drivers and 5 fF loads.
+driver gives at each input, clk and ctrl_clk included. The top must drive
+every input with an edge no sharper than BUFx16f_ASAP7_75t_R and no slower
+than BUFx2_ASAP7_75t_R gives. With either cell on the clocks, either on the
+data inputs and 5 fF loads, no arc is faster than the flat timing of the
+block.
 
 reports/ holds the read-back results and the comparison of each model with
 the flat timing, arc by arc (compare_MODE_CORNER.txt, compare_summary.txt).

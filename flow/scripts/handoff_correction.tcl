@@ -13,7 +13,11 @@ set library   agadir_cpm_${mode}_$corner
 
 source $scripts/handoff_wrapper.tcl
 source $scripts/handoff_paths.tcl
-write_port_slacks $work/slack_${mode}_${corner}_uncorrected.txt
+set drives [drive_range $text]
+dict for {drive cells} $drives {
+  apply_drive {*}$cells
+  write_port_slacks $work/slack_${mode}_${corner}_uncorrected_$drive.txt
+}
 
 proc read_slacks {file} {
   set slacks {}
@@ -32,14 +36,13 @@ proc read_slacks {file} {
 
 # At the port slews the models stay up to 6.6 ps optimistic at SS, because
 # an ideal ramp at the clock port delays the first tree buffer more than the
-# driver's own waveform. An arc whose slack through the model exceeds the
-# flat slack at the SDC's drive is therefore moved by the difference and a
-# guard of 0.05 ps. A setup or hold
-# value is raised in both models. A clock-to-output table is raised in the
-# late model for setup and lowered in the early model for hold, divided by
-# the SDC's cell derate, which the top applies to it.
-set flat  [read_slacks $reports/slack_${mode}_${corner}_plain.txt]
-set model [read_slacks $work/slack_${mode}_${corner}_uncorrected.txt]
+# driver's own waveform. A sharper clock edge from the top makes this worse
+# for input setup and output hold. Each arc is therefore taken at every
+# corner of the drive range, and where the model gives more slack than the
+# flat design at any of them, moved by the largest excess and a guard of
+# 0.05 ps. A setup or hold value is raised in both models. A clock-to-output
+# table is raised in the late model for setup and lowered in the early model
+# for hold, divided by the SDC's cell derate, which the top applies to it.
 set guard 0.05
 foreach side {early late} {
   if {![regexp -line "^set_timing_derate -$side +(\\S+) +-cell_delay" $text -> derate($side)]} {
@@ -47,16 +50,33 @@ foreach side {early late} {
   }
 }
 
+set excesses {}
+foreach drive [dict keys $drives] {
+  set flat  [read_slacks $reports/slack_${mode}_${corner}_plain_$drive.txt]
+  set model [read_slacks $work/slack_${mode}_${corner}_uncorrected_$drive.txt]
+  set optimistic 0
+  set largest 0.0
+  dict for {key flat_slack} $flat {
+    if {![dict exists $model $key]} { error "$drive drive: no path through the model for {$key}" }
+    set excess [expr {[dict get $model $key] - $flat_slack}]
+    if {$excess > 0} {
+      incr optimistic
+      set largest [expr {max($largest, $excess)}]
+    }
+    if {![dict exists $excesses $key] || $excess > [dict get $excesses $key]} {
+      dict set excesses $key $excess
+    }
+  }
+  puts [format "handoff: %s, %s drive, %d of %d arcs optimistic before correction, by up to %.2f ps" \
+    $library $drive $optimistic [dict size $flat] $largest]
+}
+
 set shifts {}
-set optimistic 0
-set largest 0.0
-dict for {key flat_slack} $flat {
-  if {![dict exists $model $key]} { error "no path through the model for {$key}" }
-  set excess [expr {[dict get $model $key] - $flat_slack}]
+set moved_arcs 0
+dict for {key excess} $excesses {
   if {$excess <= 0} continue
   lassign $key port check edge clock
-  incr optimistic
-  set largest [expr {max($largest, $excess)}]
+  incr moved_arcs
   set amount [expr {$excess + $guard}]
   if {[get_property [get_ports $port] direction] eq "input"} {
     foreach suffix {"" _min} {
@@ -105,5 +125,4 @@ foreach suffix {"" _min} {
   close $channel
 }
 
-puts [format "handoff: %s, %d of %d arcs optimistic before correction, by up to %.2f ps" \
-  $library $optimistic [dict size $flat] $largest]
+puts "handoff: $library, $moved_arcs of [dict size $excesses] arcs moved"

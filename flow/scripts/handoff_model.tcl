@@ -26,9 +26,10 @@ set model_sdc $work/agadir_cpm_${mode}_${corner}_model.sdc
 set channel [open $model_sdc w]
 puts -nonewline $channel [regsub -all -line {^set_driving_cell .*$} $text ""]
 puts $channel "\n# Slews of the flat design at its inputs"
-set slews [open $work/slews_${mode}_$corner.txt]
+set slews [open $::env(HANDOFF_DIR)/reports/slews_${mode}_$corner.txt]
 while {[gets $slews line] >= 0} {
-  lassign $line port max_rise max_fall min_rise min_fall
+  lassign $line drive port max_rise max_fall min_rise min_fall
+  if {$drive ne "sdc"} continue
   foreach {side edge slew} [list max rise $max_rise max fall $max_fall min rise $min_rise min fall $min_fall] {
     puts $channel [format "set_input_transition -%s -%s %8.3f \[get_ports {%s}\]" $side $edge $slew $port]
   }

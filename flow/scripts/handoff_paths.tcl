@@ -10,12 +10,17 @@ proc on_sram {pins} {
   return -
 }
 
-# Signal ports, clock sources left out.
-proc data_ports {} {
+proc clock_sources {} {
   set sources {}
   foreach clock [all_clocks] {
     foreach source [get_property $clock sources] { lappend sources [get_full_name $source] }
   }
+  return $sources
+}
+
+# Signal ports, clock sources left out.
+proc data_ports {} {
+  set sources [clock_sources]
   set ports {}
   foreach port [get_ports *] {
     if {[get_property $port direction] in {input output} && [get_full_name $port] ni $sources} {
@@ -23,6 +28,31 @@ proc data_ports {} {
     }
   }
   return [lsort -command {apply {{a b} {string compare [get_full_name $a] [get_full_name $b]}}} $ports]
+}
+
+# ----------------------------------------------------------------------------
+# Drive range
+# ----------------------------------------------------------------------------
+
+# A top may drive each input, clocks included, with any edge from that of
+# BUFx16f_ASAP7_75t_R to that of the SDC's driver. Each arc depends on the
+# edge at its clock port and at its own port, so the models are held to the
+# flat design at the four corners of that range: {clock cell, data cell}.
+proc drive_range {sdc_text} {
+  if {![regexp -line {^set_driving_cell -lib_cell (\S+) -pin Y \[all_inputs\]$} $sdc_text -> slow]} {
+    error "no set_driving_cell on all inputs in the SDC"
+  }
+  set sharp BUFx16f_ASAP7_75t_R
+  return [list sdc [list $slow $slow] sharp [list $sharp $sharp] \
+            sharp_clock [list $sharp $slow] sharp_data [list $slow $sharp]]
+}
+
+proc apply_drive {clock_cell data_cell} {
+  set sources [clock_sources]
+  foreach port [all_inputs] {
+    set cell [expr {[get_full_name $port] in $sources ? $clock_cell : $data_cell}]
+    set_driving_cell -lib_cell $cell -pin Y $port
+  }
 }
 
 # Worst path of one port arc: {slack sram}, or nothing where the arc has no

@@ -15,4 +15,7 @@ source $scripts/handoff_wrapper.tcl
 puts "handoff: $library matches the [expr {[llength $ports] / 3}] netlist ports, $arcs timing arcs"
 
 source $scripts/handoff_paths.tcl
-write_port_slacks $reports/slack_${mode}_${corner}_model.txt
+dict for {drive cells} [drive_range $text] {
+  apply_drive {*}$cells
+  write_port_slacks $reports/slack_${mode}_${corner}_model_$drive.txt
+}

@@ -100,19 +100,26 @@ if {[llength $errors]} {
 puts "handoff: check_setup, [llength $found] items, each listed with its reason"
 
 # ----------------------------------------------------------------------------
-# Port slews and slacks
+# Port slews and slacks by drive
 # ----------------------------------------------------------------------------
 
-# The models are characterized at the slew that the SDC's drivers give at
-# each input of the flat design, clock ports included.
-set channel [open $::env(HANDOFF_DIR)/work/slews_${mode}_$corner.txt w]
-foreach port [all_inputs] {
-  set slews [lmap property {slew_max_rise slew_max_fall slew_min_rise slew_min_fall} {
-    format %.3f [get_property $port $property]
-  }]
-  puts $channel "[get_full_name $port] $slews"
-}
+# The models are characterized at the slews that the SDC's drivers give at
+# each input of the flat design, clock ports included, and compared with it
+# at each corner of the drive range.
+source $scripts/handoff_paths.tcl
+set channel [open $::env(HANDOFF_DIR)/sdc/agadir_cpm_${mode}_$corner.sdc]
+set text [read $channel]
 close $channel
 
-source $scripts/handoff_paths.tcl
-write_port_slacks $reports/slack_${mode}_${corner}_plain.txt 1
+set slews [open $reports/slews_${mode}_$corner.txt w]
+dict for {drive cells} [drive_range $text] {
+  apply_drive {*}$cells
+  foreach port [all_inputs] {
+    set values [lmap property {slew_max_rise slew_max_fall slew_min_rise slew_min_fall} {
+      format %.3f [get_property $port $property]
+    }]
+    puts $slews "$drive [get_full_name $port] $values"
+  }
+  write_port_slacks $reports/slack_${mode}_${corner}_plain_$drive.txt [expr {$drive eq "sdc"}]
+}
+close $slews
