@@ -9,36 +9,35 @@ Block
 
 Agadir-CPM is delivered as one flat hard block, ``agadir_cpm``, on ASAP7.
 The modem carries one instance. It contains eight ``fakeram_256x64`` SRAM
-macros and 100,877 standard cells (run 22), and it runs from a 983.04 MHz
+macros and 108,902 standard cells (run 27), and it runs from a 983.04 MHz
 compute clock and a 245.76 MHz control clock. Its ports, registers and
 transfer rules are given in *Agadir-CPM interface*, and its function in
 *Agadir-CPM carrier-phase measurement*.
 
 The block is not signed off. The figures below come from the final database
-of run 22, the release run of release 1.2, from the views written with it,
-and from the sign-off of run 22, which checked those views (*Agadir-CPM
+of run 27, the release run of release 1.3, from the views written with it,
+and from the sign-off of run 27, which checked those views (*Agadir-CPM
 runs*). Its verdict is OPEN. The mutants check is open, with 25 of 30
 mutants caught against 85%, and the five survivors are those of run 16. It
 is held as a 'tool:' row, since the command's proof cannot settle the two
 clock-gate survivors on this design (*Run record 13: swap-only setup
 round*). Every other check passed or does not apply, and the worst setup
-slack is +11.6 ps at SS (+5.4 ps in run 18). Each table names its run.
+slack is +7.4 ps at SS (+11.6 ps in run 22). Each table names its run.
 Figures that rest on the abstract SRAM model are marked as estimates,
 because the model's timing view is typical only and its power is a
 placeholder.
 
-Run 22, the release run of release 1.2, took run 18's build (release 1.1,
-rebuilt from an empty build with the flow of *Run record 15: corrections for
-release 1.1*) and ran every stage from the ECO on again, with the ECO of
-*Run record 16: ECO routing and hold margins*. The RTL, the outline, the
-pins, the power grid, the placement and clock trees before the ECO and the
-scan chains are those of run 18. The ECO now routes the whole block from
-fresh guides and repairs hold with 4 ps beyond the margins of section 5,
-which the final views of run 22 meet. It changed 2,004 cells on 3,974 nets,
-and the stage ``eco_swap`` found no path under 5 ps and swapped no cell.
-SLVT cells make up 1.33% of the block (1,342 of 100,877, run 22), against
-the 28% that the specification allows. Every table carries a comment in the
-source that names the script or report it comes from.
+Run 27 is one ``make signoff`` from an empty build in a fresh clone of the
+release commit, with the flow of *Run record 17: one detailed route,
+release 1.3*. Hold is repaired before detailed routing to the margins of
+section 5 plus the spread of the estimate against extraction, the block is
+routed once, and the swap stage closes setup on the routed block by moving
+13 cells to SLVT. No hold swap and no route ECO was needed. The RTL, the
+outline, the pins, the power grid and the placement are those of runs 18
+and 22, and the clock trees are built by the same script. SLVT cells make up
+0.92% of the block (997 of 108,902, run 27), against the 28% that the
+specification allows. Every table carries a comment in the source that
+names the script or report it comes from.
 
 Physical view
 =============
@@ -47,17 +46,17 @@ Outline
 -------
 
 The die is the exact 1.6:1 rectangle that the scanned netlist gives at 56%
-starting utilization (55.81% at the floorplan of runs 18 and 22, 55.82% in
-run 16). The table below was written by ``flow/scripts/pin_table.tcl`` from
-the final database of run 22. It and the three tables that follow are equal
-to those of runs 16 and 18, written by the same script and compared line by
-line.
+starting utilization (55.81% at the floorplan of runs 18, 22 and 27, 55.82%
+in run 16). The table below was written by ``flow/scripts/pin_table.tcl``
+from the final database of run 27. It and the three tables that follow are
+equal to those of runs 16, 18 and 22, written by the same script and
+compared line by line.
 
-.. Written by flow/scripts/pin_table.tcl from the final database of run 22
-   (/var/cache/agadir_r20/agadir_cpm/final.odb). The four tables of this
+.. Written by flow/scripts/pin_table.tcl from the final database of run 27
+   (/var/cache/agadir_r27/agadir_cpm/final.odb). The four tables of this
    script are pasted from its output, written by
-   BUILD_DIR=/var/cache/agadir_r20/agadir_cpm PIN_DB=final.odb
-   PIN_TABLE=/var/cache/agadir_scratch/doc22/pin_table.rst
+   BUILD_DIR=/var/cache/agadir_r27/agadir_cpm PIN_DB=final.odb
+   PIN_TABLE=/var/cache/agadir_scratch/doc27/pin_table.rst
    openroad -no_init -exit flow/scripts/pin_table.tcl; equal, but for its
    first line, to the output on run 18's
    /var/cache/agadir_r17/agadir_cpm/final.odb
@@ -88,10 +87,10 @@ are pin centres along the edge, x from the south-west corner for the south
 edge and y for the others. Bits of a bus are listed as one row when they stand
 at an even pitch in bit order, bit 0 at the first position. The table below
 was written by ``flow/scripts/pin_table.tcl`` from the final database of
-run 22.
+run 27.
 
-.. Written by flow/scripts/pin_table.tcl from the final database of run 22
-   (/var/cache/agadir_r20/agadir_cpm/final.odb).
+.. Written by flow/scripts/pin_table.tcl from the final database of run 27
+   (/var/cache/agadir_r27/agadir_cpm/final.odb).
 
 ===================  ===  =====  =====  =============  ====================  ==========
 Port                 Dir  Side   Layer  Shape (um)     Position (um)         Pitch (um)
@@ -142,11 +141,11 @@ Supply pins and power grid
 
 The supply pins are the M9 straps of the block's grid. They run the full
 core height, VDD and VSS interleaved 3.2 um apart. The tables below were
-written by ``flow/scripts/pin_table.tcl`` from the final database of run 22.
+written by ``flow/scripts/pin_table.tcl`` from the final database of run 27.
 The first gives the pins.
 
-.. Written by flow/scripts/pin_table.tcl from the final database of run 22
-   (/var/cache/agadir_r20/agadir_cpm/final.odb).
+.. Written by flow/scripts/pin_table.tcl from the final database of run 27
+   (/var/cache/agadir_r27/agadir_cpm/final.odb).
 
 ===  =====  ===  ======  ==========  ===========  =============  ==========
 Net  Layer  Dir  Straps  Width (um)  Length (um)  First at (um)  Pitch (um)
@@ -160,8 +159,8 @@ offset, and each pitch is between stripes of one net. A stripe over the
 macros lies within 3 um of a macro outline, where the macro grid picks up the
 SRAM's M4 supply pins.
 
-.. Written by flow/scripts/pin_table.tcl from the final database of run 22
-   (/var/cache/agadir_r20/agadir_cpm/final.odb).
+.. Written by flow/scripts/pin_table.tcl from the final database of run 27
+   (/var/cache/agadir_r27/agadir_cpm/final.odb).
 
 =====  ===  ==========  ==========  ===========
 Layer  Dir  Width (um)  Pitch (um)  Where
@@ -180,13 +179,13 @@ The supply is 0.7 V. The specification allows a static drop of 3% per rail,
 21 mV, from the block's M9 pins to any cell or macro pin, with each SRAM
 taken at 3 mW. The drop in the chip's own grid up to those pins comes on top
 of it, so the chip's IR budget must leave the block its 21 mV. The table
-below gives the drop that the sign-off of run 22 measured with ideal
+below gives the drop that the sign-off of run 27 measured with ideal
 supplies on the 22 M9 straps of each net. It rests on the SRAM model's
-power and is an estimate. Run 18 gave the same figures, and run 16 3.58 mV
-on VDD and 3.17 mV on VSS at the same macro.
+power and is an estimate. Runs 18 and 22 gave the same figures, and run 16
+3.58 mV on VDD and 3.17 mV on VSS at the same macro.
 
-.. From /var/cache/agadir_r20/signoff/agadir_cpm/report.json (sign-off of
-   run 22), check ir.
+.. From /var/cache/agadir_r27/signoff/agadir_cpm/report.json (sign-off of
+   run 27), check ir.
 
 =====  ===========  =======  ==================================
 Rail   Budget       Drop     Worst at
@@ -201,7 +200,7 @@ Both rails are within the budget. With the grid of run 11 (M5 and M6 at
 Floorplan
 ---------
 
-The picture below shows the final database of run 22. It was drawn by
+The picture below shows the final database of run 27. It was drawn by
 ``flow/scripts/floorplan_picture.py``, which colours every standard cell by
 the top-level prefix of its instance name and lays the M5, M6, M8 and M9
 supply stripes over the cells. The M7 straps are not drawn.
@@ -216,36 +215,37 @@ north row, the peak picker and the refit unit in the middle of the die, and
 CORDIC north-east of the refit unit. The Kalman unit takes the east part,
 with the output queue at the ``meas_`` pins, and the register block and the
 crossings lie in the south-east, near the register port. The colours, and
-each unit's share of the run 22 database, are listed below, from the legend
-of run 22's picture. Against run 18 the ECO's buffers add 1,212 cells to
-the others, and no unit moves by more than 40 cells.
+each unit's share of the run 27 database, are listed below, from the legend
+of run 27's picture. Against run 22 the hold buffers placed before routing
+add 8,360 cells to the others, which are named at the top level, and no
+unit moves by more than 260 cells.
 
-.. From the legend of run 22's picture, drawn by
-   BUILD_DIR=/var/cache/agadir_r20/agadir_cpm PICTURE_DB=final.odb
-   PICTURE=/var/cache/agadir_scratch/doc22/floorplan.png
+.. From the legend of run 27's picture, drawn by
+   BUILD_DIR=/var/cache/agadir_r27/agadir_cpm PICTURE_DB=final.odb
+   PICTURE=/var/cache/agadir_r27/floorplan.png
    openroad -python -no_init -exit flow/scripts/floorplan_picture.py
-   (100,877 cells, 8 macros, 403 stripes), and copied to runs/floorplan.png.
-   Counts by unit from the picture script's collect() on both runs
-   (/var/cache/agadir_scratch/doc22/legend.py).
+   (108,902 cells, 8 macros, 403 stripes), and copied to runs/floorplan.png.
+   Counts by unit from the picture script's collect() on runs 22 and 27
+   (/var/cache/agadir_scratch/doc27/legend.py).
 
 =======  ====================  =======================================  ======  ==========
 Colour   Unit                  Instance prefix                          Cells   Cell area
 =======  ====================  =======================================  ======  ==========
-orange   ingest                ``ingest/``                              1,560   1.6%
-purple   bank                  ``bank/``                                2,796   2.0%
-red      lane bank             ``engine/lane_bank/``                    17,656  16.5%
-yellow   peak picker           ``engine/peak/``                         8,274   8.1%
-green    residual updater      ``engine/update/``                       12,437  11.3%
-blue     refit unit            ``engine/refit/``                        18,162  18.2%
-cyan     CORDIC                ``engine/cordic/``                       3,416   2.9%
-olive    engine sequencer      ``engine/``, the rest                    1,378   1.4%
-magenta  Kalman unit           ``kalman/``                              18,610  19.7%
-brown    output queue          ``meas_fifo/``                           2,554   2.8%
-teal     register block        ``regs/``                                4,983   5.5%
-navy     crossings             ``snapshot_crossing/``,                  4,464   4.8%
+orange   ingest                ``ingest/``                              1,512   1.5%
+purple   bank                  ``bank/``                                2,932   1.9%
+red      lane bank             ``engine/lane_bank/``                    17,646  15.8%
+yellow   peak picker           ``engine/peak/``                         8,278   7.7%
+green    residual updater      ``engine/update/``                       12,355  10.8%
+blue     refit unit            ``engine/refit/``                        17,908  17.3%
+cyan     CORDIC                ``engine/cordic/``                       3,420   2.8%
+olive    engine sequencer      ``engine/``, the rest                    1,341   1.3%
+magenta  Kalman unit           ``kalman/``                              18,570  18.9%
+brown    output queue          ``meas_fifo/``                           2,559   2.7%
+teal     register block        ``regs/``                                5,038   5.3%
+navy     crossings             ``snapshot_crossing/``,                  4,396   4.6%
                                ``records_crossing/``, reset
                                synchronizers
-grey     others                hold, repair and clock-tree buffers      4,587   5.2%
+grey     others                hold, repair and clock-tree buffers      12,947  9.3%
 =======  ====================  =======================================  ======  ==========
 
 Taps and fillers are not drawn. The M1 and M2 rails are left out, since
@@ -272,27 +272,28 @@ net. ``ctrl_clk`` has a small tree over the register block. The insertion
 delay at each corner is given below. The mean is taken over the
 register clock pins, midway between the early and late arrival, and is the
 reference edge of the port budgets (section 5). The figures are those of
-the sign-off of run 22. The trees are those of run 18, whose wires the ECO
-of run 22 routed again; no figure moves by more than 0.7 ps.
+the sign-off of run 27. Its trees were built by the same script as those of
+runs 18 and 22, and the hold buffers added before routing load them a
+little more; no insertion delay moves by more than 4.5 ps against run 22.
 
-.. From /var/cache/agadir_r20/signoff/agadir_cpm/report.json (sign-off of
-   run 22): figures clock_arrival_*_func_*_ns, clock_skew_ns and
-   clock_slew_ps, and the port_skew items of check clocks. Run 18's figures
-   from /var/cache/agadir_r17/signoff/agadir_cpm/report.json.
+.. From /var/cache/agadir_r27/signoff/agadir_cpm/report.json (sign-off of
+   run 27): figures clock_arrival_*_func_*_ns, clock_skew_ns and
+   clock_slew_ps, and the port_skew items of check clocks. Run 22's figures
+   from /var/cache/agadir_r20/signoff/agadir_cpm/report.json.
 
 =====================================  ========  ========  ========
 Figure                                 SS (ps)   TT (ps)   FF (ps)
 =====================================  ========  ========  ========
-``clk`` mean insertion delay           519.3     374.2     294.6
-``clk`` spread at port registers       35.2      29.2      25.7
-``ctrl_clk`` mean insertion delay      264.3     188.3     146.5
-``ctrl_clk`` spread at port registers  8.1       4.1       3.3
+``clk`` mean insertion delay           523.7     377.5     297.3
+``clk`` spread at port registers       33.0      27.5      24.2
+``ctrl_clk`` mean insertion delay      265.5     189.0     147.1
+``ctrl_clk`` spread at port registers  8.3       4.6       3.0
 =====================================  ========  ========  ========
 
 The spread at the port registers is the largest distance of a register on a
 port path from the mean, held within 5% of the period (50.9 ps for ``clk``).
-The skew of ``clk`` is 80.9 ps at SS, and the worst clock-pin slew is
-36.3 ps at TT. The shift mode uses the same trees and gives the same
+The skew of ``clk`` is 73.1 ps at SS (80.9 ps in run 22), and the worst
+clock-pin slew is 35.2 ps at TT. The shift mode uses the same trees and gives the same
 figures.
 
 Resets
@@ -368,44 +369,77 @@ other port has 0 to 2,000 ps on each side against its own clock:
 ``ctrl_clk`` for the register port, ``scan_in[0]`` and ``scan_out[0]``, and
 ``clk`` for the rest. Each reset path is bounded by 10,000 ps.
 
-The sign-off of run 22 met every port budget at SS, TT and FF in both modes.
-The least functional port slack at SS is +20.4 ps, on the setup of
-``chan_valid``, from the flat timing of the hand-off build of run 22.
+The sign-off of run 27 met every port budget at SS, TT and FF in both modes.
+The least functional port slack at SS is +8.2 ps, on the setup of
+``meas_ready`` (falling), from the flat timing of the hand-off build of run
+27 at the SDC's drive. In run 22 it was +20.4 ps on ``chan_valid``, and
+``meas_ready`` kept +24.2 ps.
 
-The flow repairs hold with margins beyond the SDC's own check. Every
-endpoint is repaired to 10 ps of hold slack at FF, and every SRAM input
-(data, address and enables) to 20 ps, because the hold time of the real
-memory is not yet known. The slack counts the SDC's 8 ps hold uncertainty,
-and sign-off judges it against zero. The ECO repairs with 4 ps more than
-these margins, since the route that follows it replaces every wire (*Run
-record 16: ECO routing and hold margins*). The worst hold slack of each kind
-at FF is given below, from the flow's final report of run 22. The figures at
-the SRAM inputs rest on the typical-only SRAM view and are estimates.
+The flow repairs hold with margins beyond the SDC's own check. The final
+views must keep 10 ps of hold slack at FF at every endpoint, and 20 ps at
+every SRAM input (data, address and enables), because the hold time of the
+real memory is not yet known. The slack counts the SDC's 8 ps hold
+uncertainty, and sign-off judges it against zero.
 
-.. From /var/cache/agadir_r20/agadir_cpm/reports/final_func_fast_summary.txt
-   and final_shift_fast_summary.txt (final report of run 22), lines
-   "hold WNS, SRAM inputs" and "hold WNS, other".
+Hold is repaired before detailed routing, on estimated wires, so each
+repair adds the spread of the estimate against extraction to the final
+margin. The spread was measured on the global route and the extraction of
+the routed block of run 22 (run 24) and again on those of run 25, with the
+global-route estimate on the platform's layer values scaled to the
+extracted figures of the long nets (0.90 in capacitance, 0.93 in
+resistance). The detailed route does not repeat exactly from one machine to
+another, which moved the worst hold of one routed database by 2.3 ps. The
+margins are derived below, in ps (*Run record 17: one detailed route,
+release 1.3*).
+
+.. From runs/r17_release_1_3.rst (correlation tables of runs 24 and 25) and
+   flow/scripts/corners.tcl (hold_margin, sram_hold_extra).
+
+===========  =====  ==============================  ================  ======
+Endpoints    Final  Estimate less extraction        Between machines  Repair
+===========  =====  ==============================  ================  ======
+other        10     9.2 (0.1% of 20,170, run 24)    2.3               22
+SRAM inputs  20     9.0 (1% of 553, run 24)         2.3               34
+===========  =====  ==============================  ================  ======
+
+The SRAM inputs are too few for a 0.1% point, so their 1% point is taken
+and the sum rounded up to 14 ps, which also covers the worst input alone
+(12.5 ps in run 24). Run 25 gave 11.0 ps at 1% and 13.3 ps at the worst
+SRAM input, and 8.75 and 10.9 ps for the other endpoints, within both
+margins. The worst of the other endpoints in run 24 was 13.8 ps.
+
+The clock-tree and scan-hold stages repair to these margins on the
+placement estimate, and the global-route stage repairs the rest on the
+scaled layers. After detailed routing the swap stage moves the cells of any
+hold path still under 10 ps (20 ps at an SRAM input) one flavour slower,
+where setup at SS keeps 2 ps through the cell, and touches no wire. A route
+ECO (``make signoff ROUTE_ECO=1``) can add buffers on the routed block, but
+routes the whole block again and is not part of the build. The worst hold
+slack of each kind at FF is given below, from the flow's final report of
+run 27. The figures at the SRAM inputs rest on the typical-only SRAM view
+and are estimates.
+
+.. From /var/cache/agadir_r27/agadir_cpm/reports/final_func_fast_summary.txt
+   and final_shift_fast_summary.txt (final report of run 27), lines
+   "hold WNS, SRAM inputs" and "hold WNS, other"; endpoints and counts from
+   a session on run 27's final.odb and final.spef at FF under each mode SDC
+   (/var/cache/agadir_scratch/doc27/sramhold.tcl).
 
 =====  ===========  ===========  ================
 Mode   Endpoints    Margin (ps)  Slack at FF (ps)
 =====  ===========  ===========  ================
-func   SRAM inputs  20           +21.5
-func   other        10           +10.6
-shift  SRAM inputs  20           +21.5
-shift  other        10           +10.6
+func   SRAM inputs  20           +29.6
+func   other        10           +14.4
+shift  SRAM inputs  20           +29.6
+shift  other        10           +14.4
 =====  ===========  ===========  ================
 
-Both margins are met in both modes. The worst endpoint is
-``engine/update/gain_q_pass[32]`` (D pin) and the worst SRAM input is
-``wd_in[46]`` of ``bank/g_macro[4]``; no endpoint lies under 10 ps and no
-SRAM input under 20 ps. The sign-off of run 22 gives the same worst hold
-slack, +10.6 ps at FF, and judges it against zero. In run 18 the margins
-were missed (+7.4 and +17.7 ps), because the ECO's router routed the block
-again after the repair had been judged on the earlier wires.
-
-.. Endpoints and counts from a session on run 22's final.odb and final.spef
-   at FF under each mode SDC, as the final report times them
-   (/var/cache/agadir_scratch/doc22/hold/sram_hold.tcl and count.tcl).
+Both margins are met in both modes, on the first route. The worst endpoint
+is the D pin of ``records_crossing/status_dirty_q`` and the worst SRAM input
+is ``wd_in[62]`` of ``bank/g_macro[0]``. No endpoint lies under 10 ps and no
+SRAM input under 20 ps. The sign-off of run 27 gives the same worst hold
+slack, +14.4 ps at FF, and judges it against zero. Run 22 met the margins
+with +10.6 and +21.5 ps after an ECO that routed the block a second time.
 
 Test
 ====
@@ -415,13 +449,14 @@ runs on ``ctrl_clk`` and chains 1 to 7 on ``clk``, and no chain mixes clocks.
 ``scan_en`` high selects the scan input of every flip-flop, opens every clock
 gate through its test enable and blocks the SRAM chip enables. The SRAMs are
 not on the chains. The chains of the final netlist are listed below, as the
-scan flush check among the own checks of run 22's sign-off traced and
+scan flush check among the own checks of run 27's sign-off traced and
 shifted them. Ordering the chains by clock-gate branch left their lengths
-as they were in run 11, and run 22's trace equals those of runs 16 and 18.
+as they were in run 11, and run 27's trace equals those of runs 16, 18 and
+22.
 
-.. From /var/cache/agadir_r20/scan_flush/final/chains.txt and flush.log
-   (own checks of the sign-off of run 22, SCAN FLUSH PASS, 8 of 8 chains),
-   compared with /var/cache/agadir_r17/scan_flush/final/chains.txt of run 18:
+.. From /var/cache/agadir_r27/scan_flush/final/chains.txt and flush.log
+   (own checks of the sign-off of run 27, SCAN FLUSH PASS, 8 of 8 chains),
+   compared with /var/cache/agadir_r20/scan_flush/final/chains.txt of run 22:
    no difference.
 
 =====  ============  ==============  ===============  ======  ========
@@ -445,32 +480,33 @@ flush check shifts with both resets released.
 Power
 =====
 
-The power below was measured by the sign-off of run 22 at TT on the
+The power below was measured by the sign-off of run 27 at TT on the
 sustained workload of the testbench (three base stations per occasion,
 224.4 us), in the functional mode. Most of it is in the eight SRAM models,
 whose power comes from their placeholder Liberty view and the 3 mW per macro
 that the specification sets, so every figure is an estimate. The activity
 comes from a simulation without cell delays, so glitch power is not
-included. The slow and fast corners were not measured. At the precision
-given, no figure differs from run 18. The leakage of run 22, with 1,342
-SLVT cells, is 1.127 mW, against 1.128 mW in run 18 with 1,408.
+included. The slow and fast corners were not measured. The 8,000 hold
+buffers that run 27 has beyond run 22 add 0.1 mW of combinational power.
+The leakage of run 27, with 997 SLVT cells, is 1.124 mW, against 1.127 mW in
+run 22 with 1,342.
 
-.. From /var/cache/agadir_r20/signoff/agadir_cpm/report.json (sign-off of
-   run 22), check power and figures *_power_mw, workload_ns and
-   workload_energy_nj; run 18's from
-   /var/cache/agadir_r17/signoff/agadir_cpm/report.json.
+.. From /var/cache/agadir_r27/signoff/agadir_cpm/report.json (sign-off of
+   run 27), check power and figures *_power_mw, workload_ns and
+   workload_energy_nj; run 22's from
+   /var/cache/agadir_r20/signoff/agadir_cpm/report.json.
 
 ===============================  ==========
 Item                             Value
 ===============================  ==========
-total                            58.5 mW
+total                            58.6 mW
 SRAM macros (8)                  46.2 mW
-combinational cells              6.1 mW
+combinational cells              6.2 mW
 sequential cells                 3.4 mW
 clock network                    2.9 mW
 leakage, included above          1.1 mW
-supply current at 0.7 V          83.6 mA
-energy over the workload         13.14 uJ
+supply current at 0.7 V          83.7 mA
+energy over the workload         13.15 uJ
 ===============================  ==========
 
 Hand-off and open items
@@ -480,7 +516,7 @@ The views below are written from the final database. ``make final`` writes
 the layout, DEF, netlist and parasitics, and ``make handoff`` copies them
 into ``build/handoff`` with the abstract LEF, the timing models and the
 SDCs by mode and corner, and reads each view back (*Run record 9: hand-off
-views*). Run 22's views were built this way, and every hand-off view was
+views*). Run 27's views were built this way, and every hand-off view was
 read back once.
 
 ===============================  ==================================================  ============
@@ -509,7 +545,7 @@ clocks, so that the ``set_max_delay`` bound of each reset applies from its
 pin. With the hand-off netlist, SPEF and Liberty of the
 kit, ``check_setup -verbose`` in OpenSTA then reports no unclocked
 register, no unconstrained endpoint and no input without a delay, in both
-modes at SS and FF (run 22). ``make handoff`` fails on any item that it
+modes at SS and FF (run 27). ``make handoff`` fails on any item that it
 reports beyond those listed in ``flow/scripts/handoff_unconstrained.txt``,
 which is empty, and on a listed item that no longer occurs.
 
@@ -531,19 +567,19 @@ with the SDC's 5 fF load on the port. The clocks and the data inputs may
 lie anywhere in the range, independently of each other. A top outside it
 must time the flat views under its own drivers. The table gives the
 transitions at the ends of the range, in ps at the ports of the flat
-design, from ``make handoff`` on the final views of run 22 (run 23).
+design, from ``make handoff`` on the final views of run 27.
 
 ======  ============  ============  ============  ============  ============
 Driver                BUFx16f_ASAP7_75t_R         BUFx2_ASAP7_75t_R
 --------------------  --------------------------  --------------------------
 Corner  Input         Rising        Falling       Rising        Falling
 ======  ============  ============  ============  ============  ============
-SS      ``clk``       27.2          23.6          158.6         117.2
-SS      ``ctrl_clk``  26.2          23.3          137.3         101.2
-SS      data inputs   13.4 to 15.0  13.3 to 14.4  47.1 to 59.5  36.2 to 45.1
-FF      ``clk``       11.7          10.7          70.4          60.3
-FF      ``ctrl_clk``  12.5          11.5          62.1          53.2
-FF      data inputs   6.9 to 7.7    6.6 to 7.3    20.4 to 25.6  17.7 to 22.2
+SS      ``clk``       27.1          23.6          156.0         115.1
+SS      ``ctrl_clk``  26.3          23.3          139.6         103.0
+SS      data inputs   13.4 to 15.2  13.2 to 14.5  47.0 to 60.9  36.2 to 46.1
+FF      ``clk``       11.8          10.8          69.3          59.4
+FF      ``ctrl_clk``  12.3          11.2          63.0          54.0
+FF      data inputs   6.9 to 7.8    6.6 to 7.4    20.3 to 26.2  17.7 to 22.7
 ======  ============  ============  ============  ============  ============
 
 A model holds each arc as one setup or hold value, or one clock-to-output
@@ -560,56 +596,65 @@ in a wrapper, under the plain SDC with its drivers replaced. Each arc that
 gives more slack through the model at any corner is moved by the largest
 difference and 0.05 ps, in its setup or hold value or its clock-to-output
 table. Before this step the functional model at SS was optimistic by up to
-6.41 ps with ``BUFx2_ASAP7_75t_R`` on every input, 16.62 ps with
-``BUFx16f_ASAP7_75t_R`` on every input, 17.19 ps with it on the clocks
-alone and 10.64 ps on the data inputs alone (FF: 4.07, 6.24, 6.83 and
-3.28 ps). The driver's own delay is counted in the clock arrival of both
-timings.
+6.33 ps with ``BUFx2_ASAP7_75t_R`` on every input, 16.96 ps with
+``BUFx16f_ASAP7_75t_R`` on every input, 17.59 ps with it on the clocks
+alone and 11.25 ps on the data inputs alone (FF: 4.18, 6.39, 7.04 and
+3.52 ps), in run 27. The driver's own delay is counted in the clock arrival
+of both timings.
 
 The corrected models are timed again at the four corners, and
 ``make handoff`` fails on any arc where the model gives more slack than the
 flat design. The table gives the model's slack less the flat slack over all
 arcs, in ps, with 5 fF loads, from ``make handoff`` on the final views of
-run 22 (run 23). A negative figure is pessimistic.
+run 27. A negative figure is pessimistic.
 
-.. From /var/cache/agadir_handoff_work/handoff/reports/compare_summary.txt
-   and compare_MODE_CC.txt, written by flow/scripts/handoff.sh (the recipe
-   of make handoff) on /var/cache/agadir_r20/agadir_cpm (run 22's final
-   views), run 23.
+.. From /var/cache/agadir_r27_handoff/reports/compare_summary.txt, written
+   by make handoff in the release clone on the final views of run 27, and
+   the correction logs in /var/cache/agadir_r27_handoff/logs.
 
 =====  ======  =====  ====  =======  ========  =======  ========  =======  ========  =======  ========
 Clock / data driver         BUFx2 / BUFx2      BUFx16f / BUFx16f  BUFx16f / BUFx2    BUFx2 / BUFx16f
 --------------------------  -----------------  -----------------  -----------------  -----------------
 Mode   Corner  Check  Arcs  Least    Greatest  Least    Greatest  Least    Greatest  Least    Greatest
 =====  ======  =====  ====  =======  ========  =======  ========  =======  ========  =======  ========
-func   SS      setup  428   -11.24   -0.05     -18.68   -8.77     -18.68   -0.04     -25.49   -1.16
-func   SS      hold   424   -12.82   -7.44     -16.53   -0.05     -28.86   -0.05     -11.24   -0.05
-func   FF      setup  428   -3.02    -0.05     -6.96    -3.82     -6.96    -0.04     -7.72    -0.74
-func   FF      hold   424   -4.24    -1.81     -4.80    -0.05     -8.88    -0.05     -3.02    -0.05
-shift  SS      setup  432   -239.24  -0.05     -306.49  -8.77     -292.61  -0.04     -253.12  -1.16
-shift  SS      hold   428   -12.82   -7.44     -16.53   -0.05     -28.86   -0.05     -11.24   -0.05
-shift  FF      setup  432   -159.91  -0.05     -187.26  -3.82     -182.61  -0.04     -164.56  -0.73
-shift  FF      hold   428   -4.24    -1.81     -4.80    -0.05     -8.88    -0.05     -3.02    -0.05
+func   SS      setup  428   -11.32   -0.05     -19.05   -8.73     -19.05   -0.05     -25.99   -1.17
+func   SS      hold   424   -13.16   -7.42     -16.60   -0.05     -29.31   -0.05     -11.32   -0.05
+func   FF      setup  428   -2.93    -0.05     -7.12    -3.81     -7.12    -0.04     -7.75    -0.79
+func   FF      hold   424   -4.33    -2.09     -4.70    -0.05     -8.86    -0.05     -2.93    -0.05
+shift  SS      setup  432   -243.20  -0.05     -309.86  -8.72     -295.82  -0.04     -257.23  -1.17
+shift  SS      hold   428   -13.16   -7.42     -16.60   -0.05     -29.31   -0.05     -11.32   -0.05
+shift  FF      setup  432   -164.39  -0.04     -191.47  -3.81     -186.79  -0.04     -169.07  -0.79
+shift  FF      hold   428   -4.33    -2.09     -4.70    -0.05     -8.86    -0.05     -2.93    -0.05
 =====  ======  =====  ====  =======  ========  =======  ========  =======  ========  =======  ========
 
 One value for the whole range costs margin at the other end. At the SDC's
-drive the functional models are now up to 12.82 ps pessimistic at SS and
-4.24 ps at FF, against 2.40 and 2.63 ps in run 22, whose models were
+drive the functional models are now up to 13.16 ps pessimistic at SS and
+4.33 ps at FF, against 2.40 and 2.63 ps in run 22, whose models were
 corrected at that drive alone. Read by the same comparison, run 22's models
 were optimistic at SS by up to 11.14 ps with ``BUFx16f_ASAP7_75t_R`` on the
-clocks and 10.64 ps with it on the data inputs (2.92 and 1.77 ps at FF). Run
-16's models, which took an ideal edge at every input, were optimistic by up
-to 23.20 ps in setup and 10.81 ps in hold at SS at the SDC's drive (run 17).
-A one-off check outside ``make handoff`` with ``BUFx4f_ASAP7_75t_R``, which
-gives 82.9 ps at ``clk`` at SS, on the clocks, on the data inputs and on
-both, found no functional arc optimistic at SS or FF (run 23). Other points
-inside the range were not checked.
+clocks and 10.64 ps with it on the data inputs (2.92 and 1.77 ps at FF, run
+23). Run 16's models, which took an ideal edge at every input, were
+optimistic by up to 23.20 ps in setup and 10.81 ps in hold at SS at the
+SDC's drive (run 17). A one-off check outside ``make handoff`` with
+``BUFx4f_ASAP7_75t_R``, which gives 82.9 ps at ``clk`` at SS, on the clocks,
+on the data inputs and on both, found no functional arc optimistic at SS or
+FF on run 22's views (run 23). Other points inside the range were not
+checked.
 
-Apart from one arc, no model is more than 28.9 ps pessimistic. The shift
-model's setup arc of ``scan_en`` against ``clk`` is pessimistic by 239.2 ps
-at SS and 159.9 ps at FF with ``BUFx2_ASAP7_75t_R`` drivers, and by up to
-306.5 ps and 187.3 ps in the range. It keeps at least 5,604 ps of slack at
-SS (an estimate, since the path ends at an SRAM chip enable). Its one setup
+The port budgets of section 5 are counted from the mean insertion delay at
+the SDC's drive. A sharper clock edge shortens that delay, and the flat
+design then misses the numbers of the plain SDC: at SS the setup of
+``meas_ready`` has -29.3 ps with ``BUFx16f_ASAP7_75t_R`` on every input and
+-54.8 ps with it on the clocks alone (+8.2 ps at the SDC's drive, run 27).
+The models follow this, so a top that times the block through them sees
+the same. A top that drives the clocks near the sharp end of the range must
+balance its tree against the block's insertion delay at its own drive.
+
+Apart from one arc, no model is more than 29.3 ps pessimistic. The shift
+model's setup arc of ``scan_en`` against ``clk`` is pessimistic by 243.2 ps
+at SS and 164.4 ps at FF with ``BUFx2_ASAP7_75t_R`` drivers, and by up to
+309.9 ps and 191.5 ps in the range. The flat design keeps 5,833 ps of slack
+on it at SS (an estimate, since the path ends at an SRAM chip enable). Its one setup
 value must also hold the ``set_max_delay`` bound from the ``ctrl_clk``
 budget of ``scan_en``, which ignores clock latency, so it cannot take off
 the latency of the SRAM clock pins. The setup values of the resets are taken
@@ -622,22 +667,28 @@ The static IR drop, the DRC markers in the power grid, the scan order and
 the missing LEF and Liberty views, open in run 12, were closed by run 14.
 The setup slack, 2.2 ps short at SS in run 14, was closed by the cell swaps
 of run 16. The hold margins that release 1.1 set, 10 ps and 20 ps at the
-SRAM inputs (section 5), were missed in run 18 and are met in run 22.
+SRAM inputs (section 5), were missed in run 18, met in run 22 after a second
+route, and met in run 27 on the first route.
 
 =================================  ==================================================  =======
 Item                               Figure and effect on integration                    Run
 =================================  ==================================================  =======
-mutants                            25 of 30 caught, against 85%, held as a fault of    22
+mutants                            25 of 30 caught, against 85%, held as a fault of    27
                                    the command. The five survivors are those of
                                    run 12, and none changes a port.
-DRC sample                         the kit deck ran on 72 of the die's 360 windows,    22
+DRC sample                         the kit deck ran on 72 of the die's 360 windows,    27
                                    with no marker in a judged rule. The other
                                    windows were not checked.
-timing models                      no arc optimistic against flat timing at the        23
+timing models                      no arc optimistic against flat timing at the        27
                                    four corners of the drive range, and at most
-                                   28.9 ps pessimistic apart from ``scan_en`` in
+                                   29.3 ps pessimistic apart from ``scan_en`` in
                                    shift mode. A top outside the range times the
                                    flat views.
+port budgets at a sharp clock      with ``BUFx16f_ASAP7_75t_R`` on the clocks the      27
+                                   flat design misses the plain SDC's
+                                   ``meas_ready`` budget by 54.8 ps at SS, since
+                                   the insertion delay falls; the top balances
+                                   against the delay at its own drive.
 SRAM model                         ``fakeram_256x64`` is an abstract model, so every   n/a
                                    figure through the SRAMs is an estimate
 =================================  ==================================================  =======

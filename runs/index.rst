@@ -49,6 +49,15 @@ Run  Design                                  Stage        WNS (ps)  TNS (ps)    
      (two trials, both stopped)
 22   release 1.2: run 18's build from the    sign-off     +11.6     0.0         +10.6  0         0      19,387      100,877
      ECO on, clone of aaaf036
+23   hand-off of run 22's views over the     hand-off     n/m       n/m         n/m    n/m       n/m    n/m         100,877
+     drive range, bad inputs of its checks
+24   estimate against extraction, run 22's   swap         +5.6      n/m         -3.5   n/m       n/m    n/m         100,877
+     databases; swaps alone on its route
+25   hold before routing, one detailed       swap         +10.1     0.0         +13.6  0         n/m    n/m         108,899
+     route, swaps, from run 22's placement
+26   mutants again under signoff 1.6d        sign-off     n/m       n/m         n/m    n/m       n/m    n/m         n/m
+27   release 1.3: empty build of 4a0a16f,    sign-off     +7.4      0.0         +14.4  0         0      19,973      108,902
+     one detailed route, swap stage
 ===  ======================================  ===========  ========  ==========  =====  ========  =====  ==========  ==================
 
 "n/m" marks a figure that the run did not measure. The overflow column is the
@@ -108,6 +117,9 @@ The runs that decided something have a record each.
   trials on run 16's databases and the release run.
 * r16_eco_routing.rst: runs 19 to 22, the ECO's routing and hold margins,
   and the release 1.2 run.
+* r17_release_1_3.rst: runs 24 to 27, the estimate against extraction, hold
+  before routing, the swap stage and the release 1.3 run; run 23 is in
+  r09_handoff.rst.
 
 The layout picture of run 6 is placed.png, and placed_*.txt hold excerpts of
 its reports. The routed picture of run 22, drawn from its GDS with the metal

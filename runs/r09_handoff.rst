@@ -2,13 +2,29 @@
 Run record 9: hand-off views
 ==============================
 
+Release 1.3 (run 27) built the hand-off views with ``make handoff
+HANDOFF_DIR=/var/cache/agadir_r27_handoff`` in run 27's clone of commit
+4a0a16f, on its own final views, from 16:38 to 17:13 UTC beside run 27's
+sign-off (34.8 minutes at four threads). Every step passed, with no
+``check_setup`` item in either mode at SS and FF, and ended with ``the plain
+SDCs time the flat design as the mode SDCs do, and no model arc is
+optimistic at any corner of the drive range``. Before the correction step
+the functional model at SS was optimistic by up to 6.33 ps at the SDC's
+drive and 17.59 ps with ``BUFx16f_ASAP7_75t_R`` on the clocks; after it, no
+arc was optimistic at any corner, and the functional models were at most
+29.31 ps pessimistic (13.16 ps at the SDC's drive). The least functional
+port slack of the flat timing at SS, at the SDC's drive, is +8.19 ps, on the
+setup of ``meas_ready``. *Agadir-CPM integration notes*, section 8, gives
+every figure of run 27.
+
 Run 23 rebuilt the hand-off views from the final views of run 22
 (``/var/cache/agadir_r20/agadir_cpm``) with models that hold over a range of
 drive at the ports, into ``/var/cache/agadir_handoff_work/handoff``. The
 recipe of ``make handoff``, ``flow/scripts/handoff.sh``, was run directly
 with ``BUILD_DIR``, ``HANDOFF_DIR`` and four threads. The make target
 first checks run 22's build stage by stage against the scripts of the
-working tree, and would rebuild any stage whose scripts differ. It ran from 12:49 to 13:25 UTC, 35.6 minutes against
+working tree, and would rebuild any stage whose scripts differ. It ran
+from 12:49 to 13:25 UTC, 35.6 minutes against
 22 for run 22, because each mode and corner is now timed flat at four
 drives. For its first 8 minutes the one-off check of *Drive range* ran
 beside it. Every step passed, with no ``check_setup`` item in either mode at
@@ -29,7 +45,7 @@ setup of ``scan_en`` in shift (-239.24 ps at SS, -159.91 ps at FF). The
 least functional port slack of the flat timing at SS is +20.35 ps, on the
 setup of ``chan_valid``. Apart from *Drive range* and *Checks seen to
 fail*, the rest of this record gives run 18's hand-off, whose tables were
-not written again for runs 22 and 23.
+not written again for runs 22, 23 and 27.
 
 The hand-off views were written from the final views of run 18, the release
 run of release 1.1 (database, netlist, SPEF and GDS). Run 18 rebuilt the

@@ -9,9 +9,9 @@ tracks each phase difference against a reference station with a Kalman
 filter. It is one flat level, `agadir_cpm`, in SystemVerilog, implemented on
 ASAP7 at 983.04 MHz with eight 256x64 SRAMs (`fakeram_256x64`).
 
-![Floorplan: SRAM macros, units by colour, power grid (run 22)](runs/floorplan.png)
+![Floorplan: SRAM macros, units by colour, power grid (run 27)](runs/floorplan.png)
 
-The picture shows the final database of run 22, drawn by
+The picture shows the final database of run 27, drawn by
 `flow/scripts/floorplan_picture.py`, with the colours listed in
 doc/integration.rst (section 2.4). The full-size routed layout, drawn from
 the GDS, is runs/routed.png.
@@ -25,7 +25,8 @@ figures. The figures in this README are those of the latest release.
 |---|---|---|---|
 | 1.0 | c280be3 | 16, empty build of a722868, sign-off at 14a6a5f (runs/r14_release.rst) | SIGNOFF OPEN, open: mutants |
 | 1.1 | 82e408d | 18, empty build begun at bd72331 (runs/r15_release_1_1.rst) | SIGNOFF OPEN, open: mutants |
-| 1.2 | aaaf036 | 22, run 18's build with every stage from the ECO on run again (runs/r16_eco_routing.rst) | SIGNOFF OPEN, open: mutants |
+| 1.2 | aaaf036 | 22, run 18's build with every stage from the ECO on run again (runs/r16_eco_routing.rst) | SIGNOFF OPEN, open: mutants; stops in the ECO from an empty build on another machine (see below) |
+| 1.3 | 4a0a16f | 27, empty build in a fresh clone (runs/r17_release_1_3.rst) | SIGNOFF OPEN, open: mutants |
 
 Release 1.1 corrected the hand-off and the flow of release 1.0: timing
 models that are never optimistic against flat timing, shift-mode constraints
@@ -45,14 +46,33 @@ hold 4 ps beyond the 10 ps and 20 ps margins, which the final views of run
 22 meet. Run 22 is `make signoff SIGNOFF_ARGS=--record` and `make handoff`
 in a fresh clone of aaaf036 on a copy of run 18's build: every stage up to
 the detailed route has the same inputs as in run 18 and was not run again,
-and the ECO and every later stage ran. Later commits change only documents,
+and the ECO and every later stage ran. Release 1.2 does not build from an
+empty checkout everywhere: on a second machine the detailed route came out
+slightly different (the router does not repeat exactly across machines), the
+ECO started at -8.7 ps of hold instead of -6.4 ps, found 2,271 endpoints
+under its 14 ps margin and stopped on its 2% buffer cap (RSZ-0060 after
+2,061 buffers). Run 22, a carry-forward of run 18's build, could not show it.
+
+Release 1.3 routes the block once (runs/r17_release_1_3.rst). Hold is
+repaired before detailed routing to the final margins plus the spread of the
+estimate against extraction, 22 ps and 34 ps at the SRAM inputs, on a
+global-route estimate whose layer values are scaled to the extracted
+figures. After routing, a swap stage closes setup, slew and hold by flavour
+swaps, which keep every wire. The route ECO is no longer part of the build
+(`ROUTE_ECO=1` puts it back). The hand-off models now hold over a stated
+range of drive at the ports. Run 27 is one `make signoff
+SIGNOFF_ARGS=--record` from an empty build in a fresh clone of 4a0a16f, and
+`make handoff` beside its sign-off. Later commits change only documents,
 records and pictures.
 
-The block is **not signed off**. Run 22 ends in SIGNOFF OPEN: 27 checks
-pass, among them setup (+11.6 ps at SS), hold (+10.6 ps at FF), static IR
-drop (0.51%), DRC, routing, LVS and the function checks, and the project's
-own six checks pass. The one open item is the mutant score, 25 of 30
-against 26, held as a 'tool:' row in signoff/pending and listed below.
+The block is **not signed off**. Run 27 ends in SIGNOFF OPEN: every check
+passes or does not apply, among them setup (+7.4 ps at SS), hold (+14.4 ps
+at FF), static IR drop (0.51%), DRC, routing, LVS and the function checks,
+and the project's own six checks pass. The one open item is the mutant
+score, 25 of 30 against 26, held as a 'tool:' row in signoff/pending and
+listed below. The lock check read N/A in run 27's clone, which had no
+locked limits beside it, and passed in the working checkout of the same
+commit.
 
 ## RTL freeze and outline
 
@@ -65,29 +85,29 @@ of **237.600 x 148.500 um** (exactly 1.6:1) around a core of 233.280 x
 
 ## Targets and results
 
-The table gives each target of the specification against run 22, the
-release 1.2 run. Figures from the sign-off run are the `signoff` command's
+The table gives each target of the specification against run 27, the
+release 1.3 run. Figures from the sign-off run are the `signoff` command's
 own.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Function | every word bit-exact with the reference model | 16 of 16 testbench items pass on the RTL, and the synthesized and final netlists pass (gatesim, 24 of 24) | sign-off run 22 |
-| Throughput | at most 4 x (16,384/LANES + 1,600) = 28,245 cycles per station at 3 lanes | 24,527 cycles | sign-off run 22 (goals) |
-| Compute clock, setup | 983.04 MHz at SS with OCV, no negative slack | +11.6 ps (`engine/refit/operand_c[18]`) | sign-off run 22 |
-| Hold, both modes | no negative slack at SS and FF | +10.6 ps at FF in both modes (`engine/update/gain_q_pass[32]`); SRAM inputs +21.5 ps (*estimate*); flow margins 10 and 20 ps met | sign-off run 22; final report, run 22 |
-| Accumulate path group | no negative slack at SS with OCV, routed | +249.9 ps | own check, run 22 |
-| Control clock | 245.76 MHz | met; worst `ctrl_clk` path +1,668.4 ps at SS | run 22 final report |
-| Slew, capacitance, fanout | within Liberty's limits | met | sign-off run 22 |
-| Static IR drop | within 3% per rail, SRAMs at 3 mW | 0.51% on VDD (3.59 mV) (*estimate*) | sign-off run 22 |
-| DRC | no class of error beyond a stock block's | 0 markers in judged rules (59,491 stock markers not judged) | sign-off run 22 |
-| Routing, LVS, equivalence | clean | clean (router 0 violations; LVS by tracing, see below) | sign-off run 22 |
-| Outline | 1.6:1 at 56% starting utilization | 237.600 x 148.500 um, 55.81% at floorplan | runs 18 and 22; goal `die_area_um2` met |
-| SLVT share | at most 28% of cells | 1.33% (1,342 of 100,877 cells) | own check, run 22 |
-| Power | reported | 58.5 mW at TT on the sustained workload, 46.2 mW of it in the SRAMs (*estimate*); leakage 1.13 mW | sign-off run 22 |
-| Cells | about 51,000 placed (estimate) | 97,977 in the synthesis netlist, 100,877 routed without taps or fill, at LANES = 3 | sign-off run 22 |
-| Coverage | 90% of lines and of branches | 92.0% of lines, 93.4% of branches | sign-off run 22 |
-| Mutants | 26 of 30, and 14 of 20 in control | 25 of 30 (83%, pending, tool row); 16 of 20 in control | sign-off run 22 |
-| Scan | eight chains, each flushes | 1,214 and 7 x 1,486 flops, all eight flush | own check, run 22 |
+| Function | every word bit-exact with the reference model | 16 of 16 testbench items pass on the RTL, and the synthesized and final netlists pass (gatesim, 24 of 24) | sign-off run 27 |
+| Throughput | at most 4 x (16,384/LANES + 1,600) = 28,245 cycles per station at 3 lanes | 24,527 cycles | sign-off run 27 (goals) |
+| Compute clock, setup | 983.04 MHz at SS with OCV, no negative slack | +7.4 ps (`engine/refit/operand_a[23]`) | sign-off run 27 |
+| Hold, both modes | no negative slack at SS and FF | +14.4 ps at FF in both modes (`records_crossing/status_dirty_q`); SRAM inputs +29.6 ps (*estimate*); flow margins 10 and 20 ps met on the first route | sign-off run 27; final report, run 27 |
+| Accumulate path group | no negative slack at SS with OCV, routed | +251.5 ps | own check, run 27 |
+| Control clock | 245.76 MHz | met; worst `ctrl_clk` path +1,605.2 ps at SS | run 27 final report |
+| Slew, capacitance, fanout | within Liberty's limits | met | sign-off run 27 |
+| Static IR drop | within 3% per rail, SRAMs at 3 mW | 0.51% on VDD (3.59 mV) (*estimate*) | sign-off run 27 |
+| DRC | no class of error beyond a stock block's | 0 markers in judged rules (60,302 stock markers not judged) | sign-off run 27 |
+| Routing, LVS, equivalence | clean | clean (router 0 violations; LVS by tracing, see below) | sign-off run 27 |
+| Outline | 1.6:1 at 56% starting utilization | 237.600 x 148.500 um, 55.81% at floorplan | runs 18, 22 and 27; goal `die_area_um2` met |
+| SLVT share | at most 28% of cells | 0.92% (997 of 108,902 cells) | own check, run 27 |
+| Power | reported | 58.6 mW at TT on the sustained workload, 46.2 mW of it in the SRAMs (*estimate*); leakage 1.12 mW | sign-off run 27 |
+| Cells | about 51,000 placed (estimate) | 97,977 in the synthesis netlist, 108,902 routed without taps or fill, at LANES = 3 | sign-off run 27 |
+| Coverage | 90% of lines and of branches | 92.0% of lines, 93.4% of branches | sign-off run 27 |
+| Mutants | 26 of 30, and 14 of 20 in control | 25 of 30 (83%, pending, tool row); 16 of 20 in control | sign-off run 27 |
+| Scan | eight chains, each flushes | 1,214 and 7 x 1,486 flops, all eight flush | own check, run 27 |
 
 `LANES` is 3 (runs/r03_lane_count.rst): the design is about twice the
 estimated cell count at any lane count, and three lanes come nearest.
@@ -106,24 +126,25 @@ Each item that a check judges stands in signoff/pending with its figure.
   gate open, which no port shows. The bench may not reach inside the design,
   and the command's proof that would set them aside stops at its CPU limit on
   this design (24 s under signoff 1.6d, at patience 4 and 16 alike, runs 15,
-  17 and 19). `tests/unit/run_gates.sh` stands in and catches both. Survivors
+  17, 19 and 26). `tests/unit/run_gates.sh` stands in and catches both. Survivors
   20, 22 and 23 are argued equivalent in the row.
-- ECO time: the ECO routes the whole block, since the router routes every
-  net that has a guide and drops the wire of every regular net without one.
-  It took 66.0 min and 40.3 GB in run 22 (69.4 min and 40.7 GB in run 18),
-  above the detailed route's 58.7 min and 36.5 GB, against the aim of well
-  under the detailed route. Three ways of routing less were tried: only the
-  changed nets' wires taken off (runs 17 and 18, a whole route all the
-  same), guides taken off the other nets (run 19, their wires lost) and the
-  other nets held as special wiring in a scratch route (run 21, 30 markers
-  left that the router could not clear). No routing repair was needed in
-  runs 18 and 22.
-- DRT-1231 stopped the router only at pins of nets that it routed again over
-  their old wires; with the old wires taken off it no longer arises (run
-  22). Its cause inside the router was not traced.
-- The hand-off models are never optimistic at the drive that the hand-off
-  SDCs state. A top that drives `clk` with a sharper edge makes them up to
-  11.7 ps optimistic (doc/integration.rst).
+- Build time: `make signoff` from an empty build took 2 h 30 min in run 27
+  (3 h 17 min in run 18), against the aim of 2 h 20 min. The second route is
+  gone and the peak memory is the detailed route's (36.4 GB); the clock-tree
+  hold repair (8.1 min) and the swap stage's eight sessions (11.7 min) make
+  up most of the rest of the difference.
+- The route ECO (`ROUTE_ECO=1`) is no longer part of the build. It routes
+  the whole block again, since this build's router has no incremental mode,
+  and its DRT-1231 stops arose only at nets routed over their old wires.
+- The hand-off models hold over a stated drive range at the ports
+  (`BUFx16f_ASAP7_75t_R` to `BUFx2_ASAP7_75t_R`, doc/integration.rst), at a
+  cost of up to 29.3 ps of pessimism. At the sharp end the block's
+  insertion delay falls, and the flat design misses the plain SDC's
+  `meas_ready` budget by 54.8 ps at SS; a top must balance against the
+  insertion delay at its own drive.
+- The detailed route does not repeat exactly across machines; the hold
+  margins before routing carry the 2.3 ps seen between two machines, and a
+  second machine was not at hand to test release 1.3.
 
 The LVS check of the `signoff` command traces the GDS's metal and vias to the
 cells' pins, since the kit has no LVS deck, and takes the SRAMs as their LEF
@@ -173,9 +194,11 @@ Liberty timing models of modes `func` and `shift` at SS and FF (each with a
 `_min` companion for hold), the final netlist and SPEF, and SDCs by mode and
 corner with every port delay written as a number. The models are
 characterized at the port slews of the SDC's drivers, clock ports included,
-and every port arc is compared with flat timing; the recipe fails on any arc
-where a model is optimistic, and on any unclocked register or unconstrained
-endpoint in plain OpenSTA. The kit ships no layout for `fakeram_256x64`, so
+and corrected so that they hold over the drive range that
+doc/integration.rst states as a requirement on the top. Every port arc is
+compared with flat timing at the four corners of that range; the recipe
+fails on any arc where a model is optimistic, and on any unclocked register
+or unconstrained endpoint in plain OpenSTA. The kit ships no layout for `fakeram_256x64`, so
 the GDS holds the eight macros as empty cells, which the real memory's
 layout replaces. doc/integration.rst gives the outline, pins, supplies,
 clocks, resets, port budgets and hold margins for the integrator.
@@ -210,5 +233,9 @@ The project needs these installed tools:
 Each stage of the flow keeps a hash of its inputs and is rerun only when their
 content changes: synthesis, floorplan, scan replacement, power grid, global
 and detailed placement, clock trees, shift-mode hold repair, global route,
-detailed route, fill, ECO, routing repair, the swap-only setup round and
-the final views.
+detailed route, fill, the swap stage and the final views. Hold is repaired
+to its final margins before detailed routing, and the block is routed once;
+the swap stage closes setup, slew and hold by flavour swaps that keep every
+wire. `make signoff ROUTE_ECO=1` puts the route ECO and its routing repair
+ahead of the swap stage, and `make correlation` compares the global route's
+estimate with the routed block's extraction.
