@@ -376,6 +376,11 @@ in a clone beside the limits, had passed it, so the verdicts match. The own
 checks passed 6 of 6. ``make handoff`` passed with the models correct over
 the drive range (*Run record 9: hand-off views*).
 
+``.ci/run`` in a fresh clone of the commit that records run 27 (9cb2c91),
+with an empty HOME and nothing else running, passed in 1,168 s, within the
+20 minutes that CI is given. A first try on 4a0a16f, beside ``make
+correlation``, passed in 1,216 s.
+
 ``make correlation`` in the release clone gave, on run 27's own databases
 with the scaled layers, hold at the other endpoints 0.92 ps worse on
 extracted wires at the median, 9.06 ps at 0.1% and 19.36 ps at worst, and at
