@@ -126,6 +126,11 @@ route: detail_route
 # Final views
 # ----------------------------------------------------------------------------
 
+# The four report sessions (two modes, two corners) only read the final
+# database and run side by side, each with its own log.
+REPORT_THREADS := 3
+OPENROAD_REPORT := openroad -threads $(REPORT_THREADS) -no_init -exit
+
 # KLayout finds the LEFs relative to the DEF's folder, so the technology
 # file is written next to the DEF. The kit ships no GDS for fakeram_256x64,
 # which stays an empty cell.
@@ -137,12 +142,15 @@ FINAL_GDS    := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220
 
 # Setup and hold are closed on the routed block by flavour swaps, which keep
 # every wire. The hold phase and the setup guard run twice, so that a cell
-# can move two flavours slower. ROUTE_ECO=1 puts the route ECO below ahead
-# of the swaps.
+# can move two flavours slower; once a hold phase changes nothing, the
+# phases after it are skipped. The two checks only read the result and run
+# side by side, each with its own log. ROUTE_ECO=1 puts the route ECO below
+# ahead of the swaps.
 ROUTE_ECO ?= 0
 SWAP_IN   := $(if $(filter 1,$(ROUTE_ECO)),5_eco_repair,5_route)
-SWAP_STEPS := extract:slow setup:slow hold:fast setup_guard:slow hold:fast setup_guard:slow \
-              check:slow check:fast
+SWAP_STEPS := extract:slow setup:slow hold:fast setup_guard:slow hold:fast setup_guard:slow
+SIDE_THREADS := 5
+OPENROAD_SIDE := openroad -threads $(SIDE_THREADS) -no_init -exit
 
 swap: $(if $(filter 1,$(ROUTE_ECO)),eco_repair,route)
 	$(call stage,5_swap,$(BUILD_DIR)/$(SWAP_IN).inputs.sha flow/scripts/swap.tcl \
@@ -150,7 +158,14 @@ swap: $(if $(filter 1,$(ROUTE_ECO)),eco_repair,route)
 	  for step in $(SWAP_STEPS); do \
 	    SWAP_IN=$(SWAP_IN) SWAP_PHASE=$${step%:*} FLOW_CORNERS=$${step#*:} \
 	      $(TIMED) $(OPENROAD_LATE) flow/scripts/swap.tcl || exit 1; \
-	  done && cp $(BUILD_DIR)/5_swap_work.odb $(BUILD_DIR)/5_swap.odb, $(LATE_THREADS) $(SWAP_IN))
+	  done && \
+	  pids=; for corner in slow fast; do \
+	    SWAP_PHASE=check FLOW_CORNERS=$$corner $(TIMED) $(OPENROAD_SIDE) flow/scripts/swap.tcl \
+	      > $(BUILD_DIR)/logs/5_swap_check_$$corner.log 2>&1 & pids="$$pids $$!"; \
+	  done; \
+	  failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
+	  cat $(BUILD_DIR)/logs/5_swap_check_slow.log $(BUILD_DIR)/logs/5_swap_check_fast.log; \
+	  [ $$failed -eq 0 ] && cp $(BUILD_DIR)/5_swap_work.odb $(BUILD_DIR)/5_swap.odb, $(LATE_THREADS) $(SWAP_IN))
 
 # Route ECO, outside the default build: hold buffers and setup swaps on the
 # routed database, on parasitics extracted from it in a session of their
@@ -188,24 +203,32 @@ final: swap
 	  QT_QPA_PLATFORM=offscreen klayout -zz -r flow/scripts/gds_picture.py \
 	    -rd gds=$(BUILD_DIR)/final.gds -rd lyp=$(PLATFORM_DIR)/KLayout/asap7.lyp \
 	    -rd out=$(BUILD_DIR)/reports/final_gds.png && \
-	  for mode in func shift; do \
+	  pids=; for mode in func shift; do \
 	    for corner in slow fast; do \
 	      REPORT_STAGE=final REPORT_MODE=$$mode FLOW_CORNERS=$$corner QT_QPA_PLATFORM=offscreen \
-	        $(TIMED) $(OPENROAD_LATE) flow/scripts/report.tcl || exit 1; \
+	        $(TIMED) $(OPENROAD_REPORT) flow/scripts/report.tcl \
+	        > $(BUILD_DIR)/logs/final_report_$${mode}_$$corner.log 2>&1 & pids="$$pids $$!"; \
 	    done; \
-	  done, $(LATE_THREADS))
+	  done; \
+	  failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
+	  cat $(foreach mode,func shift,$(foreach corner,slow fast,$(BUILD_DIR)/logs/final_report_$(mode)_$(corner).log)); \
+	  [ $$failed -eq 0 ], $(LATE_THREADS))
 	@cat $(foreach mode,func shift,$(foreach corner,slow fast,$(BUILD_DIR)/reports/final_$(mode)_$(corner)_summary.txt))
 
-# The whole sign-off on the views that final writes, then the project's own
-# checks. Both always run; the target fails if either does.
+# The whole sign-off on the views that final writes, and beside it the
+# project's own checks (10 and 4 threads), whose lines follow sign-off's.
+# Both always run; the target fails if either does.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
 signoff: final
-	@status=0; \
+	@mkdir -p build/own_checks; \
+	THREADS=$(THREADS) tests/flow/run_own_checks.sh > build/own_checks/summary.log 2>&1 & own=$$!; \
+	status=0; \
 	signoff run signoff/agadir_cpm.toml --out build/signoff/agadir_cpm \
 	  -j $(LATE_THREADS) $(SIGNOFF_ARGS) || status=1; \
-	THREADS=$(THREADS) tests/flow/run_own_checks.sh || status=1; \
+	wait $$own || status=1; \
+	cat build/own_checks/summary.log; \
 	exit $$status
 
 # ----------------------------------------------------------------------------

@@ -38,7 +38,18 @@ if {$phase ni {extract setup hold setup_guard check}} {
   utl::error FLW 801 "SWAP_PHASE is '$phase', not extract, setup, hold, setup_guard or check"
 }
 
+# A hold phase that changes no cell leaves the database as the phases before
+# it found it, so a later setup guard has nothing new to judge and a later
+# hold phase would find the same paths: both are skipped before the database
+# is read. The extract phase clears the mark.
+set settled $build_dir/5_swap_settled
+if {$phase in {hold setup_guard} && [file exists $settled]} {
+  utl::report "swap: $phase skipped, the last hold phase changed no cell"
+  exit
+}
+
 if {$phase eq "extract"} {
+  file delete $settled
   read_db $build_dir/$::env(SWAP_IN).odb
   write_db $work
   define_process_corner -ext_model_index 0 X
@@ -253,6 +264,10 @@ if {$phase eq "hold"} {
   write_swaps $swap_list $updated
   utl::report [format "swap: hold WNS %.1f ps at FF, %d endpoints under their margins,\
     %d setup swaps undone, %d cells one flavour slower" $hold $short [llength $undo] [dict size $slower]]
+  if {[llength $undo] == 0 && [dict size $slower] == 0} {
+    close [open $settled w]
+    exit
+  }
   write_db $work
   exit
 }
