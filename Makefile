@@ -7,7 +7,10 @@ FLOW_HOME  ?= /opt/orfs/flow
 BUILD_DIR  ?= build/agadir_cpm
 SDC_FILE   ?= constraints/agadir_cpm_func.sdc
 
-# A fixed thread count keeps placement and repair repeatable run to run.
+# A fixed thread count keeps placement and repair repeatable run to run. The
+# clock-tree stage's mirroring step is the exception seen so far: on the same
+# placement it has left three clock buffers in other orientations (README,
+# open items).
 THREADS    := 4
 
 OPENROAD   := openroad -threads $(THREADS) -no_init -exit

@@ -9,33 +9,35 @@ Block
 
 Agadir-CPM is delivered as one flat hard block, ``agadir_cpm``, on ASAP7.
 The modem carries one instance. It contains eight ``fakeram_256x64`` SRAM
-macros and 108,902 standard cells (run 27), and it runs from a 983.04 MHz
+macros and 108,901 standard cells (run 29), and it runs from a 983.04 MHz
 compute clock and a 245.76 MHz control clock. Its ports, registers and
 transfer rules are given in *Agadir-CPM interface*, and its function in
 *Agadir-CPM carrier-phase measurement*.
 
 The block is not signed off. The figures below come from the final database
-of run 27, the release run of release 1.3, from the views written with it,
-and from the sign-off of run 27, which checked those views (*Agadir-CPM
+of run 29, the release run of release 1.3, from the views written with it,
+and from the sign-off of run 29, which checked those views (*Agadir-CPM
 runs*). Its verdict is OPEN. The mutants check is open, with 25 of 30
 mutants caught against 85%, and the five survivors are those of run 16. It
 is held as a 'tool:' row, since the command's proof cannot settle the two
 clock-gate survivors on this design (*Run record 13: swap-only setup
 round*). Every other check passed or does not apply, and the worst setup
-slack is +7.4 ps at SS (+11.6 ps in run 22). Each table names its run.
+slack is +12.1 ps at SS (+7.4 ps in run 27, +11.6 ps in run 22). Each
+table names its run.
 Figures that rest on the abstract SRAM model are marked as estimates,
 because the model's timing view is typical only and its power is a
 placeholder.
 
-Run 27 is one ``make signoff`` from an empty build in a fresh clone of the
+Run 29 is one ``make signoff`` from an empty build in a fresh clone of the
 release commit, with the flow of *Run record 17: one detailed route,
-release 1.3*. Hold is repaired before detailed routing to the margins of
+release 1.3* and the order of work of *Run record 18: build time of release
+1.3*. Hold is repaired before detailed routing to the margins of
 section 5 plus the spread of the estimate against extraction, the block is
 routed once, and the swap stage closes setup on the routed block by moving
-13 cells to SLVT. No hold swap and no route ECO was needed. The RTL, the
-outline, the pins, the power grid and the placement are those of runs 18
-and 22, and the clock trees are built by the same script. SLVT cells make up
-0.92% of the block (997 of 108,902, run 27), against the 28% that the
+14 cells to SLVT. No hold swap and no route ECO was needed. The RTL, the
+outline, the pins, the power grid and the placement are those of runs 18,
+22 and 27, and the clock trees are built by the same script. SLVT cells make
+up 0.92% of the block (998 of 108,901, run 29), against the 28% that the
 specification allows. Every table carries a comment in the source that
 names the script or report it comes from.
 
@@ -46,22 +48,21 @@ Outline
 -------
 
 The die is the exact 1.6:1 rectangle that the scanned netlist gives at 56%
-starting utilization (55.81% at the floorplan of runs 18, 22 and 27, 55.82%
+starting utilization (55.81% at the floorplan of runs 18, 22, 27 and 29, 55.82%
 in run 16). The table below was written by ``flow/scripts/pin_table.tcl``
-from the final database of run 27. It and the three tables that follow are
-equal to those of runs 16, 18 and 22, written by the same script and
+from the final database of run 29. It and the three tables that follow are
+equal to those of runs 16, 18, 22 and 27, written by the same script and
 compared line by line.
 
-.. Written by flow/scripts/pin_table.tcl from the final database of run 27
-   (/var/cache/agadir_r27/agadir_cpm/final.odb). The four tables of this
+.. Written by flow/scripts/pin_table.tcl from the final database of run 29
+   (/var/cache/agadir_r29/agadir_cpm/final.odb). The four tables of this
    script are pasted from its output, written by
-   BUILD_DIR=/var/cache/agadir_r27/agadir_cpm PIN_DB=final.odb
-   PIN_TABLE=/var/cache/agadir_scratch/doc27/pin_table.rst
+   BUILD_DIR=/var/cache/agadir_r29/agadir_cpm PIN_DB=final.odb
+   PIN_TABLE=/var/cache/agadir_t30/pin_table_r29.rst
    openroad -no_init -exit flow/scripts/pin_table.tcl; equal, but for its
-   first line, to the output on run 18's
-   /var/cache/agadir_r17/agadir_cpm/final.odb
-   and compared with the same script's output on run 16's
-   /var/cache/agadir_release/agadir_cpm/final.odb: no difference.
+   first line, to the same script's output on run 27's final.odb
+   (/var/cache/agadir_r27/agadir_cpm/final.odb), which was itself equal to
+   its output on runs 16, 18 and 22.
 
 ========  ======================================
 Item      Value
@@ -87,10 +88,10 @@ are pin centres along the edge, x from the south-west corner for the south
 edge and y for the others. Bits of a bus are listed as one row when they stand
 at an even pitch in bit order, bit 0 at the first position. The table below
 was written by ``flow/scripts/pin_table.tcl`` from the final database of
-run 27.
+run 29.
 
-.. Written by flow/scripts/pin_table.tcl from the final database of run 27
-   (/var/cache/agadir_r27/agadir_cpm/final.odb).
+.. Written by flow/scripts/pin_table.tcl from the final database of run 29
+   (/var/cache/agadir_r29/agadir_cpm/final.odb).
 
 ===================  ===  =====  =====  =============  ====================  ==========
 Port                 Dir  Side   Layer  Shape (um)     Position (um)         Pitch (um)
@@ -141,11 +142,11 @@ Supply pins and power grid
 
 The supply pins are the M9 straps of the block's grid. They run the full
 core height, VDD and VSS interleaved 3.2 um apart. The tables below were
-written by ``flow/scripts/pin_table.tcl`` from the final database of run 27.
+written by ``flow/scripts/pin_table.tcl`` from the final database of run 29.
 The first gives the pins.
 
-.. Written by flow/scripts/pin_table.tcl from the final database of run 27
-   (/var/cache/agadir_r27/agadir_cpm/final.odb).
+.. Written by flow/scripts/pin_table.tcl from the final database of run 29
+   (/var/cache/agadir_r29/agadir_cpm/final.odb).
 
 ===  =====  ===  ======  ==========  ===========  =============  ==========
 Net  Layer  Dir  Straps  Width (um)  Length (um)  First at (um)  Pitch (um)
@@ -159,8 +160,8 @@ offset, and each pitch is between stripes of one net. A stripe over the
 macros lies within 3 um of a macro outline, where the macro grid picks up the
 SRAM's M4 supply pins.
 
-.. Written by flow/scripts/pin_table.tcl from the final database of run 27
-   (/var/cache/agadir_r27/agadir_cpm/final.odb).
+.. Written by flow/scripts/pin_table.tcl from the final database of run 29
+   (/var/cache/agadir_r29/agadir_cpm/final.odb).
 
 =====  ===  ==========  ==========  ===========
 Layer  Dir  Width (um)  Pitch (um)  Where
@@ -179,13 +180,13 @@ The supply is 0.7 V. The specification allows a static drop of 3% per rail,
 21 mV, from the block's M9 pins to any cell or macro pin, with each SRAM
 taken at 3 mW. The drop in the chip's own grid up to those pins comes on top
 of it, so the chip's IR budget must leave the block its 21 mV. The table
-below gives the drop that the sign-off of run 27 measured with ideal
+below gives the drop that the sign-off of run 29 measured with ideal
 supplies on the 22 M9 straps of each net. It rests on the SRAM model's
-power and is an estimate. Runs 18 and 22 gave the same figures, and run 16
-3.58 mV on VDD and 3.17 mV on VSS at the same macro.
+power and is an estimate. Runs 18, 22 and 27 gave the same figures, and run
+16 3.58 mV on VDD and 3.17 mV on VSS at the same macro.
 
-.. From /var/cache/agadir_r27/signoff/agadir_cpm/report.json (sign-off of
-   run 27), check ir.
+.. From /var/cache/agadir_r29/signoff/agadir_cpm/report.json (sign-off of
+   run 29), check ir.
 
 =====  ===========  =======  ==================================
 Rail   Budget       Drop     Worst at
@@ -200,7 +201,7 @@ Both rails are within the budget. With the grid of run 11 (M5 and M6 at
 Floorplan
 ---------
 
-The picture below shows the final database of run 27. It was drawn by
+The picture below shows the final database of run 29. It was drawn by
 ``flow/scripts/floorplan_picture.py``, which colours every standard cell by
 the top-level prefix of its instance name and lays the M5, M6, M8 and M9
 supply stripes over the cells. The M7 straps are not drawn.
@@ -215,18 +216,20 @@ north row, the peak picker and the refit unit in the middle of the die, and
 CORDIC north-east of the refit unit. The Kalman unit takes the east part,
 with the output queue at the ``meas_`` pins, and the register block and the
 crossings lie in the south-east, near the register port. The colours, and
-each unit's share of the run 27 database, are listed below, from the legend
-of run 27's picture. Against run 22 the hold buffers placed before routing
+each unit's share of the run 29 database, are listed below, from the legend
+of run 29's picture. Against run 22 the hold buffers placed before routing
 add 8,360 cells to the others, which are named at the top level, and no
-unit moves by more than 260 cells.
+unit moves by more than 260 cells. Against run 27 only the refit unit
+differs, by one cell.
 
-.. From the legend of run 27's picture, drawn by
-   BUILD_DIR=/var/cache/agadir_r27/agadir_cpm PICTURE_DB=final.odb
-   PICTURE=/var/cache/agadir_r27/floorplan.png
+.. From the legend of run 29's picture, drawn by
+   BUILD_DIR=/var/cache/agadir_r29/agadir_cpm PICTURE_DB=final.odb
+   PICTURE=/var/cache/agadir_t30/floorplan.png
    openroad -python -no_init -exit flow/scripts/floorplan_picture.py
-   (108,902 cells, 8 macros, 403 stripes), and copied to runs/floorplan.png.
-   Counts by unit from the picture script's collect() on runs 22 and 27
-   (/var/cache/agadir_scratch/doc27/legend.py).
+   (108,901 cells, 8 macros, 403 stripes), and copied to runs/floorplan.png.
+   Counts by unit from the picture script's collect() on runs 27 and 29
+   (/var/cache/agadir_t30/legend.py), run 22's from the same on its
+   final.odb in the earlier session.
 
 =======  ====================  =======================================  ======  ==========
 Colour   Unit                  Instance prefix                          Cells   Cell area
@@ -236,7 +239,7 @@ purple   bank                  ``bank/``                                2,932   
 red      lane bank             ``engine/lane_bank/``                    17,646  15.8%
 yellow   peak picker           ``engine/peak/``                         8,278   7.7%
 green    residual updater      ``engine/update/``                       12,355  10.8%
-blue     refit unit            ``engine/refit/``                        17,908  17.3%
+blue     refit unit            ``engine/refit/``                        17,907  17.3%
 cyan     CORDIC                ``engine/cordic/``                       3,420   2.8%
 olive    engine sequencer      ``engine/``, the rest                    1,341   1.3%
 magenta  Kalman unit           ``kalman/``                              18,570  18.9%
@@ -272,28 +275,29 @@ net. ``ctrl_clk`` has a small tree over the register block. The insertion
 delay at each corner is given below. The mean is taken over the
 register clock pins, midway between the early and late arrival, and is the
 reference edge of the port budgets (section 5). The figures are those of
-the sign-off of run 27. Its trees were built by the same script as those of
-runs 18 and 22, and the hold buffers added before routing load them a
-little more; no insertion delay moves by more than 4.5 ps against run 22.
+the sign-off of run 29. Its trees were built by the same script as those of
+runs 18, 22 and 27, and the hold buffers added before routing load them a
+little more; no insertion delay moves by more than 4.5 ps against run 22,
+nor by more than 0.4 ps against run 27.
 
-.. From /var/cache/agadir_r27/signoff/agadir_cpm/report.json (sign-off of
-   run 27): figures clock_arrival_*_func_*_ns, clock_skew_ns and
+.. From /var/cache/agadir_r29/signoff/agadir_cpm/report.json (sign-off of
+   run 29): figures clock_arrival_*_func_*_ns, clock_skew_ns and
    clock_slew_ps, and the port_skew items of check clocks. Run 22's figures
    from /var/cache/agadir_r20/signoff/agadir_cpm/report.json.
 
 =====================================  ========  ========  ========
 Figure                                 SS (ps)   TT (ps)   FF (ps)
 =====================================  ========  ========  ========
-``clk`` mean insertion delay           523.7     377.5     297.3
-``clk`` spread at port registers       33.0      27.5      24.2
-``ctrl_clk`` mean insertion delay      265.5     189.0     147.1
-``ctrl_clk`` spread at port registers  8.3       4.6       3.0
+``clk`` mean insertion delay           523.5     377.2     297.0
+``clk`` spread at port registers       33.4      27.6      24.2
+``ctrl_clk`` mean insertion delay      265.8     189.2     147.2
+``ctrl_clk`` spread at port registers  8.5       4.8       3.2
 =====================================  ========  ========  ========
 
 The spread at the port registers is the largest distance of a register on a
 port path from the mean, held within 5% of the period (50.9 ps for ``clk``).
-The skew of ``clk`` is 73.1 ps at SS (80.9 ps in run 22), and the worst
-clock-pin slew is 35.2 ps at TT. The shift mode uses the same trees and gives the same
+The skew of ``clk`` is 73.2 ps at SS (73.1 ps in run 27, 80.9 ps in run
+22), and the worst clock-pin slew is 36.2 ps at TT. The shift mode uses the same trees and gives the same
 figures.
 
 Resets
@@ -369,11 +373,11 @@ other port has 0 to 2,000 ps on each side against its own clock:
 ``ctrl_clk`` for the register port, ``scan_in[0]`` and ``scan_out[0]``, and
 ``clk`` for the rest. Each reset path is bounded by 10,000 ps.
 
-The sign-off of run 27 met every port budget at SS, TT and FF in both modes.
-The least functional port slack at SS is +8.2 ps, on the setup of
-``meas_ready`` (falling), from the flat timing of the hand-off build of run
-27 at the SDC's drive. In run 22 it was +20.4 ps on ``chan_valid``, and
-``meas_ready`` kept +24.2 ps.
+The sign-off of run 29 met every port budget at SS, TT and FF in both modes.
+The least functional port slack at SS is +13.0 ps, on the setup of
+``meas_ready`` (rising), from the flat timing of the hand-off build of run
+29 at the SDC's drive (+8.2 ps in run 27). In run 22 it was +20.4 ps on
+``chan_valid``, and ``meas_ready`` kept +24.2 ps.
 
 The flow repairs hold with margins beyond the SDC's own check. The final
 views must keep 10 ps of hold slack at FF at every endpoint, and 20 ps at
@@ -416,30 +420,31 @@ where setup at SS keeps 2 ps through the cell, and touches no wire. A route
 ECO (``make signoff ROUTE_ECO=1``) can add buffers on the routed block, but
 routes the whole block again and is not part of the build. The worst hold
 slack of each kind at FF is given below, from the flow's final report of
-run 27. The figures at the SRAM inputs rest on the typical-only SRAM view
+run 29. The figures at the SRAM inputs rest on the typical-only SRAM view
 and are estimates.
 
-.. From /var/cache/agadir_r27/agadir_cpm/reports/final_func_fast_summary.txt
-   and final_shift_fast_summary.txt (final report of run 27), lines
+.. From /var/cache/agadir_r29/agadir_cpm/reports/final_func_fast_summary.txt
+   and final_shift_fast_summary.txt (final report of run 29), lines
    "hold WNS, SRAM inputs" and "hold WNS, other"; endpoints and counts from
-   a session on run 27's final.odb and final.spef at FF under each mode SDC
-   (/var/cache/agadir_scratch/doc27/sramhold.tcl).
+   a session on run 29's final.odb and final.spef at FF under each mode SDC
+   (/var/cache/agadir_t30/sramhold.tcl).
 
 =====  ===========  ===========  ================
 Mode   Endpoints    Margin (ps)  Slack at FF (ps)
 =====  ===========  ===========  ================
-func   SRAM inputs  20           +29.6
-func   other        10           +14.4
-shift  SRAM inputs  20           +29.6
-shift  other        10           +14.4
+func   SRAM inputs  20           +29.5
+func   other        10           +13.6
+shift  SRAM inputs  20           +29.5
+shift  other        10           +13.6
 =====  ===========  ===========  ================
 
 Both margins are met in both modes, on the first route. The worst endpoint
 is the D pin of ``records_crossing/status_dirty_q`` and the worst SRAM input
 is ``wd_in[62]`` of ``bank/g_macro[0]``. No endpoint lies under 10 ps and no
-SRAM input under 20 ps. The sign-off of run 27 gives the same worst hold
-slack, +14.4 ps at FF, and judges it against zero. Run 22 met the margins
-with +10.6 and +21.5 ps after an ECO that routed the block a second time.
+SRAM input under 20 ps. The sign-off of run 29 gives the same worst hold
+slack, +13.6 ps at FF, and judges it against zero. Run 27 met the margins
+with +14.4 and +29.6 ps, and run 22 with +10.6 and +21.5 ps after an ECO
+that routed the block a second time.
 
 Test
 ====
@@ -449,15 +454,16 @@ runs on ``ctrl_clk`` and chains 1 to 7 on ``clk``, and no chain mixes clocks.
 ``scan_en`` high selects the scan input of every flip-flop, opens every clock
 gate through its test enable and blocks the SRAM chip enables. The SRAMs are
 not on the chains. The chains of the final netlist are listed below, as the
-scan flush check among the own checks of run 27's sign-off traced and
+scan flush check among the own checks of run 29's sign-off traced and
 shifted them. Ordering the chains by clock-gate branch left their lengths
-as they were in run 11, and run 27's trace equals those of runs 16, 18 and
-22.
+as they were in run 11, and run 29's trace equals those of runs 16, 18, 22
+and 27.
 
-.. From /var/cache/agadir_r27/scan_flush/final/chains.txt and flush.log
-   (own checks of the sign-off of run 27, SCAN FLUSH PASS, 8 of 8 chains),
-   compared with /var/cache/agadir_r20/scan_flush/final/chains.txt of run 22:
-   no difference.
+.. From /var/cache/agadir_r29/scan_flush/final/chains.txt and flush.log
+   (own checks of the sign-off of run 29, SCAN FLUSH PASS, 8 of 8 chains),
+   compared with /var/cache/agadir_r27/scan_flush/final/chains.txt of run 27
+   and /var/cache/agadir_r20/scan_flush/final/chains.txt of run 22: no
+   difference.
 
 =====  ============  ==============  ===============  ======  ========
 Chain  Clock         Input port      Output port      Flops   Polarity
@@ -480,19 +486,19 @@ flush check shifts with both resets released.
 Power
 =====
 
-The power below was measured by the sign-off of run 27 at TT on the
+The power below was measured by the sign-off of run 29 at TT on the
 sustained workload of the testbench (three base stations per occasion,
 224.4 us), in the functional mode. Most of it is in the eight SRAM models,
 whose power comes from their placeholder Liberty view and the 3 mW per macro
 that the specification sets, so every figure is an estimate. The activity
 comes from a simulation without cell delays, so glitch power is not
 included. The slow and fast corners were not measured. The 8,000 hold
-buffers that run 27 has beyond run 22 add 0.1 mW of combinational power.
-The leakage of run 27, with 997 SLVT cells, is 1.124 mW, against 1.127 mW in
-run 22 with 1,342.
+buffers that runs 27 and 29 have beyond run 22 add 0.1 mW of combinational
+power. The leakage of run 29, with 998 SLVT cells, is 1.124 mW, as in run
+27, against 1.127 mW in run 22 with 1,342.
 
-.. From /var/cache/agadir_r27/signoff/agadir_cpm/report.json (sign-off of
-   run 27), check power and figures *_power_mw, workload_ns and
+.. From /var/cache/agadir_r29/signoff/agadir_cpm/report.json (sign-off of
+   run 29), check power and figures *_power_mw, workload_ns and
    workload_energy_nj; run 22's from
    /var/cache/agadir_r20/signoff/agadir_cpm/report.json.
 
@@ -545,7 +551,7 @@ clocks, so that the ``set_max_delay`` bound of each reset applies from its
 pin. With the hand-off netlist, SPEF and Liberty of the
 kit, ``check_setup -verbose`` in OpenSTA then reports no unclocked
 register, no unconstrained endpoint and no input without a delay, in both
-modes at SS and FF (run 27). ``make handoff`` fails on any item that it
+modes at SS and FF (run 29). ``make handoff`` fails on any item that it
 reports beyond those listed in ``flow/scripts/handoff_unconstrained.txt``,
 which is empty, and on a listed item that no longer occurs.
 
@@ -567,19 +573,19 @@ with the SDC's 5 fF load on the port. The clocks and the data inputs may
 lie anywhere in the range, independently of each other. A top outside it
 must time the flat views under its own drivers. The table gives the
 transitions at the ends of the range, in ps at the ports of the flat
-design, from ``make handoff`` on the final views of run 27.
+design, from ``make handoff`` on the final views of run 29.
 
 ======  ============  ============  ============  ============  ============
 Driver                BUFx16f_ASAP7_75t_R         BUFx2_ASAP7_75t_R
 --------------------  --------------------------  --------------------------
 Corner  Input         Rising        Falling       Rising        Falling
 ======  ============  ============  ============  ============  ============
-SS      ``clk``       27.1          23.6          156.0         115.1
-SS      ``ctrl_clk``  26.3          23.3          139.6         103.0
-SS      data inputs   13.4 to 15.2  13.2 to 14.5  47.0 to 60.9  36.2 to 46.1
-FF      ``clk``       11.8          10.8          69.3          59.4
-FF      ``ctrl_clk``  12.3          11.2          63.0          54.0
-FF      data inputs   6.9 to 7.8    6.6 to 7.4    20.3 to 26.2  17.7 to 22.7
+SS      ``clk``       27.1          23.6          156.2         115.3
+SS      ``ctrl_clk``  26.5          23.4          140.5         103.7
+SS      data inputs   13.4 to 15.1  13.2 to 14.4  47.0 to 60.0  36.2 to 45.5
+FF      ``clk``       11.8          10.8          69.4          59.4
+FF      ``ctrl_clk``  12.3          11.3          63.4          54.3
+FF      data inputs   6.9 to 7.7    6.6 to 7.3    20.3 to 25.9  17.7 to 22.4
 ======  ============  ============  ============  ============  ============
 
 A model holds each arc as one setup or hold value, or one clock-to-output
@@ -596,40 +602,41 @@ in a wrapper, under the plain SDC with its drivers replaced. Each arc that
 gives more slack through the model at any corner is moved by the largest
 difference and 0.05 ps, in its setup or hold value or its clock-to-output
 table. Before this step the functional model at SS was optimistic by up to
-6.33 ps with ``BUFx2_ASAP7_75t_R`` on every input, 16.96 ps with
-``BUFx16f_ASAP7_75t_R`` on every input, 17.59 ps with it on the clocks
-alone and 11.25 ps on the data inputs alone (FF: 4.18, 6.39, 7.04 and
-3.52 ps), in run 27. The driver's own delay is counted in the clock arrival
+6.34 ps with ``BUFx2_ASAP7_75t_R`` on every input, 17.05 ps with
+``BUFx16f_ASAP7_75t_R`` on every input, 17.67 ps with it on the clocks
+alone and 11.06 ps on the data inputs alone (FF: 4.18, 6.45, 7.08 and
+3.54 ps), in run 29. The driver's own delay is counted in the clock arrival
 of both timings.
 
 The corrected models are timed again at the four corners, and
 ``make handoff`` fails on any arc where the model gives more slack than the
 flat design. The table gives the model's slack less the flat slack over all
 arcs, in ps, with 5 fF loads, from ``make handoff`` on the final views of
-run 27. A negative figure is pessimistic.
+run 29. A negative figure is pessimistic.
 
-.. From /var/cache/agadir_r27_handoff/reports/compare_summary.txt, written
-   by make handoff in the release clone on the final views of run 27, and
-   the correction logs in /var/cache/agadir_r27_handoff/logs.
+.. From the "model against flat" lines of make handoff in the release clone
+   on the final views of run 29 (/var/cache/agadir_r29_handoff.log), with
+   /var/cache/agadir_r29/handoff/reports/compare_summary.txt, and the
+   correction logs in /var/cache/agadir_r29/handoff/logs.
 
 =====  ======  =====  ====  =======  ========  =======  ========  =======  ========  =======  ========
 Clock / data driver         BUFx2 / BUFx2      BUFx16f / BUFx16f  BUFx16f / BUFx2    BUFx2 / BUFx16f
 --------------------------  -----------------  -----------------  -----------------  -----------------
 Mode   Corner  Check  Arcs  Least    Greatest  Least    Greatest  Least    Greatest  Least    Greatest
 =====  ======  =====  ====  =======  ========  =======  ========  =======  ========  =======  ========
-func   SS      setup  428   -11.32   -0.05     -19.05   -8.73     -19.05   -0.05     -25.99   -1.17
-func   SS      hold   424   -13.16   -7.42     -16.60   -0.05     -29.31   -0.05     -11.32   -0.05
-func   FF      setup  428   -2.93    -0.05     -7.12    -3.81     -7.12    -0.04     -7.75    -0.79
-func   FF      hold   424   -4.33    -2.09     -4.70    -0.05     -8.86    -0.05     -2.93    -0.05
-shift  SS      setup  432   -243.20  -0.05     -309.86  -8.72     -295.82  -0.04     -257.23  -1.17
-shift  SS      hold   428   -13.16   -7.42     -16.60   -0.05     -29.31   -0.05     -11.32   -0.05
-shift  FF      setup  432   -164.39  -0.04     -191.47  -3.81     -186.79  -0.04     -169.07  -0.79
-shift  FF      hold   428   -4.33    -2.09     -4.70    -0.05     -8.86    -0.05     -2.93    -0.05
+func   SS      setup  428   -11.40   -0.05     -19.15   -8.73     -19.15   -0.04     -26.05   -1.19
+func   SS      hold   424   -12.97   -7.42     -16.70   -0.04     -29.38   -0.04     -11.40   -0.05
+func   FF      setup  428   -2.96    -0.05     -7.17    -3.81     -7.17    -0.05     -7.77    -0.80
+func   FF      hold   424   -4.28    -2.08     -4.74    -0.05     -8.91    -0.05     -2.96    -0.05
+shift  SS      setup  432   -237.61  -0.05     -304.31  -8.72     -290.30  -0.05     -251.62  -1.20
+shift  SS      hold   428   -12.97   -7.42     -16.70   -0.04     -29.38   -0.04     -11.40   -0.05
+shift  FF      setup  432   -164.14  -0.05     -191.24  -3.81     -186.57  -0.04     -168.82  -0.80
+shift  FF      hold   428   -4.28    -2.08     -4.74    -0.05     -8.91    -0.05     -2.96    -0.05
 =====  ======  =====  ====  =======  ========  =======  ========  =======  ========  =======  ========
 
 One value for the whole range costs margin at the other end. At the SDC's
-drive the functional models are now up to 13.16 ps pessimistic at SS and
-4.33 ps at FF, against 2.40 and 2.63 ps in run 22, whose models were
+drive the functional models are now up to 12.97 ps pessimistic at SS and
+4.28 ps at FF (run 29), against 2.40 and 2.63 ps in run 22, whose models were
 corrected at that drive alone. Read by the same comparison, run 22's models
 were optimistic at SS by up to 11.14 ps with ``BUFx16f_ASAP7_75t_R`` on the
 clocks and 10.64 ps with it on the data inputs (2.92 and 1.77 ps at FF, run
@@ -644,16 +651,17 @@ checked.
 The port budgets of section 5 are counted from the mean insertion delay at
 the SDC's drive. A sharper clock edge shortens that delay, and the flat
 design then misses the numbers of the plain SDC: at SS the setup of
-``meas_ready`` has -29.3 ps with ``BUFx16f_ASAP7_75t_R`` on every input and
--54.8 ps with it on the clocks alone (+8.2 ps at the SDC's drive, run 27).
+``meas_ready`` has -23.7 ps with ``BUFx16f_ASAP7_75t_R`` on every input and
+-50.1 ps with it on the clocks alone (+13.0 ps at the SDC's drive, run 29;
+-29.3, -54.8 and +8.2 ps in run 27).
 The models follow this, so a top that times the block through them sees
 the same. A top that drives the clocks near the sharp end of the range must
 balance its tree against the block's insertion delay at its own drive.
 
-Apart from one arc, no model is more than 29.3 ps pessimistic. The shift
-model's setup arc of ``scan_en`` against ``clk`` is pessimistic by 243.2 ps
-at SS and 164.4 ps at FF with ``BUFx2_ASAP7_75t_R`` drivers, and by up to
-309.9 ps and 191.5 ps in the range. The flat design keeps 5,833 ps of slack
+Apart from one arc, no model is more than 29.4 ps pessimistic. The shift
+model's setup arc of ``scan_en`` against ``clk`` is pessimistic by 237.6 ps
+at SS and 164.1 ps at FF with ``BUFx2_ASAP7_75t_R`` drivers, and by up to
+304.3 ps and 191.2 ps in the range. The flat design keeps 5,854 ps of slack
 on it at SS (an estimate, since the path ends at an SRAM chip enable). Its one setup
 value must also hold the ``set_max_delay`` bound from the ``ctrl_clk``
 budget of ``scan_en``, which ignores clock latency, so it cannot take off
@@ -668,25 +676,25 @@ the missing LEF and Liberty views, open in run 12, were closed by run 14.
 The setup slack, 2.2 ps short at SS in run 14, was closed by the cell swaps
 of run 16. The hold margins that release 1.1 set, 10 ps and 20 ps at the
 SRAM inputs (section 5), were missed in run 18, met in run 22 after a second
-route, and met in run 27 on the first route.
+route, and met in runs 27 and 29 on the first route.
 
 =================================  ==================================================  =======
 Item                               Figure and effect on integration                    Run
 =================================  ==================================================  =======
-mutants                            25 of 30 caught, against 85%, held as a fault of    27
+mutants                            25 of 30 caught, against 85%, held as a fault of    29
                                    the command. The five survivors are those of
                                    run 12, and none changes a port.
-DRC sample                         the kit deck ran on 72 of the die's 360 windows,    27
+DRC sample                         the kit deck ran on 72 of the die's 360 windows,    29
                                    with no marker in a judged rule. The other
                                    windows were not checked.
-timing models                      no arc optimistic against flat timing at the        27
+timing models                      no arc optimistic against flat timing at the        29
                                    four corners of the drive range, and at most
-                                   29.3 ps pessimistic apart from ``scan_en`` in
+                                   29.4 ps pessimistic apart from ``scan_en`` in
                                    shift mode. A top outside the range times the
                                    flat views.
-port budgets at a sharp clock      with ``BUFx16f_ASAP7_75t_R`` on the clocks the      27
+port budgets at a sharp clock      with ``BUFx16f_ASAP7_75t_R`` on the clocks the      29
                                    flat design misses the plain SDC's
-                                   ``meas_ready`` budget by 54.8 ps at SS, since
+                                   ``meas_ready`` budget by 50.1 ps at SS, since
                                    the insertion delay falls; the top balances
                                    against the delay at its own drive.
 SRAM model                         ``fakeram_256x64`` is an abstract model, so every   n/a

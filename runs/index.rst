@@ -58,6 +58,10 @@ Run  Design                                  Stage        WNS (ps)  TNS (ps)    
 26   mutants again under signoff 1.6d        sign-off     n/m       n/m         n/m    n/m       n/m    n/m         n/m
 27   release 1.3: empty build of 4a0a16f,    sign-off     +7.4      0.0         +14.4  0         0      19,973      108,902
      one detailed route, swap stage
+28   swap and final sessions side by side,   swap         +7.4      0.0         +14.4  n/m       n/m    n/m         108,902
+     on run 27's and run 22's routes
+29   release 1.3: empty build of 48d91f6,    sign-off     +12.1     0.0         +13.6  0         0      19,973      108,901
+     2 h 3 min
 ===  ======================================  ===========  ========  ==========  =====  ========  =====  ==========  ==================
 
 "n/m" marks a figure that the run did not measure. The overflow column is the
@@ -85,6 +89,12 @@ run 19 in a scratch folder, runs 20 and 21 in a copy of run 18's build. The
 DRC column of run 21 counts the router's markers of a scratch route that was
 stopped. Run 22 is the release 1.2 run:
 run 18's build with every stage from the ECO on run again in a fresh clone.
+Runs 23 to 27 are described in runs/r17_release_1_3.rst and
+runs/r09_handoff.rst; run 27 is the first release 1.3 run, from an empty
+build of 4a0a16f. Run 28 ran the swap and final stages of 48d91f6 on copies
+of run 27's and run 22's routed builds; its figures are the swap stage's
+own checks on run 27's route. Run 29 is the release 1.3 run of 48d91f6 from
+an empty build in a fresh clone (runs/r18_build_time.rst).
 
 Records
 =======
@@ -120,12 +130,15 @@ The runs that decided something have a record each.
 * r17_release_1_3.rst: runs 24 to 27, the estimate against extraction, hold
   before routing, the swap stage and the release 1.3 run; run 23 is in
   r09_handoff.rst.
+* r18_build_time.rst: runs 28 and 29, the build's order of work and the
+  release 1.3 run of 48d91f6.
 
 The layout picture of run 6 is placed.png, and placed_*.txt hold excerpts of
-its reports. The routed picture of run 22, drawn from its GDS with the metal
-layers only, is routed.png, and floorplan.png shows run 22's final database
-with the units in colour (flow/scripts/floorplan_picture.py). From sign-off
-run 22, signoff_worst_paths.txt
+its reports. The routed picture of run 29, drawn from its GDS with the metal
+layers only by the final stage (reports/final_gds.png), is routed.png, and
+floorplan.png shows run 29's final database with the units in colour
+(flow/scripts/floorplan_picture.py). From sign-off run 29,
+signoff_worst_paths.txt
 gives the worst path of each mode, corner and check, signoff_setup_path.txt
 and signoff_hold_path.txt the worst setup path at SS and hold path at FF in
 full, and signoff.csv the figures that the run recorded.

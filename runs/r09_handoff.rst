@@ -2,7 +2,20 @@
 Run record 9: hand-off views
 ==============================
 
-Release 1.3 (run 27) built the hand-off views with ``make handoff
+Release 1.3's run of commit 48d91f6 (run 29) built the hand-off views with
+``make handoff`` in its clone, on its own final views, from 20:46 to 21:17
+UTC after its sign-off (30.9 minutes at four threads, nothing else running).
+Every step passed, with no ``check_setup`` item in either mode at SS and FF,
+and ended with the same line as run 27 below. Before the correction step the
+functional model at SS was optimistic by up to 6.34 ps at the SDC's drive
+and 17.67 ps with ``BUFx16f_ASAP7_75t_R`` on the clocks; after it, no arc
+was optimistic at any corner, and the functional models were at most 29.38
+ps pessimistic (12.97 ps at the SDC's drive). The least functional port
+slack of the flat timing at SS, at the SDC's drive, is +12.97 ps, on the
+setup of ``meas_ready``. *Agadir-CPM integration notes*, section 8, gives
+every figure of run 29.
+
+The first release 1.3 run (run 27) built the hand-off views with ``make handoff
 HANDOFF_DIR=/var/cache/agadir_r27_handoff`` in run 27's clone of commit
 4a0a16f, on its own final views, from 16:38 to 17:13 UTC beside run 27's
 sign-off (34.8 minutes at four threads). Every step passed, with no
@@ -14,8 +27,7 @@ drive and 17.59 ps with ``BUFx16f_ASAP7_75t_R`` on the clocks; after it, no
 arc was optimistic at any corner, and the functional models were at most
 29.31 ps pessimistic (13.16 ps at the SDC's drive). The least functional
 port slack of the flat timing at SS, at the SDC's drive, is +8.19 ps, on the
-setup of ``meas_ready``. *Agadir-CPM integration notes*, section 8, gives
-every figure of run 27.
+setup of ``meas_ready``.
 
 Run 23 rebuilt the hand-off views from the final views of run 22
 (``/var/cache/agadir_r20/agadir_cpm``) with models that hold over a range of

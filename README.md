@@ -9,9 +9,9 @@ tracks each phase difference against a reference station with a Kalman
 filter. It is one flat level, `agadir_cpm`, in SystemVerilog, implemented on
 ASAP7 at 983.04 MHz with eight 256x64 SRAMs (`fakeram_256x64`).
 
-![Floorplan: SRAM macros, units by colour, power grid (run 27)](runs/floorplan.png)
+![Floorplan: SRAM macros, units by colour, power grid (run 29)](runs/floorplan.png)
 
-The picture shows the final database of run 27, drawn by
+The picture shows the final database of run 29, drawn by
 `flow/scripts/floorplan_picture.py`, with the colours listed in
 doc/integration.rst (section 2.4). The full-size routed layout, drawn from
 the GDS, is runs/routed.png.
@@ -26,7 +26,7 @@ figures. The figures in this README are those of the latest release.
 | 1.0 | c280be3 | 16, empty build of a722868, sign-off at 14a6a5f (runs/r14_release.rst) | SIGNOFF OPEN, open: mutants |
 | 1.1 | 82e408d | 18, empty build begun at bd72331 (runs/r15_release_1_1.rst) | SIGNOFF OPEN, open: mutants |
 | 1.2 | aaaf036 | 22, run 18's build with every stage from the ECO on run again (runs/r16_eco_routing.rst) | SIGNOFF OPEN, open: mutants; stops in the ECO from an empty build on another machine (see below) |
-| 1.3 | 4a0a16f | 27, empty build in a fresh clone (runs/r17_release_1_3.rst) | SIGNOFF OPEN, open: mutants |
+| 1.3 | 48d91f6 | 29, empty build in a fresh clone (runs/r18_build_time.rst); first built at 4a0a16f in run 27 (runs/r17_release_1_3.rst) | SIGNOFF OPEN, open: mutants |
 
 Release 1.1 corrected the hand-off and the flow of release 1.0: timing
 models that are never optimistic against flat timing, shift-mode constraints
@@ -60,19 +60,20 @@ global-route estimate whose layer values are scaled to the extracted
 figures. After routing, a swap stage closes setup, slew and hold by flavour
 swaps, which keep every wire. The route ECO is no longer part of the build
 (`ROUTE_ECO=1` puts it back). The hand-off models now hold over a stated
-range of drive at the ports. Run 27 is one `make signoff
-SIGNOFF_ARGS=--record` from an empty build in a fresh clone of 4a0a16f, and
-`make handoff` beside its sign-off. Later commits change only documents,
-records and pictures.
+range of drive at the ports. Run 27 built it from an empty build of
+4a0a16f in 2 h 30 min. Commit 48d91f6 skips the swap phases that have
+nothing left to do and runs the sessions that only read the final database
+side by side, which changes no database or report (runs/r18_build_time.rst).
+Run 29 is one `make signoff SIGNOFF_ARGS=--record` from an empty build in a
+fresh clone of 48d91f6, in 2 h 3 min, then `make handoff`. Later commits
+change only documents, records and pictures.
 
-The block is **not signed off**. Run 27 ends in SIGNOFF OPEN: every check
-passes or does not apply, among them setup (+7.4 ps at SS), hold (+14.4 ps
-at FF), static IR drop (0.51%), DRC, routing, LVS and the function checks,
-and the project's own six checks pass. The one open item is the mutant
-score, 25 of 30 against 26, held as a 'tool:' row in signoff/pending and
-listed below. The lock check read N/A in run 27's clone, which had no
-locked limits beside it, and passed in the working checkout of the same
-commit.
+The block is **not signed off**. Run 29 ends in SIGNOFF OPEN: every check
+passes or does not apply, among them the lock, setup (+12.1 ps at SS), hold
+(+13.6 ps at FF), static IR drop (0.51%), DRC, routing, LVS and the function
+checks, and the project's own six checks pass. The one open item is the
+mutant score, 25 of 30 against 26, held as a 'tool:' row in signoff/pending
+and listed below.
 
 ## RTL freeze and outline
 
@@ -85,29 +86,29 @@ of **237.600 x 148.500 um** (exactly 1.6:1) around a core of 233.280 x
 
 ## Targets and results
 
-The table gives each target of the specification against run 27, the
+The table gives each target of the specification against run 29, the
 release 1.3 run. Figures from the sign-off run are the `signoff` command's
 own.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Function | every word bit-exact with the reference model | 16 of 16 testbench items pass on the RTL, and the synthesized and final netlists pass (gatesim, 24 of 24) | sign-off run 27 |
-| Throughput | at most 4 x (16,384/LANES + 1,600) = 28,245 cycles per station at 3 lanes | 24,527 cycles | sign-off run 27 (goals) |
-| Compute clock, setup | 983.04 MHz at SS with OCV, no negative slack | +7.4 ps (`engine/refit/operand_a[23]`) | sign-off run 27 |
-| Hold, both modes | no negative slack at SS and FF | +14.4 ps at FF in both modes (`records_crossing/status_dirty_q`); SRAM inputs +29.6 ps (*estimate*); flow margins 10 and 20 ps met on the first route | sign-off run 27; final report, run 27 |
-| Accumulate path group | no negative slack at SS with OCV, routed | +251.5 ps | own check, run 27 |
-| Control clock | 245.76 MHz | met; worst `ctrl_clk` path +1,605.2 ps at SS | run 27 final report |
-| Slew, capacitance, fanout | within Liberty's limits | met | sign-off run 27 |
-| Static IR drop | within 3% per rail, SRAMs at 3 mW | 0.51% on VDD (3.59 mV) (*estimate*) | sign-off run 27 |
-| DRC | no class of error beyond a stock block's | 0 markers in judged rules (60,302 stock markers not judged) | sign-off run 27 |
-| Routing, LVS, equivalence | clean | clean (router 0 violations; LVS by tracing, see below) | sign-off run 27 |
-| Outline | 1.6:1 at 56% starting utilization | 237.600 x 148.500 um, 55.81% at floorplan | runs 18, 22 and 27; goal `die_area_um2` met |
-| SLVT share | at most 28% of cells | 0.92% (997 of 108,902 cells) | own check, run 27 |
-| Power | reported | 58.6 mW at TT on the sustained workload, 46.2 mW of it in the SRAMs (*estimate*); leakage 1.12 mW | sign-off run 27 |
-| Cells | about 51,000 placed (estimate) | 97,977 in the synthesis netlist, 108,902 routed without taps or fill, at LANES = 3 | sign-off run 27 |
-| Coverage | 90% of lines and of branches | 92.0% of lines, 93.4% of branches | sign-off run 27 |
-| Mutants | 26 of 30, and 14 of 20 in control | 25 of 30 (83%, pending, tool row); 16 of 20 in control | sign-off run 27 |
-| Scan | eight chains, each flushes | 1,214 and 7 x 1,486 flops, all eight flush | own check, run 27 |
+| Function | every word bit-exact with the reference model | 16 of 16 testbench items pass on the RTL, and the synthesized and final netlists pass (gatesim, 24 of 24) | sign-off run 29 |
+| Throughput | at most 4 x (16,384/LANES + 1,600) = 28,245 cycles per station at 3 lanes | 24,527 cycles | sign-off run 29 (goals) |
+| Compute clock, setup | 983.04 MHz at SS with OCV, no negative slack | +12.1 ps (`engine/refit/operand_a[29]`) | sign-off run 29 |
+| Hold, both modes | no negative slack at SS and FF | +13.6 ps at FF in both modes (`records_crossing/status_dirty_q`); SRAM inputs +29.5 ps (*estimate*); flow margins 10 and 20 ps met on the first route | sign-off run 29; final report, run 29 |
+| Accumulate path group | no negative slack at SS with OCV, routed | +254.1 ps | own check, run 29 |
+| Control clock | 245.76 MHz | met; worst `ctrl_clk` path +1,601.1 ps at SS | run 29 final report |
+| Slew, capacitance, fanout | within Liberty's limits | met | sign-off run 29 |
+| Static IR drop | within 3% per rail, SRAMs at 3 mW | 0.51% on VDD (3.59 mV) (*estimate*) | sign-off run 29 |
+| DRC | no class of error beyond a stock block's | 0 markers in judged rules (60,341 stock markers not judged) | sign-off run 29 |
+| Routing, LVS, equivalence | clean | clean (router 0 violations; LVS by tracing, see below) | sign-off run 29 |
+| Outline | 1.6:1 at 56% starting utilization | 237.600 x 148.500 um, 55.81% at floorplan | runs 18, 22, 27 and 29; goal `die_area_um2` met |
+| SLVT share | at most 28% of cells | 0.92% (998 of 108,901 cells) | own check, run 29 |
+| Power | reported | 58.6 mW at TT on the sustained workload, 46.2 mW of it in the SRAMs (*estimate*); leakage 1.12 mW | sign-off run 29 |
+| Cells | about 51,000 placed (estimate) | 97,977 in the synthesis netlist, 108,901 routed without taps or fill, at LANES = 3 | sign-off run 29 |
+| Coverage | 90% of lines and of branches | 92.0% of lines, 93.4% of branches | sign-off run 29 |
+| Mutants | 26 of 30, and 14 of 20 in control | 25 of 30 (83%, pending, tool row); 16 of 20 in control | sign-off run 29 |
+| Scan | eight chains, each flushes | 1,214 and 7 x 1,486 flops, all eight flush | own check, run 29 |
 
 `LANES` is 3 (runs/r03_lane_count.rst): the design is about twice the
 estimated cell count at any lane count, and three lanes come nearest.
@@ -126,25 +127,27 @@ Each item that a check judges stands in signoff/pending with its figure.
   gate open, which no port shows. The bench may not reach inside the design,
   and the command's proof that would set them aside stops at its CPU limit on
   this design (24 s under signoff 1.6d, at patience 4 and 16 alike, runs 15,
-  17, 19 and 26). `tests/unit/run_gates.sh` stands in and catches both. Survivors
+  17, 19, 26 and 29). `tests/unit/run_gates.sh` stands in and catches both. Survivors
   20, 22 and 23 are argued equivalent in the row.
-- Build time: `make signoff` from an empty build took 2 h 30 min in run 27
-  (3 h 17 min in run 18), against the aim of 2 h 20 min. The second route is
-  gone and the peak memory is the detailed route's (36.4 GB); the clock-tree
-  hold repair (8.1 min) and the swap stage's eight sessions (11.7 min) make
-  up most of the rest of the difference.
 - The route ECO (`ROUTE_ECO=1`) is no longer part of the build. It routes
   the whole block again, since this build's router has no incremental mode,
   and its DRT-1231 stops arose only at nets routed over their old wires.
 - The hand-off models hold over a stated drive range at the ports
   (`BUFx16f_ASAP7_75t_R` to `BUFx2_ASAP7_75t_R`, doc/integration.rst), at a
-  cost of up to 29.3 ps of pessimism. At the sharp end the block's
+  cost of up to 29.4 ps of pessimism (run 29). At the sharp end the block's
   insertion delay falls, and the flat design misses the plain SDC's
-  `meas_ready` budget by 54.8 ps at SS; a top must balance against the
+  `meas_ready` budget by 50.1 ps at SS; a top must balance against the
   insertion delay at its own drive.
 - The detailed route does not repeat exactly across machines; the hold
   margins before routing carry the 2.3 ps seen between two machines, and a
   second machine was not at hand to test release 1.3.
+- The build does not repeat exactly on one machine either: on the same
+  placement, the mirroring step at the end of the clock-tree stage left
+  three clock delay buffers in other orientations in run 29 than in run 27
+  (41,168 cells mirrored against 41,167), and the stages after it differ by
+  that much (176 global-route hold buffers against
+  177, setup +12.1 ps against +7.4 ps). Every earlier stage repeated byte
+  for byte. The cause inside the tool was not traced.
 
 The LVS check of the `signoff` command traces the GDS's metal and vias to the
 cells' pins, since the kit has no LVS deck, and takes the SRAMs as their LEF
@@ -164,7 +167,7 @@ installs what it needs and calls it.
 
 `make signoff` rebuilds the level from a clean checkout to GDS and runs
 `signoff run signoff/agadir_cpm.toml` (every check, modes `func` and `shift`,
-slow and fast corners), then the project's own checks in
+slow and fast corners), and beside it the project's own checks in
 `tests/flow/run_own_checks.sh`:
 
 | Check | Holds |
