@@ -233,6 +233,10 @@ clocks alone it is -50.06 ps (-54.8 ps in run 27), which *Agadir-CPM
 integration notes* gives as a requirement on the top (*Run record 9:
 hand-off views*).
 
+``.ci/run`` in a fresh clone of the commit that records run 29 (60bf8bd),
+with an empty HOME and nothing else running, passed in 1,114 s, within the
+20 minutes that CI is given.
+
 What failed or went unchecked
 =============================
 
