@@ -182,7 +182,9 @@ foreach script [glob flow/scripts/*.tcl] {
   set file [open $script]
   foreach line [split [read $file] "\n"] {
     if {[regexp {^\s*set_routing_layers\s+(.*)$} $line -> arguments]} {
-      if {![regexp -- {-signal M2-M7} $arguments]} { lappend wrong "[file tail $script]: $arguments" }
+      if {![regexp -- {-signal M(\d)-M(\d)} $arguments -> low high] || $low < 2 || $high > 7} {
+        lappend wrong "[file tail $script]: $arguments"
+      }
       if {[regexp -- {-clock M(\d)-M(\d)} $arguments -> low high] && ($low < 2 || $high > 7)} {
         lappend wrong "[file tail $script]: $arguments"
       }

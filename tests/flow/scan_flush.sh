@@ -13,7 +13,7 @@ if [ ! -s "$netlist" ]; then
   exit 1
 fi
 netlist=$(cd "$(dirname "$netlist")" && pwd)/$(basename "$netlist")
-build=$root/build/scan_flush/$(basename "$netlist" .v)
+build=$root/build/scan_flush/$(basename "$(dirname "$netlist")")_$(basename "$netlist" .v)
 mkdir -p "$build"
 start=$(date +%s)
 

@@ -10,7 +10,7 @@ set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 rtl=$(cd "${1:-$root/rtl}" && pwd) || exit 2
 build=$root/build/power_up
-name=$(basename "$rtl")
+name=$(echo "${rtl#"$root"/}" | tr '/' '_')
 mkdir -p "$build"
 
 # ----------------------------------------------------------------------------

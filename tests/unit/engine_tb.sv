@@ -340,12 +340,23 @@ module engine_tb #(
     // ------------------------------------------------------------------------
 
     logic solving;
+    logic [5:0] picked_delay;
+    logic [31:0] picked_metric;
 
     always @(posedge clk) begin
         if (dut.solve_start) begin
             solving <= 1'b1;
         end else if (dut.select_start) begin
             solving <= 1'b0;
+        end
+    end
+
+    // The peak unit decides from best_delay and best_metric in its pick_stage
+    // cycle and raises pick_valid one cycle later, so both are held here.
+    always @(posedge clk) begin
+        if (dut.peak.pick_stage) begin
+            picked_delay <= dut.peak.best_delay;
+            picked_metric <= dut.peak.best_metric;
         end
     end
 
@@ -370,7 +381,7 @@ module engine_tb #(
                         dut.peak.compare_metric);
             end
             if (dut.pick_valid) begin
-                $fwrite(trace, "pick %0d %0d %0d %0d %0d\n", station, sweep, dut.pick_delay, dut.pick_metric,
+                $fwrite(trace, "pick %0d %0d %0d %0d %0d\n", station, sweep, picked_delay, picked_metric,
                         dut.pick_accept);
                 sweep <= sweep + 1;
             end

@@ -7,9 +7,17 @@
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build=$root/build/unit_fp
 threads=${THREADS:-3}
-rtl=$root/rtl
+
+# Another RTL folder builds under a suffix of its own, so that it never
+# overwrites the build of the repository's RTL.
+rtl=$(cd "${RTL_DIR:-$root/rtl}" && pwd) || exit 1
+if [ "$rtl" = "$root/rtl" ]; then
+    suffix=${BUILD_SUFFIX:-}
+else
+    suffix=${BUILD_SUFFIX:-_$(printf '%s' "$rtl" | cksum | cut -d ' ' -f 1)}
+fi
+build=$root/build/unit_fp$suffix
 unit=$root/tests/unit
 vectors="python3 $unit/fp_vectors.py"
 long=0
