@@ -54,7 +54,9 @@ Unit testbenches
 ================
 
 The unit testbenches below are built with Verilator by their scripts, each
-into its own folder under build/.
+into its own folder under build/. ``run_fp.sh`` and ``run_engine.sh`` take
+the RTL from ``RTL_DIR`` when it is set, as for the patched copy of ECO 1,
+and then build into a folder of their own.
 
 ======================  ====================================  ==================================================
 Script                  Units                                 Reference

@@ -17,7 +17,15 @@ check_floorplan       tests/flow/check_floorplan.tcl          outline, pins, mac
 accumulate_slack      tests/flow/accumulate_slack.tcl         accumulate group setup slack >= 0 at SS, OCV
 scan_flush            tests/flow/scan_flush.sh                every chain shifts a pattern bit for bit
 unloaded_cells        tests/flow/unloaded_cells.tcl           no cell output without a load
+unread_flops          tests/flow/unread_flops.tcl             no sequential cell read only by itself or a
+                                                              scan input (run 30, *Run record 19*)
 ====================  ======================================  ==============================================
+
+A check can be listed as a miss at one level (``OWN_CHECKS_MISSES``). Its
+failure then prints MISS with the listed reason and does not fail the run,
+and its pass fails the run, so that the list stays true. ``make signoff``
+lists unread_flops at the released level, whose database holds the 44
+flip-flops that ECO 1 removes, and lists nothing at the ECO's level.
 
 The SDCs set no ``set_max_transition -clock_path``, so no clock-slew script is
 needed. The routed layers are judged by the sign-off command's routing check
@@ -75,6 +83,9 @@ runner on the cut SDC, 4_scan_hold                 ``FAIL  accumulate_slack     
                                                    ``own_checks: 4 passed, 1 failed``, exit 1
 runner before the final views exist                ``own_checks: 1 passed, 4 failed``, exit 1
 run 16's final database (unloaded_cells)           ``FAIL  unloaded_cells  16 of 99400 cells drive nothing,
+                                                   final.odb``, exit 1
+run 29's final database (unread_flops)             ``FAIL  unread_flops  44 of 11697 sequential cells are
+                                                   read by nothing but themselves or a scan input,
                                                    final.odb``, exit 1
 a text file given as the database                  ``FAIL ... cannot read ...: database file is not an
                                                    OpenDB Database``, exit 1
