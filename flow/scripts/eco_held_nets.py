@@ -495,6 +495,7 @@ def prune_net(name, statements, pins):
             item = parent[item]
         return item
 
+    # A pin joins the wires that reach it.
     kept = [statements[i] for i in sorted(alive)]
     for st in kept:
         first = ends(st)[0]
@@ -505,6 +506,10 @@ def prune_net(name, statements, pins):
         touching = [end for st in kept for end in ends(st) if on_pin(end, [pin])]
         if not touching:
             fail(f"net {name}: pin {pin} has no wire after pruning")
+        for end in touching[1:]:
+            parent[find(end)] = find(touching[0])
+    for pin in pins:
+        touching = [end for st in kept for end in ends(st) if on_pin(end, [pin])]
         groups.add(find(touching[0]))
     if len(groups) > 1:
         fail(f"net {name}: wiring falls into {len(groups)} pieces after pruning")
