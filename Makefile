@@ -345,7 +345,8 @@ eco1_synth: eco1_rtl
 # restitched, dangling wires pruned, restitched nets routed, gaps filled
 eco1: final eco1_synth
 	$(call eco_stage,6_eco1,$(BUILD_DIR)/final.inputs.sha $(ECO_DIR)/eco1_synth.inputs.sha \
-	  flow/scripts/eco1.tcl flow/scripts/eco_held_nets.py flow/scripts/eco_route_held.tcl,\
+	  flow/scripts/eco1.tcl flow/scripts/eco1_markers.tcl flow/scripts/eco_held_nets.py \
+	  flow/scripts/eco_route_held.tcl,\
 	  BUILD_DIR=$(ECO_DIR) ECO_START=$(BUILD_DIR)/final.odb \
 	    $(TIMED) $(OPENROAD_LATE) flow/scripts/eco1.tcl, $(LATE_THREADS),6_eco1.odb)
 

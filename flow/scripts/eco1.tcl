@@ -152,6 +152,61 @@ foreach name $registers {
 }
 
 # ----------------------------------------------------------------------------
+# Router markers before the change
+# ----------------------------------------------------------------------------
+
+# The router's own check runs over the region of the change before and
+# after it, and the stage stops on any marker that the change adds. The
+# region holds the removed cells and every pin of the nets that their scan
+# inputs join, 5 um around.
+proc region_box {insts} {
+  set box {}
+  foreach inst $insts {
+    set cell [$inst getBBox]
+    set boxes [list [list [$cell xMin] [$cell yMin] [$cell xMax] [$cell yMax]]]
+    if {[is_register $inst]} {
+      foreach iterm [[[$inst findITerm SI] getNet] getITerms] {
+        set pin [$iterm getBBox]
+        lappend boxes [list [$pin xMin] [$pin yMin] [$pin xMax] [$pin yMax]]
+      }
+    }
+    foreach item $boxes {
+      if {![llength $box]} { set box $item; continue }
+      set box [list [expr {min([lindex $box 0], [lindex $item 0])}] [expr {min([lindex $box 1], [lindex $item 1])}] \
+        [expr {max([lindex $box 2], [lindex $item 2])}] [expr {max([lindex $box 3], [lindex $item 3])}]]
+    }
+  }
+  set margin [ord::microns_to_dbu 5.0]
+  set die [[ord::get_db_block] getDieArea]
+  return [list [expr {max([lindex $box 0] - $margin, [$die xMin])}] [expr {max([lindex $box 1] - $margin, [$die yMin])}] \
+    [expr {min([lindex $box 2] + $margin, [$die xMax])}] [expr {min([lindex $box 3] + $margin, [$die yMax])}]]
+}
+
+# Each check runs in a session of its own on a written database, since a
+# second check in one session reads the router's state of the first.
+set scripts [file dirname [info script]]
+proc router_markers {database box path} {
+  global scripts
+  set ::env(ECO_CHECK_DB)  $database
+  set ::env(ECO_CHECK_BOX) $box
+  set ::env(ECO_CHECK_OUT) $path
+  exec openroad -threads [thread_count] -no_init -exit $scripts/eco1_markers.tcl > $path.log 2>@1
+  set markers {}
+  set channel [open $path]
+  set kind ""
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^violation type: (.*)$} $line -> kind]} continue
+    if {[regexp {bbox = (.*) on Layer (\S+)} $line -> where layer]} { lappend markers "$kind, $layer, $where" }
+  }
+  close $channel
+  return $markers
+}
+
+set check_box [region_box [dict values $removed]]
+set markers_before [router_markers $start_db $check_box $work/drc_before.rpt]
+utl::report "eco1: [llength $markers_before] router markers in the region of the change before it"
+
+# ----------------------------------------------------------------------------
 # Netlist change
 # ----------------------------------------------------------------------------
 
@@ -293,7 +348,6 @@ close $channel
 # (the router routes each regular net with a guide and drops the wires of
 # the others, so it cannot route a few nets of this database in place).
 set tech [[ord::get_db] getTech]
-set scripts [file dirname [info script]]
 
 # M5 to M9 keep every wire: restitched nets are routed on M2 to M4, and a
 # dangling piece that reaches M5 stays whole.
@@ -467,3 +521,17 @@ if {$placed != $expected_fillers} {
 }
 
 write_db $build_dir/6_eco1.odb
+
+# Markers that the change adds
+set added {}
+foreach marker [router_markers $build_dir/6_eco1.odb $check_box $work/drc_after.rpt] {
+  if {[lsearch -exact $markers_before $marker] < 0} { lappend added $marker }
+}
+set channel [open $build_dir/reports/eco1_markers.txt w]
+puts $channel [join $added \n]
+close $channel
+utl::report "eco1: [llength $added] router markers added in the region of the change"
+if {[llength $added]} {
+  file rename -force $build_dir/6_eco1.odb $build_dir/6_eco1_rejected.odb
+  utl::error FLW 916 "the change adds router markers, such as [lindex $added 0]; all in reports/eco1_markers.txt"
+}

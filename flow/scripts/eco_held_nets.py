@@ -40,8 +40,9 @@ Segments are split where another wire or via joins them; then every
 segment or via with an end that meets nothing and lies on no pin goes,
 until none is left, and a patch goes with the last wire under it. A
 dangling piece with a wire or via on a layer of ECO_HELD_LAYERS (names
-split by spaces) stays whole, so that those layers keep their wiring. The
-remaining pins must still form one piece. The result has the format of
+split by spaces) stays, so that those layers keep their wiring, less its M1
+wiring and vias down to M1 where no pin is left: a via's M1 enclosure alone
+is below M1's minimum area. The remaining pins must still form one piece. The result has the format of
 "take".
 
 "take" lists the wiring of the nets of ROUTE.txt in the routed scratch DEF
@@ -437,6 +438,11 @@ def ends(st):
     return [(st[1], st[3], st[4])]
 
 
+def lands_off_pin(st, pins):
+    """M1 wiring, or a via down to M1, at a point where no pin is left."""
+    return any(end[0] == "M1" and not on_pin(end, pins) for end in ends(st))
+
+
 def on_pin(end, pins):
     layer, x, y = end
     return any(layer in l and a <= x <= c and b <= y <= d for l, a, b, c, d in pins)
@@ -484,7 +490,7 @@ def prune_net(name, statements, pins):
         pieces.setdefault(find(("piece", index)), []).append(index)
     for members in pieces.values():
         if any(end[0] in HELD_LAYERS for i in members for end in ends(statements[i])):
-            alive.update(members)
+            alive.update(i for i in members if not lands_off_pin(statements[i], pins))
 
     # The pins left must still be joined by the wiring
     parent = {}

@@ -24,6 +24,14 @@ utl::report "eco route: [llength [$block getNets]] nets, $routed of them to rout
 # alone when ECO_HELD_LOW is set, so that the upper layers keep their wires.
 if {[info exists ::env(ECO_HELD_LOW)]} {
   set_routing_layers -signal M2-M4 -clock M2-M4
+
+  # The router keeps the minimum spacing to held wires but not their corner
+  # spacing of 20 nm (run 31: six corner-spacing markers on M2 and M3 after
+  # the splice), so the nets to route keep 22 nm from everything.
+  create_ndr -name eco_spacing -spacing {M2 0.022 M3 0.022 M4 0.022}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} { assign_ndr -ndr eco_spacing -net [$net getName] }
+  }
 } else {
   set_routing_layers -signal M2-M7 -clock M4-M7
 }
@@ -32,5 +40,12 @@ if {$::env(ECO_HELD_GUIDES) eq "-"} {
 } else {
   read_guides $::env(ECO_HELD_GUIDES)
 }
-detailed_route -output_drc $::env(ECO_HELD_DRC) -verbose 1
+# With the wider spacing a few markers against held pins can stay that the
+# kit's rules allow, so the ECO's route stops after 20 iterations; the ECO
+# then judges its wiring against the kit's rules on the whole database.
+if {[info exists ::env(ECO_HELD_LOW)]} {
+  detailed_route -output_drc $::env(ECO_HELD_DRC) -verbose 1 -droute_end_iter 20
+} else {
+  detailed_route -output_drc $::env(ECO_HELD_DRC) -verbose 1
+}
 write_def $::env(ECO_HELD_ROUTED)
