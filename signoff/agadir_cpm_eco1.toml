@@ -277,5 +277,5 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-min = 260
-max = 260
+min = 261
+max = 261
