@@ -62,6 +62,14 @@ Run  Design                                  Stage        WNS (ps)  TNS (ps)    
      on run 27's and run 22's routes
 29   release 1.3: empty build of 48d91f6,    sign-off     +12.1     0.0         +13.6  0         0      19,973      108,901
      2 h 3 min
+30   ECO 1 trials on run 29's final          sign-off     +8.1      0.0         +13.6  n/m       n/m    n/m         108,742
+     database, scratch
+31   release 1.3 from an empty build, and    sign-off     +7.6      0.0         +13.8  0         8      19,948      108,742
+     ECO 1 on it (ECO level figures)
+32   routing trials of ECO 1 on run 31's     route        n/m       n/m         n/m    n/m       15     n/m         n/m
+     released database, scratch
+33   ECO 1 again on run 31's released        sign-off     R33SETUP  0.0         R33HLD 0         R33DRC R33AREA     108,742
+     database, release 1.4
 ===  ======================================  ===========  ========  ==========  =====  ========  =====  ==========  ==================
 
 "n/m" marks a figure that the run did not measure. The overflow column is the
@@ -94,7 +102,11 @@ runs/r09_handoff.rst; run 27 is the first release 1.3 run, from an empty
 build of 4a0a16f. Run 28 ran the swap and final stages of 48d91f6 on copies
 of run 27's and run 22's routed builds; its figures are the swap stage's
 own checks on run 27's route. Run 29 is the release 1.3 run of 48d91f6 from
-an empty build in a fresh clone (runs/r18_build_time.rst).
+an empty build in a fresh clone (runs/r18_build_time.rst). Runs 30 to 33
+are described in runs/r19_eco1.rst. Run 30's figures are its scratch ECO's
+final report, run 31's and run 33's those of the ECO level's sign-off, whose
+DRC column counts the routing check's markers; run 32's counts the markers
+that its scratch route left when it was stopped.
 
 Records
 =======
@@ -132,13 +144,17 @@ The runs that decided something have a record each.
   r09_handoff.rst.
 * r18_build_time.rst: runs 28 and 29, the build's order of work and the
   release 1.3 run of 48d91f6.
+* r19_eco1.rst: runs 30 to 33, ECO 1 on release 1.3 and the release 1.4
+  runs.
 
 The layout picture of run 6 is placed.png, and placed_*.txt hold excerpts of
-its reports. The routed picture of run 29, drawn from its GDS with the metal
-layers only by the final stage (reports/final_gds.png), is routed.png, and
-floorplan.png shows run 29's final database with the units in colour
-(flow/scripts/floorplan_picture.py). From sign-off run 29,
-signoff_worst_paths.txt
-gives the worst path of each mode, corner and check, signoff_setup_path.txt
-and signoff_hold_path.txt the worst setup path at SS and hold path at FF in
-full, and signoff.csv the figures that the run recorded.
+its reports. routed.png is the die of run 33's ECO level, and
+eco1_change.png one region of ECO 1 (the refit FMA's valid pipeline) in
+run 31's release 1.3 database and in run 33's, with the removed cells
+outlined, both drawn from the GDS by flow/scripts/layout_picture.py (make
+pictures). floorplan.png shows run 29's final database with the units in
+colour (flow/scripts/floorplan_picture.py). From sign-off run 29,
+signoff_worst_paths.txt gives the worst path of each mode, corner and check,
+and signoff_setup_path.txt and signoff_hold_path.txt the worst setup path at
+SS and hold path at FF in full. signoff.csv holds the figures that runs 31
+(release 1.3 level) and 33 (ECO level) recorded.

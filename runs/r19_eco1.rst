@@ -1,0 +1,448 @@
+=====================================================================
+ Run record 19: ECO 1, the flip-flops behind unread outputs
+=====================================================================
+
+Release 1.3 carries 44 flip-flops that serve no function. Run record 15
+found them while it removed the gates that drove nothing (*Run record 15:
+release 1.1*, section "Hold margins and cells"):
+
+.. code-block:: text
+
+   Sixteen cells of run 16's final netlist drove nothing. All of them come from
+   synthesis: kept modules go on driving output bits that their parent never
+   reads (pick_delay and pick_metric of the peak unit and out_valid
+   of the refit FMA, through 12 inverters) [...]
+   The 44 flip-flops behind those outputs stay, since they still drive their
+   own enable muxes or a scan chain; removing them needs an RTL change.
+
+ECO 1 removes them from the released block the way a late change is made
+after hand-off. The RTL and the stages of release 1.3 stay as they are, so
+that ``make`` still rebuilds the 1.3 database. The change is a patch against
+the frozen RTL (``eco/eco1.patch``), a scripted stage on the released routed
+database (``flow/scripts/eco1.tcl``) and a sign-off configuration of its own
+(``signoff/agadir_cpm_eco1.toml``).
+
+* Run 30: trials of the ECO on run 29's final database in scratch folders:
+  the ECO stage, its swap and final stages, the own checks, the mutant
+  check of the ECO configuration, and most of a sign-off of a scratch copy
+  of it.
+* Run 31: release 1.3 rebuilt from an empty build in a fresh clone, ECO 1
+  applied to it, and both sign-offs. The ECO level failed on eight routing
+  markers.
+* Run 32: trials of the routing of the changed nets on run 31's released
+  database, in a scratch folder.
+* Run 33: ECO 1 again on run 31's released database in the same clone, with
+  the corrected routing, and its sign-off and hand-off.
+
+The registers
+=============
+
+The set was found three ways, and each gave the same 44 registers.
+
+1. The outputs named in run record 15: ``pick_delay[5:0]`` and
+   ``pick_metric[31:0]`` of the peak unit, read by nothing in the engine,
+   and ``out_valid`` of the refit unit's FMA instance, left unread by the
+   refit unit. Behind ``out_valid`` stand the five stages of the FMA's
+   valid pipeline and the refit unit's ``fma_valid``, which feeds only that
+   pipeline.
+2. A new own check, ``tests/flow/unread_flops.tcl``, walks back from every
+   functional output port and every SRAM input through every cell input but
+   a scan input, and fails on a sequential cell that the walk never reaches.
+   On run 29's final database:
+
+   .. code-block:: text
+
+      FAIL  unread_flops  44 of 11697 sequential cells are read by nothing but themselves or a scan input, final.odb
+      FAIL  unread_flops  engine/peak/pick_delay\[0\]$_DFFE_PP_ (SDFHx1_ASAP7_75t_L)
+      ...
+
+   A first version that took the ``scan_out`` ports as readers found 43:
+   ``pick_metric[0]`` is the last flop of chain 1 and reaches ``scan_out[1]``
+   through three buffers. The ports now only close the chains.
+3. The netlist difference. The patched RTL, synthesized with the released
+   settings (``make eco1_synth``), holds 11,653 registers and clock gates,
+   every one of them in run 29's final database under its name. Run 29's
+   holds 11,697. The 44 that the patched netlist lacks are the 44 of the
+   check.
+
+The count is the 44 that run record 15 gave. The specification describes
+none of the removed signals (``doc/spec.rst`` names the refit's FMA as fully
+pipelined, which it still is), so no document changes with the patch.
+
+The patch
+=========
+
+The patch removes the registers and only the logic that nothing else reads.
+
+====================  ==============================================================
+Module                Change
+====================  ==============================================================
+``cpm_peak``          outputs ``pick_delay`` and ``pick_metric`` and their registers
+                      removed; ``pick_valid`` and ``pick_accept`` stay
+``cpm_engine``        the two signals and their port connections removed
+``cpm_fma``           parameter ``WITH_VALID`` (default 1); at 0 the valid pipeline
+                      is left out and ``out_valid`` is 0
+``cpm_refit``         ``fma_valid`` removed; its FMA instance has ``WITH_VALID = 0``,
+                      ``in_valid`` tied low and ``out_valid`` open
+====================  ==============================================================
+
+The Kalman unit's FMA instance keeps the default and is the same module as
+before, with its registers under their names.
+
+``make eco1_rtl`` copies ``rtl/`` into ``build/agadir_cpm_eco1/rtl``, applies
+the patch there and writes a ``design.json`` that names the copy. Neither the
+model nor a port changes. The engine's unit bench printed ``pick_delay`` and
+``pick_metric`` for its comparison with the model; it now holds the peak
+unit's ``best_delay`` and ``best_metric`` in the ``pick_stage`` cycle, where
+those registers were loaded, so it builds on both RTLs. On ``rtl/`` its
+traces at 3 to 6 lanes are byte for byte those of the old bench, and a
+sample corrupted on purpose fails the comparison::
+
+   FAIL station 2: sweep 1 pick (1, 1, 5752, 1), expected (1, 0, 5752, 1)
+   engine check, lanes 4, standin refit: FAIL
+
+``run_engine.sh`` and ``run_fp.sh`` take ``RTL_DIR``. On the patched copy the
+engine bench passes at 3 to 6 lanes with the stand-in and with the real
+refit and CORDIC units, and ``run_fp.sh`` passes 16 of 16 (Icarus included)
+and the long Kalman run 6 of 6, as on ``rtl/``.
+
+The ECO stage
+=============
+
+``eco1.tcl`` reads the released ``final.odb`` and the register names of the
+patched netlist, and works by name alone, never by location or database
+index, so that it applies to any rebuild of release 1.3.
+
+1. The registers of the released database that the patched netlist lacks
+   are removed, with each cell whose every load is an input of a removed cell
+   (scan inputs aside, so that the buffers of a scan path stay).
+2. Each chain is restitched: what a removed flop's scan output drove moves
+   to the net of its scan input. The stage stops if that output drove
+   anything but a scan input or a scan-path buffer.
+3. The removed cells go, and the nets they leave empty with them.
+4. A net that lost pins keeps its wires, less the pieces that now lead
+   nowhere (``eco_held_nets.py prune``): segments are cut where another wire
+   or via joins them, and any segment or via with an end that meets nothing
+   and lies on no pin is taken off, until none is left. A dangling piece that
+   reaches M5 or above stays, so that the upper layers keep their wiring,
+   less its M1 wiring and vias down to M1 where no pin is left. The
+   remaining pins must still form one piece.
+5. The restitched nets are routed on M2 to M4, with a 22 nm spacing rule
+   and at most 20 iterations, in a scratch design in which every other
+   routed net is a special net with its wires (the method of *Run record 16:
+   ECO routing*), and their wiring is written back.
+6. ``filler_placement`` fills the gaps, and the stage stops if it placed
+   another number of fillers than the gaps take.
+7. The router's check runs over the region of the change (the removed
+   cells and the pins of the restitched nets, 5 um around) on the start and
+   on the result, each in a session of its own, and the stage lists and
+   warns of every marker that the change adds.
+
+The swap stage and the final stage of the release then run on the ECO's
+folder with the released scripts.
+
+Targets
+=======
+
+``make eco1_figures`` runs the stage up to its prune on the released
+database and writes the figures of the change without making it. A trial
+of the frozen check on run 30's scratch ECO showed how the command counts:
+filler cells are not counted in ``cells_added``, and a net that is deleted
+counts as rerouted. Each run's targets follow from its own
+``eco1_figures``, which ran on its released database before the ECO stage.
+For run 33:
+
+.. From run 31's build, build/agadir_cpm_eco1/figures/analysis.log (make
+   eco1_figures at b207301, before the ECO stage of run 33 ran).
+
+.. code-block:: text
+
+   eco1: 44 registers of the released netlist are not in the patched one
+   eco1: 115 cells of logic read only by them
+   eco1: 270 router markers in the region of the change before it
+   eco1: 148 gaps, which take 930 fillers
+   eco1: 159 cells removed, 159 nets deleted, 103 nets changed (44 restitched, 12 clock nets)
+   eco_held_nets: 527 pieces of wiring pruned from 58 nets, 1 nets keep every wire
+
+=================  ======  ==============================================================
+Figure             Target  Derivation
+=================  ======  ==============================================================
+cells_removed      159     44 registers and the 115 cells that only they read
+cells_added        0       the change places no cell; the 930 fillers are not counted
+cells_moved        0       no cell is placed again
+nets_rerouted      261     159 nets deleted, 44 restitched, 58 pruned (1 of the 59 nets
+                           that lose pins keeps every wire)
+=================  ======  ==============================================================
+
+Run 31's targets were the same but for ``nets_rerouted``, 260: its prune
+kept two nets whole, before kept pieces lost their M1 wiring (see "Routing
+markers").
+
+The ``[frozen]`` table keeps the ports, pins, pin order, outline, placement
+and clock tree of the released database, with ``except`` naming the 159
+removed cells. Its ``layers`` are V6 to M9: the trial of run 30 showed that
+two of the deleted nets (``engine/peak/_01046_`` and
+``engine/refit/_01608_``) had vias up to M5 and M6, so V4 to M6 lose those
+vias, while the pruning and the route leave M5 and above as they were.
+
+Removed cells
+=============
+
+By unit and by chain, from run 31's ``reports/eco1_removed.txt`` and
+``reports/eco1_chains.txt`` in the ECO's folder:
+
+=================================  =========  =====  ==========================================
+Unit                               Registers  Logic  Cells
+=================================  =========  =====  ==========================================
+peak unit (``engine/peak``)        38         104    ``pick_delay[5:0]``, ``pick_metric[31:0]``;
+                                                     the load enables (38 NAND2, 38 OA21),
+                                                     27 inverters, one placement buffer
+refit unit (``engine/refit``)      1          3      ``fma_valid``; the decode of an FMA issue
+                                                     (one AND4, two inverters)
+refit FMA (``engine/refit/fma``)   5          6      ``valid_pipe[4:0]``; its synchronous reset
+                                                     (four NOR2, one AND2, one inverter)
+clock tree of the peak unit        0          2      ``clkbuf_leaf_97`` and ``clkbuf_leaf_105``
+                                                     of ``engine/peak/gated_clk``, which drove
+                                                     removed flops alone
+=================================  =========  =====  ==========================================
+
+========  ===============  ===================================================  =================
+Chain     Flops removed    Registers                                            Length after
+========  ===============  ===================================================  =================
+1         29               ``pick_metric`` (29 bits)                            1,457 (1,486)
+2         9                ``pick_delay`` (6), ``pick_metric`` (3)              1,477 (1,486)
+4         6                ``valid_pipe`` (5), ``fma_valid``                    1,480 (1,486)
+========  ===============  ===================================================  =================
+
+Chains 1 and 2 lose an odd number of inverting stages, so their scan outputs
+are now inverted against their inputs; the flush check reads the inversion
+from the netlist, and doc/integration.rst gives it.
+
+The release run (run 31)
+========================
+
+Run 31 cloned commit ad86869 (release 1.3's flow) into an empty folder
+beside the locked limits at 00:48 UTC and ran ``make final``. Its detailed
+route was stopped by the kernel at 01:44, 13 min in and at 28.4 GB, when a
+scratch sign-off of run 30 ran beside it and the machine ran out of memory
+(``Command terminated by signal 9``). ``make final`` ran again at 02:08: the
+stages up to the global route reported "inputs unchanged", and the detailed
+route ran from its start. While it ran, the clone was moved to 4f09943 and
+``make eco1_synth`` ran beside it (02:32 to 02:36, 0.8 GB). At 03:23 the
+clone was moved to 7b44f11, whose released stages have the inputs of
+ad86869 (no script, constraint or RTL file of those stages differs), and
+``make eco1_figures`` gave the targets above. ``make signoff
+SIGNOFF_ARGS=--record`` then ran from 03:24: every released stage and the
+ECO's synthesis reported "inputs unchanged", the released level's sign-off
+and own checks started beside the ECO's stages, and the ECO level's
+sign-off and own checks followed its final views. ``make handoff`` and
+``make pictures`` ran beside the sign-offs. Later commits change only
+documents, records and pictures.
+
+.. From run 31: stage hash files and logs in build/agadir_cpm/logs and
+   build/agadir_cpm_eco1/logs; times from the hash files and /usr/bin/time,
+   memory from /usr/bin/time.
+
+=====================  ====================  =======================================================
+Stage                  Time, peak memory     Run 31 figures
+=====================  ====================  =======================================================
+synthesis              5.0 min, 0.8 GB
+floorplan to PDN       1.5 min, 1.2 GB
+global placement       11.4 min, 1.9 GB
+placement              3.5 min, 1.6 GB
+clock trees            9.5 min, 2.8 GB
+scan hold              2.4 min, 2.7 GB
+global route           9.8 min, 3.5 GB
+detailed route         62.6 min, 36.4 GB     0 violations (28,640 after the first iteration);
+                                             the first attempt, stopped at 13 min, not counted
+fill, swap, final      11.7 min, 3.3 GB      13 cells to SLVT, setup +7.6 ps, hold +13.7 ps at FF
+ECO synthesis          4.0 min, 0.8 GB       11,653 registers and clock gates
+ECO stage              2.6 min, 5.7 GB       159 cells removed, 44 nets routed, 930 fillers
+ECO swap stage         7.4 min, 3.0 GB       no path under 5 ps, no swap
+ECO final views        3.8 min, 3.3 GB       108,742 cells
+=====================  ====================  =======================================================
+
+Routing markers
+===============
+
+Run 31's ECO level passed every check but routing, which found 8 markers
+in the region of the change:
+
+.. From run 31, build/signoff/agadir_cpm_eco1/routing/violations.txt (the
+   ECO level's sign-off, kept as run 31's first attempt).
+
+.. code-block:: text
+
+   Corner Spacing/M2: cfg_threshold[8] and engine/peak/_00150_ at 122.065 16.065 um
+   Corner Spacing/M2: engine/peak/_00129_ and net20661 at 121.278 10.665 um
+   Corner Spacing/M3: cfg_threshold[8] and engine/peak/_00150_ at 122.067 16.067 um
+   Corner Spacing/M3: clknet_leaf_0_ctrl_clk_regs and net19665 at 124.911 9.006 um
+   Corner Spacing/M3: engine/peak/_00139_ and engine/peak/net9254 at 120.591 3.103 um
+   Corner Spacing/M3: net14717 and net24758 at 121.815 9.150 um
+   Min Area/M1: clknet_4_2__leaf_engine/peak/gated_clk at 122.085 12.645 um
+   Min Area/M1: clknet_4_2__leaf_engine/peak/gated_clk at 124.461 3.825 um
+
+The router's own check, run over the same region of run 31's released and
+ECO databases, each in a fresh session, gives exactly these 8 as the only
+markers that the ECO adds (164 markers before it, 168 after). Two causes:
+
+* Each corner-spacing marker lies between a restitched net and a neighbour.
+  In the scratch design the neighbours are special wiring, and the router
+  counted no marker there, so it does not hold routed wires to the kit's
+  corner spacing (20 nm at a convex corner, against 18 nm of minimum
+  spacing) against special wiring. The router's sources are not at hand,
+  so this was read from its results only.
+* ``clknet_4_2__leaf_engine/peak/gated_clk`` fed both removed clock
+  buffers through one branch that reaches M5. The prune kept that branch
+  whole, and its two VIA12s were left on the removed buffers' pins, each an
+  M1 enclosure under M1's minimum area.
+
+Three ways of routing the restitched nets were tried:
+
+=======================  ===============================================  ================================
+Attempt                  Change                                           End
+=======================  ===============================================  ================================
+run 31                   routed with the kit's rules among held wiring    8 markers added (above)
+run 32, scratch          restitched nets with a 36 nm spacing rule        scratch route stuck at 15
+                                                                          markers after 5 iterations;
+                                                                          stopped
+run 33                   22 nm spacing rule, 20 iterations at most; M1    5 router markers added, 2 of
+                         wiring and vias to M1 taken off kept pieces      them judged: corner spacing on
+                         where no pin is left                             M2 (see "Run 33")
+=======================  ===============================================  ================================
+
+A first form of run 33's marker check ran both router checks in the ECO's
+own session and reported 154 added minimum-area markers on a trial (run 32)
+that a fresh session does not show: the second check read the router's
+state of the first. Each check now runs in a session of its own on a
+written database (``flow/scripts/eco1_markers.tcl``).
+
+Run 33
+======
+
+Run 33 ran ``make signoff-eco1 SIGNOFF_ARGS=--record`` in run 31's clone at
+97b8ece, on run 31's released database: the released stages and the ECO's
+synthesis reported "inputs unchanged", and the ECO stage, its swap stage,
+its final views, its sign-off and own checks ran, with ``make handoff``
+beside the sign-off. A first run of the stage at bd24c58 stopped on its
+marker check with 5 added markers (three end-of-line keep-out markers at
+one M2 line end and two corner-spacing markers on M2); 97b8ece lists and
+warns instead, so that the sign-off judges them.
+
+.. From run 33: make signoff-eco1 output, build/agadir_cpm_eco1/logs
+   (6_eco1.log, eco1_route.log, 5_swap.log, final.log) and the stage hash
+   files, build/agadir_cpm_eco1/reports/eco1_markers.txt,
+   build/signoff/agadir_cpm_eco1.log, build/own_checks_eco1/summary.log and
+   the output of make handoff.
+
+The ECO stage ran from 05:34 to 05:53 UTC (19.0 min, peak 20.1 GB in the
+sessions of the router's check), the swap stage to 06:01 (7.6 min, no path
+under 5 ps, no swap), the final views to 06:05 (4.3 min). The scratch route
+took 16.2 min at 6.7 GB and stopped at its cap with 2 markers of its own
+22 nm rule (194, 26, 20, 10, 5, 5, 3, 3, 2 ... 2 over 18 iterations). The
+stage's own check, over the region of the change on the start and on the
+result, found 270 router markers before and 5 added:
+
+.. code-block:: text
+
+   Lef58EolKeepOut, M2, (120.1370, 3.9600) - (120.1630, 3.9780)
+   Lef58EolKeepOut, M2, (120.1370, 3.9600) - (120.1630, 3.9600)
+   Lef58EolKeepOut, M2, (120.1370, 3.9780) - (120.1630, 3.9780)
+   Corner Spacing, M2, (120.6950, 3.6000) - (120.6980, 3.6180)
+   Corner Spacing, M2, (121.2760, 10.6560) - (121.2790, 10.6740)
+
+The sign-off (06:05 to 07:04, beside ``make handoff`` and a CI run) ended::
+
+   FAIL  routing      5 of 6 items passed, 3275 s
+           fail rules/Corner_Spacing/M2: 2 in .../routing/violations.txt: engine/peak/_00129_ and net20661 at 121.278 10.665 um, engine/peak/_00138_ and engine/peak/_03113_ at 120.696 3.609 um
+   SIGNOFF FAIL agadir_cpm_eco1 (not signed off): 27 passed; failed: routing; open: mutants; not applicable: antenna, rebuilt, levels, faults, record
+
+Every other check passed, frozen and goals among them (159 cells removed, 0
+added, 0 moved, 261 nets rerouted, each its target), and the own checks
+passed 7 of 7. The routing check does not judge the end-of-line keep-out
+markers. The two corner-spacing markers are the class that three attempts
+missed; they stand in signoff/pending as ``agadir_cpm_eco1:routing``, and
+run 33's database is the release database, since it has the fewest judged
+markers. ``make handoff`` on run 33's views passed (06:05 to 06:51): no
+model arc is optimistic at any corner of the drive range, and the
+functional models are at most 29.32 ps pessimistic (13.12 ps at the SDC's
+drive; run 29: 29.38 and 12.97 ps).
+
+Before and after
+================
+
+The table sets the ECO level of run 33 against release 1.3 in run 29 and in
+run 31 (the database that ECO 1 changed), and against run 31's first ECO.
+
+.. From the sign-offs' report.json: run 29 (build/signoff/agadir_cpm), run
+   31 (build/signoff/agadir_cpm and, for its first ECO,
+   build/signoff/agadir_cpm_eco1 before run 33 replaced it) and run 33
+   (build/signoff/agadir_cpm_eco1).
+
+=================================  ==============  ==============  ==============  ==============
+Figure                             Run 29, 1.3     Run 31, 1.3     Run 31, ECO     Run 33, ECO
+=================================  ==============  ==============  ==============  ==============
+setup at SS                        +12.1 ps        +7.6 ps         +7.6 ps         +7.6 ps
+hold at FF                         +13.6 ps        +13.7 ps        +13.8 ps        +13.8 ps
+placed cells                       108,901         108,901         108,742         108,742
+registers                          11,616          11,616          11,572          11,572
+cell area                          14,355.2 um2    14,355.2 um2    14,329.6 um2    14,329.6 um2
+wire length                        540,900 um      540,950 um      540,631 um      540,645 um
+vias                               1,085,635       1,085,834       1,084,688       1,084,712
+wire on M5, M6, M7                 31,793, 26,604  31,764, 26,604  31,754, 26,597  31,754, 26,597
+                                   and 841 um      and 837 um      and 837 um      and 837 um
+power at TT (estimate)             58.61 mW        58.61 mW        58.60 mW        58.60 mW
+leakage                            1.124 mW        1.124 mW        1.124 mW        1.124 mW
+static IR drop (estimate)          0.51%           0.51%           0.51%           0.51%
+routing markers                    0               0               8               2
+DRC markers in judged rules        0               0               0               0
+worst clock slew                   36.2 ps         36.2 ps         35.9 ps         35.9 ps
+line and branch coverage           92.0%, 93.4%    92.0%, 93.4%    92.0%, 93.3%    92.0%, 93.3%
+synthesis netlist cells            97,977          97,977          98,232          98,232
+frozen: removed, added, moved,     n/a             n/a             159, 0, 0, 260  159, 0, 0, 261
+rerouted
+=================================  ==============  ==============  ==============  ==============
+
+The worst setup path is the same at both levels of run 31 and in run 33
+(``meas_ready`` into ``meas_fifo/ring_q[255]``); run 29's released route
+differs from run 31's (README, open items), which moved it from +12.1 to
++7.6 ps before the ECO. In run 30's scratch ECO on run 29's database the
+same input path fell from +13.0 to +8.1 ps, since the register at the mean
+clock arrival that the SDC counts the port budgets from moved with the
+removed sinks; in run 31 that register did not move. M7 and above keep
+their wiring; M5 and M6 lose the wires and vias of two deleted nets.
+
+Failed or unchecked
+===================
+
+* Routing of ECO 1 (pending, ``agadir_cpm_eco1:routing``): 2 corner-spacing markers on M2 in run 33, against 8 markers in run 31; the cause
+  is read from the router's results only.
+  The fallback, a route of the whole block from its guides, was not built
+  as a stage or run, so its time, memory and frozen figures are not known.
+* The scratch route of run 33 stopped at its 20-iteration cap with 2
+  markers of its own 22 nm rule, and took 16 min and 6.7 GB; the ECO stage
+  took 19 min, at a peak of 20.1 GB in the router's check sessions.
+* Run 31 is not one uninterrupted ``make signoff``: the detailed route ran
+  twice (the first stopped by the kernel), the clone moved from ad86869 to
+  7b44f11 between ``make final`` and ``make signoff``, and ``make
+  eco1_synth`` ran at 4f09943. The stages of release 1.3 have the same
+  inputs at all three commits. Run 33 changed the ECO's scripts on the same
+  clone and ran only the ECO's level again. An uninterrupted ``make
+  signoff`` from an empty build of 97b8ece was not run.
+* The stage times of run 31 include the work that shared the machine with
+  it (the trials of runs 30 and 32 and the ECO's synthesis); they are not
+  set against run 29's.
+* The trial sign-off of run 30 was stopped before its routing, DRC,
+  gate-simulation and RTL checks, so the routing markers of the first form
+  were first seen in run 31.
+* Mutants: 25 of 30 at both levels, with the same draw and survivors
+  (pending 'tool:' rows).
+* The resynthesized patched RTL, the equivalence reference of the ECO level,
+  has 98,232 cells against 97,977 for the frozen RTL with the same settings,
+  though the patch only removes logic; not looked into.
+* ``make handoff`` on run 31's first ECO views was stopped, and ran again
+  on run 33's views (passed, 46 min under the load of the sign-off and a CI run).
+* A second machine, and the repeat of ECO 1 on another rebuild of release
+  1.3, were not tried; the ECO stage found the same 159 cell names in run
+  29's and run 31's released databases.
+

@@ -7,14 +7,18 @@ each station by matching pursuit on a 64-point delay grid, re-solves the path
 gains jointly in FP32, takes the first-path carrier phase by CORDIC, and
 tracks each phase difference against a reference station with a Kalman
 filter. It is one flat level, `agadir_cpm`, in SystemVerilog, implemented on
-ASAP7 at 983.04 MHz with eight 256x64 SRAMs (`fakeram_256x64`).
+ASAP7 at 983.04 MHz with eight 256x64 SRAMs (`fakeram_256x64`). The current
+release, 1.4, is release 1.3 with ECO 1, a functional change made on the
+released routed block (below).
 
 ![Floorplan: SRAM macros, units by colour, power grid (run 29)](runs/floorplan.png)
 
 The picture shows the final database of run 29, drawn by
 `flow/scripts/floorplan_picture.py`, with the colours listed in
-doc/integration.rst (section 2.4). The full-size routed layout, drawn from
-the GDS, is runs/routed.png.
+doc/integration.rst (section 2.4). The routed layout of release 1.4, drawn
+from its GDS by `flow/scripts/layout_picture.py` (`make pictures`), is
+runs/routed.png, and runs/eco1_change.png shows one region of ECO 1 before
+and after.
 
 ## Releases
 
@@ -27,6 +31,7 @@ figures. The figures in this README are those of the latest release.
 | 1.1 | 82e408d | 18, empty build begun at bd72331 (runs/r15_release_1_1.rst) | SIGNOFF OPEN, open: mutants |
 | 1.2 | aaaf036 | 22, run 18's build with every stage from the ECO on run again (runs/r16_eco_routing.rst) | SIGNOFF OPEN, open: mutants; stops in the ECO from an empty build on another machine (see below) |
 | 1.3 | 48d91f6 | 29, empty build in a fresh clone (runs/r18_build_time.rst); first built at 4a0a16f in run 27 (runs/r17_release_1_3.rst) | SIGNOFF OPEN, open: mutants |
+| 1.4 | 97b8ece | 31, release 1.3 rebuilt from an empty build in a fresh clone, and 33, ECO 1 on it (runs/r19_eco1.rst) | release 1.3 level SIGNOFF OPEN, open: mutants; ECO level SIGNOFF FAIL on routing (2 markers, listed as pending after the run), open: mutants |
 
 Release 1.1 corrected the hand-off and the flow of release 1.0: timing
 models that are never optimistic against flat timing, shift-mode constraints
@@ -68,12 +73,35 @@ Run 29 is one `make signoff SIGNOFF_ARGS=--record` from an empty build in a
 fresh clone of 48d91f6, in 2 h 3 min, then `make handoff`. Later commits
 change only documents, records and pictures.
 
-The block is **not signed off**. Run 29 ends in SIGNOFF OPEN: every check
-passes or does not apply, among them the lock, setup (+12.1 ps at SS), hold
-(+13.6 ps at FF), static IR drop (0.51%), DRC, routing, LVS and the function
-checks, and the project's own six checks pass. The one open item is the
-mutant score, 25 of 30 against 26, held as a 'tool:' row in signoff/pending
-and listed below.
+Release 1.4 is ECO 1 on release 1.3 (runs/r19_eco1.rst). Release 1.3
+carried 44 flip-flops behind outputs that their parents never read
+(`pick_delay` and `pick_metric` of the peak unit, the valid pipeline of the
+refit unit's FMA instance and the `fma_valid` register that feeds it). The
+RTL and the stages of release 1.3 stay as they were. `eco/eco1.patch`
+removes the registers from a copy of the RTL, and `flow/scripts/eco1.tcl`
+removes them by name from the released routed database, with the 115 cells
+that only they read. It restitches the three chains that held them, prunes
+the dangling wires, routes the 44 restitched nets alone with every other
+wire held, and fills the gaps. The ECO level has its own sign-off
+configuration, `signoff/agadir_cpm_eco1.toml`, with a `[frozen]` table
+against the released database. Run 31 rebuilt release 1.3 from an empty
+build in a fresh clone, signed it off and applied ECO 1; run 33 applied the
+corrected ECO 1 to the same released database and signed it off. Later
+commits than 97b8ece change only documents, records and pictures.
+
+The block is **not signed off**. The release 1.3 level of run 31 ends in
+SIGNOFF OPEN, with the mutant score alone open, as in run 29, and its own
+checks pass with `unread_flops` as the listed miss that ECO 1 removes. The
+ECO level of run 33 printed SIGNOFF FAIL on its routing check alone, with
+the mutant score open. Every other check passes or does not apply, among
+them the lock, frozen (159 cells removed, none added or moved, 261 nets
+changed, each its target), equivalence with the resynthesized patched RTL,
+gate simulation, setup (+7.6 ps at SS), hold (+13.8 ps at FF), DRC, LVS and
+the function checks, and the project's own seven checks pass. The routing
+check finds 2 corner-spacing markers on M2 where the restitched nets were
+routed among held wiring; after three attempts they are listed in
+signoff/pending (below), so that the level now stands open on the mutant
+score, 25 of 30 against 26 ('tool:' row), and that routing row.
 
 ## RTL freeze and outline
 
@@ -86,29 +114,31 @@ of **237.600 x 148.500 um** (exactly 1.6:1) around a core of 233.280 x
 
 ## Targets and results
 
-The table gives each target of the specification against run 29, the
-release 1.3 run. Figures from the sign-off run are the `signoff` command's
-own.
+The table gives each target of the specification against the ECO level of
+run 33, the release 1.4 run, with release 1.3 in run 31 where it differs.
+Figures from the sign-off runs are the `signoff` command's own.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Function | every word bit-exact with the reference model | 16 of 16 testbench items pass on the RTL, and the synthesized and final netlists pass (gatesim, 24 of 24) | sign-off run 29 |
-| Throughput | at most 4 x (16,384/LANES + 1,600) = 28,245 cycles per station at 3 lanes | 24,527 cycles | sign-off run 29 (goals) |
-| Compute clock, setup | 983.04 MHz at SS with OCV, no negative slack | +12.1 ps (`engine/refit/operand_a[29]`) | sign-off run 29 |
-| Hold, both modes | no negative slack at SS and FF | +13.6 ps at FF in both modes (`records_crossing/status_dirty_q`); SRAM inputs +29.5 ps (*estimate*); flow margins 10 and 20 ps met on the first route | sign-off run 29; final report, run 29 |
-| Accumulate path group | no negative slack at SS with OCV, routed | +254.1 ps | own check, run 29 |
-| Control clock | 245.76 MHz | met; worst `ctrl_clk` path +1,601.1 ps at SS | run 29 final report |
-| Slew, capacitance, fanout | within Liberty's limits | met | sign-off run 29 |
-| Static IR drop | within 3% per rail, SRAMs at 3 mW | 0.51% on VDD (3.59 mV) (*estimate*) | sign-off run 29 |
-| DRC | no class of error beyond a stock block's | 0 markers in judged rules (60,341 stock markers not judged) | sign-off run 29 |
-| Routing, LVS, equivalence | clean | clean (router 0 violations; LVS by tracing, see below) | sign-off run 29 |
-| Outline | 1.6:1 at 56% starting utilization | 237.600 x 148.500 um, 55.81% at floorplan | runs 18, 22, 27 and 29; goal `die_area_um2` met |
-| SLVT share | at most 28% of cells | 0.92% (998 of 108,901 cells) | own check, run 29 |
-| Power | reported | 58.6 mW at TT on the sustained workload, 46.2 mW of it in the SRAMs (*estimate*); leakage 1.12 mW | sign-off run 29 |
-| Cells | about 51,000 placed (estimate) | 97,977 in the synthesis netlist, 108,901 routed without taps or fill, at LANES = 3 | sign-off run 29 |
-| Coverage | 90% of lines and of branches | 92.0% of lines, 93.4% of branches | sign-off run 29 |
-| Mutants | 26 of 30, and 14 of 20 in control | 25 of 30 (83%, pending, tool row); 16 of 20 in control | sign-off run 29 |
-| Scan | eight chains, each flushes | 1,214 and 7 x 1,486 flops, all eight flush | own check, run 29 |
+| Function | every word bit-exact with the reference model | 16 of 16 testbench items pass on the patched RTL, and the synthesized and final netlists pass (gatesim, 24 of 24) | sign-off run 33 |
+| Throughput | at most 4 x (16,384/LANES + 1,600) = 28,245 cycles per station at 3 lanes | 24,527 cycles | sign-off run 33 (goals) |
+| Compute clock, setup | 983.04 MHz at SS with OCV, no negative slack | +7.6 ps (`meas_fifo/ring_q[255]` from `meas_ready`), as release 1.3 in run 31 | sign-off run 33 |
+| Hold, both modes | no negative slack at SS and FF | +13.8 ps at FF; SRAM inputs +29.4 ps (*estimate*); flow margins 10 and 20 ps met | sign-off run 33; final report, run 33 |
+| Accumulate path group | no negative slack at SS with OCV, routed | +253.9 ps | own check, run 33 |
+| Control clock | 245.76 MHz | met; worst `ctrl_clk` path +1,596.8 ps at SS | run 33 final report |
+| Slew, capacitance, fanout | within Liberty's limits | met | sign-off run 33 |
+| Static IR drop | within 3% per rail, SRAMs at 3 mW | 0.51% on VDD (3.59 mV) (*estimate*) | sign-off run 33 |
+| DRC | no class of error beyond a stock block's | 0 markers in judged rules (60,429 stock markers not judged) | sign-off run 33 |
+| Routing | clean | 2 corner-spacing markers on M2 where ECO 1 routed its restitched nets (pending row); 0 at the release 1.3 level (run 31) | sign-off run 33 |
+| LVS, equivalence | clean | clean (LVS by tracing, see below; equivalence with the resynthesized patched RTL) | sign-off run 33 |
+| ECO 1 frozen figures | targets derived before the run | 159 cells removed, 0 added, 0 moved, 261 nets changed, each its target; ports, pins, pin order, outline, placement and clock tree kept but for the removed cells; V6 to M9 unchanged | sign-off run 33 (frozen, goals) |
+| Outline | 1.6:1 at 56% starting utilization | 237.600 x 148.500 um, 55.81% at floorplan | runs 29, 31 and 33; goal `die_area_um2` met |
+| SLVT share | at most 28% of cells | 0.92% (997 of 108,742 cells) | own check, run 33 |
+| Power | reported | 58.6 mW at TT on the sustained workload, 46.2 mW of it in the SRAMs; leakage 1.12 mW (*estimate*) | sign-off run 33 |
+| Cells | about 51,000 placed (estimate) | 108,742 routed without taps or fill (108,901 in release 1.3); 98,232 in the patched RTL's synthesis netlist, at LANES = 3 | sign-off run 33 |
+| Coverage | 90% of lines and of branches | 92.0% of lines, 93.3% of branches | sign-off run 33 |
+| Mutants | 26 of 30, and 14 of 20 in control | 25 of 30 (83%, pending, tool row); 16 of 20 in control | sign-off run 33 |
+| Scan | eight chains, each flushes | 1,214, 1,457, 1,477, 1,486, 1,480 and 3 x 1,486 flops; all eight flush; chains 1 and 2 now invert | own check, run 33 |
 
 `LANES` is 3 (runs/r03_lane_count.rst): the design is about twice the
 estimated cell count at any lane count, and three lanes come nearest.
@@ -122,6 +152,23 @@ SRAMs'), and every timing figure of a path through an SRAM.
 ## Open items
 
 Each item that a check judges stands in signoff/pending with its figure.
+
+- Routing of ECO 1 (pending row `agadir_cpm_eco1:routing`). The route of
+  the 44 restitched nets among held wiring adds markers that the routing
+  check judges: the router counts none in its scratch design, so it does not
+  hold routed wires to the kit's corner spacing against special wiring.
+  Three ways were tried (runs 31 to 33): the kit's rules (8 markers), a
+  36 nm spacing rule on the restitched nets (no convergence in the scratch
+  route) and a 22 nm rule with the M1 pieces of kept wiring pruned
+  (2 corner-spacing markers on M2, run 33, the release database). The fallback, a
+  route of the whole block from its guides (about an hour, as the route ECO
+  of release 1.2), was not built as a stage or run.
+- Release 1.4 was not built by one uninterrupted `make signoff` from an
+  empty build of 97b8ece. Run 31's detailed route ran twice (the first was
+  stopped by the kernel when the machine ran out of memory), its clone
+  moved from ad86869 to 7b44f11 with the same inputs for every stage of
+  release 1.3, and run 33 ran the ECO level again on the same clone at
+  97b8ece (runs/r19_eco1.rst).
 
 - Mutants: 25 of 30 caught (tool row). Survivors 0 and 19 only hold a clock
   gate open, which no port shows. The bench may not reach inside the design,
@@ -162,13 +209,20 @@ make ci
 `make ci` runs the model checks, `signoff run signoff/agadir_cpm.toml --only
 lock,design,bench,mutants,coverage`, the flow through global placement, `signoff run
 --early` on the placed database, the floorplan and scan check, and the check
-that no cell output is left without a load. `.ci/run`
-installs what it needs and calls it.
+that no cell output is left without a load. Beside them it patches a copy of
+the RTL for ECO 1 and runs `signoff run signoff/agadir_cpm_eco1.toml --only
+lock,design,bench` and the unit benches of the patched modules on it.
+`.ci/run` installs what it needs and calls it.
 
-`make signoff` rebuilds the level from a clean checkout to GDS and runs
-`signoff run signoff/agadir_cpm.toml` (every check, modes `func` and `shift`,
-slow and fast corners), and beside it the project's own checks in
-`tests/flow/run_own_checks.sh`:
+`make signoff` rebuilds release 1.3 from a clean checkout to GDS, applies
+ECO 1 to its final database, and runs both sign-offs, `signoff run
+signoff/agadir_cpm.toml` and `signoff run signoff/agadir_cpm_eco1.toml`
+(every check, modes `func` and `shift`, slow and fast corners), each with
+the project's own checks in `tests/flow/run_own_checks.sh` beside it. At the
+release 1.3 level `unread_flops` is a listed miss, printed as MISS: it fails
+there on the 44 flip-flops that ECO 1 removes. `make final`, `make
+signoff-1.3` and `make handoff-1.3` build, sign off and hand off release 1.3
+without the ECO; `make signoff-eco1` signs off the ECO level alone.
 
 | Check | Holds |
 |---|---|
@@ -178,6 +232,7 @@ slow and fast corners), and beside it the project's own checks in
 | `tests/flow/accumulate_slack.tcl` | accumulate group setup slack at SS with OCV on the routed database and its SPEF |
 | `tests/flow/scan_flush.sh` | a random pattern flushes through every chain of the final netlist |
 | `tests/flow/unloaded_cells.tcl` | no cell output without a load in the final database (also run by CI on the placed one) |
+| `tests/flow/unread_flops.tcl` | no flip-flop that only its own input, a scan input or nothing reads |
 
 The SDCs set no clock-path slew limit, so no clock-slew check is needed.
 `make signoff SIGNOFF_ARGS=--record` renews runs/signoff.csv.
@@ -190,8 +245,10 @@ at every edge of a transfer between the clocks.
 
 ## Hand-off views
 
-`make handoff` writes the views for modem integration from the final
-database into build/handoff/ and reads each back once in a fresh session: the
+`make handoff` writes the views for modem integration from the ECO level's
+final database (build/agadir_cpm_eco1) into build/handoff/, and `make
+handoff-1.3` those of release 1.3 into build/handoff_1.3/. Each view is
+read back once in a fresh session: the
 GDS, an abstract LEF with signal pins on their edges and M9 supply pins,
 Liberty timing models of modes `func` and `shift` at SS and FF (each with a
 `_min` companion for hold), the final netlist and SPEF, and SDCs by mode and
@@ -229,6 +286,7 @@ The project needs these installed tools:
 | tests/ | top-level testbench, generated cases, unit testbenches, power-up run, flow checks |
 | constraints/ | SDC by mode (`func`, `shift`) |
 | flow/ | ORFS synthesis settings and the project's Tcl stages |
+| eco/ | ECO 1's patch against the frozen RTL |
 | signoff/ | sign-off configuration, locked limits, pending items |
 | doc/ | specification, interface, integration notes, verification plan, design review |
 | runs/ | run table, run records, layout pictures, report excerpts, sign-off figures |
@@ -241,4 +299,8 @@ to its final margins before detailed routing, and the block is routed once;
 the swap stage closes setup, slew and hold by flavour swaps that keep every
 wire. `make signoff ROUTE_ECO=1` puts the route ECO and its routing repair
 ahead of the swap stage, and `make correlation` compares the global route's
-estimate with the routed block's extraction.
+estimate with the routed block's extraction. ECO 1's stages run in
+build/agadir_cpm_eco1 on their own hashes: the patched RTL, its synthesis,
+the ECO stage on the released final database, the swap stage and the final
+views. `make eco1_figures` gives the figures of the change before it is
+made, and `make pictures` draws runs/routed.png and runs/eco1_change.png.
