@@ -9,37 +9,109 @@ Block
 
 Agadir-CPM is delivered as one flat hard block, ``agadir_cpm``, on ASAP7.
 The modem carries one instance. It contains eight ``fakeram_256x64`` SRAM
-macros and 108,901 standard cells (run 29), and it runs from a 983.04 MHz
-compute clock and a 245.76 MHz control clock. Its ports, registers and
-transfer rules are given in *Agadir-CPM interface*, and its function in
-*Agadir-CPM carrier-phase measurement*.
+macros and 108,742 standard cells (release 1.4, run 33), and it runs from a
+983.04 MHz compute clock and a 245.76 MHz control clock. Its ports,
+registers and transfer rules are given in *Agadir-CPM interface*, and its
+function in *Agadir-CPM carrier-phase measurement*.
 
-The block is not signed off. The figures below come from the final database
-of run 29, the release run of release 1.3, from the views written with it,
-and from the sign-off of run 29, which checked those views (*Agadir-CPM
-runs*). Its verdict is OPEN. The mutants check is open, with 25 of 30
-mutants caught against 85%, and the five survivors are those of run 16. It
-is held as a 'tool:' row, since the command's proof cannot settle the two
-clock-gate survivors on this design (*Run record 13: swap-only setup
-round*). Every other check passed or does not apply, and the worst setup
-slack is +12.1 ps at SS (+7.4 ps in run 27, +11.6 ps in run 22). Each
-table names its run.
-Figures that rest on the abstract SRAM model are marked as estimates,
-because the model's timing view is typical only and its power is a
-placeholder.
+The block is not signed off. The figures below come from run 33, which built
+release 1.4 by applying ECO 1 to the released database of run 31: the final
+database of its ECO level, the views written from it, and the sign-off of
+that level, which checked those views (*Agadir-CPM runs*). Each table names
+its run, and a figure that run 33 did not measure again names the run it
+comes from. Figures that rest on the abstract SRAM model are marked as
+estimates, because the model's timing view is typical only and its power is
+a placeholder.
 
-Run 29 is one ``make signoff`` from an empty build in a fresh clone of the
-release commit, with the flow of *Run record 17: one detailed route,
-release 1.3* and the order of work of *Run record 18: build time of release
-1.3*. Hold is repaired before detailed routing to the margins of
-section 5 plus the spread of the estimate against extraction, the block is
-routed once, and the swap stage closes setup on the routed block by moving
-14 cells to SLVT. No hold swap and no route ECO was needed. The RTL, the
-outline, the pins, the power grid and the placement are those of runs 18,
-22 and 27, and the clock trees are built by the same script. SLVT cells make
-up 0.92% of the block (998 of 108,901, run 29), against the 28% that the
-specification allows. Every table carries a comment in the source that
-names the script or report it comes from.
+The sign-off of the ECO level in run 33 ended in SIGNOFF FAIL on its
+routing check alone, with the mutants check open. The routing check finds
+two corner-spacing markers on M2 in the peak picker, each between a scan
+net that ECO 1 restitched and a neighbour that it did not touch. After
+three routing attempts they are listed in the project's pending items, so
+that the level now stands open on routing and mutants; run 31's first ECO
+had eight markers on M1, M2 and M3 in the same region. The released level of run 31 passes the same check, and
+its verdict is OPEN. The two markers are listed below.
+
+==============  =====  ===================================================  ===============
+Rule            Layer  Nets                                                 At (um)
+==============  =====  ===================================================  ===============
+corner spacing  M2     ``net20661`` and ``engine/peak/_00129_``             121.278, 10.665
+corner spacing  M2     ``engine/peak/_00138_`` and ``engine/peak/_03113_``  120.696, 3.609
+==============  =====  ===================================================  ===============
+
+The ECO stage's own marker check found five markers that the change adds:
+these two and three end-of-line keep-out markers at one M2 line end near
+(120.15, 3.97) um, which the sign-off does not report.
+
+The mutants check is open at both levels, with 25 of 30 mutants caught
+against 85%, and the five survivors are those of run 16. It is held as a
+'tool:' row, since the command's proof cannot settle the two clock-gate
+survivors on this design (*Run record 13: swap-only setup round*). Every
+other check passed or does not apply at both levels. The worst setup slack
+is +7.6 ps at SS at both levels, on the input ``meas_ready`` (+12.1 ps in
+run 29, +7.4 ps in run 27, +11.6 ps in run 22).
+
+.. Verdicts and checks from run 33, build/signoff/agadir_cpm_eco1.log and
+   build/signoff/agadir_cpm_eco1/report.json (ECO level), and from run 31,
+   build/signoff/agadir_cpm.log (released level). Markers from run 33,
+   build/signoff/agadir_cpm_eco1/routing/violations.txt, set against the
+   changed nets in build/agadir_cpm_eco1/reports/eco1_nets.txt. Run 31's
+   eight from its build/signoff/agadir_cpm_eco1/routing/violations.txt,
+   kept before run 33 replaced it.
+
+Release 1.4 is release 1.3 with ECO 1, a late functional change made on the
+released routed block (*Run record 19: ECO 1, the flip-flops behind unread
+outputs*). It removes the 44 flip-flops whose outputs nothing read
+(``pick_delay[5:0]`` and ``pick_metric[31:0]`` of the peak picker,
+``fma_valid`` of the refit unit and the five-stage valid pipeline of the
+refit unit's FMA instance) and the 115 cells that only they read. Two of
+those are clock-tree leaf buffers of ``engine/peak/gated_clk`` that drove
+removed flip-flops alone. The ports and the function do not change, but the
+scan chains do (section 6). The RTL and the stages of release 1.3 stay as
+they are. The ECO stage restitches the three chains that held the removed
+flip-flops, prunes the wires left dangling, with the M1 wiring of kept
+pieces that no longer reach a pin, routes the 44 restitched nets alone on M2
+to M4 with every other wire held, and fills the gaps. The restitched nets
+are routed with 22 nm spacing against the kit's 18 nm, because the router
+does not hold them to the kit's 20 nm corner spacing against held wires. Its
+sign-off configuration holds the ports, pins, outline, placement and clock
+tree to those of the released database, apart from the removed cells.
+
+Run 31 builds release 1.3 from an empty build in a fresh clone, with the
+flow of *Run record 17: one detailed route, release 1.3* and the order of
+work of *Run record 18: build time of release 1.3*, then applies ECO 1 to
+its final database, and signs off both levels with ``make signoff``. Its
+first detailed route was stopped by the kernel after 13 min at 28.4 GB, when
+a scratch sign-off ran beside it and the machine ran out of memory, and the
+detailed route ran again from the same global route. Its synthesized
+netlist, floorplan, scan chains, power grid and placement are byte for byte
+those of run 29, and from the clock tree on the databases differ. Hold is
+repaired before detailed routing to the margins of section 5 plus the spread
+of the estimate against extraction, the block gets one complete detailed
+route, and the swap stage closes setup on the routed block by moving 13
+cells to SLVT (14 in run 29). No hold swap and no route ECO was needed. Run
+33 applies ECO 1 again to the released database of run 31, in the same
+clone, with the corrected routing of the restitched nets, and signs off and
+hands off the ECO level. Its final netlist is byte for byte that of run 31's
+first ECO, and after the ECO the swap stage again found no cell to change.
+SLVT cells make up 0.92% of the block (997 of 108,742, run 33), against the
+28% that the specification allows. Every table carries a comment in the
+source that names the script or report it comes from.
+
+.. Build from the make output of run 31 (the first from the empty build,
+   whose 5_2_droute ended with "Command terminated by signal 9" after 13 min
+   at 28.4 GB, and the second, which ran 5_2_droute to final) and of run 33
+   (make signoff-eco1, released stages and ECO synthesis "inputs
+   unchanged"). Cell and SLVT counts from the own checks of the ECO level
+   (run 33, build/own_checks_eco1/summary.log, slvt_share). Swaps from run
+   31, build/agadir_cpm/logs/5_swap.log, and run 33,
+   build/agadir_cpm_eco1/logs/5_swap.log. Netlist compared by cmp of run
+   33's build/agadir_cpm_eco1/final.v with run 31's first ECO. Markers of
+   the ECO stage from run 33, build/agadir_cpm_eco1/reports/eco1_markers.txt;
+   spacing rule from flow/scripts/eco_route_held.tcl.
+   Byte-for-byte comparison by md5sum of 1_synth.v, 2_floorplan.odb,
+   2_scan.odb, 2_pdn.odb and 3_place.odb in run 31's build/agadir_cpm
+   against run 29's; 4_cts.odb and later differ.
 
 Physical view
 =============
@@ -48,21 +120,23 @@ Outline
 -------
 
 The die is the exact 1.6:1 rectangle that the scanned netlist gives at 56%
-starting utilization (55.81% at the floorplan of runs 18, 22, 27 and 29, 55.82%
-in run 16). The table below was written by ``flow/scripts/pin_table.tcl``
-from the final database of run 29. It and the three tables that follow are
-equal to those of runs 16, 18, 22 and 27, written by the same script and
-compared line by line.
+starting utilization (55.81% at the floorplan of runs 18, 22, 27, 29, 31
+and 33, 55.82% in run 16). ECO 1 keeps the outline, the pins and the power
+grid. The table below was written by ``flow/scripts/pin_table.tcl`` from
+the final database of the ECO level of run 33. It and the three tables that
+follow are equal to those of runs 16, 18, 22, 27, 29 and 31, written by the
+same script and compared line by line.
 
-.. Written by flow/scripts/pin_table.tcl from the final database of run 29
-   (/var/cache/agadir_r29/agadir_cpm/final.odb). The four tables of this
-   script are pasted from its output, written by
-   BUILD_DIR=/var/cache/agadir_r29/agadir_cpm PIN_DB=final.odb
-   PIN_TABLE=/var/cache/agadir_t30/pin_table_r29.rst
-   openroad -no_init -exit flow/scripts/pin_table.tcl; equal, but for its
-   first line, to the same script's output on run 27's final.odb
-   (/var/cache/agadir_r27/agadir_cpm/final.odb), which was itself equal to
-   its output on runs 16, 18 and 22.
+.. Written by flow/scripts/pin_table.tcl from the final database of the ECO
+   level (run 33, build/agadir_cpm_eco1/final.odb), with
+   BUILD_DIR=build/agadir_cpm_eco1 PIN_DB=final.odb
+   openroad -no_init -exit flow/scripts/pin_table.tcl. Its four tables equal
+   line by line those pasted here from run 29's final.odb, as did its output
+   on run 31's first ECO and on the released level (run 31,
+   build/agadir_cpm/final.odb), apart from the first line. Run 29's output
+   was equal to that on runs 16, 18, 22 and 27. Utilization from
+   check_floorplan in the own checks of the ECO level (run 33,
+   build/own_checks_eco1/logs/check_floorplan.log).
 
 ========  ======================================
 Item      Value
@@ -76,8 +150,12 @@ macros    8, fakeram_256x64
 Signals route on M2 to M7, and the power grid takes M1, M2 and M5 to M9.
 The kit has only V9 and the Pad layer above M9. The abstract LEF
 (section 8) obstructs the whole outline on M1 to M9, apart from a strip of
-1.111 um under the north edge that holds no pin or shape (runs 18 and 22,
-0.481 um in run 16).
+1.795 um under the north edge that holds no pin or shape (runs 29 and 33,
+1.111 um in runs 18 and 22, 0.481 um in run 16).
+
+.. Obstruction from the hand-off LEF of the ECO level (run 33,
+   build/handoff/agadir_cpm.lef, OBS to y 146.705 on a 148.5 um die), which
+   equals run 29's hand-off LEF line by line.
 
 Signal pins
 -----------
@@ -88,10 +166,10 @@ are pin centres along the edge, x from the south-west corner for the south
 edge and y for the others. Bits of a bus are listed as one row when they stand
 at an even pitch in bit order, bit 0 at the first position. The table below
 was written by ``flow/scripts/pin_table.tcl`` from the final database of
-run 29.
+the ECO level of run 33, and equals that of run 29.
 
-.. Written by flow/scripts/pin_table.tcl from the final database of run 29
-   (/var/cache/agadir_r29/agadir_cpm/final.odb).
+.. Written by flow/scripts/pin_table.tcl from the final database of the ECO
+   level (run 33, build/agadir_cpm_eco1/final.odb).
 
 ===================  ===  =====  =====  =============  ====================  ==========
 Port                 Dir  Side   Layer  Shape (um)     Position (um)         Pitch (um)
@@ -142,11 +220,11 @@ Supply pins and power grid
 
 The supply pins are the M9 straps of the block's grid. They run the full
 core height, VDD and VSS interleaved 3.2 um apart. The tables below were
-written by ``flow/scripts/pin_table.tcl`` from the final database of run 29.
-The first gives the pins.
+written by ``flow/scripts/pin_table.tcl`` from the final database of the ECO
+level of run 33, and equal those of run 29. The first gives the pins.
 
-.. Written by flow/scripts/pin_table.tcl from the final database of run 29
-   (/var/cache/agadir_r29/agadir_cpm/final.odb).
+.. Written by flow/scripts/pin_table.tcl from the final database of the ECO
+   level (run 33, build/agadir_cpm_eco1/final.odb).
 
 ===  =====  ===  ======  ==========  ===========  =============  ==========
 Net  Layer  Dir  Straps  Width (um)  Length (um)  First at (um)  Pitch (um)
@@ -160,8 +238,8 @@ offset, and each pitch is between stripes of one net. A stripe over the
 macros lies within 3 um of a macro outline, where the macro grid picks up the
 SRAM's M4 supply pins.
 
-.. Written by flow/scripts/pin_table.tcl from the final database of run 29
-   (/var/cache/agadir_r29/agadir_cpm/final.odb).
+.. Written by flow/scripts/pin_table.tcl from the final database of the ECO
+   level (run 33, build/agadir_cpm_eco1/final.odb).
 
 =====  ===  ==========  ==========  ===========
 Layer  Dir  Width (um)  Pitch (um)  Where
@@ -180,13 +258,15 @@ The supply is 0.7 V. The specification allows a static drop of 3% per rail,
 21 mV, from the block's M9 pins to any cell or macro pin, with each SRAM
 taken at 3 mW. The drop in the chip's own grid up to those pins comes on top
 of it, so the chip's IR budget must leave the block its 21 mV. The table
-below gives the drop that the sign-off of run 29 measured with ideal
-supplies on the 22 M9 straps of each net. It rests on the SRAM model's
-power and is an estimate. Runs 18, 22 and 27 gave the same figures, and run
-16 3.58 mV on VDD and 3.17 mV on VSS at the same macro.
+below gives the drop that the sign-off of the ECO level of run 33 measured
+with ideal supplies on the 22 M9 straps of each net. It rests on the SRAM
+model's power and is an estimate. Runs 18, 22, 27 and 29, the released
+level of run 31 and its first ECO gave the same figures, and run 16 gave
+3.58 mV on VDD and 3.17 mV on VSS at the same macro.
 
-.. From /var/cache/agadir_r29/signoff/agadir_cpm/report.json (sign-off of
-   run 29), check ir.
+.. From run 33, build/signoff/agadir_cpm_eco1/report.json (sign-off of the
+   ECO level), check ir; released level from run 31,
+   build/signoff/agadir_cpm/report.json.
 
 =====  ===========  =======  ==================================
 Rail   Budget       Drop     Worst at
@@ -201,10 +281,13 @@ Both rails are within the budget. With the grid of run 11 (M5 and M6 at
 Floorplan
 ---------
 
-The picture below shows the final database of run 29. It was drawn by
-``flow/scripts/floorplan_picture.py``, which colours every standard cell by
-the top-level prefix of its instance name and lays the M5, M6, M8 and M9
-supply stripes over the cells. The M7 straps are not drawn.
+The picture below shows the final database of run 29, the release run of
+release 1.3. It was drawn by ``flow/scripts/floorplan_picture.py``, which
+colours every standard cell by the top-level prefix of its instance name and
+lays the M5, M6, M8 and M9 supply stripes over the cells. The M7 straps are
+not drawn. ECO 1 moves no cell and adds only fillers, which are not drawn,
+so the picture also stands for release 1.4, less the 159 cells that the ECO
+removes.
 
 .. image:: ../runs/floorplan.png
    :width: 100%
@@ -216,39 +299,47 @@ north row, the peak picker and the refit unit in the middle of the die, and
 CORDIC north-east of the refit unit. The Kalman unit takes the east part,
 with the output queue at the ``meas_`` pins, and the register block and the
 crossings lie in the south-east, near the register port. The colours, and
-each unit's share of the run 29 database, are listed below, from the legend
-of run 29's picture. Against run 22 the hold buffers placed before routing
-add 8,360 cells to the others, which are named at the top level, and no
-unit moves by more than 260 cells. Against run 27 only the refit unit
-differs, by one cell.
+each unit's share of the ECO level in run 31's first ECO, are listed below,
+counted by the picture script on that database. They were not counted again
+in run 33, whose final netlist is byte for byte that of the first ECO, and
+whose ECO moved no cell. The released level of run 31 gives the
+counts of run 29 in every unit. Against it, ECO 1 removes 142 cells of the
+peak picker and 15 of the refit unit, and the two clock-tree leaf buffers
+that it removes are named at the top level and counted with the others. Run
+29 differed from run 22 by the hold buffers placed before routing, which add
+8,360 cells to the others, with no unit moved by more than 260 cells, and
+from run 27 in the refit unit alone, by one cell.
 
-.. From the legend of run 29's picture, drawn by
-   BUILD_DIR=/var/cache/agadir_r29/agadir_cpm PICTURE_DB=final.odb
-   PICTURE=/var/cache/agadir_t30/floorplan.png
+.. Counts by unit from the picture script's collect() on the final database
+   of run 31's first ECO (build/agadir_cpm_eco1/final.odb before run 33
+   replaced it, 108,742 cells),
+   summed by unit in a short openroad -python session; the same on the
+   released level (run 31, build/agadir_cpm/final.odb, 108,901 cells) gives
+   run 29's table. Removed cells by prefix from run 31,
+   build/agadir_cpm_eco1/reports/eco1_removed.txt. The picture was drawn from
+   run 29's final.odb with PICTURE_DB=final.odb
    openroad -python -no_init -exit flow/scripts/floorplan_picture.py
-   (108,901 cells, 8 macros, 403 stripes), and copied to runs/floorplan.png.
-   Counts by unit from the picture script's collect() on runs 27 and 29
-   (/var/cache/agadir_t30/legend.py), run 22's from the same on its
-   final.odb in the earlier session.
+   (108,901 cells, 8 macros, 403 stripes) and copied to runs/floorplan.png.
+   Run 22's counts from the same collect() on its final.odb.
 
 =======  ====================  =======================================  ======  ==========
 Colour   Unit                  Instance prefix                          Cells   Cell area
 =======  ====================  =======================================  ======  ==========
 orange   ingest                ``ingest/``                              1,512   1.5%
-purple   bank                  ``bank/``                                2,932   1.9%
+purple   bank                  ``bank/``                                2,932   2.0%
 red      lane bank             ``engine/lane_bank/``                    17,646  15.8%
-yellow   peak picker           ``engine/peak/``                         8,278   7.7%
+yellow   peak picker           ``engine/peak/``                         8,136   7.6%
 green    residual updater      ``engine/update/``                       12,355  10.8%
-blue     refit unit            ``engine/refit/``                        17,907  17.3%
+blue     refit unit            ``engine/refit/``                        17,892  17.3%
 cyan     CORDIC                ``engine/cordic/``                       3,420   2.8%
 olive    engine sequencer      ``engine/``, the rest                    1,341   1.3%
-magenta  Kalman unit           ``kalman/``                              18,570  18.9%
+magenta  Kalman unit           ``kalman/``                              18,570  19.0%
 brown    output queue          ``meas_fifo/``                           2,559   2.7%
 teal     register block        ``regs/``                                5,038   5.3%
 navy     crossings             ``snapshot_crossing/``,                  4,396   4.6%
                                ``records_crossing/``, reset
                                synchronizers
-grey     others                hold, repair and clock-tree buffers      12,947  9.3%
+grey     others                hold, repair and clock-tree buffers      12,945  9.3%
 =======  ====================  =======================================  ======  ==========
 
 Taps and fillers are not drawn. The M1 and M2 rails are left out, since
@@ -275,30 +366,34 @@ net. ``ctrl_clk`` has a small tree over the register block. The insertion
 delay at each corner is given below. The mean is taken over the
 register clock pins, midway between the early and late arrival, and is the
 reference edge of the port budgets (section 5). The figures are those of
-the sign-off of run 29. Its trees were built by the same script as those of
-runs 18, 22 and 27, and the hold buffers added before routing load them a
-little more; no insertion delay moves by more than 4.5 ps against run 22,
-nor by more than 0.4 ps against run 27.
+the sign-off of the ECO level of run 33, and equal those of run 31's first
+ECO. Its trees are those of the
+released level, less the two leaf buffers and the 44 clock pins that ECO 1
+removes (11,580 clock pins against 11,624). The ECO moves no insertion delay
+by more than 0.1 ps, and none differs by more than 0.2 ps from run 29. The
+trees of run 29 were built by the same script as those of runs 18, 22 and
+27, and the hold buffers added before routing load them a little more, so
+that no insertion delay of run 29 moved by more than 4.5 ps against run 22.
 
-.. From /var/cache/agadir_r29/signoff/agadir_cpm/report.json (sign-off of
-   run 29): figures clock_arrival_*_func_*_ns, clock_skew_ns and
-   clock_slew_ps, and the port_skew items of check clocks. Run 22's figures
-   from /var/cache/agadir_r20/signoff/agadir_cpm/report.json.
+.. From run 33, build/signoff/agadir_cpm_eco1/report.json (sign-off of the
+   ECO level): figures clock_arrival_*_func_*_ns, clock_skew_ns and
+   clock_slew_ps, and the tree, port_skew and slew items of check clocks.
+   Released level from run 31, build/signoff/agadir_cpm/report.json.
 
 =====================================  ========  ========  ========
 Figure                                 SS (ps)   TT (ps)   FF (ps)
 =====================================  ========  ========  ========
 ``clk`` mean insertion delay           523.5     377.2     297.0
-``clk`` spread at port registers       33.4      27.6      24.2
-``ctrl_clk`` mean insertion delay      265.8     189.2     147.2
-``ctrl_clk`` spread at port registers  8.5       4.8       3.2
+``clk`` spread at port registers       33.4      27.7      24.3
+``ctrl_clk`` mean insertion delay      265.9     189.3     147.3
+``ctrl_clk`` spread at port registers  8.6       4.9       3.3
 =====================================  ========  ========  ========
 
 The spread at the port registers is the largest distance of a register on a
 port path from the mean, held within 5% of the period (50.9 ps for ``clk``).
-The skew of ``clk`` is 73.2 ps at SS (73.1 ps in run 27, 80.9 ps in run
-22), and the worst clock-pin slew is 36.2 ps at TT. The shift mode uses the same trees and gives the same
-figures.
+The skew of ``clk`` is 73.0 ps at SS (73.2 ps in run 29, 73.1 ps in run 27,
+80.9 ps in run 22), and the worst clock-pin slew is 35.9 ps at TT (36.2 ps
+in run 29). The shift mode uses the same trees and gives the same figures.
 
 Resets
 ======
@@ -373,11 +468,19 @@ other port has 0 to 2,000 ps on each side against its own clock:
 ``ctrl_clk`` for the register port, ``scan_in[0]`` and ``scan_out[0]``, and
 ``clk`` for the rest. Each reset path is bounded by 10,000 ps.
 
-The sign-off of run 29 met every port budget at SS, TT and FF in both modes.
-The least functional port slack at SS is +13.0 ps, on the setup of
-``meas_ready`` (rising), from the flat timing of the hand-off build of run
-29 at the SDC's drive (+8.2 ps in run 27). In run 22 it was +20.4 ps on
-``chan_valid``, and ``meas_ready`` kept +24.2 ps.
+The sign-off of the ECO level of run 33 met every port budget at SS, TT and
+FF in both modes. The least functional port slack at SS is +7.6 ps, on the
+setup of ``meas_ready`` (rising) into ``meas_fifo/ring_q[255]``, from the
+flat timing of the ECO level's hand-off views at the SDC's drive. It is also
+the worst setup path of the block, and the released level of run 31 gives
+the same figure (+13.0 ps in run 29, +8.2 ps in run 27). In run 22 it was
++20.4 ps on ``chan_valid``, and ``meas_ready`` kept +24.2 ps.
+
+.. From run 33, build/handoff/reports/slack_func_ss_plain_sdc.txt (7.65 ps,
+   rounded from the sign-off's 7.646 ps) and
+   build/signoff/agadir_cpm_eco1/report.json, item setup/func/SS of check
+   slack; released level from run 31, build/signoff/agadir_cpm/report.json,
+   figure setup_slack_func_SS_ns.
 
 The flow repairs hold with margins beyond the SDC's own check. The final
 views must keep 10 ps of hold slack at FF at every endpoint, and 20 ps at
@@ -420,31 +523,34 @@ where setup at SS keeps 2 ps through the cell, and touches no wire. A route
 ECO (``make signoff ROUTE_ECO=1``) can add buffers on the routed block, but
 routes the whole block again and is not part of the build. The worst hold
 slack of each kind at FF is given below, from the flow's final report of
-run 29. The figures at the SRAM inputs rest on the typical-only SRAM view
-and are estimates.
+the ECO level of run 33. The figures at the SRAM inputs rest on the
+typical-only SRAM view and are estimates.
 
-.. From /var/cache/agadir_r29/agadir_cpm/reports/final_func_fast_summary.txt
-   and final_shift_fast_summary.txt (final report of run 29), lines
-   "hold WNS, SRAM inputs" and "hold WNS, other"; endpoints and counts from
-   a session on run 29's final.odb and final.spef at FF under each mode SDC
-   (/var/cache/agadir_t30/sramhold.tcl).
+.. From run 33, build/agadir_cpm_eco1/reports/final_func_fast_summary.txt
+   and final_shift_fast_summary.txt, lines "hold WNS, SRAM inputs" and
+   "hold WNS, other"; worst endpoint from final_func_fast_hold_endpoints.txt,
+   counts under the margins from the swap stage's check at FF (run 33,
+   build/agadir_cpm_eco1/logs/5_swap_check_fast.log). Released level from
+   run 31, build/agadir_cpm/reports/final_func_fast_summary.txt.
 
 =====  ===========  ===========  ================
 Mode   Endpoints    Margin (ps)  Slack at FF (ps)
 =====  ===========  ===========  ================
-func   SRAM inputs  20           +29.5
-func   other        10           +13.6
-shift  SRAM inputs  20           +29.5
-shift  other        10           +13.6
+func   SRAM inputs  20           +29.4
+func   other        10           +13.8
+shift  SRAM inputs  20           +29.4
+shift  other        10           +13.8
 =====  ===========  ===========  ================
 
-Both margins are met in both modes, on the first route. The worst endpoint
-is the D pin of ``records_crossing/status_dirty_q`` and the worst SRAM input
-is ``wd_in[62]`` of ``bank/g_macro[0]``. No endpoint lies under 10 ps and no
-SRAM input under 20 ps. The sign-off of run 29 gives the same worst hold
-slack, +13.6 ps at FF, and judges it against zero. Run 27 met the margins
-with +14.4 and +29.6 ps, and run 22 with +10.6 and +21.5 ps after an ECO
-that routed the block a second time.
+Both margins are met in both modes, on the first route, and ECO 1 keeps
+them. The worst endpoint is the D pin of
+``records_crossing/status_dirty_q``, as in run 29, whose worst SRAM input
+was ``wd_in[62]`` of ``bank/g_macro[0]``. No endpoint lies under 10 ps and
+no SRAM input under 20 ps. The sign-off of the ECO level gives the same
+worst hold slack, +13.8 ps at FF, and judges it against zero. The released
+level of run 31 met the margins with +13.7 and +29.4 ps, run 29 with +13.6
+and +29.5 ps, run 27 with +14.4 and +29.6 ps, and run 22 with +10.6 and
++21.5 ps after an ECO that routed the block a second time.
 
 Test
 ====
@@ -454,25 +560,28 @@ runs on ``ctrl_clk`` and chains 1 to 7 on ``clk``, and no chain mixes clocks.
 ``scan_en`` high selects the scan input of every flip-flop, opens every clock
 gate through its test enable and blocks the SRAM chip enables. The SRAMs are
 not on the chains. The chains of the final netlist are listed below, as the
-scan flush check among the own checks of run 29's sign-off traced and
-shifted them. Ordering the chains by clock-gate branch left their lengths
-as they were in run 11, and run 29's trace equals those of runs 16, 18, 22
-and 27.
+scan flush check among the own checks of the ECO level of run 33 traced and
+shifted them. ECO 1 took 29 flip-flops out of chain 1, 9 out of chain 2 and
+6 out of chain 4, and joined the ends of each gap. Before the ECO, ordering
+the chains by clock-gate branch had left their lengths as they were in run
+11, and the trace of run 31's released level equals those of runs 16, 18,
+22, 27 and 29.
 
-.. From /var/cache/agadir_r29/scan_flush/final/chains.txt and flush.log
-   (own checks of the sign-off of run 29, SCAN FLUSH PASS, 8 of 8 chains),
-   compared with /var/cache/agadir_r27/scan_flush/final/chains.txt of run 27
-   and /var/cache/agadir_r20/scan_flush/final/chains.txt of run 22: no
-   difference.
+.. From run 33, build/scan_flush/agadir_cpm_eco1_final/chains.txt and
+   flush.log (own checks of the ECO level, SCAN FLUSH PASS, 8 of 8 chains),
+   with the flops removed by chain from run 33,
+   build/agadir_cpm_eco1/reports/eco1_chains.txt. The released level's trace
+   (run 31, build/scan_flush/agadir_cpm_final/chains.txt) has no difference
+   from run 29's.
 
 =====  ============  ==============  ===============  ======  ========
 Chain  Clock         Input port      Output port      Flops   Polarity
 =====  ============  ==============  ===============  ======  ========
 0      ``ctrl_clk``  ``scan_in[0]``  ``scan_out[0]``  1,214   true
-1      ``clk``       ``scan_in[1]``  ``scan_out[1]``  1,486   true
-2      ``clk``       ``scan_in[2]``  ``scan_out[2]``  1,486   true
+1      ``clk``       ``scan_in[1]``  ``scan_out[1]``  1,457   inverted
+2      ``clk``       ``scan_in[2]``  ``scan_out[2]``  1,477   inverted
 3      ``clk``       ``scan_in[3]``  ``scan_out[3]``  1,486   true
-4      ``clk``       ``scan_in[4]``  ``scan_out[4]``  1,486   true
+4      ``clk``       ``scan_in[4]``  ``scan_out[4]``  1,480   true
 5      ``clk``       ``scan_in[5]``  ``scan_out[5]``  1,486   true
 6      ``clk``       ``scan_in[6]``  ``scan_out[6]``  1,486   true
 7      ``clk``       ``scan_in[7]``  ``scan_out[7]``  1,486   true
@@ -480,27 +589,33 @@ Chain  Clock         Input port      Output port      Flops   Polarity
 
 Each ``SDFH`` stage inverts, and a true polarity means that ``scan_out[n]``
 gives the bit shifted in at ``scan_in[n]`` exactly one chain length earlier,
-not inverted. A full load takes 1,486 shift cycles, 14.9 us at 100 MHz. The
-flush check shifts with both resets released.
+not inverted. An inverted chain gives its complement. Chains 1 and 2 lost an
+odd number of stages in ECO 1, so their outputs are now inverted. A tester
+set up for release 1.3 must take the new lengths and polarities of chains 1,
+2 and 4. A full load still takes 1,486 shift cycles, 14.9 us at 100 MHz.
+The flush check shifts with both resets released.
 
 Power
 =====
 
-The power below was measured by the sign-off of run 29 at TT on the
-sustained workload of the testbench (three base stations per occasion,
-224.4 us), in the functional mode. Most of it is in the eight SRAM models,
-whose power comes from their placeholder Liberty view and the 3 mW per macro
-that the specification sets, so every figure is an estimate. The activity
-comes from a simulation without cell delays, so glitch power is not
-included. The slow and fast corners were not measured. The 8,000 hold
-buffers that runs 27 and 29 have beyond run 22 add 0.1 mW of combinational
-power. The leakage of run 29, with 998 SLVT cells, is 1.124 mW, as in run
-27, against 1.127 mW in run 22 with 1,342.
+The power below was measured by the sign-off of the ECO level of run 33 at
+TT on the sustained workload of the testbench (three base stations per
+occasion, 224.4 us), in the functional mode. Most of it is in the eight SRAM
+models, whose power comes from their placeholder Liberty view and the 3 mW
+per macro that the specification sets, so every figure is an estimate. The
+activity comes from a simulation without cell delays, so glitch power is
+not included. The slow and fast corners were not measured. ECO 1 takes
+0.006 mW off the total of the released level of run 31 (58.609 mW), and
+every row reads as in run 29. The 8,000 hold buffers that runs 27 and 29
+have beyond run 22 add 0.1 mW of combinational power. The leakage of the
+ECO level, with 997 SLVT cells, is 1.124 mW, as in runs 27 and 29, against
+1.127 mW in run 22 with 1,342.
 
-.. From /var/cache/agadir_r29/signoff/agadir_cpm/report.json (sign-off of
-   run 29), check power and figures *_power_mw, workload_ns and
-   workload_energy_nj; run 22's from
-   /var/cache/agadir_r20/signoff/agadir_cpm/report.json.
+.. From run 33, build/signoff/agadir_cpm_eco1/report.json (sign-off of the
+   ECO level), check power and figures *_power_mw, workload_ns and
+   workload_energy_nj; released level from run 31,
+   build/signoff/agadir_cpm/report.json. Supply current is power_mw over
+   0.7 V.
 
 ===============================  ==========
 Item                             Value
@@ -518,20 +633,28 @@ energy over the workload         13.15 uJ
 Hand-off and open items
 =======================
 
-The views below are written from the final database. ``make final`` writes
-the layout, DEF, netlist and parasitics, and ``make handoff`` copies them
-into ``build/handoff`` with the abstract LEF, the timing models and the
-SDCs by mode and corner, and reads each view back (*Run record 9: hand-off
-views*). Run 27's views were built this way, and every hand-off view was
-read back once.
+The views below are written from the final database of the ECO level.
+``make eco1_final`` writes its layout, DEF, netlist and parasitics into
+``build/agadir_cpm_eco1``, and ``make handoff`` copies them into
+``build/handoff`` with the abstract LEF, the timing models and the SDCs by
+mode and corner, and reads each view back (*Run record 9: hand-off views*).
+``make handoff-1.3`` writes the views of the released level, without the
+ECO, into ``build/handoff_1.3`` in the same way. In run 33, ``make handoff``
+on the ECO level wrote every view below and read each back, and passed. The
+abstract LEF of run 33 equals that of run 29.
 
-===============================  ==================================================  ============
+.. From run 33, the output of make handoff on the ECO level (make status 0),
+   build/handoff/logs and build/handoff/reports (lef_readback.txt,
+   gds_readback.txt and check_setup_{func,shift}_{ss,ff}.txt); LEF compared
+   line by line with run 29's hand-off LEF.
+
+===============================  ==================================================  ===============
 View                             File                                                Written by
-===============================  ==================================================  ============
-layout                           ``build/handoff/agadir_cpm.gds``                    make final
-placed and routed DEF            ``build/agadir_cpm/final.def``                      make final
-netlist                          ``build/handoff/agadir_cpm.v``                      make final
-parasitics                       ``build/handoff/agadir_cpm.spef``                   make final
+===============================  ==================================================  ===============
+layout                           ``build/handoff/agadir_cpm.gds``                    make eco1_final
+placed and routed DEF            ``build/agadir_cpm_eco1/final.def``                 make eco1_final
+netlist                          ``build/handoff/agadir_cpm.v``                      make eco1_final
+parasitics                       ``build/handoff/agadir_cpm.spef``                   make eco1_final
 abstract LEF                     ``build/handoff/agadir_cpm.lef``                    make handoff
 Liberty, functional, SS and FF   ``build/handoff/agadir_cpm_func_{ss,ff}.lib``       make handoff
 Liberty for hold, functional     ``build/handoff/agadir_cpm_func_{ss,ff}_min.lib``   make handoff
@@ -539,7 +662,7 @@ Liberty, shift, SS and FF        ``build/handoff/agadir_cpm_shift_{ss,ff}.lib`` 
 Liberty for hold, shift          ``build/handoff/agadir_cpm_shift_{ss,ff}_min.lib``  make handoff
 constraints by mode              ``constraints/agadir_cpm_{func,shift}.sdc``         repository
 constraints by mode and corner   ``build/handoff/sdc/agadir_cpm_MODE_CC.sdc``        make handoff
-===============================  ==================================================  ============
+===============================  ==================================================  ===============
 
 The kit has no layout for ``fakeram_256x64``, so the GDS holds its eight
 instances as empty cells, which the real memory's layout must replace.
@@ -551,7 +674,7 @@ clocks, so that the ``set_max_delay`` bound of each reset applies from its
 pin. With the hand-off netlist, SPEF and Liberty of the
 kit, ``check_setup -verbose`` in OpenSTA then reports no unclocked
 register, no unconstrained endpoint and no input without a delay, in both
-modes at SS and FF (run 29). ``make handoff`` fails on any item that it
+modes at SS and FF (run 33). ``make handoff`` fails on any item that it
 reports beyond those listed in ``flow/scripts/handoff_unconstrained.txt``,
 which is empty, and on a listed item that no longer occurs.
 
@@ -573,19 +696,24 @@ with the SDC's 5 fF load on the port. The clocks and the data inputs may
 lie anywhere in the range, independently of each other. A top outside it
 must time the flat views under its own drivers. The table gives the
 transitions at the ends of the range, in ps at the ports of the flat
-design, from ``make handoff`` on the final views of run 29.
+design, from ``make handoff`` on the final views of the ECO level of run 33.
+Run 31 gave the same figures.
+
+.. From run 33, build/handoff/reports/slews_func_ss.txt and
+   slews_func_ff.txt (rows sdc and sharp; data inputs are every input but
+   clk and ctrl_clk).
 
 ======  ============  ============  ============  ============  ============
 Driver                BUFx16f_ASAP7_75t_R         BUFx2_ASAP7_75t_R
 --------------------  --------------------------  --------------------------
 Corner  Input         Rising        Falling       Rising        Falling
 ======  ============  ============  ============  ============  ============
-SS      ``clk``       27.1          23.6          156.2         115.3
-SS      ``ctrl_clk``  26.5          23.4          140.5         103.7
-SS      data inputs   13.4 to 15.1  13.2 to 14.4  47.0 to 60.0  36.2 to 45.5
-FF      ``clk``       11.8          10.8          69.4          59.4
-FF      ``ctrl_clk``  12.3          11.3          63.4          54.3
-FF      data inputs   6.9 to 7.7    6.6 to 7.3    20.3 to 25.9  17.7 to 22.4
+SS      ``clk``       27.1          23.6          156.4         115.4
+SS      ``ctrl_clk``  26.4          23.3          140.3         103.6
+SS      data inputs   13.4 to 15.2  13.2 to 14.5  47.0 to 60.7  36.2 to 46.0
+FF      ``clk``       11.9          10.9          69.5          59.5
+FF      ``ctrl_clk``  12.2          11.1          63.3          54.3
+FF      data inputs   6.9 to 7.8    6.6 to 7.4    20.3 to 26.1  17.7 to 22.7
 ======  ============  ============  ============  ============  ============
 
 A model holds each arc as one setup or hold value, or one clock-to-output
@@ -602,73 +730,80 @@ in a wrapper, under the plain SDC with its drivers replaced. Each arc that
 gives more slack through the model at any corner is moved by the largest
 difference and 0.05 ps, in its setup or hold value or its clock-to-output
 table. Before this step the functional model at SS was optimistic by up to
-6.34 ps with ``BUFx2_ASAP7_75t_R`` on every input, 17.05 ps with
-``BUFx16f_ASAP7_75t_R`` on every input, 17.67 ps with it on the clocks
-alone and 11.06 ps on the data inputs alone (FF: 4.18, 6.45, 7.08 and
-3.54 ps), in run 29. The driver's own delay is counted in the clock arrival
+6.47 ps with ``BUFx2_ASAP7_75t_R`` on every input, 17.07 ps with
+``BUFx16f_ASAP7_75t_R`` on every input, 17.70 ps with it on the clocks
+alone and 11.22 ps on the data inputs alone (FF: 4.31, 6.43, 7.10 and
+3.66 ps), in run 33. The driver's own delay is counted in the clock arrival
 of both timings.
 
 The corrected models are timed again at the four corners, and
 ``make handoff`` fails on any arc where the model gives more slack than the
 flat design. The table gives the model's slack less the flat slack over all
 arcs, in ps, with 5 fF loads, from ``make handoff`` on the final views of
-run 29. A negative figure is pessimistic.
+the ECO level of run 33. A negative figure is pessimistic.
 
-.. From the "model against flat" lines of make handoff in the release clone
-   on the final views of run 29 (/var/cache/agadir_r29_handoff.log), with
-   /var/cache/agadir_r29/handoff/reports/compare_summary.txt, and the
-   correction logs in /var/cache/agadir_r29/handoff/logs.
+.. From the "model against flat" and "optimistic before correction" lines of
+   make handoff on the final views of the ECO level (run 33, the output of
+   make handoff), with run 33, build/handoff/reports/compare_summary.txt,
+   and the correction logs in run 33, build/handoff/logs.
 
 =====  ======  =====  ====  =======  ========  =======  ========  =======  ========  =======  ========
 Clock / data driver         BUFx2 / BUFx2      BUFx16f / BUFx16f  BUFx16f / BUFx2    BUFx2 / BUFx16f
 --------------------------  -----------------  -----------------  -----------------  -----------------
 Mode   Corner  Check  Arcs  Least    Greatest  Least    Greatest  Least    Greatest  Least    Greatest
 =====  ======  =====  ====  =======  ========  =======  ========  =======  ========  =======  ========
-func   SS      setup  428   -11.40   -0.05     -19.15   -8.73     -19.15   -0.04     -26.05   -1.19
-func   SS      hold   424   -12.97   -7.42     -16.70   -0.04     -29.38   -0.04     -11.40   -0.05
-func   FF      setup  428   -2.96    -0.05     -7.17    -3.81     -7.17    -0.05     -7.77    -0.80
-func   FF      hold   424   -4.28    -2.08     -4.74    -0.05     -8.91    -0.05     -2.96    -0.05
-shift  SS      setup  432   -237.61  -0.05     -304.31  -8.72     -290.30  -0.05     -251.62  -1.20
-shift  SS      hold   428   -12.97   -7.42     -16.70   -0.04     -29.38   -0.04     -11.40   -0.05
-shift  FF      setup  432   -164.14  -0.05     -191.24  -3.81     -186.57  -0.04     -168.82  -0.80
-shift  FF      hold   428   -4.28    -2.08     -4.74    -0.05     -8.91    -0.05     -2.96    -0.05
+func   SS      setup  428   -11.29   -0.05     -19.21   -8.73     -19.21   -0.05     -25.95   -1.17
+func   SS      hold   424   -13.12   -7.43     -16.60   -0.05     -29.32   -0.05     -11.29   -0.05
+func   FF      setup  428   -2.84    -0.05     -7.17    -3.81     -7.17    -0.05     -7.67    -0.97
+func   FF      hold   424   -4.31    -2.10     -4.52    -0.05     -8.69    -0.05     -2.84    -0.05
+shift  SS      setup  432   -242.47  -0.05     -309.32  -8.73     -295.24  -0.04     -256.55  -1.16
+shift  SS      hold   428   -13.12   -7.43     -16.60   -0.05     -29.32   -0.05     -11.29   -0.05
+shift  FF      setup  432   -164.00  -0.05     -191.16  -3.82     -186.46  -0.04     -168.70  -0.97
+shift  FF      hold   428   -4.31    -2.10     -4.52    -0.05     -8.69    -0.05     -2.84    -0.05
 =====  ======  =====  ====  =======  ========  =======  ========  =======  ========  =======  ========
 
 One value for the whole range costs margin at the other end. At the SDC's
-drive the functional models are now up to 12.97 ps pessimistic at SS and
-4.28 ps at FF (run 29), against 2.40 and 2.63 ps in run 22, whose models were
-corrected at that drive alone. Read by the same comparison, run 22's models
-were optimistic at SS by up to 11.14 ps with ``BUFx16f_ASAP7_75t_R`` on the
-clocks and 10.64 ps with it on the data inputs (2.92 and 1.77 ps at FF, run
-23). Run 16's models, which took an ideal edge at every input, were
-optimistic by up to 23.20 ps in setup and 10.81 ps in hold at SS at the
-SDC's drive (run 17). A one-off check outside ``make handoff`` with
-``BUFx4f_ASAP7_75t_R``, which gives 82.9 ps at ``clk`` at SS, on the clocks,
-on the data inputs and on both, found no functional arc optimistic at SS or
-FF on run 22's views (run 23). Other points inside the range were not
-checked.
+drive the functional models are now up to 13.12 ps pessimistic at SS and
+4.31 ps at FF (run 33, 12.97 and 4.28 ps in run 29), against 2.40 and 2.63
+ps in run 22, whose models were corrected at that drive alone. Read by the
+same comparison, run 22's models were optimistic at SS by up to 11.14 ps
+with ``BUFx16f_ASAP7_75t_R`` on the clocks and 10.64 ps with it on the data
+inputs (2.92 and 1.77 ps at FF, run 23). Run 16's models, which took an
+ideal edge at every input, were optimistic by up to 23.20 ps in setup and
+10.81 ps in hold at SS at the SDC's drive (run 17). A one-off check outside
+``make handoff`` with ``BUFx4f_ASAP7_75t_R``, which gives 82.9 ps at ``clk``
+at SS, on the clocks, on the data inputs and on both, found no functional
+arc optimistic at SS or FF on run 22's views (run 23). Other points inside
+the range were not checked.
 
 The port budgets of section 5 are counted from the mean insertion delay at
 the SDC's drive. A sharper clock edge shortens that delay, and the flat
 design then misses the numbers of the plain SDC: at SS the setup of
-``meas_ready`` has -23.7 ps with ``BUFx16f_ASAP7_75t_R`` on every input and
--50.1 ps with it on the clocks alone (+13.0 ps at the SDC's drive, run 29;
--29.3, -54.8 and +8.2 ps in run 27).
-The models follow this, so a top that times the block through them sees
-the same. A top that drives the clocks near the sharp end of the range must
-balance its tree against the block's insertion delay at its own drive.
+``meas_ready`` has -29.1 ps with ``BUFx16f_ASAP7_75t_R`` on every input and
+-55.5 ps with it on the clocks alone (+7.6 ps at the SDC's drive, run 33, as
+in run 31; -23.7, -50.1 and +13.0 ps in run 29). The models follow this, so
+a top that times the block through them sees the same. A top that drives the
+clocks near the sharp end of the range must balance its tree against the
+block's insertion delay at its own drive.
 
-Apart from one arc, no model is more than 29.4 ps pessimistic. The shift
-model's setup arc of ``scan_en`` against ``clk`` is pessimistic by 237.6 ps
-at SS and 164.1 ps at FF with ``BUFx2_ASAP7_75t_R`` drivers, and by up to
-304.3 ps and 191.2 ps in the range. The flat design keeps 5,854 ps of slack
-on it at SS (an estimate, since the path ends at an SRAM chip enable). Its one setup
-value must also hold the ``set_max_delay`` bound from the ``ctrl_clk``
-budget of ``scan_en``, which ignores clock latency, so it cannot take off
-the latency of the SRAM clock pins. The setup values of the resets are taken
-under their ``set_max_delay`` bound. Run 16's models kept the values as
-written, with the clock latency taken off, which gave a top that times that
-bound from the pin up to 499 ps of false slack at SS.
+.. From run 33, build/handoff/reports/slack_func_ss_plain_sdc.txt,
+   slack_func_ss_plain_sharp.txt and slack_func_ss_plain_sharp_clock.txt
+   (flat timing of the ECO level's hand-off views, meas_ready setup, worst
+   of rise and fall).
+
+Apart from one arc, no model of run 33 is more than 29.3 ps pessimistic
+(29.4 ps in run 29). The shift model's setup arc of ``scan_en`` against
+``clk`` is pessimistic by 242.5 ps at SS and 164.0 ps at FF with
+``BUFx2_ASAP7_75t_R`` drivers, and by up to 309.3 ps and 191.2 ps in the
+range (run 33, 237.6, 164.1, 304.3 and 191.2 ps in run 29). The flat design
+keeps 5,860 ps of slack on it at SS (run 33, 5,854 ps in run 29), an
+estimate, since the path ends at an SRAM chip enable. Its one setup value
+must also hold the ``set_max_delay`` bound from the ``ctrl_clk`` budget of
+``scan_en``, which ignores clock latency, so it cannot take off the latency
+of the SRAM clock pins. The setup values of the resets are taken under their
+``set_max_delay`` bound. Run 16's models kept the values as written, with
+the clock latency taken off, which gave a top that times that bound from the
+pin up to 499 ps of false slack at SS.
 
 The items that are still open are listed below, each with its latest figure.
 The static IR drop, the DRC markers in the power grid, the scan order and
@@ -676,25 +811,37 @@ the missing LEF and Liberty views, open in run 12, were closed by run 14.
 The setup slack, 2.2 ps short at SS in run 14, was closed by the cell swaps
 of run 16. The hold margins that release 1.1 set, 10 ps and 20 ps at the
 SRAM inputs (section 5), were missed in run 18, met in run 22 after a second
-route, and met in runs 27 and 29 on the first route.
+route, and met in runs 27, 29 and 31 on the first route. ECO 1 keeps them
+in run 33.
+
+.. Routing markers from run 33,
+   build/signoff/agadir_cpm_eco1/routing/violations.txt; mutants and DRC
+   sample from run 33, build/signoff/agadir_cpm_eco1.log; model figures from
+   the output of make handoff in run 33; sharp-clock figure from run 33,
+   build/handoff/reports/slack_func_ss_plain_sharp_clock.txt.
 
 =================================  ==================================================  =======
 Item                               Figure and effect on integration                    Run
 =================================  ==================================================  =======
-mutants                            25 of 30 caught, against 85%, held as a fault of    29
+routing of ECO 1                   two corner-spacing markers on M2 between            33
+                                   restitched nets and their neighbours in the
+                                   peak picker, near x 120.7 to 121.3 um. Open,
+                                   listed as pending after three routing
+                                   attempts. Run 31's first ECO had 8 markers.
+mutants                            25 of 30 caught, against 85%, held as a fault of    33
                                    the command. The five survivors are those of
                                    run 12, and none changes a port.
-DRC sample                         the kit deck ran on 72 of the die's 360 windows,    29
+DRC sample                         the kit deck ran on 72 of the die's 360 windows,    33
                                    with no marker in a judged rule. The other
                                    windows were not checked.
-timing models                      no arc optimistic against flat timing at the        29
+timing models                      no arc optimistic against flat timing at the        33
                                    four corners of the drive range, and at most
-                                   29.4 ps pessimistic apart from ``scan_en`` in
+                                   29.3 ps pessimistic apart from ``scan_en`` in
                                    shift mode. A top outside the range times the
                                    flat views.
-port budgets at a sharp clock      with ``BUFx16f_ASAP7_75t_R`` on the clocks the      29
+port budgets at a sharp clock      with ``BUFx16f_ASAP7_75t_R`` on the clocks the      33
                                    flat design misses the plain SDC's
-                                   ``meas_ready`` budget by 50.1 ps at SS, since
+                                   ``meas_ready`` budget by 55.5 ps at SS, since
                                    the insertion delay falls; the top balances
                                    against the delay at its own drive.
 SRAM model                         ``fakeram_256x64`` is an abstract model, so every   n/a
