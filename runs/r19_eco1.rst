@@ -442,6 +442,10 @@ Failed or unchecked
   though the patch only removes logic; not looked into.
 * ``make handoff`` on run 31's first ECO views was stopped, and ran again
   on run 33's views (passed, 46 min under the load of the sign-off and a CI run).
+* CI (``.ci/run`` in a fresh clone of 8cde80c with an empty HOME) passed,
+  in 1,555 s while run 33's sign-off and hand-off shared the machine, and in
+  1,492 s on the idle machine: over its aim of 20 minutes (1,114 s before
+  the ECO's checks were added). Where the time grew was not traced.
 * A second machine, and the repeat of ECO 1 on another rebuild of release
   1.3, were not tried; the ECO stage found the same 159 cell names in run
   29's and run 31's released databases.

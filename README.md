@@ -163,6 +163,9 @@ Each item that a check judges stands in signoff/pending with its figure.
   (2 corner-spacing markers on M2, run 33, the release database). The fallback, a
   route of the whole block from its guides (about an hour, as the route ECO
   of release 1.2), was not built as a stage or run.
+- `make ci` took 1,492 s from a fresh clone on the idle machine, over its
+  aim of 20 minutes, since the ECO's design check, bench and unit benches
+  joined it (1,114 s before); where the time grew was not traced.
 - Release 1.4 was not built by one uninterrupted `make signoff` from an
   empty build of 97b8ece. Run 31's detailed route ran twice (the first was
   stopped by the kernel when the machine ran out of memory), its clone
