@@ -377,7 +377,10 @@ eco1_final: eco1_swap
 # ----------------------------------------------------------------------------
 
 # The function checks, the flow and the ECO's function run side by side;
-# the early sign-off run needs the placed database.
+# the early sign-off run needs the placed database. The flow's stages are
+# the longest chain, so the function checks and the ECO's benches run at
+# the lowest priority and take only the cores that synthesis and placement
+# leave.
 ci: ci-model
 	$(MAKE) --no-print-directory -j3 ci-function ci-flow ci-eco1
 	$(MAKE) --no-print-directory ci-early
@@ -387,10 +390,10 @@ ci-model:
 	python3 model/check_referral.py
 	python3 model/check_long_run.py
 
-# The mutant runs are the longest part of CI, so they get the cores that
-# the flow's four threads leave.
+# The mutant runs take the cores that the flow's four threads leave, at the
+# lowest priority.
 ci-function:
-	signoff run signoff/agadir_cpm.toml --only lock,design,bench,mutants,coverage \
+	nice -n 19 signoff run signoff/agadir_cpm.toml --only lock,design,bench,mutants,coverage \
 	  -j 10 --out build/signoff/function
 
 ci-flow: global_place
@@ -399,10 +402,10 @@ ci-flow: global_place
 # ECO 1 on the patched RTL: its design check and top-level bench, and the
 # unit benches of the modules that the patch changes
 ci-eco1: eco1_rtl
-	signoff run signoff/agadir_cpm_eco1.toml --only lock,design,bench \
+	nice -n 19 signoff run signoff/agadir_cpm_eco1.toml --only lock,design,bench \
 	  -j 2 --out build/signoff/eco1_function
-	RTL_DIR=$(ECO_DIR)/rtl THREADS=1 tests/unit/run_engine.sh
-	RTL_DIR=$(ECO_DIR)/rtl THREADS=1 tests/unit/run_fp.sh fma refit kalman
+	RTL_DIR=$(ECO_DIR)/rtl THREADS=1 nice -n 19 tests/unit/run_engine.sh
+	RTL_DIR=$(ECO_DIR)/rtl THREADS=1 nice -n 19 tests/unit/run_fp.sh fma refit kalman
 
 ci-early: global_place
 	signoff run signoff/agadir_cpm.toml --early $(BUILD_DIR)/3_global_place.odb \
