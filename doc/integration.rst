@@ -44,8 +44,8 @@ these two and three end-of-line keep-out markers at one M2 line end near
 (120.15, 3.97) um, which the sign-off does not report.
 
 The mutants check is open at both levels, with 25 of 30 mutants caught
-against 85%, and the five survivors are those of run 16. It is held as a
-'tool:' row, since the command's proof cannot settle the two clock-gate
+against 85%, and the five survivors (0, 19, 20, 22, 23) are those of run
+14. It is held as a 'tool:' row, since the command's proof cannot settle the two clock-gate
 survivors on this design (*Run record 13: swap-only setup round*). Every
 other check passed or does not apply at both levels. The worst setup slack
 is +7.6 ps at SS at both levels, on the input ``meas_ready`` (+12.1 ps in
@@ -830,7 +830,7 @@ routing of ECO 1                   two corner-spacing markers on M2 between     
                                    attempts. Run 31's first ECO had 8 markers.
 mutants                            25 of 30 caught, against 85%, held as a fault of    33
                                    the command. The five survivors are those of
-                                   run 12, and none changes a port.
+                                   run 14, and none changes a port.
 DRC sample                         the kit deck ran on 72 of the die's 360 windows,    33
                                    with no marker in a judged rule. The other
                                    windows were not checked.

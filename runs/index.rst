@@ -68,7 +68,7 @@ Run  Design                                  Stage        WNS (ps)  TNS (ps)    
      ECO 1 on it (ECO level figures)
 32   routing trials of ECO 1 on run 31's     route        n/m       n/m         n/m    n/m       15     n/m         n/m
      released database, scratch
-33   ECO 1 again on run 31's released        sign-off     R33SETUP  0.0         R33HLD 0         R33DRC R33AREA     108,742
+33   ECO 1 again on run 31's released        sign-off     +7.6      0.0         +13.8  n/m       2      19,948      108,742
      database, release 1.4
 ===  ======================================  ===========  ========  ==========  =====  ========  =====  ==========  ==================
 
