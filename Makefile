@@ -65,10 +65,14 @@ TIMED := /usr/bin/time -f 'elapsed %e s peak %M kB'
 # Stages
 # ----------------------------------------------------------------------------
 
+# The platform's Makefile gives its synthesis outputs 1_2_yosys.v and
+# 1_2_yosys.sdc in one plain rule with two targets, so that a parallel make
+# runs that rule once for each: two syntheses into the same files. Its make
+# runs serially (-j1), also when this one runs in parallel, as in CI.
 synth:
 	$(call stage,1_synth,$(RTL) flow/config.mk flow/scripts/synth_unloaded.tcl $(SDC_FILE),\
 	  rm -rf $(ORFS_WORK) && \
-	  $(TIMED) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	  $(TIMED) $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	    DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ORFS_WORK) \
 	    NUM_CORES=$(THREADS) "DONT_USE_CELLS=$(DONT_USE)" synth && \
 	  cp $(ORFS_OUT)/1_2_yosys.v $(BUILD_DIR)/1_synth.v && \
@@ -333,7 +337,7 @@ eco1_synth: eco1_rtl
 	$(call eco_stage,eco1_synth,$(ECO_DIR)/eco1_rtl.inputs.sha flow/config.mk \
 	  flow/scripts/synth_unloaded.tcl flow/scripts/eco1_registers.tcl $(SDC_FILE),\
 	  rm -rf $(ECO_ORFS_WORK) && \
-	  $(TIMED) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	  $(TIMED) $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	    DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ECO_ORFS_WORK) \
 	    NUM_CORES=$(THREADS) "DONT_USE_CELLS=$(DONT_USE)" \
 	    "VERILOG_FILES=$(addprefix $(abspath $(ECO_DIR))/,$(RTL))" synth && \
