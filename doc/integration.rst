@@ -39,6 +39,16 @@ corner spacing  M2     ``net20661`` and ``engine/peak/_00129_``             121.
 corner spacing  M2     ``engine/peak/_00138_`` and ``engine/peak/_03113_``  120.696, 3.609
 ==============  =====  ===================================================  ===============
 
+Run 34 built release 1.4 again by one ``make signoff`` from an empty build
+in a fresh clone of 837418a, whose ECO scripts are those of run 33. Its
+release 1.3 level ended as run 29's (SIGNOFF OPEN on the mutants check
+alone), but its ECO level is not usable: the route of the restitched nets
+among wiring that differs in each rebuild of release 1.3 left a short on M2
+between ``engine/peak/_00150_`` and ``engine/peak/_03214_``, which the LVS
+check finds, and five corner-spacing markers. These notes therefore keep to
+run 33's database, and the views that a top integrates are those written
+from it.
+
 The ECO stage's own marker check found five markers that the change adds:
 these two and three end-of-line keep-out markers at one M2 line end near
 (120.15, 3.97) um, which the sign-off does not report.

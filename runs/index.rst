@@ -70,6 +70,10 @@ Run  Design                                  Stage        WNS (ps)  TNS (ps)    
      released database, scratch
 33   ECO 1 again on run 31's released        sign-off     +7.6      0.0         +13.8  n/m       2      19,948      108,742
      database, release 1.4
+34   release 1.4: one make signoff from an   sign-off     +7.7      0.0         +13.5  n/m       6      19,948      108,742
+     empty build of 837418a (ECO level)
+35   fourth routing form of ECO 1 on run     route        n/m       n/m         n/m    n/m       1      n/m         n/m
+     34's database, scratch
 ===  ======================================  ===========  ========  ==========  =====  ========  =====  ==========  ==================
 
 "n/m" marks a figure that the run did not measure. The overflow column is the
@@ -103,10 +107,11 @@ build of 4a0a16f. Run 28 ran the swap and final stages of 48d91f6 on copies
 of run 27's and run 22's routed builds; its figures are the swap stage's
 own checks on run 27's route. Run 29 is the release 1.3 run of 48d91f6 from
 an empty build in a fresh clone (runs/r18_build_time.rst). Runs 30 to 33
-are described in runs/r19_eco1.rst. Run 30's figures are its scratch ECO's
-final report, run 31's and run 33's those of the ECO level's sign-off, whose
-DRC column counts the routing check's markers; run 32's counts the markers
-that its scratch route left when it was stopped.
+are described in runs/r19_eco1.rst, and so are runs 34 and 35. Run 30's
+figures are its scratch ECO's final report, run 31's, run 33's and run 34's
+those of the ECO level's sign-off, whose DRC column counts the routing
+check's markers; run 32's and run 35's count the markers that their scratch
+routes left.
 
 Records
 =======
@@ -144,8 +149,8 @@ The runs that decided something have a record each.
   r09_handoff.rst.
 * r18_build_time.rst: runs 28 and 29, the build's order of work and the
   release 1.3 run of 48d91f6.
-* r19_eco1.rst: runs 30 to 33, ECO 1 on release 1.3 and the release 1.4
-  runs.
+* r19_eco1.rst: runs 30 to 35, ECO 1 on release 1.3, the release 1.4
+  runs and CI's time.
 
 The layout picture of run 6 is placed.png, and placed_*.txt hold excerpts of
 its reports. routed.png is the die of run 33's ECO level, and

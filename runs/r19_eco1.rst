@@ -33,6 +33,11 @@ database (``flow/scripts/eco1.tcl``) and a sign-off configuration of its own
   database, in a scratch folder.
 * Run 33: ECO 1 again on run 31's released database in the same clone, with
   the corrected routing, and its sign-off and hand-off.
+* Run 34: one ``make signoff`` from an empty build in a fresh clone of
+  837418a: release 1.3 rebuilt, ECO 1 applied, both levels signed off, and
+  ``make handoff``.
+* Run 35: a trial of a fourth routing form on run 34's ECO, in a scratch
+  folder.
 
 The registers
 =============
@@ -368,6 +373,129 @@ model arc is optimistic at any corner of the drive range, and the
 functional models are at most 29.32 ps pessimistic (13.12 ps at the SDC's
 drive; run 29: 29.38 and 12.97 ps).
 
+Run 34: one make signoff from an empty build
+============================================
+
+Run 34 cloned 837418a into an empty folder beside the locked limits at
+08:27 UTC and ran ``make signoff SIGNOFF_ARGS=--record`` and then ``make
+handoff``, with nothing else of the project's on the machine but a CI run
+during its first 18 minutes and the trial of run 35 during its sign-offs.
+Its stages of release 1.3 have the inputs of 48d91f6 and ad86869: no
+script, constraint or RTL file of those stages differs, their Makefile
+recipes give the same commands, and 837418a adds ``-j1`` to the platform's
+make, which changes nothing in a serial build.
+
+.. From run 34: the output of make signoff (elapsed lines of each stage),
+   build/agadir_cpm/logs/5_2_droute.log, build/agadir_cpm_eco1/logs
+   (6_eco1.log, eco1_route.log), build/agadir_cpm_eco1/eco1/drc_before.rpt
+   and drc_after.rpt, build/signoff/agadir_cpm.log,
+   build/signoff/agadir_cpm_eco1.log, build/own_checks/summary.log and
+   build/own_checks_eco1/summary.log.
+
+=====================  ====================  =======================================================
+Stage                  Time, peak memory     Run 34 figures
+=====================  ====================  =======================================================
+synthesis              4.5 min, 0.8 GB
+floorplan to PDN       1.2 min, 1.2 GB
+global placement       10.5 min, 1.9 GB      beside a CI run
+placement              3.4 min, 1.6 GB
+clock trees            9.2 min, 2.8 GB
+scan hold              2.1 min, 2.7 GB
+global route           10.3 min, 3.5 GB
+detailed route         79.2 min, 36.8 GB     0 violations (28,764 after the first iteration, none
+                                             after the seventh)
+fill, swap, final      5.4 min, 3.3 GB       13 cells to SLVT, setup +7.7 ps, hold +13.5 ps at FF
+release 1.3 in all     2 h 6 min             run 29: 2 h 3 min
+ECO synthesis          5.6 min, 0.8 GB       beside the released level's sign-off
+ECO stage              27.3 min, 20.1 GB     159 cells removed, 44 nets routed, 930 fillers;
+                                             scratch route 23.6 min, 11.7 GB, 6 markers of its
+                                             own after 17 iterations
+ECO swap stage         2.9 min, 3.0 GB       no swap
+ECO final views        3.2 min, 3.3 GB
+=====================  ====================  =======================================================
+
+The release 1.3 level ended as run 29's::
+
+   SIGNOFF OPEN agadir_cpm (not signed off): 27 passed; open: mutants; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with setup +7.7 ps at SS, hold +13.5 ps at FF, 108,901 cells and the own
+checks 6 passed with ``unread_flops`` as the listed miss (44 flip-flops).
+
+ECO 1 found the same 44 registers and 115 cells by name, restitched the
+same chains and placed 930 fillers, as in run 33. Its scratch route did not
+end as in run 33: the neighbours of the restitched nets are wired
+differently in this rebuild of release 1.3 (README, open items: the clock
+tree's mirroring step does not repeat, and the routes after it differ), and
+the route stopped after 17 iterations with 6 markers of its own (203, 27,
+28, 18, 18, 8, then 6 in every later iteration but one), one of them a
+short on M2. The ECO stage's check found 6 markers that the change
+adds (222 before, 224 after):
+
+.. code-block:: text
+
+   Corner Spacing M2: engine/peak/_00122_ and engine/peak/_03103_ at (119.471, 14.742)
+   Corner Spacing M2: engine/peak/_00137_ and engine/peak/_03032_ at (120.407, 4.176)
+   Corner Spacing M2: engine/peak/_00137_ and engine/peak/_03041_ at (120.407, 4.212)
+   Corner Spacing M3: engine/peak/_00139_ and engine/peak/_03032_ at (120.906, 3.880)
+   Corner Spacing M2: engine/peak/_00129_ and net20661 at (121.276, 10.656)
+   Short M2: engine/peak/_00150_ and engine/peak/_03214_ at (122.206, 16.074)
+
+The stage warns on added markers (FLW-0916) and leaves them to the
+sign-off, which ended:
+
+.. code-block:: text
+
+   FAIL  lvs          6 of 7 items passed, 674 s
+           fail shorts: 1 shorts: engine/peak/_00150_ to engine/peak/_03214_
+   FAIL  routing      4 of 8 items passed, 3100 s
+           fail rules/Corner_Spacing/M3: 1 in .../routing/violations.txt: engine/peak/_00139_ and engine/peak/_03032_ at 120.915 3.881 um
+           fail rules/Short/M2: 1 in .../routing/violations.txt: engine/peak/_00150_ and engine/peak/_03214_ at 122.225 16.083 um
+           fail shorts: 1 shorts: engine/peak/_00150_ to engine/peak/_03214_ on M2 at 122.218 16.083 um
+           fail rules/Corner_Spacing/M2: 4 in .../routing/violations.txt: engine/peak/_00122_ and engine/peak/_03103_ at 119.472 14.751 um, [...]
+   SIGNOFF FAIL agadir_cpm_eco1 (not signed off): 26 passed; failed: routing, lvs; open: mutants; not applicable: antenna, rebuilt, levels, faults, record
+
+The mutants check is open as at the other levels (tool row); every other
+check passed: frozen and goals (159 cells removed, 0 added, 0
+moved, 261 nets rerouted, each its target), equivalence, gate simulation
+(24 of 24), the RTL check, DRC (0 markers in judged rules on 72 of 360
+windows), setup +7.7 ps at SS and hold +13.5 ps at FF. The own checks
+passed 7 of 7 on the ECO's database.
+
+The short joins the restitched scan net ``engine/peak/_00150_`` to the
+held net ``engine/peak/_03214_``, so the ECO level of run 34 is not a
+usable database, and the release database of record stays run 33's (on
+run 31's rebuild of release 1.3). The ECO's route does not repeat across
+rebuilds of release 1.3, and its result on a rebuild cannot be told in
+advance.
+
+Run 35: a fourth routing form
+=============================
+
+Each added marker in run 34 lies between a restitched net and a held
+neighbour, which the scratch route sees as special wiring. Run 35 released
+the seven held nets that the markers and the scratch route's own report
+name (``engine/peak/_00129_``, ``_03103_``, ``_03032_``, ``_03041_``,
+``_03214_``, ``_03104_`` and ``_03139_``, all wired on M1 to M4 only), took
+their wires off in a copy of run 34's ``patched.def``, and routed them with
+the 44 restitched nets in the scratch design, with the same 22 nm rule, M2
+to M4 and the cap of 20 iterations (4 threads, beside run 34's sign-offs).
+
+.. From run 35: the scratch folder's route2.log and route2_drc.rpt; the
+   held DEF was written by eco_held_nets.py hold with the 51 nets.
+
+The route took 26.4 min at 10.0 GB and ended after 18 iterations with 1
+marker (230, 41, 25, 22, 20, 20, 2, 2, then 1 from the ninth on): metal spacing on M3
+between ``engine/peak/_00133_``, a held net that the first pass did not
+name, and the released ``engine/peak/_03032_``. The result was not spliced
+into the database, so the router's check on the whole design and the
+sign-off did not judge it. Releasing the named neighbours is meant to turn
+the corner spacing that the router did not hold against special wiring
+(runs 31 to 34) into spacing between routed nets, which its own check
+counts; a pass that releases each newly named
+neighbour in turn, with the released nets counted into the ECO's targets
+before the run, is the next form to try. It was not built into the ECO
+stage.
+
 Before and after
 ================
 
@@ -412,6 +540,43 @@ clock arrival that the SDC counts the port budgets from moved with the
 removed sinks; in run 31 that register did not move. M7 and above keep
 their wiring; M5 and M6 lose the wires and vias of two deleted nets.
 
+CI time
+=======
+
+``.ci/run`` from a fresh clone of 8cde80c with an empty HOME took 1,492 s
+on the idle machine, over its aim of 20 minutes. Its longest chain is the
+flow's: synthesis, floorplan, power grid, global placement, the floorplan
+checks and the early sign-off run. The function checks, the mutants among
+them, and the ECO's benches run beside it under ``make -j3``. Synthesis
+took 558 to 612 s in CI runs and 206 to 304 s in serial builds.
+
+.. From the CI logs of runs from fresh clones (elapsed lines of each stage)
+   and from the platform's logs of synthesis in the clone's
+   build/agadir_cpm/orfs/logs/asap7/agadir_cpm/base, with file times of
+   the results beside them; the trial below ran in a scratch folder.
+
+The platform's synthesis log showed 255 s for Yosys, against 558 s for the
+stage, and its ``mem.json``, which Yosys writes 10 to 17 s after it starts,
+came 290 s after the first step's end (17 s in the serial build). The
+platform's Makefile names ``1_2_yosys.v`` and ``1_2_yosys.sdc`` as the two
+targets of one plain rule, so a parallel make runs that rule once for each.
+Under CI's ``make -j3`` the platform's make inherits the job server: once
+a job slot came free, some 280 s in, it started a second synthesis into
+the same files, and the stage waited for both (the log kept is the
+second's, since each run writes it anew). A
+trial with two 20 s sleeps beside the platform's make under ``make -j3``
+started a second Yosys when the sleeps ended; with ``-j1`` on the
+platform's make there was only one. Both calls of the platform's make
+(the released synthesis and the ECO's) now run with ``-j1``; a serial
+build runs the rule once as before. The function checks and the ECO's
+benches also run at the lowest priority (``nice -n 19``), so that the flow's
+stages keep their cores.
+
+At 837418a, from a fresh clone with an empty HOME, while run 34's own
+global placement shared the machine, CI passed in 1,107 s: synthesis 263 s,
+power grid 70 s, global placement 602 s (452 s in run 29's serial
+build), the early run 106 s; the function checks ended at 303 s.
+
 Failed or unchecked
 ===================
 
@@ -427,8 +592,10 @@ Failed or unchecked
   7b44f11 between ``make final`` and ``make signoff``, and ``make
   eco1_synth`` ran at 4f09943. The stages of release 1.3 have the same
   inputs at all three commits. Run 33 changed the ECO's scripts on the same
-  clone and ran only the ECO's level again. An uninterrupted ``make
-  signoff`` from an empty build of 97b8ece was not run.
+  clone and ran only the ECO's level again. Run 34 is one uninterrupted
+  ``make signoff`` from an empty build of 837418a, whose ECO scripts are
+  97b8ece's, but its ECO level is not usable (LVS short), so the database
+  of record of release 1.4 was not rebuilt by one command.
 * The stage times of run 31 include the work that shared the machine with
   it (the trials of runs 30 and 32 and the ECO's synthesis); they are not
   set against run 29's.
@@ -439,14 +606,17 @@ Failed or unchecked
   (pending 'tool:' rows).
 * The resynthesized patched RTL, the equivalence reference of the ECO level,
   has 98,232 cells against 97,977 for the frozen RTL with the same settings,
-  though the patch only removes logic; not looked into.
+  though the patch only removes logic. A count of cells by type in the two
+  netlists of run 31 shows the difference spread over the whole mix (NOR2x1
+  R +269, AND2x2 R -206, XNOR2x2 R +126, 44 fewer DFFHQNx1 L), which points
+  at ABC mapping the whole flat design again; not traced further.
 * ``make handoff`` on run 31's first ECO views was stopped, and ran again
   on run 33's views (passed, 46 min under the load of the sign-off and a CI run).
-* CI (``.ci/run`` in a fresh clone of 8cde80c with an empty HOME) passed,
-  in 1,555 s while run 33's sign-off and hand-off shared the machine, and in
-  1,492 s on the idle machine: over its aim of 20 minutes (1,114 s before
-  the ECO's checks were added). Where the time grew was not traced.
-* A second machine, and the repeat of ECO 1 on another rebuild of release
-  1.3, were not tried; the ECO stage found the same 159 cell names in run
-  29's and run 31's released databases.
+* CI at 837418a passed in 1,107 s with run 34 beside it (section "CI
+  time"); it was not timed on the idle machine.
+* ECO 1 on another rebuild of release 1.3 (run 34) found the same 159
+  cell names, as on run 29's and run 31's databases, but its route did not
+  repeat: 6 added markers and a short, against 2 markers in run 33. The
+  fourth form of run 35 was not spliced or signed off. A second machine
+  was not tried.
 

@@ -31,7 +31,7 @@ figures. The figures in this README are those of the latest release.
 | 1.1 | 82e408d | 18, empty build begun at bd72331 (runs/r15_release_1_1.rst) | SIGNOFF OPEN, open: mutants |
 | 1.2 | aaaf036 | 22, run 18's build with every stage from the ECO on run again (runs/r16_eco_routing.rst) | SIGNOFF OPEN, open: mutants; stops in the ECO from an empty build on another machine (see below) |
 | 1.3 | 48d91f6 | 29, empty build in a fresh clone (runs/r18_build_time.rst); first built at 4a0a16f in run 27 (runs/r17_release_1_3.rst) | SIGNOFF OPEN, open: mutants |
-| 1.4 | 97b8ece | 31, release 1.3 rebuilt from an empty build in a fresh clone, and 33, ECO 1 on it (runs/r19_eco1.rst) | release 1.3 level SIGNOFF OPEN, open: mutants; ECO level SIGNOFF FAIL on routing (2 markers, listed as pending after the run), open: mutants |
+| 1.4 | 837418a | 34, one `make signoff` from an empty build in a fresh clone; database of record from runs 31 and 33 at 97b8ece, whose ECO scripts 837418a keeps (runs/r19_eco1.rst) | release 1.3 level SIGNOFF OPEN, open: mutants (runs 31 and 34); ECO level open on routing (2 markers, pending) and mutants in run 33, SIGNOFF FAIL on routing and LVS (a short), open: mutants, in run 34 |
 
 Release 1.1 corrected the hand-off and the flow of release 1.0: timing
 models that are never optimistic against flat timing, shift-mode constraints
@@ -86,8 +86,12 @@ wire held, and fills the gaps. The ECO level has its own sign-off
 configuration, `signoff/agadir_cpm_eco1.toml`, with a `[frozen]` table
 against the released database. Run 31 rebuilt release 1.3 from an empty
 build in a fresh clone, signed it off and applied ECO 1; run 33 applied the
-corrected ECO 1 to the same released database and signed it off. Later
-commits than 97b8ece change only documents, records and pictures.
+corrected ECO 1 to the same released database and signed it off. Run 34
+ran one `make signoff` from an empty build in a fresh clone of 837418a,
+whose ECO scripts are those of 97b8ece: its release 1.3 level ended as run
+29's, but ECO 1's route of the restitched nets ended with a short on a
+rebuild whose wiring differs from run 31's (below). Later commits than
+837418a change only documents and records.
 
 The block is **not signed off**. The release 1.3 level of run 31 ends in
 SIGNOFF OPEN, with the mutant score alone open, as in run 29, and its own
@@ -102,6 +106,20 @@ check finds 2 corner-spacing markers on M2 where the restitched nets were
 routed among held wiring; after three attempts they are listed in
 signoff/pending (below), so that the level now stands open on the mutant
 score, 25 of 30 against 26 ('tool:' row), and that routing row.
+
+Run 34, one `make signoff` from an empty build of 837418a, repeated the
+release 1.3 level (SIGNOFF OPEN, 27 passed, open: mutants; setup +7.7 ps at
+SS, hold +13.5 ps at FF; own checks 6 with `unread_flops` the listed miss).
+Its ECO level printed SIGNOFF FAIL, 26 passed, failed: routing and LVS,
+open: mutants; frozen and goals passed (159, 0, 0, 261), and its own checks
+7 of 7. The scratch route of the 44
+restitched nets ended with 6 markers of its own, one of them a short on M2
+between the restitched scan net `engine/peak/_00150_` and the held net
+`engine/peak/_03214_`, which the LVS check finds. The neighbours of the
+restitched nets are wired differently in each rebuild of release 1.3 (the
+clock tree's mirroring does not repeat; open items), and the route among
+them does not repeat either. The database of record of release 1.4 is
+therefore run 33's, and the figures below are its own.
 
 ## RTL freeze and outline
 
@@ -163,21 +181,22 @@ Each item that a check judges stands in signoff/pending with its figure.
   (2 corner-spacing markers on M2, run 33, the release database). The fallback, a
   route of the whole block from its guides (about an hour, as the route ECO
   of release 1.2), was not built as a stage or run.
-- `make ci` took 1,492 s from a fresh clone on the idle machine, over its
-  aim of 20 minutes, since the ECO's design check, bench and unit benches
-  joined it (1,114 s before); where the time grew was not traced.
-- Release 1.4 was not built by one uninterrupted `make signoff` from an
-  empty build of 97b8ece. Run 31's detailed route ran twice (the first was
-  stopped by the kernel when the machine ran out of memory), its clone
-  moved from ad86869 to 7b44f11 with the same inputs for every stage of
-  release 1.3, and run 33 ran the ECO level again on the same clone at
-  97b8ece (runs/r19_eco1.rst).
+- ECO 1 does not repeat across rebuilds of release 1.3. In run 34, one
+  `make signoff` from an empty build of 837418a, its route left 6 markers,
+  among them a short on M2 (`engine/peak/_00150_` to
+  `engine/peak/_03214_`) that fails LVS, so `make signoff` from committed
+  files does not give a usable ECO level; the database of record is run
+  33's, built by the same ECO scripts on run 31's rebuild. A fourth form,
+  which releases the held neighbours that the markers name and routes them
+  with the restitched nets, was tried in the scratch design only (run 35:
+  1 marker left, against a neighbour that the first pass did not name); it
+  is not part of the ECO stage.
 
 - Mutants: 25 of 30 caught (tool row). Survivors 0 and 19 only hold a clock
   gate open, which no port shows. The bench may not reach inside the design,
   and the command's proof that would set them aside stops at its CPU limit on
   this design (24 s under signoff 1.6d, at patience 4 and 16 alike, runs 15,
-  17, 19, 26 and 29). `tests/unit/run_gates.sh` stands in and catches both. Survivors
+  17, 19, 26, 29 and 34). `tests/unit/run_gates.sh` stands in and catches both. Survivors
   20, 22 and 23 are argued equivalent in the row.
 - The route ECO (`ROUTE_ECO=1`) is no longer part of the build. It routes
   the whole block again, since this build's router has no incremental mode,
@@ -215,7 +234,11 @@ lock,design,bench,mutants,coverage`, the flow through global placement, `signoff
 that no cell output is left without a load. Beside them it patches a copy of
 the RTL for ECO 1 and runs `signoff run signoff/agadir_cpm_eco1.toml --only
 lock,design,bench` and the unit benches of the patched modules on it.
-`.ci/run` installs what it needs and calls it.
+`.ci/run` installs what it needs and calls it. From a fresh clone of
+837418a with an empty HOME it passed in 1,107 s, while run 34's global
+placement shared the machine; its aim is 20 minutes. The platform's make
+runs serially inside it, since its synthesis rule ran twice under a
+parallel make (1,492 s before; runs/r19_eco1.rst, section "CI time").
 
 `make signoff` rebuilds release 1.3 from a clean checkout to GDS, applies
 ECO 1 to its final database, and runs both sign-offs, `signoff run
