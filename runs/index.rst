@@ -72,7 +72,7 @@ Run  Design                                  Stage        WNS (ps)  TNS (ps)    
      database, release 1.4
 34   release 1.4: one make signoff from an   sign-off     +7.7      0.0         +13.5  n/m       6      19,948      108,742
      empty build of 837418a (ECO level)
-35   fourth routing form of ECO 1 on run     route        n/m       n/m         n/m    n/m       1      n/m         n/m
+35   fourth routing form of ECO 1 on run     route        n/m       n/m         n/m    n/m       1, 0   n/m         n/m
      34's database, scratch
 ===  ======================================  ===========  ========  ==========  =====  ========  =====  ==========  ==================
 
@@ -111,7 +111,7 @@ are described in runs/r19_eco1.rst, and so are runs 34 and 35. Run 30's
 figures are its scratch ECO's final report, run 31's, run 33's and run 34's
 those of the ECO level's sign-off, whose DRC column counts the routing
 check's markers; run 32's and run 35's count the markers that their scratch
-routes left.
+routes left (run 35: its two passes).
 
 Records
 =======

@@ -480,15 +480,20 @@ their wires off in a copy of run 34's ``patched.def``, and routed them with
 the 44 restitched nets in the scratch design, with the same 22 nm rule, M2
 to M4 and the cap of 20 iterations (4 threads, beside run 34's sign-offs).
 
-.. From run 35: the scratch folder's route2.log and route2_drc.rpt; the
-   held DEF was written by eco_held_nets.py hold with the 51 nets.
+.. From run 35: the scratch folder's route2.log, route2_drc.rpt and
+   route3.log; the held DEFs were written by eco_held_nets.py hold with the
+   51 and 52 nets.
 
 The route took 26.4 min at 10.0 GB and ended after 18 iterations with 1
 marker (230, 41, 25, 22, 20, 20, 2, 2, then 1 from the ninth on): metal spacing on M3
 between ``engine/peak/_00133_``, a held net that the first pass did not
-name, and the released ``engine/peak/_03032_``. The result was not spliced
-into the database, so the router's check on the whole design and the
-sign-off did not judge it. Releasing the named neighbours is meant to turn
+name, and the released ``engine/peak/_03032_``. A second pass released
+that net too (eight neighbours; it is also wired on M5, which the pass
+routes on M2 to M4 with the rest) and, at 6 threads, ended clean in 11.2
+min at 11.2 GB (232, 45, 34, 9, 8, 8, then 0 after the seventh iteration).
+Neither result was spliced into the database, so the router's check on the
+whole design and the sign-off did not judge them, and the ECO's targets
+would count the eight released nets. Releasing the named neighbours is meant to turn
 the corner spacing that the router did not hold against special wiring
 (runs 31 to 34) into spacing between routed nets, which its own check
 counts; a pass that releases each newly named
@@ -617,6 +622,7 @@ Failed or unchecked
 * ECO 1 on another rebuild of release 1.3 (run 34) found the same 159
   cell names, as on run 29's and run 31's databases, but its route did not
   repeat: 6 added markers and a short, against 2 markers in run 33. The
-  fourth form of run 35 was not spliced or signed off. A second machine
-  was not tried.
+  fourth form of run 35 routed clean in the scratch design in its second
+  pass, but was not spliced, checked on the whole design or signed off. A
+  second machine was not tried.
 

@@ -189,8 +189,10 @@ Each item that a check judges stands in signoff/pending with its figure.
   33's, built by the same ECO scripts on run 31's rebuild. A fourth form,
   which releases the held neighbours that the markers name and routes them
   with the restitched nets, was tried in the scratch design only (run 35:
-  1 marker left, against a neighbour that the first pass did not name); it
-  is not part of the ECO stage.
+  1 marker left with seven neighbours released, against one that the first
+  pass did not name; none with that eighth released too). It was not
+  spliced into the database or signed off, and is not part of the ECO
+  stage.
 
 - Mutants: 25 of 30 caught (tool row). Survivors 0 and 19 only hold a clock
   gate open, which no port shows. The bench may not reach inside the design,
