@@ -468,6 +468,12 @@ run 31's rebuild of release 1.3). The ECO's route does not repeat across
 rebuilds of release 1.3, and its result on a rebuild cannot be told in
 advance.
 
+``make handoff`` on run 34's ECO views passed (46.7 min, 2.5 GB, after the
+sign-offs and beside run 35's second pass): no model arc is optimistic at
+any corner of the drive range, and the functional models are at most 29.38
+ps pessimistic (13.26 ps at the SDC's drive; run 33: 29.32 and 13.12 ps).
+These views time a database with a short and are not for a top.
+
 Run 35: a fourth routing form
 =============================
 

@@ -119,7 +119,8 @@ between the restitched scan net `engine/peak/_00150_` and the held net
 restitched nets are wired differently in each rebuild of release 1.3 (the
 clock tree's mirroring does not repeat; open items), and the route among
 them does not repeat either. The database of record of release 1.4 is
-therefore run 33's, and the figures below are its own.
+therefore run 33's, and the figures below are its own. `make handoff` on
+run 34's ECO views passed, with no model arc optimistic.
 
 ## RTL freeze and outline
 
