@@ -385,9 +385,11 @@ eco1_final: eco1_swap
 # the longest chain, so the function checks and the ECO's benches run at
 # the lowest priority and take only the cores that synthesis and placement
 # leave.
-ci: ci-model
-	$(MAKE) --no-print-directory -j3 ci-function ci-flow ci-eco1
-	$(MAKE) --no-print-directory ci-early
+# One make runs them side by side: the early sign-off starts once global
+# placement is done, not after the function checks (at -j3 with the early
+# run after them, CI took 1,323 s at fe33b69).
+ci:
+	$(MAKE) --no-print-directory -j5 ci-model ci-function ci-flow ci-eco1 ci-early
 
 ci-model:
 	python3 -m pytest model -q

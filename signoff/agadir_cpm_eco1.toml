@@ -260,6 +260,9 @@ except = [
 # Targets of the change
 # ----------------------------------------------------------------------------
 # Derived from the netlist difference before the ECO's run (run record 19).
+# Rerouted nets: the 261 of the difference, and up to the 16 held nets that
+# the ECO's route may release (ECO_RELEASE_MAX of eco1.tcl), each rerouted
+# with the restitched nets when a router marker names it.
 [[goal]]
 figure = "cells_removed"
 min = 159
@@ -278,4 +281,4 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 min = 261
-max = 261
+max = 277

@@ -191,12 +191,21 @@ proc router_markers {database box path} {
   set ::env(ECO_CHECK_BOX) $box
   set ::env(ECO_CHECK_OUT) $path
   exec openroad -threads [thread_count] -no_init -exit $scripts/eco1_markers.tcl > $path.log 2>@1
-  set markers {}
+  set markers [dict create]
   set channel [open $path]
   set kind ""
+  set nets {}
   while {[gets $channel line] >= 0} {
-    if {[regexp {^violation type: (.*)$} $line -> kind]} continue
-    if {[regexp {bbox = (.*) on Layer (\S+)} $line -> where layer]} { lappend markers "$kind, $layer, $where" }
+    if {[regexp {^violation type: (.*)$} $line -> kind]} { set nets {}; continue }
+    if {[regexp {^\s*srcs: (.*)$} $line -> sources]} {
+      foreach source [split [string trim $sources] " "] {
+        if {[string match net:* $source]} { lappend nets [string range $source 4 end] }
+      }
+      continue
+    }
+    if {[regexp {bbox = (.*) on Layer (\S+)} $line -> where layer]} {
+      dict lappend markers "$kind, $layer, $where" {*}$nets
+    }
   }
   close $channel
   return $markers
@@ -204,7 +213,7 @@ proc router_markers {database box path} {
 
 set check_box [region_box [dict values $removed]]
 set markers_before [router_markers $start_db $check_box $work/drc_before.rpt]
-utl::report "eco1: [llength $markers_before] router markers in the region of the change before it"
+utl::report "eco1: [dict size $markers_before] router markers in the region of the change before it"
 
 # ----------------------------------------------------------------------------
 # Netlist change
@@ -465,40 +474,148 @@ foreach name $changed {
 }
 utl::report "eco1: pruned wiring of [take_wiring $work/pruned_wiring.txt $block] nets taken back"
 
-# Scratch route of the restitched nets
-set routed [lsort [dict keys $joined]]
-set channel [open $work/changed.txt w]
-puts $channel [join $routed \n]
-close $channel
+# Scratch route of the restitched nets, in passes. The router keeps the
+# minimum spacing to held wiring but not each rule against it: runs 31 to
+# 34 left corner-spacing markers and, in run 34, a short against held M2
+# wires, and where they fell changed with each rebuild of the released
+# block. So each pass takes its wiring back, writes a database and runs the
+# router's check over the region of the change; every held net that a
+# marker added by the change names is released: the next pass takes its
+# wires off and routes it again with the nets routed before (run 35 on run
+# 34's ECO: seven neighbours left 1 marker, the eighth 0). At most
+# ECO_RELEASE_MAX held nets are released in at most ECO_PASSES passes; the
+# ECO's target of rerouted nets allows for them. A pass that adds no marker
+# ends the route; one whose markers name no held net, or that would pass
+# either limit, ends it with its markers for the sign-off to judge.
+set restitched [lsort [dict keys $joined]]
+set max_passes   [expr {[info exists ::env(ECO_PASSES)] ? $::env(ECO_PASSES) : 4}]
+set max_released [expr {[info exists ::env(ECO_RELEASE_MAX)] ? $::env(ECO_RELEASE_MAX) : 16}]
 set channel [open $work/widths.txt w]
 foreach layer [$tech getLayers] {
   if {[$layer getType] eq "ROUTING"} { puts $channel "[$layer getName] [$layer getWidth]" }
 }
 close $channel
-write_def $work/patched.def
-exec python3 $scripts/eco_held_nets.py hold $work/patched.def $work/changed.txt - \
-  $work/widths.txt - $work/held.def - $work/route.txt >@ stdout
 
-set route_start [clock seconds]
-set env(ECO_HELD_DEF)    $work/held.def
-set env(ECO_HELD_GUIDES) -
-set env(ECO_HELD_DRC)    $build_dir/reports/eco1_route_drc.rpt
-set env(ECO_HELD_ROUTED) $work/routed.def
-if {[catch {exec /usr/bin/time -f "eco1 route: elapsed %e s peak %M kB" \
-      openroad -threads [thread_count] -no_init -exit $scripts/eco_route_held.tcl \
-      > $build_dir/logs/eco1_route.log 2>@1} message]} {
-  utl::error FLW 912 "the scratch route failed ($message), log in $build_dir/logs/eco1_route.log"
-}
-utl::report "eco1: scratch route of [llength $routed] nets took [expr {[clock seconds] - $route_start}] s"
-exec python3 $scripts/eco_held_nets.py take $work/routed.def $work/route.txt \
-  $work/routed_wiring.txt >@ stdout
-utl::report "eco1: routed wiring of [take_wiring $work/routed_wiring.txt $block] nets taken back"
-
-foreach name $changed {
-  if {[[$block findNet $name] getWire] eq "NULL"} {
-    utl::error FLW 913 "changed net $name has no wire"
+# Nets that a report names, "net:NAME" among the sources of each marker
+proc marker_nets {path} {
+  set nets {}
+  set channel [open $path]
+  while {[gets $channel line] >= 0} {
+    if {![regexp {^\s*srcs: (.*)$} $line -> sources]} continue
+    foreach source [split [string trim $sources] " "] {
+      if {[string match net:* $source]} { lappend nets [string range $source 4 end] }
+    }
   }
+  close $channel
+  return [lsort -unique $nets]
 }
+
+# Layers that a net's wiring uses, a via counting as its upper layer
+proc wire_layers {net} {
+  set layers {}
+  set wire [$net getWire]
+  if {$wire eq "NULL"} { return $layers }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+          $odb::dbWireDecoder_VWIRE]} {
+      lappend layers [[$decoder getLayer] getName]
+    } elseif {$op == $odb::dbWireDecoder_TECH_VIA} {
+      lappend layers [[[$decoder getTechVia] getTopLayer] getName]
+    } elseif {$op == $odb::dbWireDecoder_VIA} {
+      lappend layers [[[$decoder getVia] getTopLayer] getName]
+    }
+  }
+  return [lsort -unique $layers]
+}
+
+# A held net wired on M7 or above stays held, since the pass routes on M2
+# to M4 and the layers from V6 up are frozen.
+set released {}
+set released_layers [dict create]
+set route_start [clock seconds]
+set env(ECO_HELD_GUIDES) -
+set env(ECO_HELD_DEF)    $work/held.def
+set env(ECO_HELD_ROUTED) $work/routed.def
+for {set pass 1} {1} {incr pass} {
+  set routed [concat $restitched $released]
+  set channel [open $work/changed.txt w]
+  puts $channel [join $routed \n]
+  close $channel
+  write_def $work/patched.def
+  exec python3 $scripts/eco_held_nets.py hold $work/patched.def $work/changed.txt - \
+    $work/widths.txt - $work/held.def - $work/route.txt >@ stdout
+
+  set pass_start [clock seconds]
+  set env(ECO_HELD_DRC) $build_dir/reports/eco1_route_drc_$pass.rpt
+  if {[catch {exec /usr/bin/time -f "eco1 route pass $pass: elapsed %e s peak %M kB" \
+        openroad -threads [thread_count] -no_init -exit $scripts/eco_route_held.tcl \
+        > $build_dir/logs/eco1_route_$pass.log 2>@1} message]} {
+    utl::error FLW 912 "the scratch route failed ($message), log in $build_dir/logs/eco1_route_$pass.log"
+  }
+  utl::report "eco1: pass $pass: scratch route of [llength $routed] nets took\
+    [expr {[clock seconds] - $pass_start}] s"
+  exec python3 $scripts/eco_held_nets.py take $work/routed.def $work/route.txt \
+    $work/routed_wiring.txt >@ stdout
+  utl::report "eco1: pass $pass: routed wiring of [take_wiring $work/routed_wiring.txt $block] nets taken back"
+  foreach name $routed {
+    if {[[$block findNet $name] getWire] eq "NULL"} {
+      utl::error FLW 913 "routed net $name has no wire"
+    }
+  }
+
+  # Markers that the pass adds, and the held nets that they name
+  write_db $work/pass.odb
+  set markers [router_markers $work/pass.odb $check_box $work/drc_pass_$pass.rpt]
+  set added {}
+  foreach marker [dict keys $markers] {
+    if {![dict exists $markers_before $marker]} { lappend added $marker }
+  }
+  set named {}
+  foreach marker $added { lappend named {*}[dict get $markers $marker] }
+  lappend named {*}[marker_nets $env(ECO_HELD_DRC)]
+  set new {}
+  foreach name [lsort -unique $named] {
+    if {[lsearch -exact $routed $name] >= 0} continue
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { utl::error FLW 917 "a marker names net $name, which the database lacks" }
+    if {[$net isSpecial]} continue
+    set layers [wire_layers $net]
+    if {[llength [lsearch -all -inline -regexp $layers {^M[789]$}]]} {
+      utl::warn FLW 920 "pass $pass: net $name, wired on [join $layers ,], stays held"
+      continue
+    }
+    dict set released_layers $name [join $layers ,]
+    lappend new $name
+  }
+  utl::report "eco1: pass $pass: [llength $added] router markers added in the region of the change,\
+    [llength $new] held nets named: [join $new { }]"
+  if {![llength $added]} break
+  if {![llength $new]} {
+    utl::warn FLW 918 "pass $pass: the markers name no held net; the route ends with them"
+    break
+  }
+  if {$pass >= $max_passes || [llength $released] + [llength $new] > $max_released} {
+    utl::warn FLW 919 "pass $pass: [llength $released] released and [llength $new] more named,\
+      at most $max_released in $max_passes passes; the route ends with its markers"
+    break
+  }
+  foreach name [concat $routed $new] {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  lappend released {*}$new
+}
+file delete $work/pass.odb
+set channel [open $build_dir/reports/eco1_released.txt w]
+foreach name $released {
+  puts $channel [format "%-50s %-8s %s" $name [expr {[lsearch -exact $changed $name] >= 0 ? "changed" : "held"}] \
+    [dict get $released_layers $name]]
+}
+close $channel
+utl::report "eco1: scratch route of [llength $restitched] restitched and [llength $released] released nets\
+  in $pass passes took [expr {[clock seconds] - $route_start}] s"
 
 # ----------------------------------------------------------------------------
 # Fill and database
@@ -524,8 +641,8 @@ write_db $build_dir/6_eco1.odb
 
 # Markers that the change adds
 set added {}
-foreach marker [router_markers $build_dir/6_eco1.odb $check_box $work/drc_after.rpt] {
-  if {[lsearch -exact $markers_before $marker] < 0} { lappend added $marker }
+foreach marker [dict keys [router_markers $build_dir/6_eco1.odb $check_box $work/drc_after.rpt]] {
+  if {![dict exists $markers_before $marker]} { lappend added $marker }
 }
 set channel [open $build_dir/reports/eco1_markers.txt w]
 puts $channel [join $added \n]
