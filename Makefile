@@ -396,11 +396,12 @@ ci-model:
 	python3 model/check_referral.py
 	python3 model/check_long_run.py
 
-# The mutant runs take the cores that the flow's four threads leave, at the
-# lowest priority.
+# The mutant runs take the cores that the flow's four threads and the ECO's
+# benches leave, at the lowest priority. Global placement, the longest part,
+# runs no faster at 8 threads than at 4 (634 and 652 s beside other runs).
 ci-function:
 	nice -n 19 signoff run signoff/agadir_cpm.toml --only lock,design,bench,mutants,coverage \
-	  -j 10 --out build/signoff/function
+	  -j 8 --out build/signoff/function
 
 ci-flow: global_place
 	$(MAKE) --no-print-directory check-floorplan
