@@ -9,65 +9,52 @@ Block
 
 Agadir-CPM is delivered as one flat hard block, ``agadir_cpm``, on ASAP7.
 The modem carries one instance. It contains eight ``fakeram_256x64`` SRAM
-macros and 108,742 standard cells (release 1.4, run 33), and it runs from a
+macros and 108,743 standard cells (release 1.4, run 37), and it runs from a
 983.04 MHz compute clock and a 245.76 MHz control clock. Its ports,
 registers and transfer rules are given in *Agadir-CPM interface*, and its
 function in *Agadir-CPM carrier-phase measurement*.
 
-The block is not signed off. The figures below come from run 33, which built
-release 1.4 by applying ECO 1 to the released database of run 31: the final
-database of its ECO level, the views written from it, and the sign-off of
-that level, which checked those views (*Agadir-CPM runs*). Each table names
-its run, and a figure that run 33 did not measure again names the run it
-comes from. Figures that rest on the abstract SRAM model are marked as
-estimates, because the model's timing view is typical only and its power is
-a placeholder.
+The block is not signed off. The figures below come from run 37, which
+built release 1.3 from an empty build, applied ECO 1 to its final database
+to make release 1.4, and signed off both levels with one ``make signoff``.
+The hand-off views were then written from the final database of the ECO
+level (*Agadir-CPM runs*). Each table names its run, and a figure that run
+37 did not measure names the run it comes from. Figures that rest on the
+abstract SRAM model are marked as estimates, because the model's timing
+view is typical only and its power is a placeholder.
 
-The sign-off of the ECO level in run 33 ended in SIGNOFF FAIL on its
-routing check alone, with the mutants check open. The routing check finds
-two corner-spacing markers on M2 in the peak picker, each between a scan
-net that ECO 1 restitched and a neighbour that it did not touch. After
-three routing attempts they are listed in the project's pending items, so
-that the level now stands open on routing and mutants; run 31's first ECO
-had eight markers on M1, M2 and M3 in the same region. The released level of run 31 passes the same check, and
-its verdict is OPEN. The two markers are listed below.
+The routing of the ECO level is clean in run 37, with no marker, short or
+open in the sign-off's routing check. The first sign-off of that level
+still ended in SIGNOFF FAIL, because the project's pending items kept a row
+for the corner-spacing markers of earlier ECO routes, which now had nothing
+under it. After 0e60968 removed the row, a second sign-off of both levels
+on the same databases ended in SIGNOFF OPEN, with the mutants check the
+only open item.
 
-==============  =====  ===================================================  ===============
-Rule            Layer  Nets                                                 At (um)
-==============  =====  ===================================================  ===============
-corner spacing  M2     ``net20661`` and ``engine/peak/_00129_``             121.278, 10.665
-corner spacing  M2     ``engine/peak/_00138_`` and ``engine/peak/_03113_``  120.696, 3.609
-==============  =====  ===================================================  ===============
-
-Run 34 built release 1.4 again by one ``make signoff`` from an empty build
-in a fresh clone of 837418a, whose ECO scripts are those of run 33. Its
-release 1.3 level ended as run 29's (SIGNOFF OPEN on the mutants check
-alone), but its ECO level is not usable: the route of the restitched nets
-among wiring that differs in each rebuild of release 1.3 left a short on M2
-between ``engine/peak/_00150_`` and ``engine/peak/_03214_``, which the LVS
-check finds, and five corner-spacing markers. These notes therefore keep to
-run 33's database, and the views that a top integrates are those written
-from it.
-
-The ECO stage's own marker check found five markers that the change adds:
-these two and three end-of-line keep-out markers at one M2 line end near
-(120.15, 3.97) um, which the sign-off does not report.
+Run 33's ECO route, on an earlier rebuild of release 1.3, left two
+corner-spacing markers on M2 in the peak picker, and run 34's, on another,
+left a short on M2 and five corner-spacing markers there. Each lay between
+a restitched net and a held neighbour, which the route in passes (below)
+now releases and routes again.
 
 The mutants check is open at both levels, with 25 of 30 mutants caught
 against 85%, and the five survivors (0, 19, 20, 22, 23) are those of run
-14. It is held as a 'tool:' row, since the command's proof cannot settle the two clock-gate
-survivors on this design (*Run record 13: swap-only setup round*). Every
-other check passed or does not apply at both levels. The worst setup slack
-is +7.6 ps at SS at both levels, on the input ``meas_ready`` (+12.1 ps in
-run 29, +7.4 ps in run 27, +11.6 ps in run 22).
+14. It is held as a 'tool:' row, since the command's proof cannot settle
+the two clock-gate survivors on this design (*Run record 13: swap-only
+setup round*). Every other check passed or does not apply at both levels.
+The worst setup slack is +10.0 ps at SS at both levels, on a path inside
+the refit unit (``engine/refit/phase[12]`` to ``engine/refit/operand_c[14]``).
+In run 33 it was +7.6 ps on the input ``meas_ready`` (+12.1 ps in run 29,
++7.4 ps in run 27, +11.6 ps in run 22).
 
-.. Verdicts and checks from run 33, build/signoff/agadir_cpm_eco1.log and
-   build/signoff/agadir_cpm_eco1/report.json (ECO level), and from run 31,
-   build/signoff/agadir_cpm.log (released level). Markers from run 33,
-   build/signoff/agadir_cpm_eco1/routing/violations.txt, set against the
-   changed nets in build/agadir_cpm_eco1/reports/eco1_nets.txt. Run 31's
-   eight from its build/signoff/agadir_cpm_eco1/routing/violations.txt,
-   kept before run 33 replaced it.
+.. Verdicts and checks from run 37's second sign-off, at 0e60968,
+   build/signoff/agadir_cpm.log, build/signoff/agadir_cpm_eco1.log and
+   build/signoff/agadir_cpm_eco1/report.json. The first sign-off's FAIL
+   from its build/signoff/agadir_cpm_eco1.log, kept before the second
+   replaced it (routing: rules, shorts and opens passed, item
+   pending/rules/Corner_Spacing/M2 failed with "remove the row"). Markers
+   of the ECO stage from run 37, build/agadir_cpm_eco1/logs/6_eco1.log and
+   reports/eco1_markers.txt (empty).
 
 Release 1.4 is release 1.3 with ECO 1, a late functional change made on the
 released routed block (*Run record 19: ECO 1, the flip-flops behind unread
@@ -80,48 +67,54 @@ removed flip-flops alone. The ports and the function do not change, but the
 scan chains do (section 6). The RTL and the stages of release 1.3 stay as
 they are. The ECO stage restitches the three chains that held the removed
 flip-flops, prunes the wires left dangling, with the M1 wiring of kept
-pieces that no longer reach a pin, routes the 44 restitched nets alone on M2
-to M4 with every other wire held, and fills the gaps. The restitched nets
-are routed with 22 nm spacing against the kit's 18 nm, because the router
-does not hold them to the kit's 20 nm corner spacing against held wires. Its
-sign-off configuration holds the ports, pins, outline, placement and clock
-tree to those of the released database, apart from the removed cells.
+pieces that no longer reach a pin, routes the 44 restitched nets on M2 to
+M4 with every other wire held, and fills the gaps. The restitched nets are
+routed with 22 nm spacing against the kit's 18 nm, because the router does
+not hold them to the kit's 20 nm corner spacing against held wires. The
+route runs in passes. After each pass the router's check runs over the
+region of the change, and every held neighbour that a marker added by the
+change names is released, its wires taken off, and routed again with the
+restitched nets in the next pass. At most 16 nets are released in at most
+4 passes, and a net wired on M7 or above is never released. In run 37 the
+route took 3 passes and released 3 held nets of the peak picker
+(``_00129_``, ``_03113_`` and ``_03032_``, wired on M1 to M4), and after
+the fill the stage's own check found no marker that the change adds. The
+ECO stage took 20.7 min at 20.1 GB peak. Its sign-off configuration holds
+the ports, pins, outline, placement and clock tree to those of the released
+database, apart from the removed cells.
 
-Run 31 builds release 1.3 from an empty build in a fresh clone, with the
-flow of *Run record 17: one detailed route, release 1.3* and the order of
-work of *Run record 18: build time of release 1.3*, then applies ECO 1 to
-its final database, and signs off both levels with ``make signoff``. Its
-first detailed route was stopped by the kernel after 13 min at 28.4 GB, when
-a scratch sign-off ran beside it and the machine ran out of memory, and the
-detailed route ran again from the same global route. Its synthesized
-netlist, floorplan, scan chains, power grid and placement are byte for byte
-those of run 29, and from the clock tree on the databases differ. Hold is
-repaired before detailed routing to the margins of section 5 plus the spread
-of the estimate against extraction, the block gets one complete detailed
-route, and the swap stage closes setup on the routed block by moving 13
-cells to SLVT (14 in run 29). No hold swap and no route ECO was needed. Run
-33 applies ECO 1 again to the released database of run 31, in the same
-clone, with the corrected routing of the restitched nets, and signs off and
-hands off the ECO level. Its final netlist is byte for byte that of run 31's
-first ECO, and after the ECO the swap stage again found no cell to change.
-SLVT cells make up 0.92% of the block (997 of 108,742, run 33), against the
-28% that the specification allows. Every table carries a comment in the
-source that names the script or report it comes from.
+.. Passes and released nets from run 37,
+   build/agadir_cpm_eco1/logs/6_eco1.log ("pass 1" to "pass 3" lines,
+   "elapsed 1243.54 s peak 20083256 kB") and
+   build/agadir_cpm_eco1/reports/eco1_released.txt. Limits from
+   flow/scripts/eco1.tcl (ECO_PASSES 4, ECO_RELEASE_MAX 16).
 
-.. Build from the make output of run 31 (the first from the empty build,
-   whose 5_2_droute ended with "Command terminated by signal 9" after 13 min
-   at 28.4 GB, and the second, which ran 5_2_droute to final) and of run 33
-   (make signoff-eco1, released stages and ECO synthesis "inputs
-   unchanged"). Cell and SLVT counts from the own checks of the ECO level
-   (run 33, build/own_checks_eco1/summary.log, slvt_share). Swaps from run
-   31, build/agadir_cpm/logs/5_swap.log, and run 33,
-   build/agadir_cpm_eco1/logs/5_swap.log. Netlist compared by cmp of run
-   33's build/agadir_cpm_eco1/final.v with run 31's first ECO. Markers of
-   the ECO stage from run 33, build/agadir_cpm_eco1/reports/eco1_markers.txt;
-   spacing rule from flow/scripts/eco_route_held.tcl.
-   Byte-for-byte comparison by md5sum of 1_synth.v, 2_floorplan.odb,
-   2_scan.odb, 2_pdn.odb and 3_place.odb in run 31's build/agadir_cpm
-   against run 29's; 4_cts.odb and later differ.
+Run 37 builds release 1.3 from an empty build in a fresh clone of 6261b44,
+with the flow of *Run record 17: one detailed route, release 1.3* and the
+order of work of *Run record 18: build time of release 1.3*, applies ECO 1
+to its final database, signs off both levels with ``make signoff``, and
+then writes the hand-off views of the ECO level with ``make handoff``. Its
+synthesized netlist, floorplan, scan chains, power grid and placement are
+byte for byte those of run 34, and from the clock tree on the databases
+differ. Hold is repaired before detailed routing to the margins of section
+5 plus the spread of the estimate against extraction, the block gets one
+complete detailed route (59.4 min at 37.1 GB peak), and the swap stage
+closes setup on the routed block by moving 24 cells to SLVT (13 in run 31,
+14 in run 29). No hold swap and no route ECO was needed, and after the ECO
+the swap stage found no cell to change. SLVT cells make up 0.93% of the
+block (1,008 of 108,743, run 37), against the 28% that the specification
+allows. Every table carries a comment in the source that names the script
+or report it comes from.
+
+.. Build from the make output of run 37 (make signoff at 6261b44, elapsed
+   lines of each stage). Swaps from run 37, build/agadir_cpm/logs/5_swap.log
+   ("24 cells to SLVT", "0 cells one flavour slower") and
+   build/agadir_cpm_eco1/logs/5_swap.log ("0 cells to SLVT"). Cell and SLVT
+   counts from the own checks of the ECO level (run 37,
+   build/own_checks_eco1/summary.log, slvt_share). Spacing rule from
+   flow/scripts/eco_route_held.tcl. Byte-for-byte comparison by md5sum of
+   1_synth.v, 2_floorplan.odb, 2_scan.odb, 2_pdn.odb and 3_place.odb in run
+   37's build/agadir_cpm against run 34's; 4_cts.odb and later differ.
 
 Physical view
 =============
@@ -130,22 +123,22 @@ Outline
 -------
 
 The die is the exact 1.6:1 rectangle that the scanned netlist gives at 56%
-starting utilization (55.81% at the floorplan of runs 18, 22, 27, 29, 31
-and 33, 55.82% in run 16). ECO 1 keeps the outline, the pins and the power
-grid. The table below was written by ``flow/scripts/pin_table.tcl`` from
-the final database of the ECO level of run 33. It and the three tables that
-follow are equal to those of runs 16, 18, 22, 27, 29 and 31, written by the
-same script and compared line by line.
+starting utilization (55.81% at the floorplan of runs 18, 22, 27, 29, 31,
+33 and 37, 55.82% in run 16). ECO 1 keeps the outline, the pins and the
+power grid. The table below was written by ``flow/scripts/pin_table.tcl``
+from the final database of the ECO level of run 37. It and the three tables
+that follow are equal to those of runs 16, 18, 22, 27, 29, 31 and 33,
+written by the same script and compared line by line.
 
 .. Written by flow/scripts/pin_table.tcl from the final database of the ECO
-   level (run 33, build/agadir_cpm_eco1/final.odb), with
+   level (run 37, build/agadir_cpm_eco1/final.odb), with
    BUILD_DIR=build/agadir_cpm_eco1 PIN_DB=final.odb
    openroad -no_init -exit flow/scripts/pin_table.tcl. Its four tables equal
    line by line those pasted here from run 29's final.odb, as did its output
-   on run 31's first ECO and on the released level (run 31,
-   build/agadir_cpm/final.odb), apart from the first line. Run 29's output
+   on the released level (run 37, build/agadir_cpm/final.odb), apart from
+   the first line, and on run 31's and run 33's databases. Run 29's output
    was equal to that on runs 16, 18, 22 and 27. Utilization from
-   check_floorplan in the own checks of the ECO level (run 33,
+   check_floorplan in the own checks of the ECO level (run 37,
    build/own_checks_eco1/logs/check_floorplan.log).
 
 ========  ======================================
@@ -160,12 +153,13 @@ macros    8, fakeram_256x64
 Signals route on M2 to M7, and the power grid takes M1, M2 and M5 to M9.
 The kit has only V9 and the Pad layer above M9. The abstract LEF
 (section 8) obstructs the whole outline on M1 to M9, apart from a strip of
-1.795 um under the north edge that holds no pin or shape (runs 29 and 33,
-1.111 um in runs 18 and 22, 0.481 um in run 16).
+1.795 um under the north edge that holds no pin or shape (runs 29, 33 and
+37, 1.111 um in runs 18 and 22, 0.481 um in run 16).
 
-.. Obstruction from the hand-off LEF of the ECO level (run 33,
-   build/handoff/agadir_cpm.lef, OBS to y 146.705 on a 148.5 um die), which
-   equals run 29's hand-off LEF line by line.
+.. Obstruction from the hand-off LEF of the ECO level (run 37,
+   build/handoff/agadir_cpm.lef, OBS on M1 to M9 to y 146.705 on a 148.5 um
+   die), which equals run 34's hand-off LEF line by line. Run 33's equalled
+   run 29's.
 
 Signal pins
 -----------
@@ -176,10 +170,10 @@ are pin centres along the edge, x from the south-west corner for the south
 edge and y for the others. Bits of a bus are listed as one row when they stand
 at an even pitch in bit order, bit 0 at the first position. The table below
 was written by ``flow/scripts/pin_table.tcl`` from the final database of
-the ECO level of run 33, and equals that of run 29.
+the ECO level of run 37, and equals that of run 29.
 
 .. Written by flow/scripts/pin_table.tcl from the final database of the ECO
-   level (run 33, build/agadir_cpm_eco1/final.odb).
+   level (run 37, build/agadir_cpm_eco1/final.odb).
 
 ===================  ===  =====  =====  =============  ====================  ==========
 Port                 Dir  Side   Layer  Shape (um)     Position (um)         Pitch (um)
@@ -231,10 +225,10 @@ Supply pins and power grid
 The supply pins are the M9 straps of the block's grid. They run the full
 core height, VDD and VSS interleaved 3.2 um apart. The tables below were
 written by ``flow/scripts/pin_table.tcl`` from the final database of the ECO
-level of run 33, and equal those of run 29. The first gives the pins.
+level of run 37, and equal those of run 29. The first gives the pins.
 
 .. Written by flow/scripts/pin_table.tcl from the final database of the ECO
-   level (run 33, build/agadir_cpm_eco1/final.odb).
+   level (run 37, build/agadir_cpm_eco1/final.odb).
 
 ===  =====  ===  ======  ==========  ===========  =============  ==========
 Net  Layer  Dir  Straps  Width (um)  Length (um)  First at (um)  Pitch (um)
@@ -249,7 +243,7 @@ macros lies within 3 um of a macro outline, where the macro grid picks up the
 SRAM's M4 supply pins.
 
 .. Written by flow/scripts/pin_table.tcl from the final database of the ECO
-   level (run 33, build/agadir_cpm_eco1/final.odb).
+   level (run 37, build/agadir_cpm_eco1/final.odb).
 
 =====  ===  ==========  ==========  ===========
 Layer  Dir  Width (um)  Pitch (um)  Where
@@ -268,14 +262,14 @@ The supply is 0.7 V. The specification allows a static drop of 3% per rail,
 21 mV, from the block's M9 pins to any cell or macro pin, with each SRAM
 taken at 3 mW. The drop in the chip's own grid up to those pins comes on top
 of it, so the chip's IR budget must leave the block its 21 mV. The table
-below gives the drop that the sign-off of the ECO level of run 33 measured
+below gives the drop that the sign-off of the ECO level of run 37 measured
 with ideal supplies on the 22 M9 straps of each net. It rests on the SRAM
-model's power and is an estimate. Runs 18, 22, 27 and 29, the released
-level of run 31 and its first ECO gave the same figures, and run 16 gave
-3.58 mV on VDD and 3.17 mV on VSS at the same macro.
+model's power and is an estimate. Runs 18, 22, 27, 29, 31 and 33 and the
+released level of run 37 gave the same figures, and run 16 gave 3.58 mV on
+VDD and 3.17 mV on VSS at the same macro.
 
-.. From run 33, build/signoff/agadir_cpm_eco1/report.json (sign-off of the
-   ECO level), check ir; released level from run 31,
+.. From run 37, build/signoff/agadir_cpm_eco1/report.json (sign-off of the
+   ECO level), check ir; released level from run 37,
    build/signoff/agadir_cpm/report.json.
 
 =====  ===========  =======  ==================================
@@ -309,23 +303,24 @@ north row, the peak picker and the refit unit in the middle of the die, and
 CORDIC north-east of the refit unit. The Kalman unit takes the east part,
 with the output queue at the ``meas_`` pins, and the register block and the
 crossings lie in the south-east, near the register port. The colours, and
-each unit's share of the ECO level in run 31's first ECO, are listed below,
-counted by the picture script on that database. They were not counted again
-in run 33, whose final netlist is byte for byte that of the first ECO, and
-whose ECO moved no cell. The released level of run 31 gives the
-counts of run 29 in every unit. Against it, ECO 1 removes 142 cells of the
-peak picker and 15 of the refit unit, and the two clock-tree leaf buffers
-that it removes are named at the top level and counted with the others. Run
-29 differed from run 22 by the hold buffers placed before routing, which add
+each unit's share of the ECO level of run 37, are listed below, counted by
+the picture script on that database. They equal those of run 33 but for
+one more cell in the refit unit, and the shares are the same. Against the
+released level of run 37, ECO 1 removes 142 cells of the peak picker and 15
+of the refit unit, and the two clock-tree leaf buffers that it removes are
+named at the top level and counted with the others. The released level of
+run 37 differs from run 29 in the refit unit alone, by one cell. Run 29
+differed from run 22 by the hold buffers placed before routing, which add
 8,360 cells to the others, with no unit moved by more than 260 cells, and
 from run 27 in the refit unit alone, by one cell.
 
 .. Counts by unit from the picture script's collect() on the final database
-   of run 31's first ECO (build/agadir_cpm_eco1/final.odb before run 33
-   replaced it, 108,742 cells),
-   summed by unit in a short openroad -python session; the same on the
-   released level (run 31, build/agadir_cpm/final.odb, 108,901 cells) gives
-   run 29's table. Removed cells by prefix from run 31,
+   of the ECO level (run 37, build/agadir_cpm_eco1/final.odb, 108,743
+   cells), summed by unit in a short openroad -python session; the same on
+   the released level (run 37, build/agadir_cpm/final.odb, 108,902 cells)
+   gives 8,278 in the peak picker, 17,908 in the refit unit and 12,947
+   others. Run 33's counts are those of run 31's first ECO, and run 29's
+   those of run 31's released level. Removed cells by prefix from run 37,
    build/agadir_cpm_eco1/reports/eco1_removed.txt. The picture was drawn from
    run 29's final.odb with PICTURE_DB=final.odb
    openroad -python -no_init -exit flow/scripts/floorplan_picture.py
@@ -340,7 +335,7 @@ purple   bank                  ``bank/``                                2,932   
 red      lane bank             ``engine/lane_bank/``                    17,646  15.8%
 yellow   peak picker           ``engine/peak/``                         8,136   7.6%
 green    residual updater      ``engine/update/``                       12,355  10.8%
-blue     refit unit            ``engine/refit/``                        17,892  17.3%
+blue     refit unit            ``engine/refit/``                        17,893  17.3%
 cyan     CORDIC                ``engine/cordic/``                       3,420   2.8%
 olive    engine sequencer      ``engine/``, the rest                    1,341   1.3%
 magenta  Kalman unit           ``kalman/``                              18,570  19.0%
@@ -376,34 +371,35 @@ net. ``ctrl_clk`` has a small tree over the register block. The insertion
 delay at each corner is given below. The mean is taken over the
 register clock pins, midway between the early and late arrival, and is the
 reference edge of the port budgets (section 5). The figures are those of
-the sign-off of the ECO level of run 33, and equal those of run 31's first
-ECO. Its trees are those of the
+the sign-off of the ECO level of run 37. Its trees are those of the
 released level, less the two leaf buffers and the 44 clock pins that ECO 1
 removes (11,580 clock pins against 11,624). The ECO moves no insertion delay
-by more than 0.1 ps, and none differs by more than 0.2 ps from run 29. The
-trees of run 29 were built by the same script as those of runs 18, 22 and
-27, and the hold buffers added before routing load them a little more, so
-that no insertion delay of run 29 moved by more than 4.5 ps against run 22.
+by more than 0.1 ps, and none differs by 1 ps or more from run 33, whose
+trees were built on another rebuild of release 1.3. The trees of run 29
+were built by the same script as those of runs 18, 22 and 27, and the hold
+buffers added before routing load them a little more, so that no insertion
+delay of run 29 moved by more than 4.5 ps against run 22.
 
-.. From run 33, build/signoff/agadir_cpm_eco1/report.json (sign-off of the
+.. From run 37, build/signoff/agadir_cpm_eco1/report.json (sign-off of the
    ECO level): figures clock_arrival_*_func_*_ns, clock_skew_ns and
    clock_slew_ps, and the tree, port_skew and slew items of check clocks.
-   Released level from run 31, build/signoff/agadir_cpm/report.json.
+   Released level from run 37, build/signoff/agadir_cpm/report.json.
 
 =====================================  ========  ========  ========
 Figure                                 SS (ps)   TT (ps)   FF (ps)
 =====================================  ========  ========  ========
-``clk`` mean insertion delay           523.5     377.2     297.0
-``clk`` spread at port registers       33.4      27.7      24.3
-``ctrl_clk`` mean insertion delay      265.9     189.3     147.3
-``ctrl_clk`` spread at port registers  8.6       4.9       3.3
+``clk`` mean insertion delay           524.3     377.8     297.5
+``clk`` spread at port registers       32.8      27.2      23.8
+``ctrl_clk`` mean insertion delay      265.5     189.0     147.1
+``ctrl_clk`` spread at port registers  8.6       5.0       3.4
 =====================================  ========  ========  ========
 
 The spread at the port registers is the largest distance of a register on a
 port path from the mean, held within 5% of the period (50.9 ps for ``clk``).
-The skew of ``clk`` is 73.0 ps at SS (73.2 ps in run 29, 73.1 ps in run 27,
-80.9 ps in run 22), and the worst clock-pin slew is 35.9 ps at TT (36.2 ps
-in run 29). The shift mode uses the same trees and gives the same figures.
+The skew of ``clk`` is 71.3 ps at SS (73.0 ps in run 33, 73.2 ps in run
+29, 80.9 ps in run 22), and the worst clock-pin slew is 34.9 ps at TT (35.9
+ps in run 33, 36.2 ps in run 29). The shift mode uses the same trees and
+gives the same figures.
 
 Resets
 ======
@@ -478,19 +474,23 @@ other port has 0 to 2,000 ps on each side against its own clock:
 ``ctrl_clk`` for the register port, ``scan_in[0]`` and ``scan_out[0]``, and
 ``clk`` for the rest. Each reset path is bounded by 10,000 ps.
 
-The sign-off of the ECO level of run 33 met every port budget at SS, TT and
-FF in both modes. The least functional port slack at SS is +7.6 ps, on the
-setup of ``meas_ready`` (rising) into ``meas_fifo/ring_q[255]``, from the
-flat timing of the ECO level's hand-off views at the SDC's drive. It is also
-the worst setup path of the block, and the released level of run 31 gives
-the same figure (+13.0 ps in run 29, +8.2 ps in run 27). In run 22 it was
-+20.4 ps on ``chan_valid``, and ``meas_ready`` kept +24.2 ps.
+The sign-off of the ECO level of run 37 met every port budget at SS, TT and
+FF in both modes. The least functional port slack at SS is +19.3 ps, on the
+setup of ``meas_ready`` (falling) into ``meas_fifo/ring_q[348]``, from the
+flat timing of the ECO level's hand-off views at the SDC's drive (+7.6 ps
+in run 33, +13.0 ps in run 29, +8.2 ps in run 27). In run 37 the worst
+setup path of the block lies inside the refit unit, with +10.0 ps at both
+levels (section 1). In run 22 the least port slack was +20.4 ps on
+``chan_valid``, and ``meas_ready`` kept +24.2 ps.
 
-.. From run 33, build/handoff/reports/slack_func_ss_plain_sdc.txt (7.65 ps,
-   rounded from the sign-off's 7.646 ps) and
+.. From run 37, build/handoff/reports/slack_func_ss_plain_sdc.txt
+   (meas_ready setup fall 19.34 ps, the least port slack in the file), with
+   the endpoint from build/agadir_cpm_eco1/reports/
+   final_func_slow_setup_endpoints.txt (ring_q[348], 19.34 ps), and
    build/signoff/agadir_cpm_eco1/report.json, item setup/func/SS of check
-   slack; released level from run 31, build/signoff/agadir_cpm/report.json,
-   figure setup_slack_func_SS_ns.
+   slack (10.049 ps); released level from run 37,
+   build/signoff/agadir_cpm/report.json, figure setup_slack_func_SS_ns
+   (9.999 ps).
 
 The flow repairs hold with margins beyond the SDC's own check. The final
 views must keep 10 ps of hold slack at FF at every endpoint, and 20 ps at
@@ -533,34 +533,35 @@ where setup at SS keeps 2 ps through the cell, and touches no wire. A route
 ECO (``make signoff ROUTE_ECO=1``) can add buffers on the routed block, but
 routes the whole block again and is not part of the build. The worst hold
 slack of each kind at FF is given below, from the flow's final report of
-the ECO level of run 33. The figures at the SRAM inputs rest on the
+the ECO level of run 37. The figures at the SRAM inputs rest on the
 typical-only SRAM view and are estimates.
 
-.. From run 33, build/agadir_cpm_eco1/reports/final_func_fast_summary.txt
+.. From run 37, build/agadir_cpm_eco1/reports/final_func_fast_summary.txt
    and final_shift_fast_summary.txt, lines "hold WNS, SRAM inputs" and
    "hold WNS, other"; worst endpoint from final_func_fast_hold_endpoints.txt,
-   counts under the margins from the swap stage's check at FF (run 33,
+   counts under the margins from the swap stage's check at FF (run 37,
    build/agadir_cpm_eco1/logs/5_swap_check_fast.log). Released level from
-   run 31, build/agadir_cpm/reports/final_func_fast_summary.txt.
+   run 37, build/agadir_cpm/reports/final_func_fast_summary.txt.
 
 =====  ===========  ===========  ================
 Mode   Endpoints    Margin (ps)  Slack at FF (ps)
 =====  ===========  ===========  ================
-func   SRAM inputs  20           +29.4
-func   other        10           +13.8
-shift  SRAM inputs  20           +29.4
-shift  other        10           +13.8
+func   SRAM inputs  20           +29.7
+func   other        10           +14.3
+shift  SRAM inputs  20           +29.7
+shift  other        10           +14.3
 =====  ===========  ===========  ================
 
 Both margins are met in both modes, on the first route, and ECO 1 keeps
 them. The worst endpoint is the D pin of
-``records_crossing/status_dirty_q``, as in run 29, whose worst SRAM input
-was ``wd_in[62]`` of ``bank/g_macro[0]``. No endpoint lies under 10 ps and
-no SRAM input under 20 ps. The sign-off of the ECO level gives the same
-worst hold slack, +13.8 ps at FF, and judges it against zero. The released
-level of run 31 met the margins with +13.7 and +29.4 ps, run 29 with +13.6
-and +29.5 ps, run 27 with +14.4 and +29.6 ps, and run 22 with +10.6 and
-+21.5 ps after an ECO that routed the block a second time.
+``records_crossing/status_dirty_q``, as in runs 33 and 29 (run 29's worst
+SRAM input was ``wd_in[62]`` of ``bank/g_macro[0]``). No endpoint lies
+under 10 ps and no SRAM input under 20 ps. The sign-off of the ECO level
+gives the same worst hold slack, +14.3 ps at FF, and judges it against
+zero. The released level of run 37 met the margins with +14.3 and +29.7 ps,
+run 33's ECO level with +13.8 and +29.4 ps, run 29 with +13.6 and +29.5 ps,
+run 27 with +14.4 and +29.6 ps, and run 22 with +10.6 and +21.5 ps after an
+ECO that routed the block a second time.
 
 Test
 ====
@@ -570,19 +571,19 @@ runs on ``ctrl_clk`` and chains 1 to 7 on ``clk``, and no chain mixes clocks.
 ``scan_en`` high selects the scan input of every flip-flop, opens every clock
 gate through its test enable and blocks the SRAM chip enables. The SRAMs are
 not on the chains. The chains of the final netlist are listed below, as the
-scan flush check among the own checks of the ECO level of run 33 traced and
+scan flush check among the own checks of the ECO level of run 37 traced and
 shifted them. ECO 1 took 29 flip-flops out of chain 1, 9 out of chain 2 and
 6 out of chain 4, and joined the ends of each gap. Before the ECO, ordering
 the chains by clock-gate branch had left their lengths as they were in run
-11, and the trace of run 31's released level equals those of runs 16, 18,
-22, 27 and 29.
+11, and the trace of run 37's released level equals those of runs 16, 18,
+22, 27, 29 and 31. The trace of the ECO level equals that of run 33.
 
-.. From run 33, build/scan_flush/agadir_cpm_eco1_final/chains.txt and
+.. From run 37, build/scan_flush/agadir_cpm_eco1_final/chains.txt and
    flush.log (own checks of the ECO level, SCAN FLUSH PASS, 8 of 8 chains),
-   with the flops removed by chain from run 33,
+   with the flops removed by chain from run 37,
    build/agadir_cpm_eco1/reports/eco1_chains.txt. The released level's trace
-   (run 31, build/scan_flush/agadir_cpm_final/chains.txt) has no difference
-   from run 29's.
+   (run 37, build/scan_flush/agadir_cpm_final/chains.txt) gives 1,214 flops
+   on chain 0 and 1,486 on each other chain, all true, as in run 29.
 
 =====  ============  ==============  ===============  ======  ========
 Chain  Clock         Input port      Output port      Flops   Polarity
@@ -608,22 +609,22 @@ The flush check shifts with both resets released.
 Power
 =====
 
-The power below was measured by the sign-off of the ECO level of run 33 at
+The power below was measured by the sign-off of the ECO level of run 37 at
 TT on the sustained workload of the testbench (three base stations per
 occasion, 224.4 us), in the functional mode. Most of it is in the eight SRAM
 models, whose power comes from their placeholder Liberty view and the 3 mW
 per macro that the specification sets, so every figure is an estimate. The
 activity comes from a simulation without cell delays, so glitch power is
 not included. The slow and fast corners were not measured. ECO 1 takes
-0.006 mW off the total of the released level of run 31 (58.609 mW), and
-every row reads as in run 29. The 8,000 hold buffers that runs 27 and 29
-have beyond run 22 add 0.1 mW of combinational power. The leakage of the
-ECO level, with 997 SLVT cells, is 1.124 mW, as in runs 27 and 29, against
-1.127 mW in run 22 with 1,342.
+0.006 mW off the total of the released level of run 37 (58.610 mW), and
+every row reads as at that level and as in runs 33 and 29. The 8,000 hold
+buffers that runs 27 and 29 have beyond run 22 add 0.1 mW of combinational
+power. The leakage of the ECO level, with 1,008 SLVT cells, is 1.124 mW, as
+in run 33 with 997, against 1.127 mW in run 22 with 1,342.
 
-.. From run 33, build/signoff/agadir_cpm_eco1/report.json (sign-off of the
+.. From run 37, build/signoff/agadir_cpm_eco1/report.json (sign-off of the
    ECO level), check power and figures *_power_mw, workload_ns and
-   workload_energy_nj; released level from run 31,
+   workload_energy_nj; released level from run 37,
    build/signoff/agadir_cpm/report.json. Supply current is power_mw over
    0.7 V.
 
@@ -649,14 +650,16 @@ The views below are written from the final database of the ECO level.
 ``build/handoff`` with the abstract LEF, the timing models and the SDCs by
 mode and corner, and reads each view back (*Run record 9: hand-off views*).
 ``make handoff-1.3`` writes the views of the released level, without the
-ECO, into ``build/handoff_1.3`` in the same way. In run 33, ``make handoff``
+ECO, into ``build/handoff_1.3`` in the same way. In run 37, ``make handoff``
 on the ECO level wrote every view below and read each back, and passed. The
-abstract LEF of run 33 equals that of run 29.
+abstract LEF of run 37 equals that of run 34, and run 33's equalled run
+29's.
 
-.. From run 33, the output of make handoff on the ECO level (make status 0),
-   build/handoff/logs and build/handoff/reports (lef_readback.txt,
-   gds_readback.txt and check_setup_{func,shift}_{ss,ff}.txt); LEF compared
-   line by line with run 29's hand-off LEF.
+.. From run 37, the output of make handoff on the ECO level ("handoff
+   rc=0", 2075 s), build/handoff/logs and build/handoff/reports
+   (lef_readback.txt, gds_readback.txt and
+   check_setup_{func,shift}_{ss,ff}.txt); LEF compared line by line with
+   run 34's hand-off LEF.
 
 ===============================  ==================================================  ===============
 View                             File                                                Written by
@@ -684,7 +687,7 @@ clocks, so that the ``set_max_delay`` bound of each reset applies from its
 pin. With the hand-off netlist, SPEF and Liberty of the
 kit, ``check_setup -verbose`` in OpenSTA then reports no unclocked
 register, no unconstrained endpoint and no input without a delay, in both
-modes at SS and FF (run 33). ``make handoff`` fails on any item that it
+modes at SS and FF (run 37). ``make handoff`` fails on any item that it
 reports beyond those listed in ``flow/scripts/handoff_unconstrained.txt``,
 which is empty, and on a listed item that no longer occurs.
 
@@ -706,12 +709,12 @@ with the SDC's 5 fF load on the port. The clocks and the data inputs may
 lie anywhere in the range, independently of each other. A top outside it
 must time the flat views under its own drivers. The table gives the
 transitions at the ends of the range, in ps at the ports of the flat
-design, from ``make handoff`` on the final views of the ECO level of run 33.
-Run 31 gave the same figures.
+design, from ``make handoff`` on the final views of the ECO level of run 37.
+Run 33 gave the same figures within 0.7 ps.
 
-.. From run 33, build/handoff/reports/slews_func_ss.txt and
-   slews_func_ff.txt (rows sdc and sharp; data inputs are every input but
-   clk and ctrl_clk).
+.. From run 37, build/handoff/reports/slews_func_ss.txt and
+   slews_func_ff.txt (rows sdc and sharp, first two columns; data inputs
+   are every input but clk and ctrl_clk).
 
 ======  ============  ============  ============  ============  ============
 Driver                BUFx16f_ASAP7_75t_R         BUFx2_ASAP7_75t_R
@@ -719,11 +722,11 @@ Driver                BUFx16f_ASAP7_75t_R         BUFx2_ASAP7_75t_R
 Corner  Input         Rising        Falling       Rising        Falling
 ======  ============  ============  ============  ============  ============
 SS      ``clk``       27.1          23.6          156.4         115.4
-SS      ``ctrl_clk``  26.4          23.3          140.3         103.6
-SS      data inputs   13.4 to 15.2  13.2 to 14.5  47.0 to 60.7  36.2 to 46.0
-FF      ``clk``       11.9          10.9          69.5          59.5
-FF      ``ctrl_clk``  12.2          11.1          63.3          54.3
-FF      data inputs   6.9 to 7.8    6.6 to 7.4    20.3 to 26.1  17.7 to 22.7
+SS      ``ctrl_clk``  26.3          23.3          139.6         103.1
+SS      data inputs   13.4 to 15.2  13.2 to 14.5  47.0 to 60.6  36.2 to 45.9
+FF      ``clk``       11.8          10.8          69.5          59.5
+FF      ``ctrl_clk``  12.1          11.1          62.9          54.0
+FF      data inputs   6.9 to 7.8    6.6 to 7.3    20.3 to 26.1  17.7 to 22.6
 ======  ============  ============  ============  ============  ============
 
 A model holds each arc as one setup or hold value, or one clock-to-output
@@ -740,41 +743,41 @@ in a wrapper, under the plain SDC with its drivers replaced. Each arc that
 gives more slack through the model at any corner is moved by the largest
 difference and 0.05 ps, in its setup or hold value or its clock-to-output
 table. Before this step the functional model at SS was optimistic by up to
-6.47 ps with ``BUFx2_ASAP7_75t_R`` on every input, 17.07 ps with
-``BUFx16f_ASAP7_75t_R`` on every input, 17.70 ps with it on the clocks
-alone and 11.22 ps on the data inputs alone (FF: 4.31, 6.43, 7.10 and
-3.66 ps), in run 33. The driver's own delay is counted in the clock arrival
+6.41 ps with ``BUFx2_ASAP7_75t_R`` on every input, 17.00 ps with
+``BUFx16f_ASAP7_75t_R`` on every input, 17.60 ps with it on the clocks
+alone and 11.20 ps on the data inputs alone (FF: 4.26, 6.40, 7.04 and
+3.62 ps), in run 37. The driver's own delay is counted in the clock arrival
 of both timings.
 
 The corrected models are timed again at the four corners, and
 ``make handoff`` fails on any arc where the model gives more slack than the
 flat design. The table gives the model's slack less the flat slack over all
 arcs, in ps, with 5 fF loads, from ``make handoff`` on the final views of
-the ECO level of run 33. A negative figure is pessimistic.
+the ECO level of run 37. A negative figure is pessimistic.
 
 .. From the "model against flat" and "optimistic before correction" lines of
-   make handoff on the final views of the ECO level (run 33, the output of
-   make handoff), with run 33, build/handoff/reports/compare_summary.txt,
-   and the correction logs in run 33, build/handoff/logs.
+   make handoff on the final views of the ECO level (run 37, the output of
+   make handoff), with run 37, build/handoff/reports/compare_summary.txt,
+   and the correction logs in run 37, build/handoff/logs.
 
 =====  ======  =====  ====  =======  ========  =======  ========  =======  ========  =======  ========
 Clock / data driver         BUFx2 / BUFx2      BUFx16f / BUFx16f  BUFx16f / BUFx2    BUFx2 / BUFx16f
 --------------------------  -----------------  -----------------  -----------------  -----------------
 Mode   Corner  Check  Arcs  Least    Greatest  Least    Greatest  Least    Greatest  Least    Greatest
 =====  ======  =====  ====  =======  ========  =======  ========  =======  ========  =======  ========
-func   SS      setup  428   -11.29   -0.05     -19.21   -8.73     -19.21   -0.05     -25.95   -1.17
-func   SS      hold   424   -13.12   -7.43     -16.60   -0.05     -29.32   -0.05     -11.29   -0.05
-func   FF      setup  428   -2.84    -0.05     -7.17    -3.81     -7.17    -0.05     -7.67    -0.97
-func   FF      hold   424   -4.31    -2.10     -4.52    -0.05     -8.69    -0.05     -2.84    -0.05
-shift  SS      setup  432   -242.47  -0.05     -309.32  -8.73     -295.24  -0.04     -256.55  -1.16
-shift  SS      hold   428   -13.12   -7.43     -16.60   -0.05     -29.32   -0.05     -11.29   -0.05
-shift  FF      setup  432   -164.00  -0.05     -191.16  -3.82     -186.46  -0.04     -168.70  -0.97
-shift  FF      hold   428   -4.31    -2.10     -4.52    -0.05     -8.69    -0.05     -2.84    -0.05
+func   SS      setup  428   -11.25   -0.05     -19.10   -5.94     -19.10   -0.05     -25.93   -1.18
+func   SS      hold   424   -13.10   -5.00     -16.53   -0.05     -29.24   -0.05     -11.25   -0.05
+func   FF      setup  428   -2.84    -0.05     -7.13    -2.20     -7.13    -0.05     -7.67    -1.04
+func   FF      hold   424   -4.31    -1.84     -4.52    -0.05     -8.69    -0.05     -2.84    -0.02
+shift  SS      setup  432   -249.36  -0.05     -316.16  -5.93     -302.13  -0.04     -263.38  -1.18
+shift  SS      hold   428   -13.10   -5.00     -16.53   -0.05     -29.24   -0.05     -11.25   -0.05
+shift  FF      setup  432   -164.73  -0.05     -191.87  -2.20     -187.19  -0.04     -169.42  -1.05
+shift  FF      hold   428   -4.31    -1.84     -4.52    -0.05     -8.69    -0.05     -2.84    -0.02
 =====  ======  =====  ====  =======  ========  =======  ========  =======  ========  =======  ========
 
 One value for the whole range costs margin at the other end. At the SDC's
-drive the functional models are now up to 13.12 ps pessimistic at SS and
-4.31 ps at FF (run 33, 12.97 and 4.28 ps in run 29), against 2.40 and 2.63
+drive the functional models are now up to 13.10 ps pessimistic at SS and
+4.31 ps at FF (run 37, 13.12 and 4.31 ps in run 33), against 2.40 and 2.63
 ps in run 22, whose models were corrected at that drive alone. Read by the
 same comparison, run 22's models were optimistic at SS by up to 11.14 ps
 with ``BUFx16f_ASAP7_75t_R`` on the clocks and 10.64 ps with it on the data
@@ -789,24 +792,24 @@ the range were not checked.
 The port budgets of section 5 are counted from the mean insertion delay at
 the SDC's drive. A sharper clock edge shortens that delay, and the flat
 design then misses the numbers of the plain SDC: at SS the setup of
-``meas_ready`` has -29.1 ps with ``BUFx16f_ASAP7_75t_R`` on every input and
--55.5 ps with it on the clocks alone (+7.6 ps at the SDC's drive, run 33, as
-in run 31; -23.7, -50.1 and +13.0 ps in run 29). The models follow this, so
+``meas_ready`` has -21.3 ps with ``BUFx16f_ASAP7_75t_R`` on every input and
+-43.8 ps with it on the clocks alone (+19.3 ps at the SDC's drive, run 37;
+-29.1, -55.5 and +7.6 ps in run 33). The models follow this, so
 a top that times the block through them sees the same. A top that drives the
 clocks near the sharp end of the range must balance its tree against the
 block's insertion delay at its own drive.
 
-.. From run 33, build/handoff/reports/slack_func_ss_plain_sdc.txt,
+.. From run 37, build/handoff/reports/slack_func_ss_plain_sdc.txt,
    slack_func_ss_plain_sharp.txt and slack_func_ss_plain_sharp_clock.txt
    (flat timing of the ECO level's hand-off views, meas_ready setup, worst
    of rise and fall).
 
-Apart from one arc, no model of run 33 is more than 29.3 ps pessimistic
-(29.4 ps in run 29). The shift model's setup arc of ``scan_en`` against
-``clk`` is pessimistic by 242.5 ps at SS and 164.0 ps at FF with
-``BUFx2_ASAP7_75t_R`` drivers, and by up to 309.3 ps and 191.2 ps in the
-range (run 33, 237.6, 164.1, 304.3 and 191.2 ps in run 29). The flat design
-keeps 5,860 ps of slack on it at SS (run 33, 5,854 ps in run 29), an
+Apart from one arc, no model of run 37 is more than 29.2 ps pessimistic
+(29.3 ps in run 33). The shift model's setup arc of ``scan_en`` against
+``clk`` is pessimistic by 249.4 ps at SS and 164.7 ps at FF with
+``BUFx2_ASAP7_75t_R`` drivers, and by up to 316.2 ps and 191.9 ps in the
+range (run 37; 242.5, 164.0, 309.3 and 191.2 ps in run 33). The flat design
+keeps 5,858 ps of slack on it at SS (run 37, 5,860 ps in run 33), an
 estimate, since the path ends at an SRAM chip enable. Its one setup value
 must also hold the ``set_max_delay`` bound from the ``ctrl_clk`` budget of
 ``scan_en``, which ignores clock latency, so it cannot take off the latency
@@ -821,37 +824,32 @@ the missing LEF and Liberty views, open in run 12, were closed by run 14.
 The setup slack, 2.2 ps short at SS in run 14, was closed by the cell swaps
 of run 16. The hold margins that release 1.1 set, 10 ps and 20 ps at the
 SRAM inputs (section 5), were missed in run 18, met in run 22 after a second
-route, and met in runs 27, 29 and 31 on the first route. ECO 1 keeps them
-in run 33.
+route, and met in runs 27, 29, 31 and 37 on the first route. ECO 1 keeps
+them in run 37. The routing markers of ECO 1, open in runs 33 and 34, were
+closed by the route in passes of run 37 (section 1).
 
-.. Routing markers from run 33,
-   build/signoff/agadir_cpm_eco1/routing/violations.txt; mutants and DRC
-   sample from run 33, build/signoff/agadir_cpm_eco1.log; model figures from
-   the output of make handoff in run 33; sharp-clock figure from run 33,
+.. Mutants and DRC sample from run 37's second sign-off,
+   build/signoff/agadir_cpm_eco1.log; model figures from the output of make
+   handoff in run 37; sharp-clock figure from run 37,
    build/handoff/reports/slack_func_ss_plain_sharp_clock.txt.
 
 =================================  ==================================================  =======
 Item                               Figure and effect on integration                    Run
 =================================  ==================================================  =======
-routing of ECO 1                   two corner-spacing markers on M2 between            33
-                                   restitched nets and their neighbours in the
-                                   peak picker, near x 120.7 to 121.3 um. Open,
-                                   listed as pending after three routing
-                                   attempts. Run 31's first ECO had 8 markers.
-mutants                            25 of 30 caught, against 85%, held as a fault of    33
+mutants                            25 of 30 caught, against 85%, held as a fault of    37
                                    the command. The five survivors are those of
                                    run 14, and none changes a port.
-DRC sample                         the kit deck ran on 72 of the die's 360 windows,    33
+DRC sample                         the kit deck ran on 72 of the die's 360 windows,    37
                                    with no marker in a judged rule. The other
                                    windows were not checked.
-timing models                      no arc optimistic against flat timing at the        33
+timing models                      no arc optimistic against flat timing at the        37
                                    four corners of the drive range, and at most
-                                   29.3 ps pessimistic apart from ``scan_en`` in
+                                   29.2 ps pessimistic apart from ``scan_en`` in
                                    shift mode. A top outside the range times the
                                    flat views.
-port budgets at a sharp clock      with ``BUFx16f_ASAP7_75t_R`` on the clocks the      33
+port budgets at a sharp clock      with ``BUFx16f_ASAP7_75t_R`` on the clocks the      37
                                    flat design misses the plain SDC's
-                                   ``meas_ready`` budget by 55.5 ps at SS, since
+                                   ``meas_ready`` budget by 43.8 ps at SS, since
                                    the insertion delay falls; the top balances
                                    against the delay at its own drive.
 SRAM model                         ``fakeram_256x64`` is an abstract model, so every   n/a

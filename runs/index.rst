@@ -74,6 +74,10 @@ Run  Design                                  Stage        WNS (ps)  TNS (ps)    
      empty build of 837418a (ECO level)
 35   fourth routing form of ECO 1 on run     route        n/m       n/m         n/m    n/m       1, 0   n/m         n/m
      34's database, scratch
+36   ECO 1 stage routing in passes on run    route        n/m       n/m         n/m    n/m       0      n/m         108,742
+     34's database, scratch
+37   release 1.4: one make signoff from an   sign-off     +10.0     0.0         +14.3  n/m       0      19,948      108,743
+     empty build of 6261b44 (ECO level)
 ===  ======================================  ===========  ========  ==========  =====  ========  =====  ==========  ==================
 
 "n/m" marks a figure that the run did not measure. The overflow column is the
@@ -107,11 +111,12 @@ build of 4a0a16f. Run 28 ran the swap and final stages of 48d91f6 on copies
 of run 27's and run 22's routed builds; its figures are the swap stage's
 own checks on run 27's route. Run 29 is the release 1.3 run of 48d91f6 from
 an empty build in a fresh clone (runs/r18_build_time.rst). Runs 30 to 33
-are described in runs/r19_eco1.rst, and so are runs 34 and 35. Run 30's
-figures are its scratch ECO's final report, run 31's, run 33's and run 34's
-those of the ECO level's sign-off, whose DRC column counts the routing
+are described in runs/r19_eco1.rst, and so are runs 34 to 37. Run 30's
+figures are its scratch ECO's final report, run 31's, run 33's, run 34's
+and run 37's those of the ECO level's sign-off, whose DRC column counts the routing
 check's markers; run 32's and run 35's count the markers that their scratch
-routes left (run 35: its two passes).
+routes left (run 35: its two passes), and run 36's the markers that the ECO
+stage's own check found added in the region of the change.
 
 Records
 =======
@@ -149,17 +154,17 @@ The runs that decided something have a record each.
   r09_handoff.rst.
 * r18_build_time.rst: runs 28 and 29, the build's order of work and the
   release 1.3 run of 48d91f6.
-* r19_eco1.rst: runs 30 to 35, ECO 1 on release 1.3, the release 1.4
+* r19_eco1.rst: runs 30 to 37, ECO 1 on release 1.3, the release 1.4
   runs and CI's time.
 
 The layout picture of run 6 is placed.png, and placed_*.txt hold excerpts of
-its reports. routed.png is the die of run 33's ECO level, and
+its reports. routed.png is the die of run 37's ECO level, and
 eco1_change.png one region of ECO 1 (the refit FMA's valid pipeline) in
-run 31's release 1.3 database and in run 33's, with the removed cells
+run 37's release 1.3 database and in its ECO level, with the removed cells
 outlined, both drawn from the GDS by flow/scripts/layout_picture.py (make
 pictures). floorplan.png shows run 29's final database with the units in
-colour (flow/scripts/floorplan_picture.py). From sign-off run 29,
-signoff_worst_paths.txt gives the worst path of each mode, corner and check,
-and signoff_setup_path.txt and signoff_hold_path.txt the worst setup path at
-SS and hold path at FF in full. signoff.csv holds the figures that runs 31
-(release 1.3 level) and 33 (ECO level) recorded.
+colour (flow/scripts/floorplan_picture.py). From the ECO level's sign-off
+in run 37, signoff_worst_paths.txt gives the worst path of each mode, corner
+and check, and signoff_setup_path.txt and signoff_hold_path.txt the worst
+setup path at SS and hold path at FF in full. signoff.csv holds the figures
+that both levels of run 37 recorded.

@@ -38,6 +38,11 @@ database (``flow/scripts/eco1.tcl``) and a sign-off configuration of its own
   ``make handoff``.
 * Run 35: a trial of a fourth routing form on run 34's ECO, in a scratch
   folder.
+* Run 36: the ECO stage with that form built in (the route in passes), on
+  run 34's released database, in a scratch folder.
+* Run 37: one ``make signoff`` from an empty build in a fresh clone of
+  6261b44, the sign-offs again at 0e60968 in the same build, and ``make
+  handoff``: the release 1.4 run.
 
 The registers
 =============
@@ -135,7 +140,16 @@ index, so that it applies to any rebuild of release 1.3.
 5. The restitched nets are routed on M2 to M4, with a 22 nm spacing rule
    and at most 20 iterations, in a scratch design in which every other
    routed net is a special net with its wires (the method of *Run record 16:
-   ECO routing*), and their wiring is written back.
+   ECO routing*), and their wiring is written back. Since 6261b44 the route
+   runs in passes (see "Run 36"): after each, the router's check of step 7
+   runs over the region of the change, and every held net that a marker
+   added by the change names is released, its wires taken off, and routed
+   again with the nets of the pass before. The route ends at a pass that adds
+   no marker, or, with a warning and its markers left for the sign-off, at
+   one whose markers name no held net, at the fourth pass, or where more than
+   16 nets would be released. A net wired on M7 or above stays held, since
+   the layers from V6 up are frozen. ``reports/eco1_released.txt`` lists the
+   released nets with the layers of their held wiring.
 6. ``filler_placement`` fills the gaps, and the stage stops if it placed
    another number of fillers than the gaps take.
 7. The router's check runs over the region of the change (the removed
@@ -182,6 +196,16 @@ nets_rerouted      261     159 nets deleted, 44 restitched, 58 pruned (1 of the 
 Run 31's targets were the same but for ``nets_rerouted``, 260: its prune
 kept two nets whole, before kept pieces lost their M1 wiring (see "Routing
 markers").
+
+From 6261b44 the route may release held nets (step 5), which are rerouted
+too, so the target of ``nets_rerouted`` became 261 to 277, set in the
+configuration before run 37: the 261 of the difference, and at most the 16
+held nets that the stage releases before it stops releasing. A released net
+that had already lost pins is counted once. The other three targets stay.
+The difference is the same on each rebuild of release 1.3 so far: the ECO
+stages of runs 34 and 36 printed the 159 removed cells, 159 deleted and 103
+changed nets, and the 58 pruned nets with 1 kept whole, of run 33's figures
+above (530 pruned pieces against 527).
 
 The ``[frozen]`` table keeps the ports, pins, pin order, outline, placement
 and clock tree of the released database, with ``except`` naming the 159
@@ -507,49 +531,177 @@ neighbour in turn, with the released nets counted into the ECO's targets
 before the run, is the next form to try. It was not built into the ECO
 stage.
 
+Run 36: the route in passes
+===========================
+
+Run 36 ran the ECO stage of 6261b44, which builds run 35's form into the
+stage (step 5 of "The ECO stage"), on run 34's released database and
+register list, in a scratch folder (``openroad -threads 10``, beside the
+synthesis and global placement of run 37 and a CI trial).
+
+.. From run 36: the stage's log, logs/eco1_route_1.log to eco1_route_3.log
+   and reports/eco1_released.txt in its folder.
+
+====  ============  ============  ===============  ==========================================
+Pass  Nets routed   Route         Markers added    Held nets named and released
+====  ============  ============  ===============  ==========================================
+1     44            18.9 min,     6 (run 34's)     ``engine/peak/_00129_``, ``_03032_``,
+                    11.7 GB                        ``_03041_``, ``_03103_``, ``_03104_``,
+                                                   ``_03139_``, ``_03214_`` (run 35's seven)
+2     51            11.2 min,     2                ``engine/peak/_00133_`` (a net that lost
+                    11.0 GB                        pins, wired to M5), ``_03113_``, ``_03202_``
+3     54            7.0 min,      0
+                    11.8 GB
+====  ============  ============  ===============  ==========================================
+
+After the fill the check found no marker that the change adds (222 in the
+region before it). The stage took 43.3 min at 20.1 GB peak, against 27.3
+min in run 34. Of the ten released nets, nine were held and one had lost
+pins, so the frozen check would count 270 rerouted nets. Every released net
+was wired on M1 to M4 but ``_00133_``, whose M5 wiring the pass took off
+with the rest; the passes route on M2 to M4 alone, so V6 and above keep
+their wiring (the frozen check did not run on this result). The swap and final stages and
+the sign-off did not run on this result; run 37 is the stage's run of
+record.
+
+Run 37: the release 1.4 run
+===========================
+
+Run 37 cloned 6261b44 into an empty folder and ran ``make signoff
+SIGNOFF_ARGS=--record`` and then ``make handoff``, from 14:25 UTC, with run
+36's trial and a CI trial beside its first hour.
+
+.. From run 37: the make output, the elapsed lines of each stage's log in
+   build/agadir_cpm/logs and build/agadir_cpm_eco1/logs, the ECO stage's
+   lines in build/agadir_cpm_eco1/logs/6_eco1.log and eco1_route_1.log to
+   eco1_route_3.log, reports/eco1_released.txt, and the sign-offs'
+   build/signoff/agadir_cpm.log and agadir_cpm_eco1.log.
+
+=====================  ====================  =======================================================
+Stage                  Time, peak memory     Run 37 figures
+=====================  ====================  =======================================================
+synthesis              4.4 min, 0.8 GB       97,977 cells
+floorplan to PDN       1.3 min, 1.2 GB
+global placement       9.7 min, 1.9 GB
+placement              3.6 min, 1.6 GB
+clock trees            8.4 min, 2.8 GB       41,168 cells mirrored (as run 29)
+scan hold              1.6 min, 2.7 GB
+global route           7.5 min, 3.5 GB
+detailed route         59.4 min, 37.1 GB     28,667 markers after the first iteration, 0 after
+                                             the eighth
+swap, final            3.3 min, 3.3 GB       24 cells to SLVT (setup +2.6 to +10.0 ps), no hold
+                                             swap; 108,902 cells
+ECO synthesis          3.6 min, 0.8 GB       98,232 cells
+ECO stage              20.7 min, 20.1 GB     159 cells removed, 930 fillers; route in 3 passes
+ECO swap, final        3.5 min, 3.3 GB       no swap; 108,743 cells
+=====================  ====================  =======================================================
+
+The route's passes:
+
+====  ===========  ==========  =============  ===================================================
+Pass  Nets routed  Route       Markers added  Held nets named and released
+====  ===========  ==========  =============  ===================================================
+1     44           3.4 min     2              ``engine/peak/_00129_`` (corner spacing on M2 with
+                                              ``net20661``), ``engine/peak/_03113_`` (corner
+                                              spacing on M2 with ``engine/peak/_00139_``)
+2     46           7.3 min     1              ``engine/peak/_03032_`` (corner spacing on M3 with
+                                              ``engine/peak/_00139_``)
+3     47           4.5 min     0
+====  ===========  ==========  =============  ===================================================
+
+Each scratch route peaked at 6.4 GB or less. The first marker is run 33's
+marker between ``engine/peak/_00129_`` and ``net20661``, at the same place,
+and the third lies between the two nets of run 34's corner-spacing marker
+on M3, 33 nm above it. The three released nets were wired on M1 to M4 and are held nets
+of the change's neighbourhood, so the frozen check counts 264 rerouted nets
+(261 plus 3). After the fill the stage's check found no marker added (323
+in the region before the change, 319 after).
+
+Both sign-offs ran beside the ECO's stages. The release 1.3 level printed
+SIGNOFF OPEN, 27 passed, open: mutants, with setup +10.0 ps at SS and hold
++14.3 ps at FF (SRAM inputs +29.7 ps, estimate); its own checks passed 6,
+with ``unread_flops`` the listed miss. The ECO level passed every check but
+two: mutants (the pending 'tool:' row, 25 of 30) and routing, whose rules,
+shorts and opens items passed with 0 markers, but which failed on the
+pending row of run 33's corner-spacing markers:
+
+.. code-block:: text
+
+   FAIL  routing      6 of 7 items passed, 1800 s
+           fail pending/rules/Corner_Spacing/M2: nothing fails under the pending row agadir_cpm_eco1:routing:rules/Corner_Spacing/M2: remove the row
+   SIGNOFF FAIL agadir_cpm_eco1 (not signed off): 27 passed; failed: routing; open: mutants; not applicable: antenna, rebuilt, levels, faults, record
+
+Frozen (13 of 13) and goals (11 of 11) passed with 159 cells removed, 0
+added, 0 moved and 264 nets rerouted, within the targets of "Targets". Its
+own checks passed 7 of 7. Commit 0e60968 removed the row, and ``make
+signoff SIGNOFF_ARGS=--record`` ran again in the same clone at 0e60968,
+beside ``make handoff``: every stage reported "inputs unchanged", and both
+sign-offs and own checks ran again (run 37's second sign-off, below).
+
+The second sign-off at 0e60968 (``make signoff SIGNOFF_ARGS=--record``,
+38.5 min beside ``make handoff``) printed:
+
+.. code-block:: text
+
+   SIGNOFF OPEN agadir_cpm (not signed off): 27 passed; open: mutants; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN agadir_cpm_eco1 (not signed off): 28 passed; open: mutants; not applicable: antenna, rebuilt, levels, faults, record
+
+Its figures in ``runs/signoff.csv`` equal the first sign-off's, and both
+levels' own checks passed as before (7 of 7 at the ECO level; 6 and the
+listed miss at the release 1.3 level). ``make handoff`` on the ECO level's
+views passed in 34.6 min at 2.5 GB: no model arc is optimistic at any
+corner of the drive range, and the functional models are at most 29.24 ps
+pessimistic (13.10 ps at the SDC's drive; run 33: 29.32 and 13.12 ps).
+``make pictures`` drew runs/routed.png and runs/eco1_change.png from run
+37's GDS.
+
+.. From run 37: the make output of the second sign-off, its
+   build/signoff/agadir_cpm.log and agadir_cpm_eco1.log,
+   build/own_checks/summary.log and build/own_checks_eco1/summary.log, and
+   the output of make handoff with build/handoff/reports/compare_summary.txt.
+
 Before and after
 ================
 
-The table sets the ECO level of run 33 against release 1.3 in run 29 and in
-run 31 (the database that ECO 1 changed), and against run 31's first ECO.
+The table sets both levels of run 37 against release 1.3 in run 29 and the
+ECO level of run 33 (on run 31's rebuild).
 
 .. From the sign-offs' report.json: run 29 (build/signoff/agadir_cpm), run
-   31 (build/signoff/agadir_cpm and, for its first ECO,
-   build/signoff/agadir_cpm_eco1 before run 33 replaced it) and run 33
-   (build/signoff/agadir_cpm_eco1).
+   33 (build/signoff/agadir_cpm_eco1) and run 37's first sign-off
+   (build/signoff/agadir_cpm and build/signoff/agadir_cpm_eco1, kept before
+   the second replaced them).
 
 =================================  ==============  ==============  ==============  ==============
-Figure                             Run 29, 1.3     Run 31, 1.3     Run 31, ECO     Run 33, ECO
+Figure                             Run 29, 1.3     Run 33, ECO     Run 37, 1.3     Run 37, ECO
 =================================  ==============  ==============  ==============  ==============
-setup at SS                        +12.1 ps        +7.6 ps         +7.6 ps         +7.6 ps
-hold at FF                         +13.6 ps        +13.7 ps        +13.8 ps        +13.8 ps
-placed cells                       108,901         108,901         108,742         108,742
-registers                          11,616          11,616          11,572          11,572
-cell area                          14,355.2 um2    14,355.2 um2    14,329.6 um2    14,329.6 um2
-wire length                        540,900 um      540,950 um      540,631 um      540,645 um
-vias                               1,085,635       1,085,834       1,084,688       1,084,712
-wire on M5, M6, M7                 31,793, 26,604  31,764, 26,604  31,754, 26,597  31,754, 26,597
-                                   and 841 um      and 837 um      and 837 um      and 837 um
-power at TT (estimate)             58.61 mW        58.61 mW        58.60 mW        58.60 mW
+setup at SS                        +12.1 ps        +7.6 ps         +10.0 ps        +10.0 ps
+hold at FF                         +13.6 ps        +13.8 ps        +14.3 ps        +14.3 ps
+placed cells                       108,901         108,742         108,902         108,743
+registers                          11,616          11,572          11,616          11,572
+cell area                          14,355.2 um2    14,329.6 um2    14,355.3 um2    14,329.7 um2
+wire length                        540,900 um      540,645 um      540,851 um      540,545 um
+vias                               1,085,635       1,084,712       1,086,380       1,085,285
+wire on M5, M6, M7                 31,793, 26,604  31,754, 26,597  31,808, 26,631  31,798, 26,625
+                                   and 841 um      and 837 um      and 841 um      and 841 um
+power at TT (estimate)             58.61 mW        58.60 mW        58.61 mW        58.60 mW
 leakage                            1.124 mW        1.124 mW        1.124 mW        1.124 mW
 static IR drop (estimate)          0.51%           0.51%           0.51%           0.51%
-routing markers                    0               0               8               2
+routing markers                    0               2               0               0
 DRC markers in judged rules        0               0               0               0
-worst clock slew                   36.2 ps         36.2 ps         35.9 ps         35.9 ps
-line and branch coverage           92.0%, 93.4%    92.0%, 93.4%    92.0%, 93.3%    92.0%, 93.3%
-synthesis netlist cells            97,977          97,977          98,232          98,232
-frozen: removed, added, moved,     n/a             n/a             159, 0, 0, 260  159, 0, 0, 261
+worst clock slew                   36.2 ps         35.9 ps         35.1 ps         34.9 ps
+line and branch coverage           92.0%, 93.4%    92.0%, 93.3%    92.0%, 93.4%    92.0%, 93.3%
+synthesis netlist cells            97,977          98,232          97,977          98,232
+frozen: removed, added, moved,     n/a             159, 0, 0, 261  n/a             159, 0, 0, 264
 rerouted
 =================================  ==============  ==============  ==============  ==============
 
-The worst setup path is the same at both levels of run 31 and in run 33
-(``meas_ready`` into ``meas_fifo/ring_q[255]``); run 29's released route
-differs from run 31's (README, open items), which moved it from +12.1 to
-+7.6 ps before the ECO. In run 30's scratch ECO on run 29's database the
-same input path fell from +13.0 to +8.1 ps, since the register at the mean
-clock arrival that the SDC counts the port budgets from moved with the
-removed sinks; in run 31 that register did not move. M7 and above keep
-their wiring; M5 and M6 lose the wires and vias of two deleted nets.
+Run 37's worst setup path is the same at both levels
+(``engine/refit/phase[12]`` to ``engine/refit/operand_c[14]``), and no
+setup, hold, slew or capacitance swap was needed after the ECO. Its release
+1.3 level differs from run 29's by the build's non-repeat (README, open
+items): 24 cells went to SLVT in its swap stage, against 13 to 14 before.
+M7 and above keep their wiring, and M5 and M6 lose the wires and vias of
+two deleted nets.
 
 CI time
 =======
@@ -588,13 +740,33 @@ global placement shared the machine, CI passed in 1,107 s: synthesis 263 s,
 power grid 70 s, global placement 602 s (452 s in run 29's serial
 build), the early run 106 s; the function checks ended at 303 s.
 
+CI on fe33b69 (the same parts as 837418a) passed in 1,323 s. A trial of
+that layout from a fresh clone with an empty HOME, beside run 36, took
+1,238 s: the model checks about 60 s first, synthesis 305 s, power grid
+92 s, global placement 652 s, the early run 112 s after the function checks
+and the flow had both ended (the function checks at 13 min). Global
+placement at 8 threads took 634 s in the same conditions, so more threads
+do not shorten the chain. Since 5891539 one make runs every part side by
+side (``-j5``): the model checks leave the chain, the early run starts as
+soon as global placement ends, and the function checks run at 8 jobs, so
+that they, the flow's 4 threads and the ECO benches' 2 fit the 15 cores.
+From a fresh clone of 5891539 with an empty HOME, beside run 37's placement
+and clock-tree stages, CI passed in 983 s: synthesis 286 s, power grid
+83 s, global placement 527 s, the early run 81 s; the function checks
+ended after 6.5 min. It was not timed on the idle machine.
+
 Failed or unchecked
 ===================
 
-* Routing of ECO 1 (pending, ``agadir_cpm_eco1:routing``): 2 corner-spacing markers on M2 in run 33, against 8 markers in run 31; the cause
-  is read from the router's results only.
-  The fallback, a route of the whole block from its guides, was not built
-  as a stage or run, so its time, memory and frozen figures are not known.
+* Routing of ECO 1: 8 markers in run 31, 2 in run 33 (the pending row
+  until 0e60968), 6 and a short in run 34, none in run 37. The cause, the
+  router not holding corner spacing against special wiring, is read from
+  its results only. The route in passes depends on the markers that the
+  router's own check finds in the region of the change; a marker outside
+  that region, or one between two routed nets that names no held net, ends
+  the passes and is left to the sign-off's routing check. The fallback, a
+  route of the whole block from its guides, was not built as a stage or
+  run, so its time, memory and frozen figures are not known.
 * The scratch route of run 33 stopped at its 20-iteration cap with 2
   markers of its own 22 nm rule, and took 16 min and 6.7 GB; the ECO stage
   took 19 min, at a peak of 20.1 GB in the router's check sessions.
@@ -605,8 +777,9 @@ Failed or unchecked
   inputs at all three commits. Run 33 changed the ECO's scripts on the same
   clone and ran only the ECO's level again. Run 34 is one uninterrupted
   ``make signoff`` from an empty build of 837418a, whose ECO scripts are
-  97b8ece's, but its ECO level is not usable (LVS short), so the database
-  of record of release 1.4 was not rebuilt by one command.
+  97b8ece's, but its ECO level is not usable (LVS short). Run 37 is one
+  ``make signoff`` from an empty build of 6261b44, with the sign-off run
+  again at 0e60968 (the last item).
 * The stage times of run 31 include the work that shared the machine with
   it (the trials of runs 30 and 32 and the ECO's synthesis); they are not
   set against run 29's.
@@ -623,12 +796,16 @@ Failed or unchecked
   at ABC mapping the whole flat design again; not traced further.
 * ``make handoff`` on run 31's first ECO views was stopped, and ran again
   on run 33's views (passed, 46 min under the load of the sign-off and a CI run).
-* CI at 837418a passed in 1,107 s with run 34 beside it (section "CI
-  time"); it was not timed on the idle machine.
-* ECO 1 on another rebuild of release 1.3 (run 34) found the same 159
-  cell names, as on run 29's and run 31's databases, but its route did not
-  repeat: 6 added markers and a short, against 2 markers in run 33. The
-  fourth form of run 35 routed clean in the scratch design in its second
-  pass, but was not spliced, checked on the whole design or signed off. A
-  second machine was not tried.
-
+* CI at 837418a passed in 1,107 s with run 34 beside it, and in 1,323 s at
+  fe33b69; the layout of 5891539 passed in 983 s beside run 37 (section "CI
+  time"). The trials at 837418a and 5891539 shared the machine with other
+  runs and were not timed on the idle machine.
+* ECO 1 on other rebuilds of release 1.3 (runs 34 and 37) found the same
+  159 cell names, as on run 29's and run 31's databases. The route in
+  passes was run on two rebuilds (run 36 on run 34's, run 37 on its own)
+  and ended clean on both, with 10 and 3 nets released; a second machine
+  was not tried.
+* Run 37's first sign-off of the ECO level printed SIGNOFF FAIL on the
+  stale pending row alone. Its verdicts of record come from the second
+  sign-off at 0e60968 in the same build, in which no stage ran again, not
+  from an empty build of 0e60968.

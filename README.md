@@ -31,7 +31,7 @@ figures. The figures in this README are those of the latest release.
 | 1.1 | 82e408d | 18, empty build begun at bd72331 (runs/r15_release_1_1.rst) | SIGNOFF OPEN, open: mutants |
 | 1.2 | aaaf036 | 22, run 18's build with every stage from the ECO on run again (runs/r16_eco_routing.rst) | SIGNOFF OPEN, open: mutants; stops in the ECO from an empty build on another machine (see below) |
 | 1.3 | 48d91f6 | 29, empty build in a fresh clone (runs/r18_build_time.rst); first built at 4a0a16f in run 27 (runs/r17_release_1_3.rst) | SIGNOFF OPEN, open: mutants |
-| 1.4 | 837418a | 34, one `make signoff` from an empty build in a fresh clone; database of record from runs 31 and 33 at 97b8ece, whose ECO scripts 837418a keeps (runs/r19_eco1.rst) | release 1.3 level SIGNOFF OPEN, open: mutants (runs 31 and 34); ECO level open on routing (2 markers, pending) and mutants in run 33, SIGNOFF FAIL on routing and LVS (a short), open: mutants, in run 34 |
+| 1.4 | 0e60968 | 37, one `make signoff` from an empty build in a fresh clone of 6261b44, signed off again at 0e60968 in the same build (runs/r19_eco1.rst) | release 1.3 level SIGNOFF OPEN, open: mutants; ECO level SIGNOFF OPEN, open: mutants |
 
 Release 1.1 corrected the hand-off and the flow of release 1.0: timing
 models that are never optimistic against flat timing, shift-mode constraints
@@ -82,45 +82,37 @@ removes the registers from a copy of the RTL, and `flow/scripts/eco1.tcl`
 removes them by name from the released routed database, with the 115 cells
 that only they read. It restitches the three chains that held them, prunes
 the dangling wires, routes the 44 restitched nets alone with every other
-wire held, and fills the gaps. The ECO level has its own sign-off
-configuration, `signoff/agadir_cpm_eco1.toml`, with a `[frozen]` table
-against the released database. Run 31 rebuilt release 1.3 from an empty
-build in a fresh clone, signed it off and applied ECO 1; run 33 applied the
-corrected ECO 1 to the same released database and signed it off. Run 34
-ran one `make signoff` from an empty build in a fresh clone of 837418a,
-whose ECO scripts are those of 97b8ece: its release 1.3 level ended as run
-29's, but ECO 1's route of the restitched nets ended with a short on a
-rebuild whose wiring differs from run 31's (below). Later commits than
-837418a change only documents and records.
+wire held, and fills the gaps. The route runs in passes: after each, the
+router's check runs over the region of the change, and each held neighbour
+that a marker added by the change names is released and routed again with
+the restitched nets (at most 16 in 4 passes). The ECO level has its own
+sign-off configuration, `signoff/agadir_cpm_eco1.toml`, with a `[frozen]`
+table against the released database.
 
-The block is **not signed off**. The release 1.3 level of run 31 ends in
-SIGNOFF OPEN, with the mutant score alone open, as in run 29, and its own
-checks pass with `unread_flops` as the listed miss that ECO 1 removes. The
-ECO level of run 33 printed SIGNOFF FAIL on its routing check alone, with
-the mutant score open. Every other check passes or does not apply, among
-them the lock, frozen (159 cells removed, none added or moved, 261 nets
-changed, each its target), equivalence with the resynthesized patched RTL,
-gate simulation, setup (+7.6 ps at SS), hold (+13.8 ps at FF), DRC, LVS and
-the function checks, and the project's own seven checks pass. The routing
-check finds 2 corner-spacing markers on M2 where the restitched nets were
-routed among held wiring; after three attempts they are listed in
-signoff/pending (below), so that the level now stands open on the mutant
-score, 25 of 30 against 26 ('tool:' row), and that routing row.
+Run 37 is one `make signoff SIGNOFF_ARGS=--record` from an empty build in a
+fresh clone of 6261b44, in 2 h 56 min, then `make handoff`. It rebuilt
+release 1.3, applied ECO 1 (three passes, three neighbours released) and
+signed off both levels. The ECO level's routing check found no marker, but
+the sign-off printed SIGNOFF FAIL because a pending row for the markers of
+the earlier form had nothing left under it. Commit 0e60968 removed the row,
+and `make signoff SIGNOFF_ARGS=--record` ran again in the same build, where
+every stage reported its inputs unchanged, so only the sign-offs and the
+own checks ran again. Between the two commits, 5891539 changed only CI's
+make target, and later commits change only documents, records and
+pictures. Runs 31 to 34 built earlier forms of the ECO: run 33's database
+kept 2 corner-spacing markers and run 34's a short on M2, because the
+router did not hold every spacing rule against held wiring, and the
+neighbours' wiring differs in each rebuild of release 1.3.
 
-Run 34, one `make signoff` from an empty build of 837418a, repeated the
-release 1.3 level (SIGNOFF OPEN, 27 passed, open: mutants; setup +7.7 ps at
-SS, hold +13.5 ps at FF; own checks 6 with `unread_flops` the listed miss).
-Its ECO level printed SIGNOFF FAIL, 26 passed, failed: routing and LVS,
-open: mutants; frozen and goals passed (159, 0, 0, 261), and its own checks
-7 of 7. The scratch route of the 44
-restitched nets ended with 6 markers of its own, one of them a short on M2
-between the restitched scan net `engine/peak/_00150_` and the held net
-`engine/peak/_03214_`, which the LVS check finds. The neighbours of the
-restitched nets are wired differently in each rebuild of release 1.3 (the
-clock tree's mirroring does not repeat; open items), and the route among
-them does not repeat either. The database of record of release 1.4 is
-therefore run 33's, and the figures below are its own. `make handoff` on
-run 34's ECO views passed, with no model arc optimistic.
+The block is **not signed off**. Both levels of run 37 end in SIGNOFF OPEN,
+with the mutant score alone open (25 of 30 against 26, 'tool:' row). Every
+other check passes or does not apply, among them at the ECO level the lock,
+frozen (159 cells removed, none added or moved, 264 nets rerouted, within
+targets derived before the run), equivalence with the resynthesized patched
+RTL, gate simulation, setup (+10.0 ps at SS), hold (+14.3 ps at FF),
+routing, DRC and LVS, and the project's own seven checks pass. At the
+release 1.3 level the own checks pass with `unread_flops` the listed miss
+that ECO 1 removes.
 
 ## RTL freeze and outline
 
@@ -134,30 +126,30 @@ of **237.600 x 148.500 um** (exactly 1.6:1) around a core of 233.280 x
 ## Targets and results
 
 The table gives each target of the specification against the ECO level of
-run 33, the release 1.4 run, with release 1.3 in run 31 where it differs.
+run 37, the release 1.4 run, with its release 1.3 level where it differs.
 Figures from the sign-off runs are the `signoff` command's own.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Function | every word bit-exact with the reference model | 16 of 16 testbench items pass on the patched RTL, and the synthesized and final netlists pass (gatesim, 24 of 24) | sign-off run 33 |
-| Throughput | at most 4 x (16,384/LANES + 1,600) = 28,245 cycles per station at 3 lanes | 24,527 cycles | sign-off run 33 (goals) |
-| Compute clock, setup | 983.04 MHz at SS with OCV, no negative slack | +7.6 ps (`meas_fifo/ring_q[255]` from `meas_ready`), as release 1.3 in run 31 | sign-off run 33 |
-| Hold, both modes | no negative slack at SS and FF | +13.8 ps at FF; SRAM inputs +29.4 ps (*estimate*); flow margins 10 and 20 ps met | sign-off run 33; final report, run 33 |
-| Accumulate path group | no negative slack at SS with OCV, routed | +253.9 ps | own check, run 33 |
-| Control clock | 245.76 MHz | met; worst `ctrl_clk` path +1,596.8 ps at SS | run 33 final report |
-| Slew, capacitance, fanout | within Liberty's limits | met | sign-off run 33 |
-| Static IR drop | within 3% per rail, SRAMs at 3 mW | 0.51% on VDD (3.59 mV) (*estimate*) | sign-off run 33 |
-| DRC | no class of error beyond a stock block's | 0 markers in judged rules (60,429 stock markers not judged) | sign-off run 33 |
-| Routing | clean | 2 corner-spacing markers on M2 where ECO 1 routed its restitched nets (pending row); 0 at the release 1.3 level (run 31) | sign-off run 33 |
-| LVS, equivalence | clean | clean (LVS by tracing, see below; equivalence with the resynthesized patched RTL) | sign-off run 33 |
-| ECO 1 frozen figures | targets derived before the run | 159 cells removed, 0 added, 0 moved, 261 nets changed, each its target; ports, pins, pin order, outline, placement and clock tree kept but for the removed cells; V6 to M9 unchanged | sign-off run 33 (frozen, goals) |
-| Outline | 1.6:1 at 56% starting utilization | 237.600 x 148.500 um, 55.81% at floorplan | runs 29, 31 and 33; goal `die_area_um2` met |
-| SLVT share | at most 28% of cells | 0.92% (997 of 108,742 cells) | own check, run 33 |
-| Power | reported | 58.6 mW at TT on the sustained workload, 46.2 mW of it in the SRAMs; leakage 1.12 mW (*estimate*) | sign-off run 33 |
-| Cells | about 51,000 placed (estimate) | 108,742 routed without taps or fill (108,901 in release 1.3); 98,232 in the patched RTL's synthesis netlist, at LANES = 3 | sign-off run 33 |
-| Coverage | 90% of lines and of branches | 92.0% of lines, 93.3% of branches | sign-off run 33 |
-| Mutants | 26 of 30, and 14 of 20 in control | 25 of 30 (83%, pending, tool row); 16 of 20 in control | sign-off run 33 |
-| Scan | eight chains, each flushes | 1,214, 1,457, 1,477, 1,486, 1,480 and 3 x 1,486 flops; all eight flush; chains 1 and 2 now invert | own check, run 33 |
+| Function | every word bit-exact with the reference model | 16 of 16 testbench items pass on the patched RTL, and the synthesized and final netlists pass (gatesim, 24 of 24) | sign-off run 37 |
+| Throughput | at most 4 x (16,384/LANES + 1,600) = 28,245 cycles per station at 3 lanes | 24,527 cycles | sign-off run 37 (goals) |
+| Compute clock, setup | 983.04 MHz at SS with OCV, no negative slack | +10.0 ps (`engine/refit/operand_c[14]` from `engine/refit/phase[12]`), as at the release 1.3 level | sign-off run 37 |
+| Hold, both modes | no negative slack at SS and FF | +14.3 ps at FF; SRAM inputs +29.7 ps (*estimate*); flow margins 10 and 20 ps met | sign-off run 37; final report, run 37 |
+| Accumulate path group | no negative slack at SS with OCV, routed | +252.3 ps | own check, run 37 |
+| Control clock | 245.76 MHz | met; worst `ctrl_clk` path +1,600.6 ps at SS | run 37 final report |
+| Slew, capacitance, fanout | within Liberty's limits | met | sign-off run 37 |
+| Static IR drop | within 3% per rail, SRAMs at 3 mW | 0.51% on VDD (3.59 mV) (*estimate*) | sign-off run 37 |
+| DRC | no class of error beyond a stock block's | 0 markers in judged rules (60,421 stock markers not judged) | sign-off run 37 |
+| Routing | clean | 0 markers at both levels | sign-off run 37 |
+| LVS, equivalence | clean | clean (LVS by tracing, see below; equivalence with the resynthesized patched RTL) | sign-off run 37 |
+| ECO 1 frozen figures | targets derived before the run | 159 cells removed, 0 added, 0 moved, 264 nets rerouted (target 261 to 277); ports, pins, pin order, outline, placement and clock tree kept but for the removed cells; V6 to M9 unchanged | sign-off run 37 (frozen, goals) |
+| Outline | 1.6:1 at 56% starting utilization | 237.600 x 148.500 um, 55.81% at floorplan | run 37; goal `die_area_um2` met |
+| SLVT share | at most 28% of cells | 0.93% (1,008 of 108,743 cells) | own check, run 37 |
+| Power | reported | 58.6 mW at TT on the sustained workload, 46.2 mW of it in the SRAMs; leakage 1.12 mW (*estimate*) | sign-off run 37 |
+| Cells | about 51,000 placed (estimate) | 108,743 routed without taps or fill (108,902 in release 1.3); 98,232 in the patched RTL's synthesis netlist, at LANES = 3 | sign-off run 37 |
+| Coverage | 90% of lines and of branches | 92.0% of lines, 93.3% of branches | sign-off run 37 |
+| Mutants | 26 of 30, and 14 of 20 in control | 25 of 30 (83%, pending, tool row); 16 of 20 in control | sign-off run 37 |
+| Scan | eight chains, each flushes | 1,214, 1,457, 1,477, 1,486, 1,480 and 3 x 1,486 flops; all eight flush; chains 1 and 2 now invert | own check, run 37 |
 
 `LANES` is 3 (runs/r03_lane_count.rst): the design is about twice the
 estimated cell count at any lane count, and three lanes come nearest.
@@ -172,44 +164,31 @@ SRAMs'), and every timing figure of a path through an SRAM.
 
 Each item that a check judges stands in signoff/pending with its figure.
 
-- Routing of ECO 1 (pending row `agadir_cpm_eco1:routing`). The route of
-  the 44 restitched nets among held wiring adds markers that the routing
-  check judges: the router counts none in its scratch design, so it does not
-  hold routed wires to the kit's corner spacing against special wiring.
-  Three ways were tried (runs 31 to 33): the kit's rules (8 markers), a
-  36 nm spacing rule on the restitched nets (no convergence in the scratch
-  route) and a 22 nm rule with the M1 pieces of kept wiring pruned
-  (2 corner-spacing markers on M2, run 33, the release database). The fallback, a
+- ECO 1 routes its restitched nets among held wiring, against which the
+  router keeps the minimum spacing but not the kit's corner spacing, and
+  where those markers fall depends on the neighbours' wiring, which differs
+  in each rebuild of release 1.3 (2 corner-spacing markers in run 33 on run
+  31's rebuild, 6 in run 34 on its own, one of them a short). The route's
+  passes release the neighbours that the markers name: 3 nets in 3 passes
+  in run 37, 10 in 3 passes on run 34's rebuild (run 36). A rebuild that needs more than 16 nets or 4 passes would end the
+  stage with its markers, for the routing check to judge. The fallback, a
   route of the whole block from its guides (about an hour, as the route ECO
   of release 1.2), was not built as a stage or run.
-- ECO 1 does not repeat across rebuilds of release 1.3. In run 34, one
-  `make signoff` from an empty build of 837418a, its route left 6 markers,
-  among them a short on M2 (`engine/peak/_00150_` to
-  `engine/peak/_03214_`) that fails LVS, so `make signoff` from committed
-  files does not give a usable ECO level; the database of record is run
-  33's, built by the same ECO scripts on run 31's rebuild. A fourth form,
-  which releases the held neighbours that the markers name and routes them
-  with the restitched nets, was tried in the scratch design only (run 35:
-  1 marker left with seven neighbours released, against one that the first
-  pass did not name; none with that eighth released too). It was not
-  spliced into the database or signed off, and is not part of the ECO
-  stage.
-
 - Mutants: 25 of 30 caught (tool row). Survivors 0 and 19 only hold a clock
   gate open, which no port shows. The bench may not reach inside the design,
   and the command's proof that would set them aside stops at its CPU limit on
   this design (24 s under signoff 1.6d, at patience 4 and 16 alike, runs 15,
-  17, 19, 26, 29 and 34). `tests/unit/run_gates.sh` stands in and catches both. Survivors
+  17, 19, 26, 29, 34 and 37). `tests/unit/run_gates.sh` stands in and catches both. Survivors
   20, 22 and 23 are argued equivalent in the row.
 - The route ECO (`ROUTE_ECO=1`) is no longer part of the build. It routes
   the whole block again, since this build's router has no incremental mode,
   and its DRT-1231 stops arose only at nets routed over their old wires.
 - The hand-off models hold over a stated drive range at the ports
   (`BUFx16f_ASAP7_75t_R` to `BUFx2_ASAP7_75t_R`, doc/integration.rst), at a
-  cost of up to 29.4 ps of pessimism (run 29). At the sharp end the block's
+  cost of up to 29.2 ps of pessimism (run 37). At the sharp end the block's
   insertion delay falls, and the flat design misses the plain SDC's
-  `meas_ready` budget by 50.1 ps at SS; a top must balance against the
-  insertion delay at its own drive.
+  `meas_ready` budget by 43.8 ps at SS (run 37); a top must balance against
+  the insertion delay at its own drive.
 - The detailed route does not repeat exactly across machines; the hold
   margins before routing carry the 2.3 ps seen between two machines, and a
   second machine was not at hand to test release 1.3.
@@ -219,7 +198,8 @@ Each item that a check judges stands in signoff/pending with its figure.
   (41,168 cells mirrored against 41,167), and the stages after it differ by
   that much (176 global-route hold buffers against
   177, setup +12.1 ps against +7.4 ps). Every earlier stage repeated byte
-  for byte. The cause inside the tool was not traced.
+  for byte. Later empty builds ended at +7.7 ps (run 34) and +10.0 ps (run
+  37) at the release 1.3 level. The cause inside the tool was not traced.
 
 The LVS check of the `signoff` command traces the GDS's metal and vias to the
 cells' pins, since the kit has no LVS deck, and takes the SRAMs as their LEF
@@ -237,11 +217,14 @@ lock,design,bench,mutants,coverage`, the flow through global placement, `signoff
 that no cell output is left without a load. Beside them it patches a copy of
 the RTL for ECO 1 and runs `signoff run signoff/agadir_cpm_eco1.toml --only
 lock,design,bench` and the unit benches of the patched modules on it.
-`.ci/run` installs what it needs and calls it. From a fresh clone of
-837418a with an empty HOME it passed in 1,107 s, while run 34's global
-placement shared the machine; its aim is 20 minutes. The platform's make
-runs serially inside it, since its synthesis rule ran twice under a
-parallel make (1,492 s before; runs/r19_eco1.rst, section "CI time").
+`.ci/run` installs what it needs and calls it; its aim is 20 minutes. One
+make runs the parts side by side, so that the early run starts as soon as
+global placement ends. From a fresh clone of 5891539 with an empty HOME it
+passed in 983 s, while run 37's placement and clock trees shared the
+machine (1,323 s in CI at fe33b69, with the early run after the function
+checks). The platform's make runs serially inside it, since its synthesis
+rule ran twice under a parallel make (runs/r19_eco1.rst, section "CI
+time").
 
 `make signoff` rebuilds release 1.3 from a clean checkout to GDS, applies
 ECO 1 to its final database, and runs both sign-offs, `signoff run
