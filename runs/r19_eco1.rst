@@ -569,7 +569,7 @@ Run 37: the release 1.4 run
 
 Run 37 cloned 6261b44 into an empty folder and ran ``make signoff
 SIGNOFF_ARGS=--record`` and then ``make handoff``, from 14:25 UTC, with run
-36's trial and a CI trial beside its first hour.
+36's trial and a CI trial beside its first half hour.
 
 .. From run 37: the make output, the elapsed lines of each stage's log in
    build/agadir_cpm/logs and build/agadir_cpm_eco1/logs, the ECO stage's
@@ -753,7 +753,10 @@ that they, the flow's 4 threads and the ECO benches' 2 fit the 15 cores.
 From a fresh clone of 5891539 with an empty HOME, beside run 37's placement
 and clock-tree stages, CI passed in 983 s: synthesis 286 s, power grid
 83 s, global placement 527 s, the early run 81 s; the function checks
-ended after 6.5 min. It was not timed on the idle machine.
+ended after 6.5 min. From a fresh clone of e313318 (the same parts) with an
+empty HOME on the idle machine, CI passed in 744 s: synthesis 195 s, power
+grid 49 s, global placement 423 s, the early run 73 s; the function checks
+ended after 5 min.
 
 Failed or unchecked
 ===================
@@ -797,9 +800,8 @@ Failed or unchecked
 * ``make handoff`` on run 31's first ECO views was stopped, and ran again
   on run 33's views (passed, 46 min under the load of the sign-off and a CI run).
 * CI at 837418a passed in 1,107 s with run 34 beside it, and in 1,323 s at
-  fe33b69; the layout of 5891539 passed in 983 s beside run 37 (section "CI
-  time"). The trials at 837418a and 5891539 shared the machine with other
-  runs and were not timed on the idle machine.
+  fe33b69; the layout of 5891539 passed in 983 s beside run 37 and in
+  744 s on the idle machine at e313318 (section "CI time").
 * ECO 1 on other rebuilds of release 1.3 (runs 34 and 37) found the same
   159 cell names, as on run 29's and run 31's databases. The route in
   passes was run on two rebuilds (run 36 on run 34's, run 37 on its own)

@@ -219,10 +219,10 @@ the RTL for ECO 1 and runs `signoff run signoff/agadir_cpm_eco1.toml --only
 lock,design,bench` and the unit benches of the patched modules on it.
 `.ci/run` installs what it needs and calls it; its aim is 20 minutes. One
 make runs the parts side by side, so that the early run starts as soon as
-global placement ends. From a fresh clone of 5891539 with an empty HOME it
-passed in 983 s, while run 37's placement and clock trees shared the
-machine (1,323 s in CI at fe33b69, with the early run after the function
-checks). The platform's make runs serially inside it, since its synthesis
+global placement ends. From a fresh clone of e313318 with an empty HOME it
+passed in 744 s on the idle machine, and in 983 s at 5891539 while run 37's
+placement and clock trees shared the machine (1,323 s in CI at fe33b69,
+with the early run after the function checks). The platform's make runs serially inside it, since its synthesis
 rule ran twice under a parallel make (runs/r19_eco1.rst, section "CI
 time").
 
