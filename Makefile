@@ -29,7 +29,7 @@ DONT_USE   := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 export FLOW_HOME BUILD_DIR SDC_FILE
 
 .PHONY: all synth floorplan scan pdn global_place place report cts scan_hold global_route detail_route route eco eco_repair swap correlation final \
-        signoff ci ci-model ci-function ci-flow ci-eco1 ci-early check-floorplan pictures \
+        signoff hold-classes ci ci-model ci-function ci-flow ci-eco1 ci-early check-floorplan pictures \
         check-slvt bench clean handoff handoff-1.3 eco1_rtl eco1_synth eco1_figures eco1 eco1_swap eco1_final \
         signoff-1.3 signoff-eco1
 
@@ -107,17 +107,17 @@ report: place
 	@cat $(BUILD_DIR)/reports/3_place_summary.txt
 
 cts: place
-	$(call stage,4_cts,$(BUILD_DIR)/3_place.inputs.sha flow/scripts/cts.tcl \
+	$(call stage,4_cts,$(BUILD_DIR)/3_place.inputs.sha flow/scripts/cts.tcl flow/scripts/hold_classes.tcl \
 	  flow/scripts/corners.tcl $(SDC_FILE),\
 	  $(TIMED) $(OPENROAD_LATE) flow/scripts/cts.tcl, $(LATE_THREADS))
 
 scan_hold: cts
-	$(call stage,4_scan_hold,$(BUILD_DIR)/4_cts.inputs.sha flow/scripts/scan_hold.tcl \
+	$(call stage,4_scan_hold,$(BUILD_DIR)/4_cts.inputs.sha flow/scripts/scan_hold.tcl flow/scripts/hold_classes.tcl \
 	  flow/scripts/corners.tcl constraints/agadir_cpm_shift.sdc,\
 	  $(TIMED) $(OPENROAD_LATE) flow/scripts/scan_hold.tcl, $(LATE_THREADS))
 
 global_route: scan_hold
-	$(call stage,5_1_grt,$(BUILD_DIR)/4_scan_hold.inputs.sha flow/scripts/global_route.tcl \
+	$(call stage,5_1_grt,$(BUILD_DIR)/4_scan_hold.inputs.sha flow/scripts/global_route.tcl flow/scripts/hold_classes.tcl \
 	  flow/scripts/corners.tcl $(SDC_FILE),\
 	  $(TIMED) $(OPENROAD_LATE) flow/scripts/global_route.tcl, $(LATE_THREADS))
 
@@ -236,11 +236,16 @@ final: swap
 	@cat $(foreach mode,func shift,$(foreach corner,slow fast,$(BUILD_DIR)/reports/final_$(mode)_$(corner)_summary.txt))
 
 # Both levels' sign-offs, each with the project's own checks beside it. The
-# released level runs beside the ECO's stages, and the ECO's level follows
-# once its views exist. At the released level unread_flops is a listed
-# miss: the 44 flip-flops behind unread outputs that ECO 1 removes. Every
-# run always ends; the target fails if any does. SIGNOFF_ARGS=--record
-# renews runs/signoff.csv for both.
+# ECO's stages run first, then the released level's sign-off and the ECO
+# level's, one after the other, so that no stage shares the machine with a
+# sign-off. On a machine 1.6 times slower, the rtl check of a sign-off
+# that shared it with the ECO's stages, or with the other sign-off's
+# checks, read the RTL a second way after about an hour and reported
+# differences that it did not find when run alone (run record 20). At the
+# released level unread_flops is a listed miss: the 44 flip-flops behind
+# unread outputs that ECO 1 removes. Every run always ends; the target
+# fails if any does. SIGNOFF_ARGS=--record renews runs/signoff.csv for
+# both.
 SIGNOFF_ARGS    ?=
 SIGNOFF_JOBS    := 6
 RELEASED_MISSES := unread_flops:44_flip-flops_behind_unread_outputs,_removed_by_ECO_1
@@ -261,19 +266,17 @@ show_eco1       = cat build/signoff/agadir_cpm_eco1.log build/own_checks_eco1/su
 signoff: final
 	@mkdir -p build/signoff build/own_checks build/own_checks_eco1; \
 	status=0; \
+	eco=1; $(MAKE) --no-print-directory eco1_final || { eco=0; status=1; }; \
 	$(own_checks_1.3) & own=$$!; \
-	$(signoff_1.3) & released=$$!; \
-	if $(MAKE) --no-print-directory eco1_final; then \
+	$(signoff_1.3) || status=1; \
+	wait $$own || status=1; \
+	if [ $$eco -eq 1 ]; then \
 	  $(own_checks_eco1) & own_eco=$$!; \
 	  $(signoff_eco1) || status=1; \
 	  wait $$own_eco || status=1; \
-	else \
-	  status=1; \
 	fi; \
-	wait $$released || status=1; \
-	wait $$own || status=1; \
 	$(show_1.3); \
-	[ -f build/signoff/agadir_cpm_eco1.log ] && $(show_eco1); \
+	[ $$eco -eq 1 ] && $(show_eco1); \
 	exit $$status
 
 signoff-1.3: final
@@ -457,6 +460,29 @@ correlation: swap
 	  echo "Global-route estimate with the $$rc layers against extraction"; \
 	  python3 flow/scripts/correlation.py $(CORRELATION_DIR) estimate_$$rc extracted_setup || exit 1; \
 	done | tee $(BUILD_DIR)/reports/correlation.txt
+
+# Hold endpoints by class at FF before the clock-tree stage's hold repair,
+# on the placement estimate, and the hold buffers that each database holds
+HOLD_DIR := $(BUILD_DIR)/hold_classes
+HOLD_DBS := 4_cts_prehold 4_cts 4_scan_hold 5_1_grt 5_route final
+
+hold-classes: final
+	@mkdir -p $(HOLD_DIR)
+	@{ for mode in func shift; do echo slack:$$mode; done; \
+	   for db in $(HOLD_DBS); do echo buffers:$$db; done; } | xargs -P 7 -I{} sh -c \
+	  'set -- $$(echo {} | tr : " "); \
+	  if [ $$1 = slack ]; then \
+	    CORRELATION_SOURCE=placement CORRELATION_DB=$(BUILD_DIR)/4_cts_prehold.odb \
+	    CORRELATION_MODE=$$2 FLOW_CORNERS=fast CORRELATION_OUT=$(HOLD_DIR)/prehold_$$2_fast.tsv \
+	    $(OPENROAD) flow/scripts/correlation.tcl > $(HOLD_DIR)/prehold_$$2.log 2>&1; \
+	  else \
+	    HOLD_BUFFERS_DB=$(BUILD_DIR)/$$2.odb HOLD_BUFFERS_OUT=$(HOLD_DIR)/buffers_$$2.tsv \
+	    $(OPENROAD) flow/scripts/hold_buffers.tcl > $(HOLD_DIR)/buffers_$$2.log 2>&1; \
+	  fi || { echo "hold-classes: $$* failed"; exit 255; }'
+	@{ python3 flow/scripts/correlation.py --slack $(HOLD_DIR)/prehold_func_fast.tsv \
+	    $(HOLD_DIR)/prehold_shift_fast.tsv && \
+	  python3 flow/scripts/hold_buffers.py $(foreach db,$(HOLD_DBS),$(db)=$(HOLD_DIR)/buffers_$(db).tsv); } \
+	  > $(BUILD_DIR)/reports/hold_classes.txt; status=$$?; cat $(BUILD_DIR)/reports/hold_classes.txt; exit $$status
 
 # ----------------------------------------------------------------------------
 # Layout pictures

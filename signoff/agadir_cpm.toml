@@ -5,7 +5,9 @@
 
 include = "signoff/agadir_cpm.limits.toml"
 design  = "design.json"
-patience = 4
+# Every tool's time-out is twice that of release 1.4 (4), for slower
+# machines (run record 20).
+patience = 8
 
 # ----------------------------------------------------------------------------
 # Built views

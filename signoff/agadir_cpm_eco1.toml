@@ -6,7 +6,9 @@
 # The released limits, the patched RTL (make eco1_rtl) and the ECO's views
 include = "signoff/agadir_cpm.limits.toml"
 design  = "build/agadir_cpm_eco1/design.json"
-patience = 4
+# Every tool's time-out is twice that of release 1.4 (4), for slower
+# machines (run record 20).
+patience = 8
 
 # ----------------------------------------------------------------------------
 # Built views
@@ -259,10 +261,12 @@ except = [
 # ----------------------------------------------------------------------------
 # Targets of the change
 # ----------------------------------------------------------------------------
-# Derived from the netlist difference before the ECO's run (run record 19).
-# Rerouted nets: the 261 of the difference, and up to the 16 held nets that
-# the ECO's route may release (ECO_RELEASE_MAX of eco1.tcl), each rerouted
-# with the restitched nets when a router marker names it.
+# Derived from the netlist difference on the base of release 1.5 before
+# its run (run record 20). Rerouted nets: the 159 deleted, the 28
+# restitched and the 56 that lose pins, less the at most two of these that
+# have kept every wire after the prune (run record 19), and up to the 16
+# held nets that the ECO's route may release (ECO_RELEASE_MAX of eco1.tcl),
+# each rerouted with the restitched nets when a router marker names it.
 [[goal]]
 figure = "cells_removed"
 min = 159
@@ -280,5 +284,5 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-min = 261
-max = 277
+min = 241
+max = 259

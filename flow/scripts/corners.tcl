@@ -90,9 +90,15 @@ proc read_constraints {sdc parasitics} {
 
 # The final views must keep 10 ps of hold at every endpoint and 20 ps at
 # the SRAM inputs. Each repair before detailed routing adds the spread of
-# the estimate against extraction to those figures (doc/integration.rst,
-# section 5): 12 ps for the other endpoints and 14 ps for the SRAM inputs.
-set hold_margin     22
+# the estimate against extraction to those figures, measured for each
+# class of endpoint (doc/integration.rst, section 5). A scan input fed
+# from its own leaf net sees neither skew nor much wire, so its spread is
+# half that of the other classes. The output ports take the data margin,
+# and the SRAM inputs take it plus sram_hold_extra.
+set hold_margins [dict create \
+  data       22 \
+  scan_cross 22 \
+  scan_leaf  17]
 set sram_hold_extra 12
 
 # A real memory's hold time is not known yet, so the stages that repair

@@ -6,6 +6,7 @@
 set build_dir $::env(BUILD_DIR)
 read_db $build_dir/3_place.odb
 source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/hold_classes.tcl
 read_sdc $::env(SDC_FILE)
 
 set block [ord::get_db_block]
@@ -123,6 +124,227 @@ foreach sram $srams {
 }
 
 # ----------------------------------------------------------------------------
+# Scan chains by leaf
+# ----------------------------------------------------------------------------
+
+# The chains were stitched at global placement by clock-gate branch, and
+# the tree splits each branch over several leaf nets. A scan input fed
+# from another leaf sees the skew between the two leaves, and at FF most
+# such inputs fell under the hold margin (run 38). Each chain keeps its
+# flops, ends and length, and is stitched again so that the flops of one
+# leaf follow one another: leaves in the order of their flops' mean place
+# in the old chain, and in each leaf the nearest flop next. A synchronizer
+# pair stays together, first stage ahead.
+proc scan_load {net} {
+  foreach load [$net getITerms] {
+    if {[$load isInputSignal] && [[$load getMTerm] getName] eq "SI" &&
+        [string match SDFH* [[[$load getInst] getMaster] getName]]} { return $load }
+  }
+  return ""
+}
+
+proc scan_port {net} {
+  foreach bterm [$net getBTerms] {
+    if {[regexp {^scan_out\[\d+\]$} [$bterm getName]]} { return 1 }
+  }
+  return 0
+}
+
+# Next stage of a scan output, through buffers: the scan input, or the
+# scan_out port or its port buffer's input
+proc scan_successor {net} {
+  set frontier [list $net]
+  for {set depth 0} {$depth < 8 && [llength $frontier]} {incr depth} {
+    set after {}
+    foreach net $frontier {
+      set load [scan_load $net]
+      if {$load ne ""} { return [list flop $load] }
+      foreach bterm [$net getBTerms] {
+        if {[regexp {^scan_out\[\d+\]$} [$bterm getName]]} { return [list port $bterm] }
+      }
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} continue
+        set inst [$load getInst]
+        set output [$inst findITerm Y]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+        if {[scan_port [$output getNet]]} { return [list port $load] }
+        if {[string match BUF* [[$inst getMaster] getName]]} { lappend after [$output getNet] }
+      }
+    }
+    set frontier $after
+  }
+  return {}
+}
+
+proc qn_net {inst} {
+  global block
+  set output [$inst findITerm QN]
+  set net [$output getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "scan_[$inst getId]_qn"]
+    $output connect $net
+  }
+  return $net
+}
+
+proc link_length {from to} {
+  lassign [$from getLocation] x1 y1
+  lassign [$to getLocation] x2 y2
+  return [expr {[dbu [expr {abs($x1 - $x2) + abs($y1 - $y2)}]]}]
+}
+
+# A first stage whose scan output and data both reach the next flop
+proc pair_with_next {first second} {
+  set frontier [list [[$first findITerm QN] getNet]]
+  for {set depth 0} {$depth < 4 && [llength $frontier]} {incr depth} {
+    set next {}
+    foreach net $frontier {
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} continue
+        set inst [$load getInst]
+        if {$inst eq $second && [[$load getMTerm] getName] eq "D"} { return 1 }
+        if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+          lappend next [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+    set frontier $next
+  }
+  return 0
+}
+
+file mkdir $build_dir/reports
+set report [open $build_dir/reports/scan_chains_leaf.txt w]
+set orphans 0
+set fed_scan {}
+for {set chain 0} {$chain < 8} {incr chain} {
+  set start_net [[$block findBTerm scan_in\[$chain\]] getNet]
+  set start [scan_successor $start_net]
+  if {[lindex $start 0] ne "flop"} { utl::error FLW 404 "scan_in\[$chain\] reaches no scan input" }
+  set first_input [lindex $start 1]
+  set head_net [$first_input getNet]
+
+  # Old order
+  set flops {}
+  set next $start
+  while {[lindex $next 0] eq "flop"} {
+    set inst [[lindex $next 1] getInst]
+    lappend flops $inst
+    if {[llength $flops] > 20000} { utl::error FLW 405 "chain $chain does not end" }
+    set next [scan_successor [qn_net $inst]]
+  }
+  if {[lindex $next 0] ne "port"} { utl::error FLW 406 "chain $chain ends on no scan output" }
+  set end_input [lindex $next 1]
+
+  # Units and leaves
+  set units {}
+  set old_length 0
+  set previous ""
+  set index 0
+  foreach inst $flops {
+    if {$previous ne ""} {
+      set old_length [expr {$old_length + [link_length $previous $inst]}]
+    }
+    if {$previous ne "" && [pair_with_next $previous $inst] &&
+        [llength [lindex $units end 1]] == 1} {
+      lset units end 1 [list [lindex $units end 1 0] $inst]
+    } else {
+      lappend units [list $index [list $inst]]
+    }
+    set previous $inst
+    incr index
+  }
+  set leaves [dict create]
+  foreach unit $units {
+    set leaf [[[lindex $unit 1 0] findITerm CLK] getNet]
+    dict lappend leaves [$leaf getName] $unit
+  }
+  set order {}
+  dict for {leaf members} $leaves {
+    set indices [lmap unit $members { lindex $unit 0 }]
+    set mean [expr {[::tcl::mathop::+ {*}$indices] / double([llength $indices])}]
+    lappend order [list $mean $leaf]
+  }
+  set new_flops {}
+  set last [lindex $flops 0]
+  foreach entry [lsort -real -index 0 $order] {
+    set left [dict get $leaves [lindex $entry 1]]
+    while {[llength $left]} {
+      set best 0
+      set best_length 1e18
+      for {set i 0} {$i < [llength $left]} {incr i} {
+        set length [link_length $last [lindex $left $i 1 0]]
+        if {$length < $best_length} { set best $i; set best_length $length }
+      }
+      set members [lindex $left $best 1]
+      set new_flops [concat $new_flops $members]
+      set last [lindex $members end]
+      set left [lreplace $left $best $best]
+    }
+  }
+  if {[llength $new_flops] != [llength $flops]} { utl::error FLW 407 "chain $chain lost flops" }
+
+  # Stitch again
+  foreach inst $new_flops {
+    set input [$inst findITerm SI]
+    foreach iterm [[$input getNet] getITerms] {
+      if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        lappend fed_scan [$iterm getInst]
+      }
+    }
+    $input disconnect
+  }
+  foreach iterm [[$end_input getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      lappend fed_scan [$iterm getInst]
+    }
+  }
+  $end_input disconnect
+  set net $head_net
+  set previous ""
+  set new_length 0
+  foreach inst $new_flops {
+    [$inst findITerm SI] connect $net
+    if {$previous ne ""} {
+      set new_length [expr {$new_length + [link_length $previous $inst]}]
+    }
+    set net [qn_net $inst]
+    set previous $inst
+  }
+  $end_input connect $net
+  set line [format "chain %d  %5d flops  %4d leaves  link length %.0f um before, %.0f um after" \
+    $chain [llength $flops] [dict size $leaves] $old_length $new_length]
+  puts $report $line
+  utl::report "scan: $line"
+}
+
+# Buffers that only fed a scan input before the restitch, and the buffers
+# ahead of them that fed only those
+set candidates [lsort -unique $fed_scan]
+while {[llength $candidates]} {
+  set inst [lindex $candidates 0]
+  set candidates [lrange $candidates 1 end]
+  set output [[$inst findITerm Y] getNet]
+  if {$output eq "NULL" || [llength [$output getBTerms]]} continue
+  set loads 0
+  foreach iterm [$output getITerms] { if {[$iterm isInputSignal]} { incr loads } }
+  if {$loads} continue
+  set input [[$inst findITerm A] getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  incr orphans
+  if {$input eq "NULL"} continue
+  foreach iterm [$input getITerms] {
+    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      lappend candidates [$iterm getInst]
+    }
+  }
+}
+puts $report "buffers left without load and removed: $orphans"
+close $report
+utl::report "scan: $orphans buffers left without load removed"
+
+# ----------------------------------------------------------------------------
 # Constraints with the built tree
 # ----------------------------------------------------------------------------
 
@@ -149,12 +371,14 @@ unset_dont_use *_ASAP7_75t_SL
 repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization 70
 set_dont_use *_ASAP7_75t_SL
 
-# The SRAM inputs need 50 ps of hold at every corner, so each of the 592
-# macro inputs takes a few buffers. Most other misses are scan paths
-# between gated and free branches, whose skew opens up at the fast corner
-# because the tree is balanced at the slow one. Most buffers go in here,
-# at the margins of the final repair after global route.
-repair_timing -hold -hold_margin $::hold_margin -max_buffer_percent 25 -max_utilization 75
+# Most hold buffers go in here, by class at the margins of the final
+# repair after global route. The SRAM inputs need 50 ps of hold at every
+# corner, so each macro input takes a few buffers. Scan inputs fed from
+# another leaf see the skew between leaves, which opens up at the fast
+# corner because the tree is balanced at the slow one. The database ahead
+# of the repair is kept for the hold figures by class.
+write_db $build_dir/4_cts_prehold.odb
+repair_hold_by_class 25
 
 # ----------------------------------------------------------------------------
 # Legal placement

@@ -6,6 +6,7 @@
 set build_dir $::env(BUILD_DIR)
 read_db $build_dir/4_scan_hold.odb
 source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/hold_classes.tcl
 set reports $build_dir/reports
 file mkdir $reports
 
@@ -52,13 +53,14 @@ unset_dont_use *_ASAP7_75t_SL
 repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 70
 set_dont_use *_ASAP7_75t_SL
 
-# Hold is repaired to the final margins on the corrected estimate, in the
-# functional mode alone. At FF the shift mode differs from it at nine scan
-# inputs, each with more slack than in the functional mode.
+# Hold is repaired to the final margins by class on the corrected
+# estimate, in the functional mode alone. At FF the shift mode differs
+# from it at nine scan inputs, each with more slack than in the
+# functional mode.
 layer_rc hold
 estimate_parasitics -global_routing
 report_worst_slack -min
-repair_timing -hold -hold_margin $::hold_margin -max_buffer_percent 10 -max_utilization 75
+repair_hold_by_class 10
 
 global_route -start_incremental
 detailed_placement

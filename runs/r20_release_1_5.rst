@@ -1,0 +1,265 @@
+=====================================================================
+ Run record 20: hold repair by endpoint class, release 1.5
+=====================================================================
+
+Release 1.3 moved hold repair ahead of detailed routing, at the final
+margins plus the spread of the estimate against extraction measured over
+all endpoints: 22 ps, and 34 ps at the SRAM inputs (*Run record 17: one
+detailed route, release 1.3*, section "Hold margins"). Most of the buffers
+that this puts in serve the scan inputs. A scan input is fed from the
+inverted output of its chain neighbour, whose clock-to-output at FF already
+covers the input's hold requirement and uncertainty on most flops of one
+leaf net. The margin of 22 ps and the skew between leaves padded nearly
+every one of them.
+
+This release repairs hold by class of endpoint, each at a margin derived
+from its own spread, and stitches the chains again after the clock tree so
+that chain neighbours share a leaf net. The RTL, the targets and the
+sign-off's margins are unchanged.
+
+* Run 38: release 1.4's base stages rebuilt from an empty build of 9626e4a
+  to the final views (``make final``), with one line added to cts.tcl that
+  writes the database ahead of its hold repair. The measurement below is
+  taken on its databases.
+* Run 39: the stages of this release from run 38's placement to the global
+  route, in scratch folders, and the figures of ECO 1 on them.
+* Run 40: ``make signoff SIGNOFF_ARGS=--record`` from an empty build in a
+  fresh clone, then ``make handoff``.
+
+Hold buffers in release 1.4
+===========================
+
+The flow names each hold buffer holdN, in the hierarchy of the load that it
+serves (``bank/g_macro[0].sram/hold12``). The clock-tree stage's log gives
+2,460 buffers (RSZ-0032), which the stage table of run record 17 and later
+records quoted as the buffers added. The databases of run 38 hold more. The
+table counts every cell whose name ends in holdN, by the class of the
+endpoints that its string of buffers ends at (``make hold-classes``,
+flow/scripts/hold_buffers.tcl).
+
+.. From run 38, /var/cache/agadir_meas/buffers_r38_*.tsv, written by
+   flow/scripts/hold_buffers.tcl on /var/cache/agadir_r38/agadir_cpm/*.odb,
+   summed by flow/scripts/hold_buffers.py; RSZ-0032 lines from
+   /var/cache/agadir_r38/agadir_cpm/logs/4_cts.log, 4_scan_hold.log and
+   5_1_grt.log.
+
+==============  =========  ======  =========  ==========  =====  ====  ===========
+Stage           RSZ-0032   Added   scan_leaf  scan_cross  data   sram  Area (um2)
+==============  =========  ======  =========  ==========  =====  ====  ===========
+clock trees     2,460      10,747  4,892      4,449       1,314  92    783.5
+scan hold       587        587     73         305         209    0     42.8
+global route    176        176     30         63          83     0     12.8
+database                   11,510  4,995      4,817       1,606  92    839.1
+==============  =========  ======  =========  ==========  =====  ====  ===========
+
+The last row is the routed and final database, whose stages add no hold
+buffer. The 11,510 buffers are 10.6% of the 108,901 standard cells and
+5.8% of their 14,475.9 um2. The classes are those of the endpoints below,
+taken on run 38's chains.
+
+Endpoint classes
+================
+
+Each hold endpoint at FF falls into one class (flow/scripts/hold_classes.tcl):
+
+===========  ==============================================================
+Class        Endpoints
+===========  ==============================================================
+scan_leaf    scan input fed from a flop on the same leaf net of the tree
+scan_cross   any other scan input, the first flop of each chain included
+data         functional D pins and every other cell input
+sram         the 600 inputs of the eight SRAMs
+port         output ports
+===========  ==============================================================
+
+Hold slack before any repair
+----------------------------
+
+The table gives the hold slack at FF in the functional mode on
+``4_cts_prehold.odb``, the clock-tree database after its setup repair and
+before its hold repair, on the placement estimate. Counts are the
+endpoints within 150 ps of failing, and the last columns the endpoints
+under each margin. The shift mode gives the same counts within two
+endpoints.
+
+.. From run 38, correlation.tcl with CORRELATION_SOURCE=placement on
+   /var/cache/agadir_r38/agadir_cpm/4_cts_prehold.odb, summed by
+   correlation.py --slack (/var/cache/agadir_meas/prehold_*_fast.tsv).
+
+===========  ======  ========  ========  ========  =====  =====  =====  =====
+Class        Count   Worst     1%        Median    <14    <17    <18    <22
+===========  ======  ========  ========  ========  =====  =====  =====  =====
+scan_leaf    6,281   +10.80    +14.96    +18.93    5      n/m    2,431  4,708
+scan_cross   5,335   -29.84    +3.42     +16.47    1,387  n/m    3,444  4,289
+data         11,496  -42.65    -29.44    +44.21    492    n/m    610    878
+sram         592     -40.91    -36.29    +15.20    273    n/m    344    412
+port         106     +49.65    +51.41    +76.85    0      0      0      0
+===========  ======  ========  ========  ========  =====  =====  =====  =====
+
+At 22 ps, 4,708 of the 6,281 scan inputs fed from their own leaf fall
+under the margin, although none is under 10.8 ps: their clock-to-QN at
+FF covers the hold requirement and the 8 ps uncertainty, and the margin
+alone pads them. The 5,335 inputs fed across leaves carry the skew
+between leaves as well (worst -29.8 ps).
+
+Estimate against extraction
+---------------------------
+
+The spread is taken as in run record 17, on run 38's global-route database
+with the layers scaled for hold (0.90 in capacitance, 0.93 in resistance)
+against the extraction of its routed database ahead of the swaps, for the
+endpoints within 60 ps of failing in either. A negative figure means that
+the routed block is worse than the estimate.
+
+.. From run 38, make correlation's steps run on
+   /var/cache/agadir_r38/agadir_cpm (5_1_grt.odb, 5_route.odb and
+   5_swap_in.spef), output in /var/cache/agadir_meas/corr/correlation.txt.
+
+============  ======  ========  ========  ========  ========
+Class         Count   Median    1%        0.1%      Worst
+============  ======  ========  ========  ========  ========
+scan_leaf     6,279   -0.76     -2.41     -4.69     -5.79
+scan_cross    5,330   -0.77     -3.39     -8.93     -19.46
+data          8,566   -1.25     -7.54     -9.55     -10.85
+sram          464     -1.30     -10.87    -13.28    -13.28
+port          34      +0.87     -3.11     -3.11     -3.11
+all but sram  20,209  -0.92     -6.64     -9.15     -19.46
+============  ======  ========  ========  ========  ========
+
+The last row repeats run 24's 0.1% point of the other endpoints (9.2 ps,
+run record 17). The shift mode gives the same figures. A scan input fed
+from its own leaf has half the spread of the rest: its clock comes over
+the same leaf net as its neighbour's, and its data net is a few microns
+long. The spread between machines on one global route stays 2.3 ps (run
+record 17); the records give no figure by class, so it is added to each.
+
+Margins
+-------
+
+Each margin before routing is the final margin, plus the 0.1% point of
+the class (the 1% point for the 592 SRAM inputs), plus 2.3 ps, rounded up
+to a whole picosecond. doc/integration.rst, section 5, gives the same
+derivation.
+
+===========  =====  ===================  ==========  ==========
+Class        Final  Estimate (ps)        Machines    Repair
+===========  =====  ===================  ==========  ==========
+scan_leaf    10     4.69 (0.1%)          2.3         17
+scan_cross   10     8.93 (0.1%)          2.3         22
+data         10     9.55 (0.1%)          2.3         22
+sram         20     10.87 (1%)           2.3         34
+port         10     3.11 (worst of 34)   2.3         22 (data)
+===========  =====  ===================  ==========  ==========
+
+Only the scan inputs fed from their own leaf gain, by 5 ps. The ports
+take the data margin, since none is within 45 ps of it.
+
+Scan order for hold
+===================
+
+Most scan inputs fed across leaves still need the 22 ps margin, so the
+chains are stitched again once the tree stands, before the hold repair
+(flow/scripts/cts.tcl): each chain keeps its flops, its ends and its
+length, and the flops of one leaf net follow one another, leaves in the
+order of their flops' mean place in the old chain and flops of a leaf
+from the nearest. Synchronizer pairs stay together, first stage ahead,
+and the flops keep their inverting QN-to-SI links, so the polarity of
+each chain is unchanged. Run 39 on run 38's placement:
+
+.. From run 39, /var/cache/agadir_s1/logs/4_cts.log (lines "scan: chain")
+   and reports/scan_chains_leaf.txt.
+
+=====  ======  ======  ==================  =================
+Chain  Flops   Leaves  Link length before  Link length after
+=====  ======  ======  ==================  =================
+0      1,214   122     2,786 um            3,922 um
+1      1,486   204     4,656 um            6,431 um
+2      1,486   192     4,290 um            4,505 um
+3      1,486   207     6,291 um            6,251 um
+4      1,486   182     4,121 um            5,775 um
+5      1,486   148     7,764 um            8,365 um
+6      1,486   173     6,385 um            7,804 um
+7      1,486   180     3,174 um            4,934 um
+all    11,616  1,408   39,467 um           47,987 um
+=====  ======  ======  ==================  =================
+
+The link length is the distance between the origins of neighbouring
+flops. The chains grow by 8.5 mm (22%), against about 540 mm of signal
+wire. Scan inputs fed across leaves fall from 5,335 to 1,425. Eleven
+buffers that fed only a scan input were left without load and removed.
+The floorplan and scan check passed on run 39's global-route database (8
+chains of 1,214 and 7 x 1,486 flops, one clock each), and the scan flush
+passed on its netlist (8 of 8 chains, 3,036 shift cycles).
+
+On the restitched chains, before any repair, the endpoints under each
+margin are:
+
+.. From run 39, correlation.tcl with CORRELATION_SOURCE=placement on
+   /var/cache/agadir_s1/4_cts_prehold.odb (/var/cache/agadir_meas/
+   prehold_s1_func_fast.tsv).
+
+===========  ======  ========  ======  ======  ======
+Class        Count   Worst     <14     <17     <22
+===========  ======  ========  ======  ======  ======
+scan_leaf    10,191  +10.37    7       2,879   7,589
+scan_cross   1,425   -32.38    230     458     812
+data         11,502  -42.65    511     593     886
+sram         592     -41.52    289     341     425
+===========  ======  ========  ======  ======  ======
+
+Hold repair by class
+====================
+
+repair_timing takes one margin. The stages (clock tree, scan hold and
+global route) repair the classes in falling order of margin, and while a
+higher margin is repaired the scan inputs of the lower classes have their
+hold checks disabled (``set_disable_timing -from CLK -to SI``), so that
+each repair finds only its own class under its margin. The SRAM inputs
+keep the data margin plus the 12 ps guard on their clock pins. Run 39
+tried the mechanism with trial margins of 22 ps (data), 20 ps (scan_cross)
+and 14 ps (scan_leaf), before the correlation above was done:
+
+.. From run 39, /var/cache/agadir_s1 (4_cts.odb, 4_scan_hold.odb,
+   5_1_grt.odb), counted by hold_buffers.tcl and hold_buffers.py.
+
+==============  ======  =========  ==========  =====  ====  ===========
+Stage           Added   scan_leaf  scan_cross  data   sram  Area (um2)
+==============  ======  =========  ==========  =====  ====  ===========
+clock trees     3,203   7          739         2,368  89    233.5
+scan hold       100     0          12          88     0     7.3
+global route    113     7          34          72     0     8.2
+database        3,416   14         785         2,528  89    249.0
+==============  ======  =========  ==========  =====  ====  ===========
+
+The data class takes more buffers than in release 1.4 (2,528 against
+1,606), because a buffer that served a data pin and a scan input at once
+in release 1.4 was counted with the scan input. Setup at the global route
+came to -17.9 ps (TNS -399 ps) against -13.6 ps (TNS -577 ps) in run 38.
+
+Targets
+=======
+
+The targets follow from the derived margins and run 39, set before run
+40. At the clock-tree stage the data, SRAM and scan_cross classes are
+repaired together at 22 ps: run 39's data step (2,445 buffers) and its
+scan_cross step, scaled from 695 to the 812 endpoints under 22 ps (880).
+The 2,879 scan inputs fed from their own leaf under 17 ps each need one
+buffer, since none lies 7 ps under the margin. The scan-hold and
+global-route stages add about 300. The power of the hold buffers is
+estimated at TT on run 38's final database with its parasitics and the
+tool's default activity (flow/scripts/hold_power.tcl): its 11,510 hold
+buffers take 1.7% of the standard cells' power, against the 12.4 mW of
+logic power (58.6 mW less 46.2 mW in the SRAMs, estimate) that the
+sign-off of run 37 gave, 0.21 mW.
+
+=======================  =============  ===============================
+Figure                   Run 38 (1.4)   Target of run 40
+=======================  =============  ===============================
+hold buffers             11,510         6,500 +- 500
+ scan_leaf               4,995          3,000 +- 300
+ scan_cross              4,817          900 +- 200
+ data and sram           1,698          2,600 +- 300
+standard cells           108,901        103,900 +- 500
+standard-cell area       14,475.9 um2   14,110 +- 40 um2
+logic power (estimate)   12.4 mW        12.3 mW, 0.09 mW less
+=======================  =============  ===============================
