@@ -500,30 +500,46 @@ uncertainty, and sign-off judges it against zero.
 
 Hold is repaired before detailed routing, on estimated wires, so each
 repair adds the spread of the estimate against extraction to the final
-margin. The spread was measured on the global route and the extraction of
-the routed block of run 22 (run 24) and again on those of run 25, with the
-global-route estimate on the platform's layer values scaled to the
-extracted figures of the long nets (0.90 in capacitance, 0.93 in
-resistance). The detailed route does not repeat exactly from one machine to
-another, which moved the worst hold of one routed database by 2.3 ps. The
-margins are derived below, in ps (*Run record 17: one detailed route,
-release 1.3*).
+margin. The spread is measured for each class of endpoint, on the global
+route and the extraction of the routed block of run 38 (a rebuild of
+release 1.4), with the global-route estimate on the platform's layer
+values scaled to the extracted figures of the long nets (0.90 in
+capacitance, 0.93 in resistance). A scan input is of the class
+``scan_leaf`` when the flop that feeds it hangs on the same leaf net of
+the clock tree, and ``scan_cross`` otherwise. The detailed route does not
+repeat exactly from one machine to another, which moved the worst hold of
+one routed database by 2.3 ps, and this is added to every class. Each
+margin is the final one plus the 0.1% point of its class (the 1% point of
+the SRAM inputs, which are too few for a 0.1% point) plus 2.3 ps, rounded
+up, in ps (*Run record 20: hold repair by endpoint class, release 1.5*).
 
-.. From runs/r17_release_1_3.rst (correlation tables of runs 24 and 25) and
-   flow/scripts/corners.tcl (hold_margin, sram_hold_extra).
+.. From runs/r20_release_1_5.rst (correlation by class of run 38) and
+   flow/scripts/corners.tcl (hold_margins, sram_hold_extra).
 
-===========  =====  ==============================  ================  ======
-Endpoints    Final  Estimate less extraction        Between machines  Repair
-===========  =====  ==============================  ================  ======
-other        10     9.2 (0.1% of 20,170, run 24)    2.3               22
-SRAM inputs  20     9.0 (1% of 553, run 24)         2.3               34
-===========  =====  ==============================  ================  ======
+===========  =====  =====================  ================  ======
+Endpoints    Final  Estimate less extr.    Between machines  Repair
+===========  =====  =====================  ================  ======
+scan_leaf    10     4.69 (0.1% of 6,279)   2.3               17
+scan_cross   10     8.93 (0.1% of 5,330)   2.3               22
+data         10     9.55 (0.1% of 8,566)   2.3               22
+SRAM inputs  20     10.87 (1% of 464)      2.3               34
+===========  =====  =====================  ================  ======
 
-The SRAM inputs are too few for a 0.1% point, so their 1% point is taken
-and the sum rounded up to 14 ps, which also covers the worst input alone
-(12.5 ps in run 24). Run 25 gave 11.0 ps at 1% and 13.3 ps at the worst
-SRAM input, and 8.75 and 10.9 ps for the other endpoints, within both
-margins. The worst of the other endpoints in run 24 was 13.8 ps.
+The output ports take the data margin, since none lies within 45 ps of
+it. A scan input fed from its own leaf has half the spread of the other
+classes, because its clock arrives over the same leaf net as that of the
+flop that feeds it, and its data net is a few microns long. The worst
+SRAM input alone (13.3 ps) and the worst scan input across leaves
+(19.5 ps) exceed their points. Run 24 gave 9.2 ps at the 0.1% point of
+all endpoints but the SRAM inputs, and run 38 gives 9.15 ps, so the
+estimate has not moved since release 1.3, whose margins were 22 and 34 ps
+for every class.
+
+Since release 1.5 the chains are stitched again after the clock tree, so
+that neighbours share a leaf net wherever they can (10,191 of the 11,616
+scan inputs in run 39), and the stages repair the classes in falling order
+of margin, with the hold checks of the lower scan classes disabled while a
+higher one is repaired.
 
 The clock-tree and scan-hold stages repair to these margins on the
 placement estimate, and the global-route stage repairs the rest on the

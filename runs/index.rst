@@ -78,6 +78,10 @@ Run  Design                                  Stage        WNS (ps)  TNS (ps)    
      34's database, scratch
 37   release 1.4: one make signoff from an   sign-off     +10.0     0.0         +14.3  n/m       0      19,948      108,743
      empty build of 6261b44 (ECO level)
+38   release 1.4's base rebuilt from an      final        +12.1     0.0         +13.6  0         n/m    n/m         108,901
+     empty build of 9626e4a, measurement
+39   hold repair by class and chains by      route        -17.9     -399.5      +14.1  0         n/m    n/m         100,801
+     leaf on run 38's placement, scratch
 ===  ======================================  ===========  ========  ==========  =====  ========  =====  ==========  ==================
 
 "n/m" marks a figure that the run did not measure. The overflow column is the
@@ -116,7 +120,10 @@ figures are its scratch ECO's final report, run 31's, run 33's, run 34's
 and run 37's those of the ECO level's sign-off, whose DRC column counts the routing
 check's markers; run 32's and run 35's count the markers that their scratch
 routes left (run 35: its two passes), and run 36's the markers that the ECO
-stage's own check found added in the region of the change.
+stage's own check found added in the region of the change. Runs 38 to 40
+are described in runs/r20_release_1_5.rst. Run 38's figures are its flow's
+final report, and run 39's its global-route stage's, on the platform's
+layers for setup and on the scaled layers for hold.
 
 Records
 =======
@@ -156,6 +163,8 @@ The runs that decided something have a record each.
   release 1.3 run of 48d91f6.
 * r19_eco1.rst: runs 30 to 37, ECO 1 on release 1.3, the release 1.4
   runs and CI's time.
+* r20_release_1_5.rst: runs 38 to 40, hold buffers by endpoint class, the
+  margins by class, the chains stitched by leaf, and the release 1.5 run.
 
 The layout picture of run 6 is placed.png, and placed_*.txt hold excerpts of
 its reports. routed.png is the die of run 37's ECO level, and

@@ -56,3 +56,12 @@ shift hold WNS (ps)         n/m         n/m         +5.0
 Timing here is on placement estimates with the SRAM's
 typical view derated by 10%, so the SRAM figures are estimates. Not run at
 this stage: routing, extraction, sign-off.
+
+Hold buffer counts
+==================
+
+The hold-buffer figures in this record are the RSZ-0032 lines of the stage
+logs. That line need not give every buffer that a stage adds: in run 38
+the clock-tree stage's line gave 2,460 where its database held 10,747
+hold buffers (*Run record 20: hold repair by endpoint class, release
+1.5*). The databases of this record were not counted.

@@ -124,3 +124,12 @@ the figures matched runs/signoff.csv::
     PASS  record       18 of 18 items passed, 0 s
     SIGNOFF OPEN agadir_cpm (not signed off): 26 passed; open: mutants, ir,
     drc; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Hold buffer counts
+==================
+
+The hold-buffer figures in this record are the RSZ-0032 lines of the stage
+logs. That line need not give every buffer that a stage adds: in run 38
+the clock-tree stage's line gave 2,460 where its database held 10,747
+hold buffers (*Run record 20: hold repair by endpoint class, release
+1.5*). The databases of this record were not counted.

@@ -57,3 +57,12 @@ hold buffers at global route           209            34
 cells after global route               103,889        98,634
 setup WNS after global route           +4.9 ps        +5.0 ps
 =====================================  =============  ==============
+
+Hold buffer counts
+==================
+
+The hold-buffer figures in this record are the RSZ-0032 lines of the stage
+logs. That line need not give every buffer that a stage adds: in run 38
+the clock-tree stage's line gave 2,460 where its database held 10,747
+hold buffers (*Run record 20: hold repair by endpoint class, release
+1.5*). The databases of this record were not counted.

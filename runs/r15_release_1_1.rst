@@ -311,3 +311,12 @@ Open and unchecked
 * More SLVT cells came out of the repairs before the swap stage than in
   run 16 (1,342 against 668); not looked into.
 * The DRC check samples 72 of the die's 360 windows.
+
+Hold buffer counts
+==================
+
+The hold-buffer figures in this record are the RSZ-0032 lines of the stage
+logs. That line need not give every buffer that a stage adds: in run 38
+the clock-tree stage's line gave 2,460 where its database held 10,747
+hold buffers (*Run record 20: hold repair by endpoint class, release
+1.5*). The databases of this record were not counted.

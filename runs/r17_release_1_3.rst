@@ -167,11 +167,19 @@ hold on the scaled layers, then slew once more.
 Stage           Run 22 cells (added)    Run 25 cells (added)    Run 25 hold after repair (ps)
 ==============  ======================  ======================  =============================
 placement       95,639                  95,639                  n/a
-clock tree      98,784 (1,416 hold)     108,115 (2,460 hold)    -17.4, placement estimate
+clock tree      98,784 (1,416 hold)     108,115 (10,747 hold)   -17.4, placement estimate
 scan hold       98,835 (51)             108,702 (587)           +22.0, placement estimate
 global route    98,873 (27 hold)        108,899 (176 hold)      +21.7, scaled layers
 detailed route  98,873                  108,899                 +13.6 other, +29.9 SRAM
 ==============  ======================  ======================  =============================
+
+The hold counts of run 22 and the stage table below are the RSZ-0032 lines
+of the stage logs. For the clock-tree stage of run 25 that line gave
+2,460, which is corrected here to the database count of run 38, a rebuild
+of the same stages that ended with the same cells (*Run record 20: hold
+repair by endpoint class, release 1.5*): 10,747 hold buffers after the
+clock-tree stage, 587 added by the scan-hold stage and 176 by the global
+route, 11,510 in all. Run 22's databases were not counted.
 
 The cost is about 10,000 more cells than run 22 had before its ECO (8,000
 more than after it), and setup at the global route: the stage
@@ -317,7 +325,7 @@ synthesis         3.6 min, 0.8 GB      as run 18            4.1 min, 0.8 GB
 floorplan to PDN  0.9 min, 1.2 GB      as run 18            1.1 min, 1.2 GB
 global placement  8.2 min, 1.9 GB      as run 18            9.7 min, 1.9 GB
 placement         2.6 min, 1.6 GB      as run 18            3.0 min, 1.6 GB      same database as runs 18 and 22
-clock trees       2.6 min, 2.8 GB      as run 18            8.1 min, 2.8 GB      2,460 hold buffers, RSZ-0064 at -17.4 ps
+clock trees       2.6 min, 2.8 GB      as run 18            8.1 min, 2.8 GB      10,747 hold buffers, RSZ-0064 at -17.4 ps
 scan hold         1.6 min, 2.5 GB      as run 18            1.9 min, 2.7 GB      587 hold buffers, +22.0 ps
 global route      6.1 min, 3.4 GB      as run 18            8.9 min, 3.5 GB      177 hold buffers, overflow 0, setup -13.6 ps
 detailed route    58.7 min, 36.5 GB    as run 18            60.3 min, 36.4 GB    0 violations, 540,865 um

@@ -150,7 +150,7 @@ synthesis         4.1 min, 0.8 GB      3.4 min, 0.8 GB      same netlist
 floorplan to PDN  1.1 min, 1.2 GB      0.9 min, 1.2 GB      same database
 global placement  9.7 min, 1.9 GB      7.5 min, 1.9 GB      same database
 placement         3.0 min, 1.6 GB      2.3 min, 1.6 GB      same database
-clock trees       8.1 min, 2.8 GB      7.0 min, 2.8 GB      2,460 hold buffers; 3 clock buffers mirrored apart
+clock trees       8.1 min, 2.8 GB      7.0 min, 2.8 GB      10,747 hold buffers; 3 clock buffers mirrored apart
 scan hold         1.9 min, 2.7 GB      1.6 min, 2.7 GB      587 hold buffers
 global route      8.9 min, 3.5 GB      7.0 min, 3.5 GB      176 hold buffers (177), overflow 0
 detailed route    60.3 min, 36.4 GB    58.4 min, 37.1 GB    0 violations, 540,900 um
@@ -161,6 +161,11 @@ sign-off          28.3 min             25.9 min             SIGNOFF OPEN, open: 
 own checks        3.8 min              beside sign-off      6 of 6, 4.2 min
 whole build       2 h 30 min           2 h 3 min            7,372 s, peak 37.1 GB (detailed route)
 ================  ===================  ===================  ==============================================
+
+The clock-tree stage's hold buffers are the database count of run 38,
+which rebuilt these stages with the same result as run 29 (*Run record
+20: hold repair by endpoint class, release 1.5*). The stage's RSZ-0032 line,
+quoted here before, gives 2,460.
 
 The aim of 2 h 20 min is met. The changes took 6.0 min off the swap stage
 and 5.6 min off the final stage, and the own checks (4.2 min) no longer
