@@ -104,6 +104,24 @@ kept 2 corner-spacing markers and run 34's a short on M2, because the
 router did not hold every spacing rule against held wiring, and the
 neighbours' wiring differs in each rebuild of release 1.3.
 
+An empty build of release 1.4 on a second machine, about 1.6 times slower,
+rebuilt both levels with the figures of run 37 within a few picoseconds,
+but both sign-offs ended SIGNOFF FAIL on the `rtl` check besides the
+mutants row. The check's folders showed its comparison with the RTL as
+written, then, about an hour into the sign-off, a second read of the RTL
+(`read_slang-optimised`), whose 45 registers without a partner gave 243
+register and 256 SRAM-input differences. Run alone on the same files, the
+check passed 7 of 7 items at both levels. The base sign-off had run beside
+the ECO's stages, and the ECO level's beside its own checks at `-j 6`.
+Release 1.4 therefore did not sign off on that machine. Release 1.5 runs
+the sign-offs after the ECO's stages and one after the other, with twice
+the patience (runs/r20_release_1_5.rst).
+
+Release 1.4 stays buildable from its commit, in a fresh clone beside the
+locked limits: `git checkout 0e60968`, then `make signoff
+SIGNOFF_ARGS=--record` and `make handoff` (run 37: 2 h 56 min and 35 min
+on this machine).
+
 The block is **not signed off**. Both levels of run 37 end in SIGNOFF OPEN,
 with the mutant score alone open (25 of 30 against 26, 'tool:' row). Every
 other check passes or does not apply, among them at the ECO level the lock,
