@@ -261,12 +261,12 @@ except = [
 # ----------------------------------------------------------------------------
 # Targets of the change
 # ----------------------------------------------------------------------------
-# Derived from the netlist difference on the base of release 1.5 before
-# its run (run record 20). Rerouted nets: the 159 deleted, the 28
-# restitched and the 56 that lose pins, less the at most two of these that
-# have kept every wire after the prune (run record 19), and up to the 16
-# held nets that the ECO's route may release (ECO_RELEASE_MAX of eco1.tcl),
-# each rerouted with the restitched nets when a router marker names it.
+# Derived from the netlist difference on the base of release 1.5 (run 40's
+# final database) before the ECO's run on it (run record 20). Rerouted
+# nets: the 159 deleted, the 42 restitched and the 63 pruned, and up to
+# the 16 held nets that the ECO's route may release (ECO_RELEASE_MAX of
+# eco1.tcl), each rerouted with the restitched nets when a router marker
+# names it.
 [[goal]]
 figure = "cells_removed"
 min = 159
@@ -284,5 +284,5 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-min = 241
-max = 259
+min = 264
+max = 280

@@ -322,6 +322,13 @@ foreach name [lsort [dict keys $touched]] {
   lappend changed $name
 }
 
+# Where two removed registers follow one another with no buffer between
+# them, the net between them is restitched for the second and then left
+# empty by the first, and the chain runs on the net ahead of both.
+foreach name [dict keys $joined] {
+  if {[lsearch -exact $changed $name] < 0} { dict unset joined $name }
+}
+
 set clock_nets 0
 foreach name $changed {
   if {[dict get $touched $name] eq "CLOCK"} { incr clock_nets }
