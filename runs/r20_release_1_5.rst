@@ -263,3 +263,137 @@ standard cells           108,901        103,900 +- 500
 standard-cell area       14,475.9 um2   14,110 +- 40 um2
 logic power (estimate)   12.4 mW        12.3 mW, 0.09 mW less
 =======================  =============  ===============================
+
+Delay cells
+===========
+
+The kit's delay cells HB1xp67 to HB4xp67 fall under the platform's
+``*xp*`` dont-use. Their delay per area at FF, at 15 ps input slew into a
+scan input and 2 um of wire (flow/scripts/delay_cells.py, RVT), is given
+below.
+
+==============  ==========  ==========  ========  ==========  ============
+Cell            Area (um2)  Delay (ps)  ps/um2    Input (fF)  Leakage (pW)
+==============  ==========  ==========  ========  ==========  ============
+BUFx2           0.0729      15.5        212       0.58        87.0
+HB1xp67         0.0583      17.6        301       0.34        32.6
+HB2xp67         0.0729      25.9        355       0.52        28.5
+HB3xp67         0.0875      34.8        397       0.66        28.2
+HB4xp67         0.1021      44.6        437       0.80        28.3
+==============  ==========  ==========  ========  ==========  ============
+
+At SS the delay cells slow down more than the buffer (HB4xp67 90.9 ps
+against 27.7 ps), which a functional hold path pays in setup.
+
+Run 39 put HB1xp67 in place of the 816 hold buffers of the densest 30 x 30
+um window of run 38's ``4_scan_hold.odb`` (x 160 to 190 um, y 16 to 46 um)
+without moving a cell, and routed a 50 x 50 um cut around it with the
+flow's layers and adjustments, against the same cut with the buffers:
+
+.. From run 39, /var/cache/agadir_hb (route_base.log, route_hb1_window.log,
+   drc_*.rpt, grt_*.log).
+
+=======================================  ===========  ===========
+Figure                                   BUFx2        HB1xp67
+=======================================  ===========  ===========
+pins without an access point             0            0
+markers after iteration 0                2,548        2,564
+markers after iterations 1, 2, 3         358, 213, 6  306, 164, 1
+markers at the end                       0            0
+wire length of the cut                   41,932 um    41,944 um
+global route of the whole block          overflow 0   overflow 0
+=======================================  ===========  ===========
+
+The router reaches the delay cells' pins as it reaches the buffer's: the
+M1 bars of A and Y cover the same M2 tracks, and sit as far from the cell
+edge. With all 10,314 top-level hold buffers as HB1xp67 the whole block's
+global route kept overflow 0 (706,496 um against 706,190 um) and no pin
+lacked an access point.
+
+The delay cells are usable for hold by this trial, but release 1.5 does
+not use them. The trial ended after run 40 had started, and it did not
+run the hold repair with them allowed, so which cell the repair would pick
+and what the functional paths would give up in setup at SS are not known.
+Like for like, HB1xp67 would take 0.0146 um2 off each hold buffer (96
+um2 at run 40's 6,596) and two thirds of its leakage.
+
+Run 40: the release run
+=======================
+
+Run 40 cloned 40efdf5 into an empty folder and ran ``make signoff
+SIGNOFF_ARGS=--record`` from 03:55 UTC, with a CI trial beside its first
+19 minutes. The base stages and the base sign-off ran as committed. The
+ECO stage stopped after 94 s:
+
+.. code-block:: text
+
+   eco1: 159 cells removed, 159 nets deleted, 106 nets changed (43 restitched, 12 clock nets)
+   Error: eco1.tcl, 609 eco_held_nets: 1 changed nets not in the DEF, such as engine/peak/_00215_
+
+With the chains stitched by leaf, removed registers of the peak unit
+follow one another on their chain. Where two of them were joined with no
+hold buffer between, eco1.tcl restitched the net between them for the
+second and then left it empty for the first, and kept it in its list of
+restitched nets. Commit 747a00d drops such a net from the list. Its
+derivation of the ECO's targets on run 39 had assumed that the count of
+restitched nets does not depend on the hold buffers. It does: a buffer
+between two removed registers stays and carries the chain on a net of its
+own, and run 39 had 7 buffers at the scan_leaf class where run 40 has
+3,084. The analysis of the change on run 40's final database (``make
+eco1_figures``' session) gave 159 cells removed by the same names, 42
+nets restitched and 63 pruned, with one more that keeps every wire, so
+the target of rerouted nets became 264 to 280 (159 + 42 + 63, and up to 16
+released), set in 747a00d before the ECO ran. In the same clone, at
+747a00d, ``make signoff-eco1 SIGNOFF_ARGS=--record`` then ran the ECO's
+stages and its sign-off, and ``make handoff`` the hand-off. Every base
+stage reported its inputs unchanged. The base sign-off's ``rtl`` check had
+finished before the ECO's stages started, and its later checks shared the
+machine with them.
+
+.. From run 40: /var/cache/agadir_r40.log and agadir_r40b.log (make
+   output), the elapsed lines of each stage's log in
+   build/agadir_cpm/logs and build/agadir_cpm_eco1/logs, and the
+   sign-offs' build/signoff/agadir_cpm.log and agadir_cpm_eco1.log.
+
+=====================  ====================  =======================================================
+Stage                  Time, peak memory     Run 40 figures
+=====================  ====================  =======================================================
+synthesis              4.5 min, 0.8 GB       97,977 cells
+floorplan to PDN       1.5 min, 1.2 GB
+global placement       11.4 min, 1.9 GB      beside the CI trial
+placement              2.8 min, 1.6 GB
+clock trees            5.0 min, 2.8 GB       chains by leaf; 6,209 hold buffers
+scan hold              2.1 min, 2.8 GB       217 hold buffers
+global route           9.7 min, 3.6 GB       170 hold buffers, overflow 0, setup -11.7 ps
+detailed route         83.0 min, 35.7 GB     28,679 markers after the first iteration, 0 after
+                                             the eighth; 547,216 um
+swap, final            6.0 min, 3.5 GB       47 cells to SLVT (setup -0.9 to +8.7 ps), no hold
+                                             swap; 103,984 cells
+base sign-off          56.0 min              SIGNOFF OPEN, 27 passed, open: mutants
+ECO synthesis          5.3 min, 0.8 GB       98,232 cells
+=====================  ====================  =======================================================
+
+The detailed route took 83.0 min on this machine, against 80.5 min for
+run 38's route of release 1.4 with other work beside it, and 59.4 min
+for run 37 on the machine of the earlier runs.
+
+The base sign-off printed:
+
+.. code-block:: text
+
+   PASS  rtl          7 of 7 items passed, 3126 s
+           note: not a full proof: 42 of 35719 compare points rest on 20000 random cycles (engine.res_q_phase[30], engine.res_q_phase[31], engine.res_q_rate[30] and 39 more)
+   SIGNOFF OPEN agadir_cpm (not signed off): 27 passed; open: mutants; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its own checks passed 6, with ``unread_flops`` the listed miss, and the
+floorplan and scan check found 8 chains of 1,214 and 7 x 1,486 flops, one
+clock each. The ``rtl`` check read the RTL as written and compared in
+rounds of SAT sweeps. With the sign-off's other checks beside it at ``-j
+6`` it took 52 min, where alone on run 38's netlist it took 9 min (541 s;
+run 39, ``--only rtl -j 2``). No second read of the RTL appears in its
+folder. The same check alone at patience 0.1 and 0.01 (scratch
+configurations, not committed) passed in 493 s and 514 s, also with no
+second read, so the second read is not set off by a time-out that scales
+with patience, as far as these runs show. What sets it off was not
+found; the sign-offs now run without a stage beside them and with twice
+the patience, and the check's time under load is given here.
