@@ -559,14 +559,22 @@ typical-only SRAM view and are estimates.
    build/agadir_cpm_eco1/logs/5_swap_check_fast.log). Released level from
    run 37, build/agadir_cpm/reports/final_func_fast_summary.txt.
 
-=====  ===========  ===========  ================
-Mode   Endpoints    Margin (ps)  Slack at FF (ps)
-=====  ===========  ===========  ================
-func   SRAM inputs  20           +29.7
-func   other        10           +14.3
-shift  SRAM inputs  20           +29.7
-shift  other        10           +14.3
-=====  ===========  ===========  ================
+=====  ===========  ===========  ================  ================
+Mode   Endpoints    Margin (ps)  Run 37 (ps)       Run 40 base (ps)
+=====  ===========  ===========  ================  ================
+func   SRAM inputs  20           +29.7             +22.8
+func   other        10           +14.3             +11.5
+shift  SRAM inputs  20           +29.7             +22.8
+shift  other        10           +14.3             +11.5
+=====  ===========  ===========  ================  ================
+
+Release 1.5 keeps both margins with less room, since its scan inputs fed
+from their own leaf are repaired to 17 ps instead of 22 ps. In run 40
+the estimate at the worst SRAM input was 15.3 ps better than its
+extraction, against 13.3 ps in run 38, which took the SRAM inputs from
++34.1 ps on the estimate to +22.8 ps. Run 40's worst endpoint is the D
+pin of ``engine/res_phase[0]`` from ``engine/cordic/phase[0]`` (base
+level, from its sign-off).
 
 Both margins are met in both modes, on the first route, and ECO 1 keeps
 them. The worst endpoint is the D pin of

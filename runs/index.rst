@@ -82,6 +82,8 @@ Run  Design                                  Stage        WNS (ps)  TNS (ps)    
      empty build of 9626e4a, measurement
 39   hold repair by class and chains by      route        -17.9     -399.5      +14.1  0         n/m    n/m         100,801
      leaf on run 38's placement, scratch
+40   release 1.5: empty build of 40efdf5     sign-off     +8.7      0.0         +11.5  0         0      19,615      103,984
+     (base level; ECO level not signed off)
 ===  ======================================  ===========  ========  ==========  =====  ========  =====  ==========  ==================
 
 "n/m" marks a figure that the run did not measure. The overflow column is the
@@ -176,4 +178,5 @@ colour (flow/scripts/floorplan_picture.py). From the ECO level's sign-off
 in run 37, signoff_worst_paths.txt gives the worst path of each mode, corner
 and check, and signoff_setup_path.txt and signoff_hold_path.txt the worst
 setup path at SS and hold path at FF in full. signoff.csv holds the figures
-that both levels of run 37 recorded.
+that both levels of run 37 recorded, of which run 40 renewed the base
+level's (agadir_cpm) rows.

@@ -397,3 +397,70 @@ second read, so the second read is not set off by a time-out that scales
 with patience, as far as these runs show. What sets it off was not
 found; the sign-offs now run without a stage beside them and with twice
 the patience, and the check's time under load is given here.
+
+The correlation of run 38 was taken again on run 40's own global route
+and extraction, as a check of the margins on the new chains (not used to
+set them):
+
+.. From run 40, correlation.tcl on /var/cache/agadir_r40/agadir_cpm,
+   /var/cache/agadir_meas/corr40/correlation.txt.
+
+===========  ======  ========  ========  ========  ==================  ==================
+Class        Count   1%        0.1%      Worst     Estimate worst      Extracted worst
+===========  ======  ========  ========  ========  ==================  ==================
+scan_leaf    10,190  -2.18     -4.36     -8.34     +17.00              +15.85
+scan_cross   1,420   -5.55     -9.58     -10.08    +22.01              +15.77
+data         8,474   -7.57     -10.30    -12.42    +21.93              +11.52
+sram         461     -12.77    -15.29    -15.29    +34.07              +22.83
+===========  ======  ========  ========  ========  ==================  ==================
+
+Each class ends above its final margin. The scan inputs fed from their own
+leaf keep their spread (4.36 ps at 0.1% against 4.69 ps in run 38) and end
+at +15.9 ps at the worst. The data and SRAM classes spread more than in
+run 38 (10.30 ps at 0.1%, 12.77 ps at 1%), within the 2.3 ps added for
+the machine, and the SRAM inputs end 2.8 ps above their 20 ps.
+
+ECO stage on run 40's base
+--------------------------
+
+.. From run 40, build/agadir_cpm_eco1/logs/6_eco1.log and
+   eco1_route_1.log to eco1_route_3.log.
+
+====  ===========  ==========  ===================================  ============================
+Pass  Nets routed  Route       Markers added in the region          Held nets named and released
+====  ===========  ==========  ===================================  ============================
+1     42           8.1 min     5                                    7 (peak and refit units)
+2     49           15.6 min    9                                    8 (refit unit)
+3     57           > 50 min    scratch route: 80 markers of its     n/m
+                               own after its 20th iteration
+====  ===========  ==========  ===================================  ============================
+
+Run 37 needed 3 passes of 3.4 to 7.3 min and released 3 nets, and the
+second machine's rebuild of release 1.4 3 passes of 15.8 to 36.6 min. On
+release 1.5's base the 42 restitched nets lie among the denser wiring of
+the removed registers' own leaf, where the chains by leaf put them next
+to one another, and each pass released more neighbours. With 15 nets
+released, a third pass that names any more would end the stage at its
+16-net bound with markers for the routing check (FLW-0919). The stage was
+still running when the session's work was recorded, so the ECO level of
+release 1.5 has no sign-off, and ``make handoff`` was not run on it. What
+bounds the stage is the number of released nets and passes (16 and 4),
+and each scratch route's 20 iterations; the time of a pass grows with
+the nets routed in it.
+
+Failed or unchecked
+===================
+
+* The ECO level of release 1.5: no sign-off, no hand-off (above). The
+  done-when of one ``make signoff`` of one commit for both levels is not
+  met: the base level comes from the empty build of 40efdf5, and the ECO
+  script and targets changed in 747a00d.
+* The ECO route on chains stitched by leaf needs a different form (a
+  wider region released at once, or the restitched nets routed before
+  the neighbours are held), not built.
+* Delay cells: hold repair with them allowed was not run.
+* What sets off the ``rtl`` check's second read of the RTL was not found.
+* Logic power fell by 0.04 mW (12.37 mW against about 12.41 mW in run 37,
+  estimate) against the target of 0.09 mW; the estimate used the tool's
+  default activity.
+* The CI trial at 40efdf5 passed in 1,124 s beside run 40's first stages.

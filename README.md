@@ -8,8 +8,10 @@ gains jointly in FP32, takes the first-path carrier phase by CORDIC, and
 tracks each phase difference against a reference station with a Kalman
 filter. It is one flat level, `agadir_cpm`, in SystemVerilog, implemented on
 ASAP7 at 983.04 MHz with eight 256x64 SRAMs (`fakeram_256x64`). The current
-release, 1.4, is release 1.3 with ECO 1, a functional change made on the
-released routed block (below).
+release, 1.5, repairs hold by class of endpoint on chains stitched by leaf;
+its base level is signed off as far as release 1.4's, and its ECO level
+(ECO 1, a functional change made on the released routed block, below) is
+open. Release 1.4 remains the last release with both levels run.
 
 ![Floorplan: SRAM macros, units by colour, power grid (run 29)](runs/floorplan.png)
 
@@ -32,6 +34,7 @@ figures. The figures in this README are those of the latest release.
 | 1.2 | aaaf036 | 22, run 18's build with every stage from the ECO on run again (runs/r16_eco_routing.rst) | SIGNOFF OPEN, open: mutants; stops in the ECO from an empty build on another machine (see below) |
 | 1.3 | 48d91f6 | 29, empty build in a fresh clone (runs/r18_build_time.rst); first built at 4a0a16f in run 27 (runs/r17_release_1_3.rst) | SIGNOFF OPEN, open: mutants |
 | 1.4 | 0e60968 | 37, one `make signoff` from an empty build in a fresh clone of 6261b44, signed off again at 0e60968 in the same build (runs/r19_eco1.rst) | release 1.3 level SIGNOFF OPEN, open: mutants; ECO level SIGNOFF OPEN, open: mutants |
+| 1.5 | 747a00d | 40, one `make signoff` from an empty build in a fresh clone of 40efdf5 (base level), ECO level by `make signoff-eco1` at 747a00d in the same build (runs/r20_release_1_5.rst) | base level SIGNOFF OPEN, open: mutants; ECO level not signed off: its ECO stage on run 40 did not finish its route passes in the session (see the record) |
 
 Release 1.1 corrected the hand-off and the flow of release 1.0: timing
 models that are never optimistic against flat timing, shift-mode constraints
@@ -122,6 +125,24 @@ locked limits: `git checkout 0e60968`, then `make signoff
 SIGNOFF_ARGS=--record` and `make handoff` (run 37: 2 h 56 min and 35 min
 on this machine).
 
+Release 1.5 recovers the area that the hold repair before routing spent
+where no path needed it (runs/r20_release_1_5.rst). In release 1.4, 11,510
+hold buffers (10.6% of the cells, 5.8% of their area) went mostly to scan
+inputs, padded to a margin of 22 ps that was measured over all endpoints.
+The margins are now derived for each class of endpoint: 17 ps for a scan
+input fed from a flop on its own leaf net of the clock tree, whose
+estimate spreads half as much, and 22 ps (34 ps at the SRAM inputs) for
+the rest, as before. The chains are stitched again after the clock tree,
+so that chain neighbours share a leaf (10,191 of 11,616 scan inputs, from
+6,281). Run 40 placed 6,596 hold buffers, and its base level has 103,984
+cells (108,901 in release 1.4), 358 um2 less cell area and setup +8.7 ps,
+hold +11.5 ps at FF and +22.8 ps at the SRAM inputs (estimate). The final
+margins of 10 and 20 ps and the sign-off's limits are unchanged. The
+ECO's script and targets were corrected for the new chains in 747a00d,
+after run 40's first ECO stage stopped on a net between two adjacent
+removed registers, so the ECO level's verdict comes from the same build
+at the later commit, not from one `make signoff` of one commit.
+
 The block is **not signed off**. Both levels of run 37 end in SIGNOFF OPEN,
 with the mutant score alone open (25 of 30 against 26, 'tool:' row). Every
 other check passes or does not apply, among them at the ECO level the lock,
@@ -144,8 +165,17 @@ of **237.600 x 148.500 um** (exactly 1.6:1) around a core of 233.280 x
 ## Targets and results
 
 The table gives each target of the specification against the ECO level of
-run 37, the release 1.4 run, with its release 1.3 level where it differs.
-Figures from the sign-off runs are the `signoff` command's own.
+run 37, the release 1.4 run, with its release 1.3 level where it differs,
+since the ECO level of release 1.5 was not signed off when this was
+written (runs/r20_release_1_5.rst). The base level of release 1.5 (run
+40) passes every check but the mutants row: setup +8.7 ps at SS
+(`meas_ready` into `meas_fifo/ring_q[330]`), hold +11.5 ps at FF and
++22.8 ps at the SRAM inputs (*estimate*), 103,984 cells, 13,997 um2 of
+cell area, 547,216 um of wire, routing 0, DRC 0 in judged rules (60,162
+stock), IR 0.51% (*estimate*), 58.57 mW at TT of which 46.20 mW in the
+SRAMs (*estimate*), SLVT 0.97%, accumulate +253.1 ps, and its own checks
+pass with `unread_flops` the listed miss. Figures from the sign-off runs
+are the `signoff` command's own.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -181,6 +211,24 @@ SRAMs'), and every timing figure of a path through an SRAM.
 ## Open items
 
 Each item that a check judges stands in signoff/pending with its figure.
+
+- Release 1.5's ECO level: the ECO stage on run 40's base needed three
+  or more route passes and 15 released neighbours, against 3 passes and 3
+  nets in run 37, because the chains by leaf put the removed registers of
+  the peak and refit units next to one another and their 42 restitched
+  nets run among denser held wiring: the third pass's scratch route ended
+  its 20 iterations with 80 markers of its own (1 or 2 in earlier
+  rebuilds), so the stage would end with markers at its 16-net bound.
+  The ECO level of release 1.5 has no sign-off. runs/r20_release_1_5.rst
+  gives the passes.
+- Hold-delay cells (HB1xp67 to HB4xp67): a trial routed HB1xp67 cleanly,
+  but the hold repair with them allowed was not run, so release 1.5 does
+  not use them.
+- The `rtl` check took 52 min under the sign-off's other checks (9 min
+  alone); on a machine 1.6 times slower release 1.4's check read the RTL a
+  second way and reported differences that a run alone did not. What sets
+  off that read was not found; patience 8 and sign-offs without a stage
+  beside them are the measures taken.
 
 - ECO 1 routes its restitched nets among held wiring, against which the
   router keeps the minimum spacing but not the kit's corner spacing, and
