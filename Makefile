@@ -29,9 +29,8 @@ DONT_USE   := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 export FLOW_HOME BUILD_DIR SDC_FILE
 
 .PHONY: all synth floorplan scan pdn global_place place report cts scan_hold global_route detail_route route eco eco_repair swap correlation final \
-        signoff hold-classes ci ci-model ci-function ci-flow ci-eco1 ci-early check-floorplan pictures \
-        check-slvt bench clean handoff handoff-1.3 eco1_rtl eco1_synth eco1_figures eco1 eco1_swap eco1_final \
-        signoff-1.3 signoff-eco1
+        signoff hold-classes ci ci-model ci-function ci-flow ci-units ci-early check-floorplan pictures \
+        check-slvt bench clean handoff
 
 all: report
 
@@ -235,171 +234,46 @@ final: swap
 	  $(call final_commands,$(BUILD_DIR)), $(LATE_THREADS))
 	@cat $(foreach mode,func shift,$(foreach corner,slow fast,$(BUILD_DIR)/reports/final_$(mode)_$(corner)_summary.txt))
 
-# Both levels' sign-offs, each with the project's own checks beside it. The
-# ECO's stages run first, then the released level's sign-off and the ECO
-# level's, one after the other, so that no stage shares the machine with a
-# sign-off. On a machine 1.6 times slower, the rtl check of a sign-off
-# that shared it with the ECO's stages, or with the other sign-off's
-# checks, read the RTL a second way after about an hour and reported
-# differences that it did not find when run alone (run record 20). At the
-# released level unread_flops is a listed miss: the 44 flip-flops behind
-# unread outputs that ECO 1 removes. Every run always ends; the target
-# fails if any does. SIGNOFF_ARGS=--record renews runs/signoff.csv for
-# both.
-SIGNOFF_ARGS    ?=
-SIGNOFF_JOBS    := 6
-RELEASED_MISSES := unread_flops:44_flip-flops_behind_unread_outputs,_removed_by_ECO_1
-
-own_checks_1.3  = THREADS=2 OWN_CHECKS_MISSES="$(RELEASED_MISSES)" tests/flow/run_own_checks.sh \
-                  > build/own_checks/summary.log 2>&1
-signoff_1.3     = signoff run signoff/agadir_cpm.toml --out build/signoff/agadir_cpm \
-                  -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > build/signoff/agadir_cpm.log 2>&1
-own_checks_eco1 = THREADS=2 OWN_CHECKS_DIR=build/own_checks_eco1 BUILD_DIR=$(ECO_DIR) \
-                  POWER_UP_RTL=$(ECO_DIR)/rtl FLOORPLAN_DB=$(BUILD_DIR)/2_floorplan.odb \
-                  tests/flow/run_own_checks.sh \
-                  > build/own_checks_eco1/summary.log 2>&1
-signoff_eco1    = signoff run signoff/agadir_cpm_eco1.toml --out build/signoff/agadir_cpm_eco1 \
-                  -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > build/signoff/agadir_cpm_eco1.log 2>&1
-show_1.3        = cat build/signoff/agadir_cpm.log build/own_checks/summary.log
-show_eco1       = cat build/signoff/agadir_cpm_eco1.log build/own_checks_eco1/summary.log
+# The sign-off, with the project's own checks beside it. Nothing else may
+# share the machine: on a machine 1.6 times slower, the rtl check of a
+# sign-off that shared it with flow stages or with another sign-off read the
+# RTL a second way after about an hour and reported differences that it did
+# not find when run alone (run record 20). Both runs always end; the target
+# fails if either does. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+SIGNOFF_ARGS ?=
+SIGNOFF_JOBS := 6
 
 signoff: final
-	@mkdir -p build/signoff build/own_checks build/own_checks_eco1; \
-	status=0; \
-	eco=1; $(MAKE) --no-print-directory eco1_final || { eco=0; status=1; }; \
-	$(own_checks_1.3) & own=$$!; \
-	$(signoff_1.3) || status=1; \
-	wait $$own || status=1; \
-	if [ $$eco -eq 1 ]; then \
-	  $(own_checks_eco1) & own_eco=$$!; \
-	  $(signoff_eco1) || status=1; \
-	  wait $$own_eco || status=1; \
-	fi; \
-	$(show_1.3); \
-	[ $$eco -eq 1 ] && $(show_eco1); \
-	exit $$status
-
-signoff-1.3: final
 	@mkdir -p build/signoff build/own_checks; \
 	status=0; \
-	$(own_checks_1.3) & own=$$!; \
-	$(signoff_1.3) || status=1; \
+	THREADS=2 tests/flow/run_own_checks.sh > build/own_checks/summary.log 2>&1 & own=$$!; \
+	signoff run signoff/agadir_cpm.toml --out build/signoff/agadir_cpm \
+	  -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > build/signoff/agadir_cpm.log 2>&1 || status=1; \
 	wait $$own || status=1; \
-	$(show_1.3); \
+	cat build/signoff/agadir_cpm.log build/own_checks/summary.log; \
 	exit $$status
-
-signoff-eco1: eco1_final
-	@mkdir -p build/signoff build/own_checks_eco1; \
-	status=0; \
-	$(own_checks_eco1) & own=$$!; \
-	$(signoff_eco1) || status=1; \
-	wait $$own || status=1; \
-	$(show_eco1); \
-	exit $$status
-
-# ----------------------------------------------------------------------------
-# ECO 1
-# ----------------------------------------------------------------------------
-
-# A functional change to the released block after hand-off: eco/eco1.patch
-# removes registers that nothing reads. The RTL and the stages above stay
-# as released; the patch goes on a copy of the RTL in the ECO's folder, and
-# eco1.tcl changes the released routed database (final.odb) by name.
-ECO_DIR       := build/agadir_cpm_eco1
-ECO_PATCH     := eco/eco1.patch
-ECO_ORFS_WORK := $(abspath $(ECO_DIR))/orfs
-ECO_ORFS_OUT  := $(ECO_ORFS_WORK)/results/asap7/agadir_cpm/base
-
-# As stage, in the ECO's folder: $(5) is the file that the stage makes
-define eco_stage
-	@mkdir -p $(ECO_DIR)/logs $(ECO_DIR)/reports
-	@new=$$( { $(call hash,$(2)); echo "$(THREADS) $(DONT_USE)$(4)"; } | sha256sum | cut -d' ' -f1 ); \
-	old=$$(cat $(ECO_DIR)/$(1).inputs.sha 2>/dev/null); \
-	if [ "$$new" = "$$old" ] && [ -f $(ECO_DIR)/$(5) ]; then \
-	  echo "eco1 $(1): inputs unchanged"; \
-	else \
-	  rm -f $(ECO_DIR)/$(1).inputs.sha; \
-	  echo "eco1 $(1): running, log in $(ECO_DIR)/logs/$(1).log"; \
-	  ( $(3) ) > $(ECO_DIR)/logs/$(1).log 2>&1 || { tail -20 $(ECO_DIR)/logs/$(1).log; exit 1; }; \
-	  echo $$new > $(ECO_DIR)/$(1).inputs.sha; \
-	  grep -h "^Elapsed\|elapsed" $(ECO_DIR)/logs/$(1).log | tail -1; \
-	fi
-endef
-
-# Patched copy of the RTL, and design.json naming it
-eco1_rtl:
-	$(call eco_stage,eco1_rtl,$(RTL) rtl/macros/fakeram_256x64.v $(ECO_PATCH) design.json,\
-	  rm -rf $(ECO_DIR)/rtl && mkdir -p $(ECO_DIR)/rtl/macros && \
-	  cp $(RTL) $(ECO_DIR)/rtl/ && cp rtl/macros/fakeram_256x64.v $(ECO_DIR)/rtl/macros/ && \
-	  patch --no-backup-if-mismatch -p0 -d $(ECO_DIR) < $(ECO_PATCH) && \
-	  sed 's|"rtl/|"$(ECO_DIR)/rtl/|' design.json > $(ECO_DIR)/design.json,,rtl/cpm_fma.sv)
-
-# Synthesis of the patched RTL with the released settings: the reference of
-# the equivalence check, and the register names that the ECO keeps
-eco1_synth: eco1_rtl
-	$(call eco_stage,eco1_synth,$(ECO_DIR)/eco1_rtl.inputs.sha flow/config.mk \
-	  flow/scripts/synth_unloaded.tcl flow/scripts/eco1_registers.tcl $(SDC_FILE),\
-	  rm -rf $(ECO_ORFS_WORK) && \
-	  $(TIMED) $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
-	    DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ECO_ORFS_WORK) \
-	    NUM_CORES=$(THREADS) "DONT_USE_CELLS=$(DONT_USE)" \
-	    "VERILOG_FILES=$(addprefix $(abspath $(ECO_DIR))/,$(RTL))" synth && \
-	  cp $(ECO_ORFS_OUT)/1_2_yosys.v $(ECO_DIR)/1_synth.v && \
-	  cp $(ECO_ORFS_OUT)/1_synth.odb $(ECO_DIR)/1_synth.odb && \
-	  BUILD_DIR=$(ECO_DIR) $(OPENROAD) flow/scripts/eco1_registers.tcl,,registers.txt)
-
-# The change on the released routed database: cells removed by name, chains
-# restitched, dangling wires pruned, restitched nets routed, gaps filled
-eco1: final eco1_synth
-	$(call eco_stage,6_eco1,$(BUILD_DIR)/final.inputs.sha $(ECO_DIR)/eco1_synth.inputs.sha \
-	  flow/scripts/eco1.tcl flow/scripts/eco1_markers.tcl flow/scripts/eco_held_nets.py \
-	  flow/scripts/eco_route_held.tcl,\
-	  BUILD_DIR=$(ECO_DIR) ECO_START=$(BUILD_DIR)/final.odb \
-	    $(TIMED) $(OPENROAD_LATE) flow/scripts/eco1.tcl, $(LATE_THREADS),6_eco1.odb)
-
-# The figures of the change ahead of it, on the same databases: cells and
-# nets removed, nets restitched and pruned, fillers for the gaps
-eco1_figures: final eco1_synth
-	@mkdir -p $(ECO_DIR)/figures
-	BUILD_DIR=$(ECO_DIR)/figures ECO_START=$(BUILD_DIR)/final.odb ECO_REGISTERS=$(ECO_DIR)/registers.txt \
-	  ECO_ANALYSE_ONLY=1 $(OPENROAD) flow/scripts/eco1.tcl > $(ECO_DIR)/figures/analysis.log 2>&1 || \
-	  { tail -20 $(ECO_DIR)/figures/analysis.log; exit 1; }
-	@grep -h "^eco1:\|^eco_held_nets:" $(ECO_DIR)/figures/analysis.log
-
-# Flavour swaps where the figures call for them, as in the released build
-eco1_swap: eco1
-	$(call eco_stage,5_swap,$(ECO_DIR)/6_eco1.inputs.sha flow/scripts/swap.tcl \
-	  flow/scripts/corners.tcl $(SDC_FILE),\
-	  $(call swap_commands,$(ECO_DIR),6_eco1), $(LATE_THREADS) 6_eco1,5_swap.odb)
-
-eco1_final: eco1_swap
-	$(call eco_stage,final,$(ECO_DIR)/5_swap.inputs.sha flow/scripts/final.tcl flow/scripts/gds_picture.py \
-	  flow/scripts/report.tcl flow/scripts/corners.tcl constraints/agadir_cpm_func.sdc \
-	  constraints/agadir_cpm_shift.sdc,\
-	  $(call final_commands,$(ECO_DIR)), $(LATE_THREADS),final.odb)
-	@cat $(foreach mode,func shift,$(foreach corner,slow fast,$(ECO_DIR)/reports/final_$(mode)_$(corner)_summary.txt))
 
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 
-# The function checks, the flow and the ECO's function run side by side;
-# the early sign-off run needs the placed database. The flow's stages are
-# the longest chain, so the function checks and the ECO's benches run at
-# the lowest priority and take only the cores that synthesis and placement
+# The function checks, the flow and the unit benches run side by side; the
+# early sign-off run needs the placed database. The flow's stages are the
+# longest chain, so the function checks and the unit benches run at the
+# lowest priority and take only the cores that synthesis and placement
 # leave.
 # One make runs them side by side: the early sign-off starts once global
 # placement is done, not after the function checks (at -j3 with the early
 # run after them, CI took 1,323 s at fe33b69).
 ci:
-	$(MAKE) --no-print-directory -j5 ci-model ci-function ci-flow ci-eco1 ci-early
+	$(MAKE) --no-print-directory -j5 ci-model ci-function ci-flow ci-units ci-early
 
 ci-model:
 	python3 -m pytest model -q
 	python3 model/check_referral.py
 	python3 model/check_long_run.py
 
-# The mutant runs take the cores that the flow's four threads and the ECO's
+# The mutant runs take the cores that the flow's four threads and the unit
 # benches leave, at the lowest priority. Global placement, the longest part,
 # runs no faster at 8 threads than at 4 (634 and 652 s beside other runs).
 ci-function:
@@ -409,13 +283,13 @@ ci-function:
 ci-flow: global_place
 	$(MAKE) --no-print-directory check-floorplan
 
-# ECO 1 on the patched RTL: its design check and top-level bench, and the
-# unit benches of the modules that the patch changes
-ci-eco1: eco1_rtl
-	nice -n 19 signoff run signoff/agadir_cpm_eco1.toml --only lock,design,bench \
-	  -j 2 --out build/signoff/eco1_function
-	RTL_DIR=$(ECO_DIR)/rtl THREADS=1 nice -n 19 tests/unit/run_engine.sh
-	RTL_DIR=$(ECO_DIR)/rtl THREADS=1 nice -n 19 tests/unit/run_fp.sh fma refit kalman
+# Unit benches of the crossings, the reset events, the engine and the
+# arithmetic units, at the lowest priority
+ci-units:
+	THREADS=1 nice -n 19 tests/unit/run_infra.sh
+	nice -n 19 tests/unit/run_cdc_sweep.sh
+	THREADS=1 nice -n 19 tests/unit/run_engine.sh
+	THREADS=1 nice -n 19 tests/unit/run_fp.sh fma refit kalman
 
 ci-early: global_place
 	signoff run signoff/agadir_cpm.toml --early $(BUILD_DIR)/3_global_place.odb \
@@ -488,36 +362,23 @@ hold-classes: final
 # Layout pictures
 # ----------------------------------------------------------------------------
 
-# The ECO's die, and one region of the change before and after with the
-# removed cells outlined (runs/routed.png and runs/eco1_change.png)
-PICTURE_WINDOW ?= 124.6 62.5 131.0 66.5
+# The die of the release (runs/routed.png)
 LAYOUT_PICTURE := QT_QPA_PLATFORM=offscreen klayout -z -r flow/scripts/layout_picture.py \
                   -rd lef=$(PLATFORM_DIR)/lef/fakeram_256x64.lef
 
-pictures: eco1_final
+pictures: final
 	@mkdir -p build/pictures
-	$(LAYOUT_PICTURE) -rd gds=$(ECO_DIR)/final.gds -rd def=$(ECO_DIR)/final.def \
-	  -rd out=build/pictures/routed.png -rd title="agadir_cpm, ECO 1 on release 1.3"
-	awk '{ print "rect", $$4, $$5, $$6, $$7 }' $(ECO_DIR)/reports/eco1_removed.txt \
-	  > build/pictures/removed.txt
 	$(LAYOUT_PICTURE) -rd gds=$(BUILD_DIR)/final.gds -rd def=$(BUILD_DIR)/final.def \
-	  -rd second_gds=$(ECO_DIR)/final.gds -rd second_def=$(ECO_DIR)/final.def \
-	  -rd window="$(PICTURE_WINDOW)" -rd highlight=build/pictures/removed.txt \
-	  -rd title="release 1.3" -rd second_title="ECO 1" -rd out=build/pictures/eco1_change.png
+	  -rd out=build/pictures/routed.png -rd title="agadir_cpm"
 
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
 
 # GDS, abstract LEF, timing models of both modes at SS and FF, netlist, SPEF
-# and the SDC of each mode and corner, from the ECO's views. Every view is
-# read back once, and every port arc of the models is compared with flat
-# timing.
+# and the SDC of each mode and corner. Every view is read back once, and
+# every port arc of the models is compared with flat timing.
 HANDOFF_DIR ?= build/handoff
 
-handoff: eco1_final
-	BUILD_DIR=$(ECO_DIR) HANDOFF_DIR=$(HANDOFF_DIR) THREADS=$(THREADS) flow/scripts/handoff.sh
-
-# The released level's views, without the ECO
-handoff-1.3: final
-	HANDOFF_DIR=build/handoff_1.3 THREADS=$(THREADS) flow/scripts/handoff.sh
+handoff: final
+	HANDOFF_DIR=$(HANDOFF_DIR) THREADS=$(THREADS) flow/scripts/handoff.sh

@@ -103,8 +103,29 @@ module cpm_cdc_records (
         send_slot = 3'(s);
   end
 
+  // Both resets together, as at power-up, clear the crossing. A compute reset
+  // alone keeps the records and events not yet sent, and lets a message in
+  // flight finish its handshake, so that nothing that arose before the reset
+  // is lost and the holding register stays still while the control side may
+  // capture it. The control reset is registered in its own domain and then
+  // synchronized.
+  logic control_reset_q;
+  logic control_reset_sync;
+  logic clear;
+
+  always_ff @(posedge ctrl_clk)
+    control_reset_q <= ctrl_rst;
+
+  cpm_sync control_reset_synchronizer (
+    .clk      (clk),
+    .async_in (control_reset_q),
+    .sync_out (control_reset_sync)
+  );
+
+  assign clear = rst && control_reset_sync;
+
   assign refresh_event = refresh_request_sync && !refresh_acknowledge_q;
-  assign sender_idle   = !message_request_q && !message_acknowledge_sync;
+  assign sender_idle   = !rst && !message_request_q && !message_acknowledge_sync;
   assign send_record   = sender_idle && (dirty_q != '0);
   assign send_status   = sender_idle && (dirty_q == '0) && status_dirty_q;
   assign sent_onehot   = send_record ? (SLOTS'(1) << send_slot) : '0;
@@ -112,7 +133,7 @@ module cpm_cdc_records (
   // Records go out ahead of status, so the occasion event reaches the
   // control side after the words of that occasion.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (clear) begin
       valid_q               <= '0;
       dirty_q               <= '0;
       count_q               <= 16'd0;
@@ -121,6 +142,18 @@ module cpm_cdc_records (
       occasion_pending_q    <= 1'b0;
       status_dirty_q        <= 1'b1;
       message_request_q     <= 1'b0;
+      refresh_acknowledge_q <= 1'b0;
+    end else if (rst) begin
+      // A record or event taken in the cycle the reset acts is kept.
+      valid_q               <= '0;
+      dirty_q               <= dirty_q | record_onehot;
+      count_q               <= 16'd0;
+      framing_pending_q     <= framing_pending_q | framing_error;
+      reset_pending_q       <= 1'b1;
+      occasion_pending_q    <= occasion_pending_q | occasion_done;
+      status_dirty_q        <= 1'b1;
+      if (message_acknowledge_sync)
+        message_request_q <= 1'b0;
       refresh_acknowledge_q <= 1'b0;
     end else begin
       valid_q <= valid_q | record_onehot;
@@ -145,8 +178,9 @@ module cpm_cdc_records (
     end
   end
 
-  // The holding register has no reset, so a message that a compute reset
-  // interrupts stays intact while the control side may still sample it.
+  // The holding register has no reset and loads only when the sender is idle
+  // and out of reset: from the rise of the request until the acknowledge has
+  // fallen again it holds still, whatever reset acts.
   always_ff @(posedge clk) begin
     if (send_record) begin
       holding_kind_q    <= KIND_RECORD;

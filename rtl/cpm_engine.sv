@@ -85,8 +85,6 @@ module cpm_engine #(
 
     logic             pick_valid;
     logic             pick_accept;
-    logic [5:0]       pick_delay;
-    logic [31:0]      pick_metric;
     logic [2:0]       path_count;
     logic [3:0][5:0]  path_delay;
     logic [3:0][39:0] path_corr_i;
@@ -381,8 +379,6 @@ module cpm_engine #(
         .result_q     (result_q),
         .pick_valid   (pick_valid),
         .pick_accept  (pick_accept),
-        .pick_delay   (pick_delay),
-        .pick_metric  (pick_metric),
         .path_count   (path_count),
         .path_delay   (path_delay),
         .path_corr_i  (path_corr_i),

@@ -3,7 +3,11 @@
 // FP32 fused multiply-add, five-stage pipeline
 // ----------------------------------------------------------------------------
 
-module cpm_fma (
+// WITH_VALID = 0 leaves out the valid pipeline, for an instance whose parent
+// times the result by its own count and never reads out_valid.
+module cpm_fma #(
+    parameter bit WITH_VALID = 1'b1
+) (
     input  logic        clk,
     input  logic        rst,
     input  logic        in_valid,
@@ -411,12 +415,16 @@ module cpm_fma (
         endcase
     end
 
-    always_ff @(posedge clk) begin
-        if (rst) begin
-            valid_pipe <= '0;
-        end else begin
-            valid_pipe <= {valid_pipe[LATENCY-2:0], in_valid};
+    if (WITH_VALID) begin : g_valid
+        always_ff @(posedge clk) begin
+            if (rst) begin
+                valid_pipe <= '0;
+            end else begin
+                valid_pipe <= {valid_pipe[LATENCY-2:0], in_valid};
+            end
         end
+    end else begin : g_no_valid
+        assign valid_pipe = '0;
     end
 
     assign out_valid = valid_pipe[LATENCY-1];

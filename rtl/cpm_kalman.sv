@@ -466,6 +466,12 @@ module cpm_kalman (
     logic restart;
     logic valid_after;
 
+    // The occasion event follows the word of the last present slot into the
+    // output queue; the slots after it only predict their tracks.
+    logic last_present;
+
+    assign last_present = (occasion_present & (8'hFE << slot)) == 8'd0;
+
     assign measure     = !is_ref && ref_usable && slot_present && (slot_npaths != 3'd0);
     assign restart     = measure && (!work_valid || work_ref != ref_slot);
     assign valid_after = work_valid || restart;
@@ -528,7 +534,8 @@ module cpm_kalman (
                 end
                 SLOT_EMIT: begin
                     if (out_ready) begin
-                        out_valid <= 1'b0;
+                        out_valid     <= 1'b0;
+                        occasion_done <= last_present;
                         if (slot == 3'd7) begin
                             state <= OCCASION_END;
                         end else begin
@@ -538,7 +545,8 @@ module cpm_kalman (
                     end
                 end
                 default: begin
-                    occasion_done <= 1'b1;
+                    // an occasion without a present slot has no word
+                    occasion_done <= (occasion_present == 8'd0);
                     process_bank  <= !process_bank;
                     state         <= IDLE;
                 end

@@ -21,8 +21,6 @@ module cpm_peak #(
 
     output logic                   pick_valid,
     output logic                   pick_accept,
-    output logic [5:0]             pick_delay,
-    output logic [31:0]            pick_metric,
 
     output logic [2:0]             path_count,
     output logic [3:0][5:0]        path_delay,
@@ -345,8 +343,6 @@ module cpm_peak #(
     always_ff @(posedge gated_clk) begin
         if (pick_stage) begin
             pick_accept <= accept;
-            pick_delay <= best_delay;
-            pick_metric <= best_metric;
         end
     end
 

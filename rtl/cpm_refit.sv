@@ -500,7 +500,6 @@ module cpm_refit (
     logic [31:0] operand_a;
     logic [31:0] operand_b;
     logic [31:0] operand_c;
-    logic        fma_valid;
 
     // Port a: L, R and SCRATCH_A
     always_comb begin
@@ -592,32 +591,27 @@ module cpm_refit (
         operand_c <= c_value;
     end
 
-    always_ff @(posedge clk) begin
-        if (rst) begin
-            fma_valid <= 1'b0;
-        end else begin
-            fma_valid <= issue && (op_kind == OP_FMA);
-        end
-    end
-
     // ------------------------------------------------------------------------
     // Datapath
     // ------------------------------------------------------------------------
 
-    logic        fma_done;
     logic [31:0] fma_result;
     logic [31:0] convert_result;
     logic [39:0] convert_value;
     logic [5:0]  convert_index;
 
-    cpm_fma fma (
+    // The result is written LATENCY cycles after issue by the flight pipeline
+    // above, so the FMA's valid pipeline is left out.
+    cpm_fma #(
+        .WITH_VALID(1'b0)
+    ) fma (
         .clk      (clk),
         .rst      (rst),
-        .in_valid (fma_valid),
+        .in_valid (1'b0),
         .a        (operand_a),
         .b        (operand_b),
         .c        (operand_c),
-        .out_valid(fma_done),
+        .out_valid(),
         .result   (fma_result)
     );
 

@@ -75,11 +75,12 @@ reason = "asynchronous reset inputs, each through a two-stage synchronizer in it
 scheme = "synchroniser"
 from   = ["snapshot_crossing.request_q*", "snapshot_crossing.acknowledge_q*",
           "records_crossing.message_request_q*", "records_crossing.message_acknowledge_q*",
-          "records_crossing.refresh_request_q*", "records_crossing.refresh_acknowledge_q*"]
-reason = "four-phase handshake levels, each through a two-stage synchronizer"
+          "records_crossing.refresh_request_q*", "records_crossing.refresh_acknowledge_q*",
+          "records_crossing.control_reset_q*"]
+reason = "four-phase handshake levels and the registered control reset, each through a two-stage synchronizer"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["snapshot_crossing.snapshot_q", "records_crossing.holding_*",
           "records_crossing.rec_slot", "records_crossing.rec_word"]
-reason = "holding registers stable from their load until the request falls; the receiver captures on the synchronized handshake level"
+reason = "each holding register loads only where its receiver cannot capture (the records sender when idle and out of reset, the snapshot as its acknowledge rises), so it is stable while the receiver's synchronized qualifier is high, whatever reset acts; the receiver captures on that level"
