@@ -61,8 +61,9 @@ module cpm_cdc_records (
     .gated_clk   (store_clk)
   );
 
+  // A word taken as the reset acts is dropped with the output queue.
   always_ff @(posedge store_clk) begin
-    if (record_valid)
+    if (record_valid && !rst)
       store_q[record_slot] <= record_word;
   end
 
@@ -144,10 +145,11 @@ module cpm_cdc_records (
       message_request_q     <= 1'b0;
       refresh_acknowledge_q <= 1'b0;
     end else if (rst) begin
-      // A record or event taken in the cycle the reset acts is kept.
+      // The count restarts at zero, except for an occasion whose event has
+      // not been sent. Events raised in the cycle the reset acts belong to
+      // words and beats taken before it, so they are kept.
       valid_q               <= '0;
-      dirty_q               <= dirty_q | record_onehot;
-      count_q               <= 16'd0;
+      count_q               <= {15'd0, occasion_pending_q | occasion_done};
       framing_pending_q     <= framing_pending_q | framing_error;
       reset_pending_q       <= 1'b1;
       occasion_pending_q    <= occasion_pending_q | occasion_done;

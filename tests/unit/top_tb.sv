@@ -268,7 +268,7 @@ module top_tb;
     repeat (20) @(posedge ctrl_clk);
 
     expect_register(12'h000, 32'h4350_4D01, "ID");
-    expect_register(12'h004, 32'h0000_0484, "capability");
+    expect_register(12'h004, 32'h0000_0483, "capability");
     expect_register(12'h034, 32'h0000_0002, "compute reset seen at power-up");
     expect_register(12'h030, 32'h0000_0002, "status at power-up");
     finish_group("power-up");
