@@ -191,7 +191,9 @@ Address    Name                Access  Reset         Fields
 
 STATUS[1:0] read the same bits as IRQ_STATUS[1:0]. ``reg_irq`` is the OR of
 the bitwise AND of IRQ_STATUS and IRQ_ENABLE, from a flip-flop, one cycle after
-the status changes. The occasion count restarts at zero after a compute reset.
+the status changes. The occasion count restarts at zero after a compute
+reset, and then counts an occasion that ended before the reset but had not
+yet been counted.
 
 The reset column gives the value to check after power-up. ``ctrl_rst_n``
 clears STATUS and IRQ_STATUS to 0, and the compute side then reports its own
@@ -226,17 +228,20 @@ record is read low word first: the read of RECORD_LO[s] latches the high
 word, and RECORD_HI[s] returns the latched word, so a record never tears. A
 read of RECORD_HI[s] without a preceding RECORD_LO[s] read returns the high
 word latched by the last RECORD_LO read of that slot. A record reaches the
-register map within 2 us of its word entering the output queue. After a
-control reset the compute side resends every record written since its own
-last reset, and the status.
+register map within 2 us of its word entering the output queue, or within
+2 us of the end of a compute reset that acts before then. After a control
+reset the compute side resends every record written since its own last
+reset, and the status.
 
 Interrupts
 ----------
 
 IRQ_STATUS[0] is set when ingest drops a station or sees a stray beat, [1]
 when the compute domain leaves reset, and [2] when the last word of an
-occasion has entered the output queue. A control reset alone does not set
-[1] again. A write of 1 clears a bit; an event in the same cycle as its
+occasion has entered the output queue. Bit 1 is never set while the compute
+domain is still in reset, and an event that arises before a compute reset
+sets its bit after that reset ends. A control reset alone does not set [1]
+again. A write of 1 clears a bit; an event in the same cycle as its
 clear leaves the bit set.
 
 Concurrent requests

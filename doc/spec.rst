@@ -418,10 +418,12 @@ synchronizer in the other domain, so that neither side starts a transfer
 while the other still holds a level of the previous one.
 
 A compute reset alone empties the macro pool, the fill-order queue, the
-result store, the tracks and the output queue, holds ``chan_ready`` and
-``meas_valid`` low, and sets the status bit that records it. Ingest leaves
-reset discarding beats up to the next subcarrier index 0. The registers keep
-their values.
+result store, the tracks and the output queue, and holds ``chan_ready`` and
+``meas_valid`` low. Ingest leaves reset discarding beats up to the next
+subcarrier index 0. The registers keep their values. Records and events that
+arose before the reset acts and have not yet reached the control side are
+kept, and reach it after the reset together with the status bit that
+records the reset.
 
 A control reset alone returns the registers to their defaults and holds
 ``reg_ack`` low. The compute side takes the defaults at its next occasion
@@ -433,13 +435,26 @@ Crossings
 Settings go from the control domain to the compute domain as a snapshot, and
 records and status return the other way. Both use a four-phase request and
 acknowledge, each level through a two-stage synchronizer, with a holding
-register that has no reset and stays stable from the request until the
-request falls. Each side resets its own handshake flip-flops to zero. A
-requester leaving reset waits until it sees the acknowledge low before it
-raises a new request. A responder leaving reset answers a request that is
-still high, because the holding register is stable while the request is high.
-A record or a snapshot may then be delivered twice, which is harmless, and a
-reset of either side alone never hangs a transfer or tears its data.
+register that has no reset. The snapshot register loads as its acknowledge
+rises. The records holding register loads only when its sender is out of
+reset and sees both levels low. Each therefore stays stable from the request
+until the acknowledge has fallen, whatever reset acts.
+
+Every handshake flip-flop except those of the records sender is reset to
+zero by the reset of its own domain. A requester leaving reset waits until
+it sees the acknowledge low before it raises a new request. A responder
+leaving reset answers a request that is still high, because the holding
+register is stable while the request is high, so a record or a snapshot may
+be delivered twice, which is harmless.
+
+The records sender is cleared only when both resets act together, as at
+power-up, and it sees the control reset through a register in ``ctrl_clk``
+and a two-stage synchronizer. A compute reset alone lets a message in flight
+finish its handshake and keeps the records and events that are waiting to be
+sent (a record, a framing error, an occasion). They are sent once the reset
+ends, records first and then the status that reports the reset, within 2 us
+of its end. A reset of either side alone therefore never hangs a transfer,
+tears its data or loses a record or an event.
 
 The engine requests the snapshot when it starts an occasion and waits for it.
 A control reset in progress therefore delays the start of the next occasion
