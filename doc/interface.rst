@@ -49,8 +49,8 @@ Transfers
 A beat transfers at a rising edge of ``clk`` where ``chan_valid`` and
 ``chan_ready`` are both high. The front end may change ``chan_data`` or drop
 ``chan_valid`` at any time, and ``chan_ready`` does not depend on
-``chan_valid``. ``chan_ready`` is low only while ingest needs a free macro to
-start a station and none is free, and during a compute reset.
+``chan_valid``. ``chan_ready`` is low only while ingest holds the index-0
+beat of a station and no macro is free, and during a compute reset.
 
 Channel word
 ------------
@@ -81,17 +81,20 @@ Ingest checks every beat. On a violation it drops the partial station,
 returns its macro to the pool, sets the framing error bit and discards beats
 up to the next index 0; the violating beat never starts a station, even at
 index 0. Ingest leaves reset in that discarding state, so a front end that
-resumes in the middle of a station is resynchronized. Beats discarded in that
-state raise no error and close no occasion. After a complete station ingest
-expects index 0, and any other beat there is a violation that sets the
-framing error bit but closes no occasion. A dropped station is absent from its
-occasion.
+resumes in the middle of a station is resynchronized. Beats other than
+index 0 raise no error in that state and close no occasion. An index-0 beat
+with a reserved bit or bit 43 set is a violation in every state: it starts no
+station, ingest stays discarding, and with bit 44 set it closes the open
+occasion. After a complete station ingest expects index 0, and a beat of any
+other index there is a violation that sets the framing error bit but closes
+no occasion. A dropped station is absent from its occasion.
 
 An occasion closes at the first of these events.
 
 * A station with bit 44 set is complete.
 * A station is dropped after any beat with bit 44 set, the violating beat
   included.
+* A malformed index-0 beat has bit 44 set.
 * A station starts (index 0) in a slot that the open occasion has already
   completed. The occasion closes first, and the station is the first of the
   next occasion. A slot whose station was dropped may be sent again in the
@@ -164,9 +167,10 @@ Register map
 ------------
 
 Addresses are byte addresses decoded on all 12 bits, so unlisted addresses
-(0x011, for example) read zero and ignore writes. Writes to read-only
-registers are ignored. A write, a clear and the RECORD_LO latch take effect at
-edge N+1 of the access.
+(0x011, for example) read zero and ignore writes. Bits outside the listed
+fields read 0 and ignore writes. Writes to read-only registers are ignored.
+A write, a clear and the RECORD_LO latch take effect at edge N+1 of the
+access.
 
 =========  ==================  ======  ============  ============================================
 Address    Name                Access  Reset         Fields
@@ -231,18 +235,20 @@ word latched by the last RECORD_LO read of that slot. A record reaches the
 register map within 2 us of its word entering the output queue, or within
 2 us of the end of a compute reset that acts before then. After a control
 reset the compute side resends every record written since its own last
-reset, and the status.
+reset, and the status. That resend completes within 2 us of the end of the
+control reset. It restores STATUS[31:16] and sets no IRQ_STATUS bit.
 
 Interrupts
 ----------
 
 IRQ_STATUS[0] is set when ingest drops a station or sees a stray beat, [1]
 when the compute domain leaves reset, and [2] when the last word of an
-occasion has entered the output queue. Bit 1 is never set while the compute
-domain is still in reset, and an event that arises before a compute reset
-sets its bit after that reset ends. A control reset alone does not set [1]
-again. A write of 1 clears a bit; an event in the same cycle as its
-clear leaves the bit set.
+occasion has entered the output queue. Each event sets its bit, and
+STATUS[31:16] counts an occasion, within 2 us, or within 2 us of the end of a
+compute reset that acts before then. Bit 1 is never set while the compute
+domain is still in reset. An event during a control reset sets its bit when
+the reset ends, and a control reset alone does not set [1] again. A write of
+1 clears a bit; an event in the same cycle as its clear leaves the bit set.
 
 Concurrent requests
 ===================
@@ -265,7 +271,8 @@ Ingest and the engine on the macros         They never own the same macro, so no
 Back-pressure on ``meas_``                  Words wait in order. The engine waits before it writes a result
                                             that the result store cannot take, and ``chan_ready`` falls
                                             once every macro is full.
-No free macro at a station start            ``chan_ready`` is low until a macro is released; no beat is lost.
+No free macro at a station start            Ingest takes the index-0 beat and then holds ``chan_ready`` low
+                                            until a macro is released; no beat is lost.
 ==========================================  =============================================================
 
 Resets at the ports
@@ -283,13 +290,15 @@ the first cycle after it.
 Reset              During reset                                First cycle after reset
 =================  ==========================================  ==============================================
 ``rst_n``          ``chan_ready`` and ``meas_valid`` low;      A channel beat is accepted and discarded unless
-                   registers keep their values                 it is index 0 of a well-formed station, which
-                                                               starts a station. ``meas_ready`` has no effect
-                                                               until a word is valid. STATUS[1] is set once the
-                                                               compute side reports its reset.
+                   registers keep their values                 it is index 0: a well-formed one starts a
+                                                               station, and a malformed one is a violation.
+                                                               ``meas_ready`` has no effect until a word is
+                                                               valid. STATUS[1] is set once the compute side
+                                                               reports its reset.
 ``ctrl_rst_n``     ``reg_ack`` and ``reg_irq`` low; the        A request is taken at the first edge at which
                    registers return to their defaults          the synchronized reset has fallen; the records
-                                                               are refreshed from the compute side shortly after.
+                                                               and STATUS[31:16] are resent from the compute
+                                                               side within 2 us.
 both               both of the above                           both of the above
 =================  ==========================================  ==============================================
 

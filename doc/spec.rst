@@ -309,17 +309,20 @@ Occasions
 
 An occasion is closed by the first of these events at ingest: a station
 completed with the last-station bit set; a station dropped after a beat with
-the last-station bit set (the dropping beat included); or the first beat of a
+the last-station bit set (the dropping beat included); the first beat of a
 station whose slot has already been completed in the open occasion, which then
-starts the next occasion. A closed occasion with no complete station is not
-run: it gives no words, is not counted, and leaves the tracks as they are.
+starts the next occasion; or a malformed index-0 beat with the last-station
+bit set. A closed occasion with no complete station is not run: it gives no
+words, is not counted, and leaves the tracks as they are.
 
 The engine takes a settings snapshot when it starts the first station of an
-occasion (section 6.3). The detection threshold, ``max_paths`` and the ratio
-of the snapshot apply to every station of that occasion, and the reference
-slot and noise settings travel with the occasion's results to the Kalman
-unit. A register write therefore first applies to the next occasion that the
-engine starts.
+occasion (section 6.3). An idle engine starts an occasion when its first
+station is complete, and takes the snapshot within 2 us of that station's
+last beat, or of the end of a control reset in progress. The detection
+threshold, ``max_paths`` and the ratio of the snapshot apply to every station
+of that occasion, and the reference slot and noise settings travel with the
+occasion's results to the Kalman unit. A register write therefore first
+applies to the next occasion that the engine starts.
 
 Result store
 ------------
@@ -371,8 +374,10 @@ A valid track is then re-centred. The steps are, in this order::
     output:     u = rint(mul(phase, 65536.0))
                 unwrapped = (cycles * 65536 + int(u)) mod 2^32
 
-The innovation is wrapped to half a cycle either way by the rint step, and
-each step uses the values as they stand at that point. The Kalman unit runs
+In the output step int(u) is taken on 32 bits, so a u that rounds to 65536
+carries one cycle into the unwrapped phase. The innovation is wrapped to
+half a cycle either way by the rint step, and each step uses the values as
+they stand at that point. The Kalman unit runs
 when the occasion's last station has been measured and overlaps the engine's
 work on the next occasion. Its datapath is one ``cpm_fma`` and a small
 rounding unit under a microcode sequencer.
@@ -389,7 +394,8 @@ Clocks, modes and resets
 Clocks and modes
 ----------------
 
-The two clocks are asynchronous to each other.
+The two clocks are asynchronous to each other. Both run continuously, each
+within 0.5% of its nominal frequency, in any phase relation.
 
 ============  =============  ==============  ==================================================
 Clock         Frequency      Period          Domain
