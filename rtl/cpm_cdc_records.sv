@@ -216,10 +216,12 @@ module cpm_cdc_records (
 
   assign deliver = !ctrl_rst && message_request_sync && !message_acknowledge_q;
 
+  // The acknowledge has no reset: it stays high through a control reset until
+  // the request falls, so that the sender never loads the holding register
+  // while this side still holds the level of its request. At power-up the
+  // cleared sender's request takes it low.
   always_ff @(posedge ctrl_clk) begin
-    if (ctrl_rst)
-      message_acknowledge_q <= 1'b0;
-    else if (deliver)
+    if (deliver)
       message_acknowledge_q <= 1'b1;
     else if (!message_request_sync)
       message_acknowledge_q <= 1'b0;
