@@ -288,6 +288,7 @@ ci-flow: global_place
 ci-units:
 	THREADS=1 nice -n 19 tests/unit/run_infra.sh
 	nice -n 19 tests/unit/run_cdc_sweep.sh
+	nice -n 19 tests/unit/run_reset_events.sh
 	THREADS=1 nice -n 19 tests/unit/run_engine.sh
 	THREADS=1 nice -n 19 tests/unit/run_fp.sh fma refit kalman
 

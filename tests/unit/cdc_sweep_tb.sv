@@ -9,9 +9,10 @@ module cdc_sweep_tb;
   // ==========================================================================
   // Clocks and resets
   // ==========================================================================
-  localparam realtime CLK_HALF      = 508.6265;
-  localparam realtime CTRL_HALF     = 2034.5055;
-  localparam realtime RESET_MINIMUM = 8 * 4069.011;
+  localparam realtime CLK_HALF       = 508.6265;
+  localparam realtime CTRL_HALF      = 2034.5055;
+  localparam realtime RESET_MINIMUM  = 8 * 4069.011;
+  localparam realtime DELIVERY_LIMIT = 2000000;
 
   logic    clk = 1'b0;
   logic    ctrl_clk = 1'b0;
@@ -19,16 +20,18 @@ module cdc_sweep_tb;
   logic    ctrl_rst_n = 1'b0;
   logic    scan_en = 1'b0;
   realtime ctrl_extra = 0;
+  realtime clk_half   = CLK_HALF;
+  realtime ctrl_half  = CTRL_HALF;
 
   always begin
-    #(CLK_HALF) clk = 1'b1;
-    #(CLK_HALF) clk = 1'b0;
+    #(clk_half) clk = 1'b1;
+    #(clk_half) clk = 1'b0;
   end
 
   always begin
-    #(CTRL_HALF + ctrl_extra) ctrl_clk = 1'b1;
+    #(ctrl_half + ctrl_extra) ctrl_clk = 1'b1;
     ctrl_extra = 0;
-    #(CTRL_HALF) ctrl_clk = 1'b0;
+    #(ctrl_half) ctrl_clk = 1'b0;
   end
 
   logic rst;
@@ -123,7 +126,7 @@ module cdc_sweep_tb;
 
   task automatic fail(input string message);
     errors++;
-    if (errors < 40)
+    if (errors - group_errors_base <= 8)
       $display("ERROR %s", message);
   endtask
 
@@ -202,12 +205,25 @@ module cdc_sweep_tb;
     return {hash[28:22], slot, hash[21:0], number};
   endfunction
 
+  // The record or event of the current point, taken while the compute
+  // domain is out of reset, is owed to the control side.
+  logic [63:0] offered_word        = '0;
+  bit          offered_taken       = 1'b0;
+  bit          event_taken         = 1'b0;
+  bit          event_delivered     = 1'b0;
+  bit          point_control_reset = 1'b0;
+  bit          stale_delivered     = 1'b0;
+
   always @(posedge clk) begin
     if (rst) begin
       for (int s = 0; s < 8; s++) latest_valid[s] = 1'b0;
-    end else if (record_valid) begin
-      latest[record_word[56:54]]       = record_word;
-      latest_valid[record_word[56:54]] = 1'b1;
+    end else begin
+      if (record_valid) begin
+        latest[record_word[56:54]]       = record_word;
+        latest_valid[record_word[56:54]] = 1'b1;
+        if (record_word == offered_word) offered_taken = 1'b1;
+      end
+      if (framing_error && occasion_done) event_taken = 1'b1;
     end
   end
 
@@ -226,11 +242,24 @@ module cdc_sweep_tb;
                          delivered_sequence[rec_slot], rec_word[31:0]));
         mirror[rec_slot]             = rec_word;
         delivered_sequence[rec_slot] = rec_word[31:0];
+        if (offered_taken && rec_word == offered_word && point_control_reset)
+          stale_delivered = 1'b1;
       end
+      if (stat_write && stat_framing && stat_occasion && event_taken) begin
+        event_delivered = 1'b1;
+        if (point_control_reset) stale_delivered = 1'b1;
+      end
+      if (stat_write && stat_reset && rst)
+        fail($sformatf("compute reset reported at %0.3f ns while the compute reset is still asserted",
+                       $realtime / 1000.0));
       if (rec_write && stat_write)
         fail("record and status delivered together");
     end
   end
+
+  always @(posedge ctrl_clk)
+    if (ctrl_rst)
+      point_control_reset = 1'b1;
 
   // Qualified data held still while the other side may sample it
   logic         snapshot_ack_last = 1'b0;
@@ -256,6 +285,23 @@ module cdc_sweep_tb;
     message_last      = message;
   end
 
+  // A holding register may change only while the receiving side's request
+  // or acknowledge synchronizer, first stage included, reads low. Otherwise
+  // the capturing edge can take a word that is still moving.
+  always @(records.holding_kind_q, records.holding_slot_q, records.holding_payload_q)
+    if (monitors_on && (records.message_request_synchronizer.stage1_q
+                        || records.message_request_synchronizer.stage2_q))
+      fail($sformatf("record holding register changed at %0.3f ns to kind %0d slot %0d payload %h while the control side's request synchronizer read %b%b (ctrl_rst %b, rst %b)",
+                     $realtime / 1000.0, records.holding_kind_q, records.holding_slot_q, records.holding_payload_q,
+                     records.message_request_synchronizer.stage1_q, records.message_request_synchronizer.stage2_q,
+                     ctrl_rst, rst));
+
+  always @(snapshot.snapshot_q)
+    if (monitors_on && (snapshot.acknowledge_synchronizer.stage1_q || snapshot.acknowledge_synchronizer.stage2_q))
+      fail($sformatf("snapshot register changed at %0.3f ns while the compute side's acknowledge synchronizer read %b%b (ctrl_rst %b, rst %b)",
+                     $realtime / 1000.0, snapshot.acknowledge_synchronizer.stage1_q,
+                     snapshot.acknowledge_synchronizer.stage2_q, ctrl_rst, rst));
+
   // ==========================================================================
   // Transfer and reset timing
   // ==========================================================================
@@ -265,6 +311,7 @@ module cdc_sweep_tb;
   localparam int SNAPSHOT = 0;
   localparam int RECORD   = 1;
   localparam int REFRESH  = 2;
+  localparam int EVENT    = 3;
 
   localparam int KIND_CONTROL = 0;
   localparam int KIND_COMPUTE = 1;
@@ -278,16 +325,16 @@ module cdc_sweep_tb;
   function automatic bit request_level();
     case (transfer)
       SNAPSHOT: return snapshot.request_q;
-      RECORD:   return records.message_request_q;
-      default:  return records.refresh_request_q;
+      REFRESH:  return records.refresh_request_q;
+      default:  return records.message_request_q;
     endcase
   endfunction
 
   function automatic bit acknowledge_level();
     case (transfer)
       SNAPSHOT: return snapshot.acknowledge_sync;
-      RECORD:   return records.message_acknowledge_sync;
-      default:  return records.refresh_acknowledge_sync;
+      REFRESH:  return records.refresh_acknowledge_sync;
+      default:  return records.message_acknowledge_sync;
     endcase
   endfunction
 
@@ -369,11 +416,21 @@ module cdc_sweep_tb;
 
   task automatic send_record(input logic [2:0] slot);
     @(negedge clk);
-    record_valid = 1'b1;
-    record_word  = make_record(sequence_number, slot);
+    record_valid    = 1'b1;
+    record_word     = make_record(sequence_number, slot);
     sequence_number = sequence_number + 1;
     @(negedge clk);
     record_valid = 1'b0;
+  endtask
+
+  // A framing error and an occasion end in one cycle make one status event.
+  task automatic send_event();
+    @(negedge clk);
+    framing_error = 1'b1;
+    occasion_done = 1'b1;
+    @(negedge clk);
+    framing_error = 1'b0;
+    occasion_done = 1'b0;
   endtask
 
   task automatic control_reset_now();
@@ -385,10 +442,16 @@ module cdc_sweep_tb;
   task automatic start_transfer();
     case (transfer)
       SNAPSHOT: request_snapshot();
-      RECORD:   send_record(3'($urandom));
+      RECORD: begin
+        offered_word = make_record(sequence_number, 3'($urandom));
+        send_record(offered_word[56:54]);
+      end
+      EVENT:    send_event();
       default:  control_reset_now();
     endcase
   endtask
+
+  realtime reset_released_at = 0;
 
   // The reset input falls 1 ps after a falling edge of its own clock, so its
   // synchronizer acts on a known edge.
@@ -411,6 +474,7 @@ module cdc_sweep_tb;
         if (kind == KIND_BOTH) control_reset_now();
       join
     end
+    reset_released_at = $realtime;
   endtask
 
   task automatic settle(input int control_cycles);
@@ -436,9 +500,51 @@ module cdc_sweep_tb;
         fail($sformatf("%s: slot %0d mirrors %h, last sent %h", what, s, mirror[s], latest[s]));
   endtask
 
+  task automatic point_start();
+    offered_taken       = 1'b0;
+    event_taken         = 1'b0;
+    event_delivered     = 1'b0;
+    stale_delivered     = 1'b0;
+    point_control_reset = 1'b0;
+  endtask
+
+  function automatic bit owed_arrived();
+    if (transfer == RECORD) return mirror[offered_word[56:54]] == offered_word;
+    return event_delivered;
+  endfunction
+
+  // The record or event whose transfer a reset met must itself reach the
+  // control side within 2 us of the end of that reset, even if a control
+  // reset has cleared the mirror meanwhile. Both resets together count as a
+  // power-up, after which nothing from before may arrive.
+  task automatic check_interrupted(input int kind, input string what);
+    realtime deadline;
+    string   item;
+    if (transfer != RECORD && transfer != EVENT) return;
+    if (transfer == RECORD && !offered_taken) return;
+    if (transfer == EVENT && !event_taken) return;
+    if (transfer == RECORD) item = $sformatf("record %0d of slot %0d", offered_word[31:0], offered_word[56:54]);
+    else item = "framing and occasion event";
+
+    if (kind == KIND_BOTH) begin
+      settle(100);
+      if (stale_delivered)
+        fail($sformatf("%s: %s delivered after both resets (released at %0.3f ns)", what, item,
+                       reset_released_at / 1000.0));
+      return;
+    end
+
+    deadline = reset_released_at + DELIVERY_LIMIT;
+    while (!owed_arrived() && $realtime < deadline) @(posedge ctrl_clk);
+    if (!owed_arrived())
+      fail($sformatf("%s: %s not at the control side 2 us after the reset ended at %0.3f ns%s", what, item,
+                     reset_released_at / 1000.0,
+                     (transfer == RECORD) ? $sformatf(" (mirror holds %h)", mirror[offered_word[56:54]]) : ""));
+  endtask
+
   // Length of an undisturbed transfer, in edges of each clock
-  int length_clk [3];
-  int length_ctrl [3];
+  int length_clk [4];
+  int length_ctrl [4];
 
   task automatic measure_transfer(input int which);
     transfer = which;
@@ -487,6 +593,7 @@ module cdc_sweep_tb;
       for (int point = (which == REFRESH) ? 0 : -LEAD; point < span + 6; point++) begin
         // A refresh starts when a control reset ends, so the swept reset
         // counts its edges from that release.
+        point_start();
         if (which == REFRESH) begin
           start_transfer();
           watch_start();
@@ -514,6 +621,7 @@ module cdc_sweep_tb;
           position = (kind == KIND_CONTROL) ? control_reset_ctrl - rise_ctrl : compute_reset_clk - rise_clk;
           if (position >= 0 && position < 64) hit[position] = 1'b1;
         end
+        check_interrupted(kind, $sformatf("%s, point %0d", name, point));
         check_recovery($sformatf("%s, point %0d", name, point));
       end
     end
@@ -539,9 +647,67 @@ module cdc_sweep_tb;
   endtask
 
   // ==========================================================================
+  // Record transfer with a compute reset after it
+  // ==========================================================================
+  // The clocks run at 1,016 and 4,068 ps, so that the control edges keep a
+  // steady phase against the record over each point.
+  realtime last_clk_fall = 0;
+
+  always @(negedge clk)
+    last_clk_fall = $realtime;
+
+  // Stretches one low phase of ctrl_clk so that its rises fall at offset
+  // after a later falling edge of clk, and returns the time of that edge.
+  task automatic place_control_phase(input realtime offset, output realtime target);
+    realtime rise;
+    realtime clk_period;
+    realtime ctrl_period;
+    realtime extra;
+    clk_period  = 2 * clk_half;
+    ctrl_period = 2 * ctrl_half;
+    @(posedge ctrl_clk);
+    rise = $realtime;
+    #1;
+    target = last_clk_fall + clk_period * $ceil((rise + 2 * ctrl_period - last_clk_fall) / clk_period);
+    extra  = target + offset - rise - ctrl_period;
+    ctrl_extra = extra - ctrl_period * $floor(extra / ctrl_period);
+  endtask
+
+  // The synchronized reset rises at the delay-th rising edge of clk after
+  // record_valid falls and stays high for 40 cycles.
+  task automatic record_then_compute_reset(input int delay, input int phase);
+    realtime target;
+    string   what;
+    what     = $sformatf("record, compute reset %0d cycles after it, control phase %0d/16", delay, phase);
+    transfer = RECORD;
+    point_start();
+    place_control_phase(phase * 2 * ctrl_half / 16, target);
+    while ($realtime < target - 1) @(negedge clk);
+
+    offered_word    = make_record(sequence_number, 3'd3);
+    sequence_number = sequence_number + 1;
+    record_valid    = 1'b1;
+    record_word     = offered_word;
+    @(negedge clk);
+    record_valid = 1'b0;
+
+    repeat (delay - 2) @(negedge clk);
+    #1;
+    rst_n = 1'b0;
+    #(40 * 2 * clk_half);
+    rst_n = 1'b1;
+    reset_released_at = $realtime;
+
+    settle(12);
+    if (!offered_taken) fail({what, ": record not taken"});
+    check_interrupted(KIND_COMPUTE, what);
+    check_recovery(what);
+  endtask
+
+  // ==========================================================================
   // Tests
   // ==========================================================================
-  string transfer_name [3] = '{"snapshot", "record", "refresh"};
+  string transfer_name [4] = '{"snapshot", "record", "refresh", "status event"};
   string kind_name [3] = '{"control reset", "compute reset", "both resets"};
 
   initial begin
@@ -554,22 +720,32 @@ module cdc_sweep_tb;
     monitors_on = 1'b1;
     check_recovery("after power-up");
 
-    for (int which = 0; which < 3; which++) measure_transfer(which);
+    for (int which = 0; which < 4; which++) measure_transfer(which);
     finish_group("undisturbed transfers");
 
-    for (int which = 0; which < 3; which++) begin
+    for (int which = 0; which < 4; which++) begin
       for (int kind = 0; kind < 3; kind++) begin
         sweep(which, kind, $sformatf("%s with a %s", transfer_name[which], kind_name[kind]));
         finish_group($sformatf("%s transfer with a %s in each cycle", transfer_name[which], kind_name[kind]));
       end
     end
 
+    clk_half  = 508;
+    ctrl_half = 2034;
+    settle(4);
+    for (int delay = 2; delay <= 8; delay++)
+      for (int phase = 0; phase < 16; phase++)
+        record_then_compute_reset(delay, phase);
+    finish_group("record transfer with a compute reset 2 to 8 cycles after it, 16 control phases");
+    clk_half  = CLK_HALF;
+    ctrl_half = CTRL_HALF;
+
     $display("cdc_sweep_tb: %0d passed, %0d failed", checks_passed, checks_failed);
     $finish;
   end
 
   initial begin
-    #2000000000;
+    #10000000000;
     $display("ERROR cdc_sweep_tb timed out");
     $display("cdc_sweep_tb: %0d passed, %0d failed", checks_passed, checks_failed + 1);
     $finish;
