@@ -446,12 +446,15 @@ rises. The records holding register loads only when its sender is out of
 reset and sees both levels low. Each therefore stays stable from the request
 until the acknowledge has fallen, whatever reset acts.
 
-Every handshake flip-flop except those of the records sender is reset to
-zero by the reset of its own domain. A requester leaving reset waits until
-it sees the acknowledge low before it raises a new request. A responder
-leaving reset answers a request that is still high, because the holding
-register is stable while the request is high, so a record or a snapshot may
-be delivered twice, which is harmless.
+The handshake flip-flops of the snapshot and of the refresh that follows a
+control reset are reset to zero by the reset of their own domain. A
+requester leaving reset waits until it sees the acknowledge low before it
+raises a new request. A responder leaving reset answers a request that is
+still high, because the holding register is stable while the request is
+high, so a snapshot may be delivered twice, which is harmless. The records
+acknowledge has no reset. It falls when the synchronized request falls,
+during a control reset too, so the sender never loads the holding register
+while the control side still holds the level of its last request.
 
 The records sender is cleared only when both resets act together, as at
 power-up, and it sees the control reset through a register in ``ctrl_clk``
