@@ -101,12 +101,19 @@ R2-3    serious   A long meas_ready stall lets the    Two-bank result store; the
                   engine overwrite phases that the    engine waits until the Kalman   102,000 cycles)
                   Kalman unit has not used.           unit has released a bank.
 R2-4    serious   A compute reset during a record     Holding registers of every      cdc_tb (control, compute
-                  transfer clears the record while    crossing have no reset; each    and both resets in each
-                  the control side captures it.       side waits for the other's      control cycle of a record
-                                                      level.                          transfer); cdc_sweep_tb
-                                                                                      (each reset at every edge
-                                                                                      of its clock over both
-                                                                                      crossings);
+                  transfer clears the record while    crossing have no reset and      and both resets in each
+                  the control side captures it.       load only where the receiver    control cycle of a record
+                                                      cannot capture. The records     transfer); cdc_sweep_tb
+                                                      sender loads only out of reset  (each reset at every edge
+                                                      with both levels low, and a     of its clock over both
+                                                      compute reset alone lets a      crossings, holding
+                                                      transfer finish and keeps the   registers still under the
+                                                      records and events not yet      other side's level, the
+                                                      sent; only both resets clear    interrupted message
+                                                      it. The records acknowledge     delivered);
+                                                      falls with the request, also    reset_events_tb (records
+                                                      in a control reset.             and IRQ_STATUS around a
+                                                                                      compute reset);
                                                                                       reset_snapshot (either
                                                                                       reset in each cycle of a
                                                                                       snapshot transfer)

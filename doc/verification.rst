@@ -54,9 +54,9 @@ Unit testbenches
 ================
 
 The unit testbenches below are built with Verilator by their scripts, each
-into its own folder under build/. ``run_fp.sh`` and ``run_engine.sh`` take
-the RTL from ``RTL_DIR`` when it is set, as for the patched copy of ECO 1,
-and then build into a folder of their own.
+into its own folder under build/, and CI runs all but ``run_gates.sh``.
+``run_fp.sh`` and ``run_engine.sh`` take the RTL from ``RTL_DIR`` when it is
+set, and ``run_cdc_sweep.sh`` and ``run_reset_events.sh`` from ``--rtl``.
 
 ======================  ====================================  ==================================================
 Script                  Units                                 Reference
@@ -71,6 +71,8 @@ tests/unit/run_gates    clock gates of ``cpm_lane_bank`` and  clocking rules of 
 .sh                     ``cpm_update``                        lanes
 tests/unit/run_cdc      snapshot and record crossings         reset rules of the specification, each reset in
 _sweep.sh                                                     every edge of its clock over each transfer
+tests/unit/run_reset    the whole block through its ports     records and IRQ_STATUS events of the interface
+_events.sh                                                    around a compute reset
 ======================  ====================================  ==================================================
 
 Clock gates
@@ -151,9 +153,16 @@ of a snapshot transfer   cdc_sweep_tb; cdc_tb      reset in each of 10 ``ctrl_cl
                                                    snapshot. cdc_sweep_tb applies each reset, and both
                                                    together, at every edge of the reset's own clock over the
                                                    transfer.
-A reset in each cycle    cdc_sweep_tb; cdc_tb      As above, for a record transfer and for the refresh that
-of a record transfer                               follows a control reset. The top-level testbench does not
-                                                   sweep this crossing.
+A reset in each cycle    cdc_sweep_tb; cdc_tb      As above, for a record transfer, a status event and the
+of a record transfer                               refresh that follows a control reset. The top-level
+                                                   testbench does not sweep this crossing.
+A compute reset near a   reset_events_tb           A reset acting 0 to 7 cycles after a word leaves, at the
+word, an occasion end                              minimum length and held 5 us; 40 to 320 cycles after an
+or a framing error                                 occasion's last word with coasting tracks; 7 or 10 cycles
+                                                   after a skipped index. The record and the IRQ_STATUS bit
+                                                   must show within 2 us of the reset's end, IRQ_STATUS[1]
+                                                   stays clear until the domain leaves reset, and each
+                                                   power-up reads IRQ_STATUS 2 and empty records.
 =======================  ========================  ==========================================================
 
 cdc_sweep_tb measures an undisturbed transfer, then moves the reset one edge
@@ -161,7 +170,16 @@ at a time from three edges before the transfer to six edges past its end, in
 two phases of the clocks. It records the edge at which the synchronized reset
 first acts, counted from the rise of the request, and fails unless every edge
 of the transfer was reached. After each point a new snapshot must complete
-whole and a record of every slot must reach its mirror. On the RTL a snapshot
+whole and a record of every slot must reach its mirror. The record or status
+event whose transfer the reset interrupted must itself reach the control side
+within 2 us of the reset's end, unless both resets acted together, which
+clear the crossing as at power-up. The status that reports a compute reset
+must not arrive while that reset is asserted. Throughout, the records
+holding register must not change while either stage of the control side's
+request synchronizer reads 1, and the snapshot register must not change
+while either stage of the compute side's acknowledge synchronizer reads 1.
+A directed sweep places a 40-cycle compute reset 2 to 8 cycles after a
+record at 16 phases of ``ctrl_clk``. On the RTL a snapshot
 or record transfer takes 24 ``clk`` or 6 ``ctrl_clk`` edges, and a refresh 20
 or 5.
 
@@ -185,6 +203,17 @@ compute domain reset by ``rst_n & ctrl_rst_n``          reset_control: the waiti
                                                         fails first)
 record holding register cleared by the compute reset    cdc_sweep_tb: torn and zero records
 record sender not waiting for the acknowledge to fall   cdc_sweep_tb: holding register moved in a transfer
+records sender as before 012f410: holding register      cdc_sweep_tb: holding register reloaded under the
+loads during a compute reset, waiting records and       request, interrupted records and events lost,
+events cleared by it, occasion event at the end of      compute reset reported during the reset;
+the Kalman unit's slots                                 reset_events_tb: 4 of 4 fail
+records acknowledge cleared by the control reset        cdc_sweep_tb: holding register moved under the
+(0fa24fa)                                               control side's request, refresh group
+snapshot loaded without waiting for the acknowledge     cdc_sweep_tb: snapshot register moved under the
+to fall                                                 acknowledge
+records crossing never cleared                          cdc_sweep_tb: record delivered after both resets
+mirrors and IRQ_STATUS kept through a control reset     reset_events_tb: stale record and IRQ_STATUS after
+                                                        power-up
 ======================================================  ==================================================
 
 While cdc_sweep_tb was written, its coverage check failed on sweeps that
