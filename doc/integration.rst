@@ -426,7 +426,11 @@ Reset             Held during reset                               Not affected
 
 At power-up both resets should be asserted together and held for the
 minimum length once both clocks run. After power-up IRQ_STATUS[1] reads 1,
-because the compute side reports its own reset. The behaviour of each reset
+because the compute side reports its own reset. Both resets together clear
+the records and events that the compute side has not yet sent. A compute
+reset alone keeps them, and they reach the register map within 2 us of its
+end, so firmware that sees IRQ_STATUS[1] has every record and event from
+before the reset. The behaviour of each reset
 alone, and in the first cycle after it, is given in the interface
 specification, section 6.
 
