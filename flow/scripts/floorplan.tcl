@@ -47,19 +47,16 @@ foreach inst [$block getInsts] {
 # Outline
 # ----------------------------------------------------------------------------
 
-# The die is the exact 1.6:1 rectangle. The core sits inside it with an even
-# margin, a whole number of rows and sites.
-set utilization 0.56
+# The die is the 1.6:1 rectangle fixed at RTL freeze, which the scanned
+# netlist of that time gave at 56% starting utilization. A later netlist
+# keeps it, since the outline is a limit of the specification. The core sits
+# inside it with an even margin, a whole number of rows and sites.
 set aspect      1.6
 set margin      2.16
 set row_height  0.27
 set site_width  0.054
+set die_height  148.5
 
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set die_height  [expr {(($aspect + 1.0) * 2.0 * $margin \
-                       + sqrt(pow(($aspect + 1.0) * 2.0 * $margin, 2) \
-                              - 4.0 * $aspect * (4.0 * $margin * $margin - $core_target))) \
-                       / (2.0 * $aspect)}]
 set rows        [expr {2 * round(($die_height - 2.0 * $margin) / $row_height / 2.0)}]
 set core_height [expr {$rows * $row_height}]
 set die_height  [expr {$core_height + 2.0 * $margin}]
