@@ -7,11 +7,12 @@ each station by matching pursuit on a 64-point delay grid, re-solves the path
 gains jointly in FP32, takes the first-path carrier phase by CORDIC, and
 tracks each phase difference against a reference station with a Kalman
 filter. It is one flat level, `agadir_cpm`, in SystemVerilog, implemented on
-ASAP7 at 983.04 MHz with eight 256x64 SRAMs (`fakeram_256x64`). The current
-release, 1.5, repairs hold by class of endpoint on chains stitched by leaf;
-its base level is signed off as far as release 1.4's, and its ECO level
-(ECO 1, a functional change made on the released routed block, below) is
-open. Release 1.4 remains the last release with both levels run.
+ASAP7 at 983.04 MHz with eight 256x64 SRAMs (`fakeram_256x64`). Release
+1.6 mends the records crossing and the occasion event under a compute
+reset, carries ECO 1 of release 1.4 in its RTL, and is laid out again from
+an empty build as one level, with the flow of release 1.5. Its layout run
+(run 41) failed sign-off on hold at one scan input and on the outline, so
+release 1.4 remains the last release with a sign-off and hand-off views.
 
 ![Floorplan: SRAM macros, units by colour, power grid (run 29)](runs/floorplan.png)
 
@@ -35,6 +36,7 @@ figures. The figures in this README are those of the latest release.
 | 1.3 | 48d91f6 | 29, empty build in a fresh clone (runs/r18_build_time.rst); first built at 4a0a16f in run 27 (runs/r17_release_1_3.rst) | SIGNOFF OPEN, open: mutants |
 | 1.4 | 0e60968 | 37, one `make signoff` from an empty build in a fresh clone of 6261b44, signed off again at 0e60968 in the same build (runs/r19_eco1.rst) | release 1.3 level SIGNOFF OPEN, open: mutants; ECO level SIGNOFF OPEN, open: mutants |
 | 1.5 | 747a00d | 40, one `make signoff` from an empty build in a fresh clone of 40efdf5 (base level), ECO level by `make signoff-eco1` at 747a00d in the same build (runs/r20_release_1_5.rst) | base level SIGNOFF OPEN, open: mutants; ECO level not signed off: its ECO stage on run 40 did not finish its route passes in the session (see the record) |
+| 1.6 | not released | 41, one `make signoff` from an empty build in a fresh clone of 8adea26 (runs/r21_records_crossing.rst) | SIGNOFF FAIL: failed slack (hold -0.4 ps at FF, one endpoint) and goals (die area); open: mutants; no hand-off |
 
 Release 1.1 corrected the hand-off and the flow of release 1.0: timing
 models that are never optimistic against flat timing, shift-mode constraints
@@ -143,61 +145,79 @@ after run 40's first ECO stage stopped on a net between two adjacent
 removed registers, so the ECO level's verdict comes from the same build
 at the later commit, not from one `make signoff` of one commit.
 
-The block is **not signed off**. Both levels of run 37 end in SIGNOFF OPEN,
-with the mutant score alone open (25 of 30 against 26, 'tool:' row). Every
-other check passes or does not apply, among them at the ECO level the lock,
-frozen (159 cells removed, none added or moved, 264 nets rerouted, within
-targets derived before the run), equivalence with the resynthesized patched
-RTL, gate simulation, setup (+10.0 ps at SS), hold (+14.3 ps at FF),
-routing, DRC and LVS, and the project's own seven checks pass. At the
-release 1.3 level the own checks pass with `unread_flops` the listed miss
-that ECO 1 removes.
+Release 1.6 mends the records crossing and the occasion event
+(runs/r21_records_crossing.rst). A compute reset near a record transfer
+lost the record, reported itself in IRQ_STATUS[1] while still held,
+reloaded the holding register under a capturing `ctrl_clk` edge, and could
+lose IRQ_STATUS[2] and [0]. The records sender now loads only out of reset
+with both handshake levels low, keeps what it has not sent over a compute
+reset alone, and is cleared only by both resets together; the control
+side's acknowledge falls with the request, also in a control reset; the
+Kalman unit raises the occasion event as the last word enters the output
+queue. The crossing sweep and a new bench of the whole block
+(`tests/unit/run_reset_events.sh`) fail on the older RTL and pass. The RTL
+also takes ECO 1's patch, so the layout needs no ECO stage.
+
+Run 41 is one `make signoff SIGNOFF_ARGS=--record` from an empty build in
+a fresh clone of 8adea26, on a machine about 1.75 times slower than that
+of run 40 (4 h 50 min to the end of the sign-off). It ended in SIGNOFF
+FAIL, 25 passed; failed: slack and goals; open: mutants. Setup is +20.9 ps
+at SS, and every other check passed, among them the `rtl` check (3,580 s),
+crossings, equivalence, gate simulation, routing, DRC, LVS and the
+project's seven own checks. Hold misses by 0.4 ps at FF on one of 23,806
+endpoints, the scan input of chain 1's first flip-flop from the port
+`scan_in[1]`, whose path lost more than its class margin of 22 ps between
+the estimate and the extraction; every cell on it is already of the
+slowest flavour, so the swap stage cannot repair it. The die was derived
+from run 41's own, smaller netlist (236.736 x 147.960 um) instead of the
+outline fixed at RTL freeze; cffff45 fixes the die, and was tried only
+through global placement. Run 41's hand-off was stopped after the sign-off.
+
+The block is **not signed off**. Release 1.4 (run 37) ends in SIGNOFF
+OPEN at both of its levels, with the mutant score alone open (25 of 30
+against 26, 'tool:' row), but its RTL has the records crossing fault above.
 
 ## RTL freeze and outline
 
 The RTL is frozen at commit 17ea2e9. A later RTL change needs a reason from a
-report, a review finding or a failing test, named in its commit.
+report, a review finding or a failing test, named in its commit. Release 1.6
+changes it for the records crossing (failing tests of cdc_sweep_tb and
+reset_events_tb, and design review finding R2-4) and takes in ECO 1's
+patch.
 
-The outline comes from the scanned netlist at 56% starting utilization: a die
-of **237.600 x 148.500 um** (exactly 1.6:1) around a core of 233.280 x
-144.180 um, 55.82% used at the floorplan (run 6, runs/r04_placement.rst).
+The outline came from the scanned netlist at 56% starting utilization at
+the freeze: a die of **237.600 x 148.500 um** (exactly 1.6:1) around a core
+of 233.280 x 144.180 um, 55.82% used at the floorplan (run 6,
+runs/r04_placement.rst). It is a limit of the specification, and the
+floorplan script keeps it for every later netlist (from cffff45).
 
 ## Targets and results
 
-The table gives each target of the specification against the ECO level of
-run 37, the release 1.4 run, with its release 1.3 level where it differs,
-since the ECO level of release 1.5 was not signed off when this was
-written (runs/r20_release_1_5.rst). The base level of release 1.5 (run
-40) passes every check but the mutants row: setup +8.7 ps at SS
-(`meas_ready` into `meas_fifo/ring_q[330]`), hold +11.5 ps at FF and
-+22.8 ps at the SRAM inputs (*estimate*), 103,984 cells, 13,997 um2 of
-cell area, 547,216 um of wire, routing 0, DRC 0 in judged rules (60,162
-stock), IR 0.51% (*estimate*), 58.57 mW at TT of which 46.20 mW in the
-SRAMs (*estimate*), SLVT 0.97%, accumulate +253.1 ps, and its own checks
-pass with `unread_flops` the listed miss. Figures from the sign-off runs
-are the `signoff` command's own.
+The table gives each target of the specification against run 41, the
+layout of release 1.6 (runs/r21_records_crossing.rst), which failed two
+of them, with release 1.4's figure from run 37 where it helps. Figures
+from the sign-off runs are the `signoff` command's own.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Function | every word bit-exact with the reference model | 16 of 16 testbench items pass on the patched RTL, and the synthesized and final netlists pass (gatesim, 24 of 24) | sign-off run 37 |
-| Throughput | at most 4 x (16,384/LANES + 1,600) = 28,245 cycles per station at 3 lanes | 24,527 cycles | sign-off run 37 (goals) |
-| Compute clock, setup | 983.04 MHz at SS with OCV, no negative slack | +10.0 ps (`engine/refit/operand_c[14]` from `engine/refit/phase[12]`), as at the release 1.3 level | sign-off run 37 |
-| Hold, both modes | no negative slack at SS and FF | +14.3 ps at FF; SRAM inputs +29.7 ps (*estimate*); flow margins 10 and 20 ps met | sign-off run 37; final report, run 37 |
-| Accumulate path group | no negative slack at SS with OCV, routed | +252.3 ps | own check, run 37 |
-| Control clock | 245.76 MHz | met; worst `ctrl_clk` path +1,600.6 ps at SS | run 37 final report |
-| Slew, capacitance, fanout | within Liberty's limits | met | sign-off run 37 |
-| Static IR drop | within 3% per rail, SRAMs at 3 mW | 0.51% on VDD (3.59 mV) (*estimate*) | sign-off run 37 |
-| DRC | no class of error beyond a stock block's | 0 markers in judged rules (60,421 stock markers not judged) | sign-off run 37 |
-| Routing | clean | 0 markers at both levels | sign-off run 37 |
-| LVS, equivalence | clean | clean (LVS by tracing, see below; equivalence with the resynthesized patched RTL) | sign-off run 37 |
-| ECO 1 frozen figures | targets derived before the run | 159 cells removed, 0 added, 0 moved, 264 nets rerouted (target 261 to 277); ports, pins, pin order, outline, placement and clock tree kept but for the removed cells; V6 to M9 unchanged | sign-off run 37 (frozen, goals) |
-| Outline | 1.6:1 at 56% starting utilization | 237.600 x 148.500 um, 55.81% at floorplan | run 37; goal `die_area_um2` met |
-| SLVT share | at most 28% of cells | 0.93% (1,008 of 108,743 cells) | own check, run 37 |
-| Power | reported | 58.6 mW at TT on the sustained workload, 46.2 mW of it in the SRAMs; leakage 1.12 mW (*estimate*) | sign-off run 37 |
-| Cells | about 51,000 placed (estimate) | 108,743 routed without taps or fill (108,902 in release 1.3); 98,232 in the patched RTL's synthesis netlist, at LANES = 3 | sign-off run 37 |
-| Coverage | 90% of lines and of branches | 92.0% of lines, 93.3% of branches | sign-off run 37 |
-| Mutants | 26 of 30, and 14 of 20 in control | 25 of 30 (83%, pending, tool row); 16 of 20 in control | sign-off run 37 |
-| Scan | eight chains, each flushes | 1,214, 1,457, 1,477, 1,486, 1,480 and 3 x 1,486 flops; all eight flush; chains 1 and 2 now invert | own check, run 37 |
+| Function | every word bit-exact with the reference model | 16 of 16 testbench items pass, and the synthesized and final netlists pass (gatesim, 24 of 24) | sign-off run 41 |
+| Throughput | at most 4 x (16,384/LANES + 1,600) = 28,245 cycles per station at 3 lanes | 24,527 cycles | sign-off run 41 (goals) |
+| Compute clock, setup | 983.04 MHz at SS with OCV, no negative slack | +20.9 ps (+10.0 ps in run 37) | sign-off run 41 |
+| Hold, both modes | no negative slack at SS and FF | **missed**: -0.4 ps at FF on one endpoint, `scan_in[1]` into the first flop of chain 1 (+14.3 ps in run 37); SRAM inputs +23.8 ps (*estimate*) | sign-off run 41 |
+| Accumulate path group | no negative slack at SS with OCV, routed | +209.1 ps | own check, run 41 |
+| Control clock | 245.76 MHz | met; worst `ctrl_clk` path +1,673.4 ps at SS | run 41 final report |
+| Slew, capacitance, fanout | within Liberty's limits | met | sign-off run 41 |
+| Static IR drop | within 3% per rail, SRAMs at 3 mW | 0.51% on VDD (3.58 mV) (*estimate*) | sign-off run 41 |
+| DRC | no class of error beyond a stock block's | 0 markers in judged rules (60,618 stock markers not judged) | sign-off run 41 |
+| Routing | clean | 0 markers | sign-off run 41 |
+| LVS, equivalence | clean | clean (LVS by tracing, see below) | sign-off run 41 |
+| Outline | 237.600 x 148.500 um, fixed at RTL freeze | **missed**: 236.736 x 147.960 um, derived from run 41's own netlist (fixed in cffff45, not yet built) | sign-off run 41 (goal `die_area_um2`) |
+| SLVT share | at most 28% of cells | 0.73% (758 of 104,382 cells) | own check, run 41 |
+| Power | reported | 58.7 mW at TT on the sustained workload, 46.2 mW of it in the SRAMs; leakage 1.12 mW (*estimate*) | sign-off run 41 |
+| Cells | about 51,000 placed (estimate) | 104,382 routed without taps or fill (108,743 in run 37); 98,292 in the synthesis netlist, at LANES = 3 | sign-off run 41 |
+| Coverage | 90% of lines and of branches | 92.0% of lines, 93.3% of branches | sign-off run 41 |
+| Mutants | 26 of 30, and 14 of 20 in control | 25 of 30 (83%, pending, tool row); 16 of 20 in control | sign-off run 41 |
+| Scan | eight chains, each flushes | 1,215 flops on chain 0 (inverted) and 1,480 on each other chain; all eight flush | own check, run 41 |
 
 `LANES` is 3 (runs/r03_lane_count.rst): the design is about twice the
 estimated cell count at any lane count, and three lanes come nearest.
@@ -212,39 +232,33 @@ SRAMs'), and every timing figure of a path through an SRAM.
 
 Each item that a check judges stands in signoff/pending with its figure.
 
-- Release 1.5's ECO level: the ECO stage on run 40's base needed three
-  or more route passes and 15 released neighbours, against 3 passes and 3
-  nets in run 37, because the chains by leaf put the removed registers of
-  the peak and refit units next to one another and their 42 restitched
-  nets run among denser held wiring: the third pass's scratch route ended
-  its 20 iterations with 80 markers of its own (1 or 2 in earlier
-  rebuilds), so the stage would end with markers at its 16-net bound.
-  The ECO level of release 1.5 has no sign-off. runs/r20_release_1_5.rst
-  gives the passes.
+- Release 1.6's layout: hold at the chains' input ports and the outline
+  (runs/r21_records_crossing.rst). The chains' first flip-flops are repaired
+  in the class `scan_cross` at 22 ps, and the path from `scan_in[1]`, with
+  two long wires, lost more than that between the estimate and the
+  extraction (-0.4 ps at FF). The next layout run must give the input
+  ports of the chains a margin of their own, measured as for the other
+  classes, or place a repair after routing; neither is built. The outline
+  fix (cffff45) has been tried through global placement only.
+- Back-to-back compute resets: when a second reset acts within a few cycles
+  of the first one's end, the status that reports the first is delivered
+  during the second. The interface allows this; no bench covers it.
+- The ECO level of release 1.5 was never signed off: its ECO stage needed
+  more route passes on chains stitched by leaf than its bound allows
+  (runs/r20_release_1_5.rst). From release 1.6 ECO 1 is in the RTL.
 - Hold-delay cells (HB1xp67 to HB4xp67): a trial routed HB1xp67 cleanly,
-  but the hold repair with them allowed was not run, so release 1.5 does
-  not use them.
-- The `rtl` check took 52 min under the sign-off's other checks (9 min
-  alone); on a machine 1.6 times slower release 1.4's check read the RTL a
-  second way and reported differences that a run alone did not. What sets
-  off that read was not found; patience 8 and sign-offs without a stage
-  beside them are the measures taken.
-
-- ECO 1 routes its restitched nets among held wiring, against which the
-  router keeps the minimum spacing but not the kit's corner spacing, and
-  where those markers fall depends on the neighbours' wiring, which differs
-  in each rebuild of release 1.3 (2 corner-spacing markers in run 33 on run
-  31's rebuild, 6 in run 34 on its own, one of them a short). The route's
-  passes release the neighbours that the markers name: 3 nets in 3 passes
-  in run 37, 10 in 3 passes on run 34's rebuild (run 36). A rebuild that needs more than 16 nets or 4 passes would end the
-  stage with its markers, for the routing check to judge. The fallback, a
-  route of the whole block from its guides (about an hour, as the route ECO
-  of release 1.2), was not built as a stage or run.
+  but the hold repair with them allowed was not run, so no release uses
+  them.
+- The `rtl` check took 60 min in run 41 on the slower machine, alone with
+  the own checks, and passed; on a machine 1.6 times slower release 1.4's
+  check read the RTL a second way and reported differences that a run
+  alone did not. What sets off that read was not found.
 - Mutants: 25 of 30 caught (tool row). Survivors 0 and 19 only hold a clock
   gate open, which no port shows. The bench may not reach inside the design,
   and the command's proof that would set them aside stops at its CPU limit on
   this design (24 s under signoff 1.6d, at patience 4 and 16 alike, runs 15,
-  17, 19, 26, 29, 34 and 37). `tests/unit/run_gates.sh` stands in and catches both. Survivors
+  17, 19, 26, 29, 34, 37 and 41). `tests/unit/run_gates.sh` stands in and
+  catches both. Survivors
   20, 22 and 23 are argued equivalent in the row.
 - The route ECO (`ROUTE_ECO=1`) is no longer part of the build. It routes
   the whole block again, since this build's router has no incremental mode,
@@ -280,27 +294,27 @@ make ci
 `make ci` runs the model checks, `signoff run signoff/agadir_cpm.toml --only
 lock,design,bench,mutants,coverage`, the flow through global placement, `signoff run
 --early` on the placed database, the floorplan and scan check, and the check
-that no cell output is left without a load. Beside them it patches a copy of
-the RTL for ECO 1 and runs `signoff run signoff/agadir_cpm_eco1.toml --only
-lock,design,bench` and the unit benches of the patched modules on it.
+that no cell output is left without a load. Beside them it runs the unit
+testbenches of tests/unit but `run_gates.sh` (doc/verification.rst), among
+them `run_cdc_sweep.sh`, which applies each reset at every edge of a
+transfer between the clocks, and `run_reset_events.sh`, which checks the
+records and IRQ_STATUS events of the whole block around a compute reset.
 `.ci/run` installs what it needs and calls it; its aim is 20 minutes. One
 make runs the parts side by side, so that the early run starts as soon as
 global placement ends. From a fresh clone of e313318 with an empty HOME it
 passed in 744 s on the idle machine, and in 983 s at 5891539 while run 37's
 placement and clock trees shared the machine (1,323 s in CI at fe33b69,
-with the early run after the function checks). The platform's make runs serially inside it, since its synthesis
+with the early run after the function checks). With the unit benches, a
+fresh clone of 5068c6e with an empty HOME passed in 1,539 s on the slower
+machine of run 41, beside that run's global placement, over the aim. The
+platform's make runs serially inside it, since its synthesis
 rule ran twice under a parallel make (runs/r19_eco1.rst, section "CI
 time").
 
-`make signoff` rebuilds release 1.3 from a clean checkout to GDS, applies
-ECO 1 to its final database, and runs both sign-offs, `signoff run
-signoff/agadir_cpm.toml` and `signoff run signoff/agadir_cpm_eco1.toml`
-(every check, modes `func` and `shift`, slow and fast corners), each with
-the project's own checks in `tests/flow/run_own_checks.sh` beside it. At the
-release 1.3 level `unread_flops` is a listed miss, printed as MISS: it fails
-there on the 44 flip-flops that ECO 1 removes. `make final`, `make
-signoff-1.3` and `make handoff-1.3` build, sign off and hand off release 1.3
-without the ECO; `make signoff-eco1` signs off the ECO level alone.
+`make signoff` builds the block from a clean checkout to GDS and runs
+`signoff run signoff/agadir_cpm.toml` (every check, modes `func` and
+`shift`, slow and fast corners) with the project's own checks in
+`tests/flow/run_own_checks.sh` beside it.
 
 | Check | Holds |
 |---|---|
@@ -315,18 +329,14 @@ without the ECO; `make signoff-eco1` signs off the ECO level alone.
 The SDCs set no clock-path slew limit, so no clock-slew check is needed.
 `make signoff SIGNOFF_ARGS=--record` renews runs/signoff.csv.
 
-Further checks outside `make signoff` are the unit testbenches of
-tests/unit (doc/verification.rst), among them `tests/unit/run_gates.sh`,
-which holds every lane's clock gate and the update unit's gate to the
-clocking rules, and `tests/unit/run_cdc_sweep.sh`, which applies each reset
-at every edge of a transfer between the clocks.
+`tests/unit/run_gates.sh`, outside CI and `make signoff`, holds every
+lane's clock gate and the update unit's gate to the clocking rules.
 
 ## Hand-off views
 
-`make handoff` writes the views for modem integration from the ECO level's
-final database (build/agadir_cpm_eco1) into build/handoff/, and `make
-handoff-1.3` those of release 1.3 into build/handoff_1.3/. Each view is
-read back once in a fresh session: the
+`make handoff` writes the views for modem integration from the final
+database into build/handoff/. Each view is read back once in a fresh
+session: the
 GDS, an abstract LEF with signal pins on their edges and M9 supply pins,
 Liberty timing models of modes `func` and `shift` at SS and FF (each with a
 `_min` companion for hold), the final netlist and SPEF, and SDCs by mode and
@@ -364,7 +374,7 @@ The project needs these installed tools:
 | tests/ | top-level testbench, generated cases, unit testbenches, power-up run, flow checks |
 | constraints/ | SDC by mode (`func`, `shift`) |
 | flow/ | ORFS synthesis settings and the project's Tcl stages |
-| eco/ | ECO 1's patch against the frozen RTL |
+| eco/ | ECO 1's patch against the RTL of release 1.3, kept with its stage (see below) |
 | signoff/ | sign-off configuration, locked limits, pending items |
 | doc/ | specification, interface, integration notes, verification plan, design review |
 | runs/ | run table, run records, layout pictures, report excerpts, sign-off figures |
@@ -377,8 +387,13 @@ to its final margins before detailed routing, and the block is routed once;
 the swap stage closes setup, slew and hold by flavour swaps that keep every
 wire. `make signoff ROUTE_ECO=1` puts the route ECO and its routing repair
 ahead of the swap stage, and `make correlation` compares the global route's
-estimate with the routed block's extraction. ECO 1's stages run in
-build/agadir_cpm_eco1 on their own hashes: the patched RTL, its synthesis,
-the ECO stage on the released final database, the swap stage and the final
-views. `make eco1_figures` gives the figures of the change before it is
-made, and `make pictures` draws runs/routed.png and runs/eco1_change.png.
+estimate with the routed block's extraction, and `make pictures` draws
+runs/routed.png.
+
+ECO 1, the functional change of release 1.4 made on the routed block, is in
+the RTL from release 1.6 on, so its stage is no longer built. Its patch
+(eco/eco1.patch), stage scripts (flow/scripts/eco1.tcl, eco1_markers.tcl,
+eco1_registers.tcl, eco_held_nets.py, eco_route_held.tcl) and sign-off
+configuration (signoff/agadir_cpm_eco1.toml) stay in the tree outside the
+build and CI. They run at commit 0e60968 (release 1.4) and at dee6493,
+with `make signoff` there.
