@@ -237,8 +237,14 @@ each scanned netlist at 56% starting utilization, and the RTL of release
 236.736 x 147.960 um instead of 237.600 x 148.500 um. The own floorplan check, which holds
 the utilization to 56 +- 1% and the ratio to 1.6:1, passed. cffff45 fixes
 the die at 237.600 x 148.500 um, with the released core of 233.280 x
-144.180 um. It was tried through global placement only (below); no layout
-run has built it.
+144.180 um. In a fresh clone of cffff45, ``make ci-flow`` (synthesis to
+global placement and the floorplan checks) gave that die at 55.79%
+utilization and passed check_floorplan and unloaded_cells. No layout run
+has built it further.
+
+.. From /var/cache/agadir_fp/agadir_cpm/logs/2_floorplan.log ("floorplan:
+   die 237.600 x 148.500 um, core 233.280 x 144.180 um") and the output of
+   make ci-flow ("ci-flow rc 0").
 
 Failed or unchecked
 ===================
