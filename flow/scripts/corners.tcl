@@ -84,6 +84,21 @@ proc read_constraints {sdc parasitics} {
   }
 }
 
+# The SDC's min input delays as it sets them, so that the hold guard at the
+# input ports can set them again. sdc.tcl wraps the same command when the
+# SDC first sources it, and calls this one through its own.
+if {[info commands ::flow_set_input_delay] eq ""} {
+  rename ::sta::set_input_delay_cmd ::flow_set_input_delay
+  set ::flow_input_delays [dict create]
+  proc ::sta::set_input_delay_cmd {pin edge clock clock_edge reference source network side add delay} {
+    if {$side in {min all} && $clock ne "NULL"} {
+      dict set ::flow_input_delays [list $pin $edge $clock $clock_edge $reference] \
+        [list $source $network $delay]
+    }
+    ::flow_set_input_delay $pin $edge $clock $clock_edge $reference $source $network $side $add $delay
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Hold margins before routing
 # ----------------------------------------------------------------------------
@@ -100,6 +115,42 @@ set hold_margins [dict create \
   scan_cross 22 \
   scan_leaf  17]
 set sram_hold_extra 12
+
+# An input port's budget is referenced to one register of its clock, so a
+# path from a port sees the skew between that register and the capturing
+# one across the whole tree, where a path between two registers mostly
+# sees the skew within one branch. In run 41 the global-route stage's
+# estimate of the paths from the compute domain's input ports came out
+# above extraction at FF by 16.1 ps on average and by up to 31.1 ps
+# (scan_in[1] into chain 1's first flop), against the 9.6 ps that the data
+# margin covers; those from the control domain's ports by at most 1.7 ps.
+# While a stage repairs hold, the min input delays referenced to each clock
+# below move earlier by its figure in ps, and come back afterwards.
+set port_hold_extra [dict create clk 22]
+
+proc port_hold_guard {on} {
+  # OpenSTA merges a delay set with -add_delay into the one it has, keeping
+  # the earlier for min, so the guard sets without it: that replaces the
+  # value of the port's one input delay in place. A port with delays for
+  # more than one clock would lose the others, so it is left as it is.
+  set clocks [dict create]
+  dict for {key value} $::flow_input_delays { dict set clocks [lindex $key 0] [lindex $key 2] 1 }
+  set moved 0
+  set skipped 0
+  dict for {key value} $::flow_input_delays {
+    lassign $key pin edge clock clock_edge reference
+    lassign $value source network delay
+    set name [sta::get_name $clock]
+    if {![dict exists $::port_hold_extra $name]} continue
+    if {[dict size [dict get $clocks $pin]] > 1} { incr skipped; continue }
+    set extra [expr {$on ? [sta::time_ui_sta [dict get $::port_hold_extra $name]] : 0.0}]
+    ::flow_set_input_delay $pin $edge $clock $clock_edge $reference $source $network min 0 \
+      [expr {$delay - $extra}]
+    incr moved
+  }
+  if {!$moved} { utl::error FLW 103 "no min input delay referenced to [dict keys $::port_hold_extra]" }
+  utl::report "port hold guard [expr {$on ? "on" : "off"}]: $moved min input delays, $skipped of ports with several clocks left"
+}
 
 # A real memory's hold time is not known yet, so the stages that repair
 # hold give the SRAM inputs more than the other endpoints. The clock

@@ -70,7 +70,9 @@ proc scan_flops_by_class {} {
 # order of margin. The scan inputs of a class with a lower margin have
 # their hold checks disabled while the classes above it are repaired, and
 # each repair then finds only its own class under its margin. The SRAM
-# inputs take the data margin plus the guard on their clock pins.
+# inputs take the data margin plus the guard on their clock pins, and the
+# paths from input ports the margin of their endpoint's class plus the
+# port hold guard (corners.tcl).
 proc repair_hold_by_class {buffer_percent} {
   set flops [scan_flops_by_class]
   set disabled {}
@@ -89,6 +91,7 @@ proc repair_hold_by_class {buffer_percent} {
       expr {[dict get $::hold_margins $b] - [dict get $::hold_margins $a]}}}} $disabled] {
     lappend steps $class [dict get $::hold_margins $class]
   }
+  port_hold_guard 1
   foreach {class margin} $steps {
     if {$class ne "data"} {
       unset_disable_timing -from CLK -to SI [dict get $flops $class]
@@ -96,4 +99,5 @@ proc repair_hold_by_class {buffer_percent} {
     utl::report "hold repair: $class at $margin ps"
     repair_timing -hold -hold_margin $margin -max_buffer_percent $buffer_percent -max_utilization 75
   }
+  port_hold_guard 0
 }
