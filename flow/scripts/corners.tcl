@@ -84,16 +84,18 @@ proc read_constraints {sdc parasitics} {
   }
 }
 
-# The SDC's min input delays as it sets them, so that the hold guard at the
-# input ports can set them again. sdc.tcl wraps the same command when the
-# SDC first sources it, and calls this one through its own.
+# The SDC's min input delays as it last set them, so that the hold guard at
+# the input ports can set them again. sdc.tcl wraps the same command when
+# the SDC first sources it, and calls this one through its own. A stage
+# that reads the SDC before and after the clock tree keeps only the second
+# delay of each port, the one with a reference pin.
 if {[info commands ::flow_set_input_delay] eq ""} {
   rename ::sta::set_input_delay_cmd ::flow_set_input_delay
   set ::flow_input_delays [dict create]
   proc ::sta::set_input_delay_cmd {pin edge clock clock_edge reference source network side add delay} {
     if {$side in {min all} && $clock ne "NULL"} {
-      dict set ::flow_input_delays [list $pin $edge $clock $clock_edge $reference] \
-        [list $source $network $delay]
+      dict set ::flow_input_delays [list $pin $edge $clock $clock_edge] \
+        [list $reference $source $network $delay]
     }
     ::flow_set_input_delay $pin $edge $clock $clock_edge $reference $source $network $side $add $delay
   }
@@ -138,8 +140,8 @@ proc port_hold_guard {on} {
   set moved 0
   set skipped 0
   dict for {key value} $::flow_input_delays {
-    lassign $key pin edge clock clock_edge reference
-    lassign $value source network delay
+    lassign $key pin edge clock clock_edge
+    lassign $value reference source network delay
     set name [sta::get_name $clock]
     if {![dict exists $::port_hold_extra $name]} continue
     if {[dict size [dict get $clocks $pin]] > 1} { incr skipped; continue }
