@@ -245,7 +245,9 @@ IRQ_STATUS[0] is set when ingest drops a station or sees a stray beat, [1]
 when the compute domain leaves reset, and [2] when the last word of an
 occasion has entered the output queue. Each event sets its bit, and
 STATUS[31:16] counts an occasion, within 2 us, or within 2 us of the end of a
-compute reset that acts before then. Bit 1 is never set before the compute
+compute reset that acts before then. Ingest checks a beat one edge after
+the port takes it, and a beat taken before the edge at which a compute
+reset acts still raises its event. Bit 1 is never set before the compute
 domain leaves the reset that it reports. An event during a control reset sets its bit when
 the reset ends, and a control reset alone does not set [1] again. A write of
 1 clears a bit; an event in the same cycle as its clear leaves the bit set.

@@ -163,6 +163,17 @@ or a framing error                                 occasion's last word with coa
                                                    must show within 2 us of the reset's end, IRQ_STATUS[1]
                                                    stays clear until the domain leaves reset, and each
                                                    power-up reads IRQ_STATUS 2 and empty records.
+Two compute resets near  reset_events_tb           A first minimum reset acts 2 or 5 cycles after the slot-3
+a word, an occasion end                            word, with and without a stray beat 12 cycles before it
+or a framing error                                 that makes the record wait over the reset; 10 or 40
+                                                   cycles after an occasion's last word; 1, 2 or 10 cycles
+                                                   after a skipped index. A second minimum reset acts 0 to
+                                                   52, 60, 80, 100 or 200 cycles after the domain left the
+                                                   first. The record and the IRQ_STATUS bits must show
+                                                   within 2 us of the end of the second reset, and
+                                                   IRQ_STATUS[1], polled through both resets and cleared
+                                                   once the first report shows, must not read 1 before the
+                                                   domain has left a reset since it was last cleared.
 =======================  ========================  ==========================================================
 
 cdc_sweep_tb measures an undisturbed transfer, then moves the reset one edge
@@ -206,7 +217,7 @@ record sender not waiting for the acknowledge to fall   cdc_sweep_tb: holding re
 records sender as before 012f410: holding register      cdc_sweep_tb: holding register reloaded under the
 loads during a compute reset, waiting records and       request, interrupted records and events lost,
 events cleared by it, occasion event at the end of      compute reset reported during the reset;
-the Kalman unit's slots                                 reset_events_tb: 4 of 4 fail
+the Kalman unit's slots                                 reset_events_tb: 9 of 10 fail
 records acknowledge cleared by the control reset        cdc_sweep_tb: holding register moved under the
 (0fa24fa)                                               control side's request, refresh group
 snapshot loaded without waiting for the acknowledge     cdc_sweep_tb: snapshot register moved under the
@@ -214,6 +225,10 @@ to fall                                                 acknowledge
 records crossing never cleared                          cdc_sweep_tb: record delivered after both resets
 mirrors and IRQ_STATUS kept through a control reset     reset_events_tb: stale record and IRQ_STATUS after
                                                         power-up
+records sender running during a compute reset           reset_events_tb: IRQ_STATUS[1] set before the
+                                                        domain leaves the second reset
+ingest's framing error flag cleared by the compute      reset_events_tb: IRQ_STATUS[0] never set when the
+reset (as in 9f3acab)                                   reset acts one edge after the violating beat
 ======================================================  ==================================================
 
 While cdc_sweep_tb was written, its coverage check failed on sweeps that

@@ -181,14 +181,18 @@ module cpm_ingest (
     if (rst) begin
       mode_q           <= DISCARDING;
       expected_index_q <= 8'd0;
-      framing_error    <= 1'b0;
     end else begin
-      mode_q        <= mode_next;
-      framing_error <= bad_start | stray_beat | violation;
+      mode_q <= mode_next;
       if (write_beat)
         expected_index_q <= beat_index + 8'd1;
     end
   end
+
+  // A beat taken at the port one edge before a compute reset acts is checked
+  // at the edge the reset acts. The error flag has no reset, so that beat's
+  // event still reaches the records crossing, which keeps it over the reset.
+  always_ff @(posedge unit_clk)
+    framing_error <= bad_start | stray_beat | violation;
 
   always_ff @(posedge unit_clk) begin
     if (start) begin

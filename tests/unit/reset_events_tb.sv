@@ -401,15 +401,8 @@ module reset_events_tb;
   // ==========================================================================
   // Slots 1 to 7 hold valid tracks, so after the word of slot 0 the Kalman
   // unit still predicts seven tracks before the occasion is over.
-  task automatic occasion_with_tracks(input int act);
-    string       what;
-    realtime     released;
-    longint      word_at;
+  task automatic build_tracks(input string what);
     logic [31:0] status;
-    logic [63:0] slot_word;
-    what = (act < 0) ? "slot-0 occasion without a reset"
-                     : $sformatf("slot-0 occasion, reset acting %0d cycles after its word", act);
-
     reg_write_value(ADDR_IRQ_STATUS, 32'd7);
     words_seen = 0;
     for (int slot = 0; slot < 8; slot++) send_station(slot, 5 + 7 * slot, slot == 7);
@@ -420,7 +413,17 @@ module reset_events_tb;
     reg_write_value(ADDR_IRQ_STATUS, 32'd7);
     reg_read_value(ADDR_IRQ_STATUS, status);
     if (status != 32'd0) fail($sformatf("%s: IRQ_STATUS reads %0x after a clear", what, status));
+  endtask
 
+  task automatic occasion_with_tracks(input int act);
+    string       what;
+    realtime     released;
+    longint      word_at;
+    logic [63:0] slot_word;
+    what = (act < 0) ? "slot-0 occasion without a reset"
+                     : $sformatf("slot-0 occasion, reset acting %0d cycles after its word", act);
+
+    build_tracks(what);
     words_seen = 0;
     send_station(0, 9, 1'b1);
     wait_words(1, what);
@@ -478,10 +481,225 @@ module reset_events_tb;
   endtask
 
   // ==========================================================================
+  // Two compute resets
+  // ==========================================================================
+  // Every two-reset case polls IRQ_STATUS through both resets, and the
+  // reports of a compute reset are counted as one check of their own.
+  int report_errors   = 0;
+  int reports_cleared = 0;
+  int two_reset_runs  = 0;
+
+  task automatic fail_report(input string message);
+    report_errors++;
+    if (report_errors <= 8)
+      $display("ERROR %s (%0.3f ns)", message, $realtime / 1000.0);
+  endtask
+
+  // The pool is empty after a reset, so chan_ready reads high exactly over
+  // the cycles that the domain spends between the two resets.
+  task automatic expect_gap(input longint first_acts, input int gap, input string what);
+    longint leaves;
+    bit     between;
+    leaves = first_acts + 32;
+    expect_reset_acts(first_acts, what);
+    while (now_cycle() < leaves + gap) begin
+      @(negedge clk);
+      between = now_cycle() >= leaves && now_cycle() < leaves + gap;
+      if (chan_ready != between) begin
+        fail($sformatf("%s: chan_ready reads %b at cycle %0d, %0d cycles after the first reset acted",
+                       what, chan_ready, now_cycle(), now_cycle() - first_acts));
+        return;
+      end
+    end
+  endtask
+
+  // IRQ_STATUS[1] may read 1 only once the compute domain has left a reset
+  // after the bit was last cleared. A report that shows before the second
+  // reset ends is cleared if the clear can land before the domain leaves
+  // that reset, so that the second reset then has to be reported by itself.
+  task automatic watch_reset_reports(input realtime first_leaves, input realtime second_leaves,
+                                     input string what);
+    logic [31:0] status;
+    realtime     allowed;
+    bit          first_open;
+    bit          reported;
+    string       which;
+    allowed    = first_leaves;
+    first_open = first_leaves < second_leaves;
+    reported   = 1'b0;
+    while ($realtime < second_leaves) begin
+      reg_read_value(ADDR_IRQ_STATUS, status);
+      if (!status[1]) continue;
+      if (read_time < allowed) begin
+        which = "second";
+        if (allowed < second_leaves) which = "first";
+        if (!reported)
+          fail_report($sformatf("%s: IRQ_STATUS reads %0x at %0.3f ns, %0.3f ns before the compute domain leaves the %s reset",
+                                what, status, read_time / 1000.0, (allowed - read_time) / 1000.0, which));
+        reported = 1'b1;
+      end else if (first_open) begin
+        first_open = 1'b0;
+        if ($realtime + 8 * CTRL_HALF < second_leaves) begin
+          reg_write_value(ADDR_IRQ_STATUS, 32'd2);
+          allowed = second_leaves;
+          reports_cleared++;
+        end
+      end
+    end
+  endtask
+
+  // The first reset acts at cycle first_acts and lasts the minimum, so the
+  // domain leaves it 32 cycles later. rst_n then stays high over gap rising
+  // edges of clk before the second reset, also at the minimum, so that it
+  // acts gap cycles after the domain left the first. At a gap of 0, rst_n
+  // rises for 0.3 ns between two edges and the domain never leaves reset.
+  task automatic two_resets(input longint first_acts, input int gap, input string what,
+                            output realtime released);
+    realtime first_fall;
+    realtime second_fall;
+    realtime first_leaves;
+    realtime second_leaves;
+    wait_cycle(first_acts - 3);
+    #100;
+    rst_n         = 1'b0;
+    first_fall    = $realtime;
+    second_fall   = (gap == 0) ? first_fall + RESET_MINIMUM + 300
+                               : first_fall + (32 + gap) * 2 * CLK_HALF;
+    released      = second_fall + RESET_MINIMUM;
+    second_leaves = released + 3 * 2 * CLK_HALF;
+    first_leaves  = (gap == 0) ? second_leaves : first_fall + RESET_MINIMUM + 3 * 2 * CLK_HALF;
+    two_reset_runs++;
+    fork
+      expect_gap(first_acts, gap, what);
+      watch_reset_reports(first_leaves, second_leaves, what);
+      begin
+        #(RESET_MINIMUM);
+        rst_n = 1'b1;
+        #(second_fall - $realtime);
+        rst_n = 1'b0;
+        #(RESET_MINIMUM);
+        rst_n = 1'b1;
+      end
+    join
+  endtask
+
+  // ==========================================================================
+  // Slot-3 record over two compute resets
+  // ==========================================================================
+  // Alone, the record of the slot-3 word finishes its transfer during the
+  // first reset. A stray beat 12 cycles before the word keeps the crossing
+  // busy with the framing event, so that the record itself waits over the
+  // first reset.
+  longint      held_cycle [2];
+  logic [63:0] held_word [2];
+  longint      stray_cycle;
+
+  task automatic send_held_station(input bit stray);
+    send_station(3, 37, 1'b1);
+    if (stray) begin
+      wait_cycle(stray_cycle);
+      send_beat(path_beat(3, 100, 37, 1'b0));
+    end
+  endtask
+
+  function automatic string held_form(input realtime offset, input bit stray);
+    if (stray) return $sformatf("control offset %0.0f ps, stray beat", offset);
+    return $sformatf("control offset %0.0f ps", offset);
+  endfunction
+
+  task automatic held_reference(input realtime offset, input bit stray);
+    power_up(offset);
+    send_held_station(stray);
+    wait_words(1, "reference station");
+    held_cycle[stray] = word_cycle;
+    held_word[stray]  = word_last;
+    $display("%s: slot-3 word %016x at cycle %0d", held_form(offset, stray), word_last, word_cycle);
+    if (stray) return;
+    stray_cycle = word_cycle - 12;
+    if (word_last[56:54] != 3'd3 || word_last[59:57] != 3'd1)
+      fail($sformatf("reference word %016x is not a one-path word of slot 3", word_last));
+  endtask
+
+  task automatic station_two_resets(input realtime offset, input bit stray, input int act, input int gap);
+    string   what;
+    realtime released;
+    what = $sformatf("%s, resets acting %0d cycles after the word and %0d cycles after the first",
+                     held_form(offset, stray), act, gap);
+    power_up(offset);
+    fork
+      send_held_station(stray);
+      two_resets(held_cycle[stray] + act, gap, what, released);
+    join
+    if (words_seen != 1 || word_cycle != held_cycle[stray] || word_last != held_word[stray])
+      fail($sformatf("%s: run did not repeat the reference (%0d words, last %016x at cycle %0d)",
+                     what, words_seen, word_last, word_cycle));
+    expect_record(3, held_word[stray], released + DELIVERY_LIMIT, what);
+    expect_irq(stray ? 3'b111 : 3'b110, released + DELIVERY_LIMIT, what);
+  endtask
+
+  // ==========================================================================
+  // Occasion and framing events over two compute resets
+  // ==========================================================================
+  task automatic occasion_two_resets(input int act, input int gap);
+    string       what;
+    realtime     released;
+    longint      word_at;
+    logic [63:0] slot_word;
+    what = $sformatf("slot-0 occasion, resets acting %0d cycles after its word and %0d cycles after the first",
+                     act, gap);
+    build_tracks(what);
+    words_seen = 0;
+    send_station(0, 9, 1'b1);
+    wait_words(1, what);
+    slot_word = word_last;
+    word_at   = word_cycle;
+    two_resets(word_at + act, gap, what, released);
+    expect_irq(3'b110, released + DELIVERY_LIMIT, what);
+    expect_record(0, slot_word, released + DELIVERY_LIMIT, what);
+  endtask
+
+  // Index 0 and then index 2 of slot 2, so the second beat is the violation.
+  task automatic framing_two_resets(input int act, input int gap);
+    string       what;
+    logic [31:0] status;
+    realtime     released;
+    longint      taken;
+    what = $sformatf("index 1 skipped, resets acting %0d cycles after the violating beat and %0d cycles after the first",
+                     act, gap);
+    reg_write_value(ADDR_IRQ_STATUS, 32'd7);
+    reg_read_value(ADDR_IRQ_STATUS, status);
+    if (status != 32'd0) fail($sformatf("%s: IRQ_STATUS reads %0x after a clear", what, status));
+
+    @(negedge clk);
+    taken = now_cycle() + 2;
+    fork
+      begin
+        send_beat(path_beat(2, 0, 11, 1'b0));
+        send_beat(path_beat(2, 2, 11, 1'b0));
+        if (now_cycle() != taken) fail($sformatf("%s: violating beat taken at cycle %0d, not %0d", what, now_cycle(), taken));
+      end
+      two_resets(taken + act, gap, what, released);
+    join
+    expect_irq(3'b011, released + DELIVERY_LIMIT, what);
+    repeat (200) @(negedge clk);
+  endtask
+
+  // ==========================================================================
   // Tests
   // ==========================================================================
   realtime offsets [2]         = '{610, 2710};
   int      long_reset_acts [4] = '{0, 2, 5, 7};
+  int      held_acts [2]       = '{2, 5};
+  int      long_gaps [4]       = '{60, 80, 100, 200};
+  int      occasion_gaps [9]   = '{0, 1, 2, 5, 10, 15, 20, 40, 100};
+  int      framing_acts [2]    = '{2, 10};
+
+  // Gaps of 0 to 52 cycles cover the transfers of the record and of the
+  // status held over the first reset.
+  task automatic sweep_gaps(input realtime offset, input bit stray, input int act);
+    for (int gap = 0; gap <= 52; gap++) station_two_resets(offset, stray, act, gap);
+    foreach (long_gaps[i]) station_two_resets(offset, stray, act, long_gaps[i]);
+  endtask
 
   initial begin
     foreach (offsets[i]) begin
@@ -512,6 +730,48 @@ module reset_events_tb;
     framing_then_reset(200, 7);
     framing_then_reset(200, 10);
     finish_group("IRQ_STATUS[0] with a compute reset 7 or 10 cycles after a framing error");
+
+    foreach (offsets[i]) begin
+      held_reference(offsets[i], 1'b0);
+      held_reference(offsets[i], 1'b1);
+      foreach (held_acts[j]) begin
+        sweep_gaps(offsets[i], 1'b0, held_acts[j]);
+        sweep_gaps(offsets[i], 1'b1, held_acts[j]);
+      end
+    end
+    finish_group("record of slot 3 with a second minimum compute reset 0 to 200 cycles after the first");
+
+    power_up(610);
+    foreach (occasion_gaps[i]) occasion_two_resets(10, occasion_gaps[i]);
+    occasion_two_resets(40, 0);
+    occasion_two_resets(40, 5);
+    occasion_two_resets(40, 20);
+    occasion_two_resets(40, 100);
+    finish_group("IRQ_STATUS[2] with a second minimum compute reset 0 to 100 cycles after the first");
+
+    power_up(1330);
+    foreach (framing_acts[i]) begin
+      for (int gap = 0; gap <= 52; gap++) framing_two_resets(framing_acts[i], gap);
+      foreach (long_gaps[j]) framing_two_resets(framing_acts[i], long_gaps[j]);
+    end
+    finish_group("IRQ_STATUS[0] with a second minimum compute reset 0 to 200 cycles after the first");
+
+    framing_two_resets(1, 0);
+    framing_two_resets(1, 5);
+    framing_two_resets(1, 200);
+    finish_group("IRQ_STATUS[0] with the first compute reset acting 1 cycle after the violating beat");
+
+    power_up(2710);
+    finish_group("IRQ_STATUS 2 and empty records at power-up after two compute resets");
+
+    if (report_errors == 0) begin
+      checks_passed++;
+      $display("PASS IRQ_STATUS[1] set only after the compute domain leaves a reset, %0d runs with two resets, first report cleared in %0d",
+               two_reset_runs, reports_cleared);
+    end else begin
+      checks_failed++;
+      $display("FAIL IRQ_STATUS[1] set only after the compute domain leaves a reset, %0d runs with two resets", two_reset_runs);
+    end
 
     $display("reset_events_tb: %0d passed, %0d failed", checks_passed, checks_failed);
     $finish;
