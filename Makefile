@@ -15,8 +15,9 @@ THREADS    := 4
 
 OPENROAD   := openroad -threads $(THREADS) -no_init -exit
 
-# The stages after placement run on more threads, also pinned.
-LATE_THREADS := 10
+# The stages after placement run on more threads, also pinned. Detailed
+# routing at 10 threads peaked at 35.9 GB of the machine's 48 (run 41).
+LATE_THREADS := 12
 OPENROAD_LATE := openroad -threads $(LATE_THREADS) -no_init -exit
 ORFS_WORK  := $(abspath $(BUILD_DIR))/orfs
 ORFS_OUT   := $(ORFS_WORK)/results/asap7/agadir_cpm/base
