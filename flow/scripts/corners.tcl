@@ -123,8 +123,8 @@ set sram_hold_extra 12
 # one across the whole tree, where a path between two registers mostly
 # sees the skew within one branch. In run 41 the global-route stage's
 # estimate of the paths from the compute domain's input ports came out
-# above extraction at FF by 16.1 ps on average and by up to 31.1 ps
-# (scan_in[1] into chain 1's first flop), against the 9.6 ps that the data
+# above extraction at FF by about 16 ps on average and by up to 31.1 ps
+# (scan_in[3] into chain 3's first flop), against the 9.6 ps that the data
 # margin covers; those from the control domain's ports by at most 1.7 ps.
 # While a stage repairs hold, the min input delays referenced to each clock
 # below move earlier by its figure in ps, and come back afterwards.
