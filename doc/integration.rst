@@ -9,7 +9,7 @@ Block
 
 Agadir-CPM is delivered as one flat hard block, ``agadir_cpm``, on ASAP7.
 The modem carries one instance. It contains eight ``fakeram_256x64`` SRAM
-macros and 104,382 standard cells (release 1.6, run 41), and it runs from a
+macros and 104,642 standard cells (release 1.6, run 43), and it runs from a
 983.04 MHz compute clock and a 245.76 MHz control clock. Its ports,
 registers and transfer rules are given in *Agadir-CPM interface*, and its
 function in *Agadir-CPM carrier-phase measurement*.
@@ -27,62 +27,60 @@ change. The layout is built with the flow of release 1.5, which repairs
 hold by class of endpoint and stitches the scan chains again by leaf net
 after the clock tree (*Run record 20: hold repair by endpoint class,
 release 1.5*), so the chains are not those of release 1.4 (section 6).
+Release 1.6 adds a guard on the hold of the compute domain's input ports
+(section 5), and its die is the outline fixed at RTL freeze (section 2).
 ECO 1's stage, its sign-off configuration and its hand-off targets are not
 part of the build of release 1.6. They run with ``make signoff`` at the
 commits of releases 1.4 (0e60968) and 1.5 (dee6493), from which those
 releases are built (*Agadir-CPM runs*).
 
-The block is not signed off. The figures below come from run 41, which
+The block is not signed off. The figures below come from run 43, which
 built release 1.6 with one ``make signoff`` from an empty build in a fresh
-clone of 8adea26 and then ran ``make handoff`` (*Agadir-CPM runs*). Each
-table names its run, and the figures of release 1.4 (run 37) stand beside
-some of them for comparison. Figures that rest on the abstract SRAM model
-are marked as estimates, because the model's timing view is typical only
-and its power is a placeholder.
+clone of db4e1bc (*Agadir-CPM runs*). Each table names its run, and the
+figures of release 1.4 (run 37) stand beside some of them for comparison.
+Figures that rest on the abstract SRAM model are marked as estimates,
+because the model's timing view is typical only and its power is a
+placeholder.
 
-The sign-off of run 41 ended in SIGNOFF FAIL on two checks. The hold check
-at FF misses by 0.4 ps on one path, from the port ``scan_in[1]`` to the
-first flip-flop of chain 1, in both modes (section 5). The goals check
-finds a die of 35,027 um2 against the 35,283 to 35,284 um2 that the
-specification fixes, because the floorplan of run 41 derived the die again
-from the smaller netlist (section 2). The mutants check is open, with 25 of 30
-mutants of its full draw caught against 85%, and the five survivors (0,
-19, 20, 22 and 23) are those of run 14. It is held as a 'tool:' row, since
-the command's proof cannot settle the two clock-gate survivors on this
-design (*Run record 13: swap-only setup round*). The draw on control logic
-caught 16 of 20 against 70%, with two more proved equivalent. Every other
-check passed or does not apply, the routing check among them with no
-marker, short or open, and the project's own checks passed 7 of 7. The
-worst setup slack is +20.9 ps at SS, on a path inside the residual updater
-(``engine/update/phasor_slot_late`` to ``engine/update/product_q[14]``),
-against +10.0 ps inside the refit unit in run 37. ``make handoff`` was
-terminated while it wrote the constraints of the shift mode at FF, so run
-41 has no timing models and no read-back of its views (section 8).
+The sign-off of run 43 ended in SIGNOFF OPEN, 27 passed; open: mutants
+(25 of 30, the tool row of every earlier release). Slack (36 of 36 items),
+goals, rtl, crossings, equiv, gatesim (24 of 24), routing, DRC (no marker
+in a judged rule), LVS and IR passed. Only SIGNOFF PASS is signed off, so
+the block is not signed off while that row is open. The project's own
+checks passed 7 of 7. The worst setup slack at SS is +11.9 ps, on a path
+inside the refit unit (``engine/refit/phase[10]`` to
+``engine/refit/operand_a[12]``), against +20.9 ps in run 41 and +10.0 ps
+in run 37. The clock figures of the sign-off are a mean ``clk`` arrival of
+522.5 ps at SS and 297.3 ps at FF, a skew of 85.1 ps and a clock slew of
+45.7 ps; power at TT is 58.70 mW, 46.20 mW of it in the SRAMs (estimate),
+and the static IR drop 0.51% (3.59 mV, estimate). ``make handoff`` was
+not run on the final database of run 43, so release 1.6 has no hand-off
+views yet (section 8).
 
-.. Verdict and checks from run 41, build/signoff/agadir_cpm.log and
-   build/signoff/agadir_cpm/report.json (checks slack, goals, mutants and
-   routing, item setup/func/SS of check slack, 0.020874 ns). Own checks
-   from run 41, build/own_checks/summary.log. The hand-off's stop from the
-   output of make handoff in run 41 ("handoff: sdc_shift_ff", then
-   "make: *** [Makefile:385: handoff] Terminated") and the contents of
-   build/handoff.
+.. Checks and figures from run 43, build/signoff/agadir_cpm.log ("SIGNOFF
+   OPEN agadir_cpm (not signed off): 27 passed; open: mutants") and
+   build/signoff/agadir_cpm/report.json (clock_arrival_clk_func_SS_ns,
+   clock_arrival_clk_func_FF_ns, clock_skew_ns, clock_slew_ps, power_mw,
+   macro_power_mw, ir_drop_pct, ir_drop_mv). Own checks from
+   build/own_checks/summary.log. Worst setup from
+   build/agadir_cpm/reports/final_func_slow_summary.txt and
+   final_func_slow_setup_paths.txt. No build/handoff in run 43.
 
-Run 41 builds the block from an empty build in a fresh clone of 8adea26.
+Run 43 builds the block from an empty build in a fresh clone of db4e1bc.
 Hold is repaired before detailed routing to the repair margins of section
-5, and the block gets one
-complete detailed route (145.3 min at 35.9 GB peak). Setup at SS closed on
-the routed block with +20.9 ps, so the swap stage moved no cell to SLVT
-(24 in run 37). SLVT cells make up 0.73% of the block (758 of 104,382, run
-41, against 1,008 of 108,743 in run 37), against the 28% that the
-specification allows. Every table carries a comment in the source that
-names the script or report it comes from.
+5, with the guard at the input ports, and the block gets one complete
+detailed route (122.6 min at 38.3 GB peak, with the stages after placement
+at 12 threads). Setup at SS closed on the routed block with +11.9 ps, so
+the swap stage moved no cell to SLVT (24 in run 37). SLVT cells make up
+0.82% of the block (854 of 104,642, run 43, against 1,008 of 108,743 in run
+37), against the 28% that the specification allows. Every table carries a
+comment in the source that names the script or report it comes from.
 
-.. Build from the make output of run 41 (elapsed line of 5_2_droute,
-   8720.13 s, 35871680 kB) and build/agadir_cpm/logs/5_swap.log
-   ("setup WNS 20.9 ps at SS, 0 paths under 5 ps, 0 cells to SLVT").
-   Cell and SLVT counts from run 41, build/own_checks/summary.log
-   (slvt_share, 758 of 104382 cells). Run 37's figures from the notes of
-   release 1.4.
+.. Build from the progress log of run 43 (elapsed line of 5_2_droute,
+   7357.05 s, 38284840 kB) and build/agadir_cpm/logs/5_swap.log
+   ("setup WNS 11.9 ps at SS, 0 paths under 5 ps, 0 cells to SLVT"). Cell
+   and SLVT counts from run 43, build/own_checks/summary.log (slvt_share,
+   854 of 104642 cells). Run 37's figures from the notes of release 1.4.
 
 Physical view
 =============
@@ -92,48 +90,40 @@ Outline
 
 The outline is a 1.6:1 rectangle of 237.600 x 148.500 um (35,283.6 um2),
 set at RTL freeze from the scanned netlist at 56% starting utilization and
-held by the specification's die-area goal. In run 41 the floorplan script
-still derived the die from the scanned netlist of the build. Release 1.6
-has 11,575 flip-flops, 41 fewer than the base level of release 1.4, which
-takes two rows off the core. The die of run 41 is therefore 0.864 um
-narrower and 0.540 um lower than the fixed outline, which releases 1.4 and
-1.5 kept, and the utilization at its floorplan is 56.21% (55.81% in run
-37). The sign-off of run 41 fails on the goal (section 1). The floorplan
-script now places the die at the fixed outline, with the core of 233.280 x
-144.180 um, but no layout has been built with it yet, so the outline, pin
-and supply tables below are those of run 41 and will change with the next
-build (*Run record 21: records crossing under a compute reset, release
-1.6*). The table below was written by ``flow/scripts/pin_table.tcl`` from
-the final database of run 41. It and the three tables that follow were
-compared line by line with those of run 37.
+held by the specification's die-area goal. The floorplan script places the
+die at this outline and derives the core inside it. Release 1.6 has 11,575
+flip-flops, and its utilization at the floorplan of run 43 is 55.79%
+(55.81% in run 37). The table below was written by
+``flow/scripts/pin_table.tcl`` from the final database of run 43. It and
+the three tables that follow equal those of run 37 line by line.
 
-.. Written by flow/scripts/pin_table.tcl from the final database of run 41,
+.. Written by flow/scripts/pin_table.tcl from the final database of run 43,
    with BUILD_DIR=build/agadir_cpm PIN_DB=final.odb
-   openroad -no_init -exit flow/scripts/pin_table.tcl. Flip-flops and
-   utilization from run 41, build/agadir_cpm/logs/2_floorplan.log
-   ("11575 flops counted as scan flops", "utilization 56.21%") and
-   build/own_checks/logs/check_floorplan.log. Goal from
-   signoff/agadir_cpm.limits.toml (die_area_um2, 35283 to 35284). The
-   fixed die from flow/scripts/floorplan.tcl as of cffff45, which run 41
-   (8adea26) did not have.
+   openroad -no_init -exit flow/scripts/pin_table.tcl, and compared line
+   by line with the tables of the notes of release 1.4 (run 37).
+   Flip-flops and utilization from run 43, build/agadir_cpm/logs/
+   2_floorplan.log ("floorplan: die 237.600 x 148.500 um, core 233.280 x
+   144.180 um", "11575 flops counted as scan flops", "utilization
+   55.79%") and build/own_checks/logs/check_floorplan.log. Goal from
+   signoff/agadir_cpm.limits.toml (die_area_um2, 35283 to 35284).
 
 ========  ======================================
 Item      Value
 ========  ======================================
-die       236.736 x 147.960 um, origin at (0, 0)
-core      232.416 x 143.640 um at (2.160, 2.160)
-die area  35027.5 um2
+die       237.600 x 148.500 um, origin at (0, 0)
+core      233.280 x 144.180 um at (2.160, 2.160)
+die area  35283.6 um2
 macros    8, fakeram_256x64
 ========  ======================================
 
 Signals route on M2 to M7, and the power grid takes M1, M2 and M5 to M9.
 The kit has only V9 and the Pad layer above M9. The abstract LEF
-(section 8) obstructs the whole outline on M1 to M9, apart from a strip of
-1.795 um under the north edge that holds no pin or shape, as in run 37.
-The LEF of run 41 was written but not read back (section 8).
+(section 8) obstructs the whole outline on M1 to M9, apart from a strip
+under the north edge that holds no pin or shape (1.795 um in run 37). Run
+43 has not yet written its LEF (section 8).
 
-.. Obstruction from the hand-off LEF of run 41, build/handoff/agadir_cpm.lef
-   (OBS on M1 to M9 to y 146.165 on a 147.960 um die).
+.. Run 37's strip from the notes of release 1.4 (OBS on M1 to M9 to
+   y 146.705 on a 148.500 um die).
 
 Signal pins
 -----------
@@ -144,49 +134,48 @@ are pin centres along the edge, x from the south-west corner for the south
 edge and y for the others. Bits of a bus are listed as one row when they stand
 at an even pitch in bit order, bit 0 at the first position. The table below
 was written by ``flow/scripts/pin_table.tcl`` from the final database of
-run 41. Against run 37, the ``chan_`` pins stand 0.576 um lower and the
-``meas_`` pins and ``scan_in[1]`` where they were. Every other pin of the
-south edge stands 0.192 to 0.768 um further west, and ``rst_n`` and
-``scan_out[4]`` have changed places.
+run 43, and every pin stands where it stood in run 37.
 
-.. Written by flow/scripts/pin_table.tcl from the final database of run 41
+.. Written by flow/scripts/pin_table.tcl from the final database of run 43
    (build/agadir_cpm/final.odb), compared pin by pin with run 37's table.
 
 ===================  ===  =====  =====  =============  ====================  ==========
 Port                 Dir  Side   Layer  Shape (um)     Position (um)         Pitch (um)
 ===================  ===  =====  =====  =============  ====================  ==========
-``chan_data[47:0]``  in   west   M4     0.084 x 0.024  y 67.260 to 71.772    0.096
-``chan_ready``       out  west   M4     0.084 x 0.024  y 71.868
-``chan_valid``       in   west   M4     0.084 x 0.024  y 71.964
+``chan_data[47:0]``  in   west   M4     0.084 x 0.024  y 67.836 to 72.348    0.096
+``chan_ready``       out  west   M4     0.084 x 0.024  y 72.444
+``chan_valid``       in   west   M4     0.084 x 0.024  y 72.540
 ``meas_data[63:0]``  out  east   M4     0.084 x 0.024  y 76.188 to 82.236    0.096
 ``meas_ready``       in   east   M4     0.084 x 0.024  y 82.332
 ``meas_valid``       out  east   M4     0.084 x 0.024  y 82.428
 ``scan_in[1]``       in   south  M5     0.024 x 0.084  x 4.188
-``scan_out[1]``      out  south  M5     0.024 x 0.084  x 33.276
-``scan_in[4:2]``     in   south  M5     0.024 x 0.084  x 37.404 to 103.836   33.216
-``scan_out[2]``      out  south  M5     0.024 x 0.084  x 66.492
-``scan_out[3]``      out  south  M5     0.024 x 0.084  x 99.708
-``clk``              in   south  M5     0.024 x 0.084  x 115.452
-``scan_out[4]``      out  south  M5     0.024 x 0.084  x 118.332
-``rst_n``            in   south  M5     0.024 x 0.084  x 118.428
-``ctrl_rst_n``       in   south  M5     0.024 x 0.084  x 128.412
-``ctrl_clk``         in   south  M5     0.024 x 0.084  x 128.508
-``reg_ack``          out  south  M5     0.024 x 0.084  x 128.604
-``reg_addr[11:0]``   in   south  M5     0.024 x 0.084  x 128.700 to 129.756  0.096
-``reg_irq``          out  south  M5     0.024 x 0.084  x 129.852
-``reg_rdata[31:0]``  out  south  M5     0.024 x 0.084  x 129.948 to 132.924  0.096
-``reg_req``          in   south  M5     0.024 x 0.084  x 133.020
-``reg_wdata[31:0]``  in   south  M5     0.024 x 0.084  x 133.116 to 136.092  0.096
-``reg_write``        in   south  M5     0.024 x 0.084  x 136.188
-``scan_out[0]``      out  south  M5     0.024 x 0.084  x 136.284
-``scan_en``          in   south  M5     0.024 x 0.084  x 136.380
-``scan_in[0]``       in   south  M5     0.024 x 0.084  x 136.476
-``scan_out[5]``      out  south  M5     0.024 x 0.084  x 137.052
-``scan_in[5]``       in   south  M5     0.024 x 0.084  x 137.148
-``scan_out[6]``      out  south  M5     0.024 x 0.084  x 170.172
-``scan_in[6]``       in   south  M5     0.024 x 0.084  x 170.268
-``scan_out[7]``      out  south  M5     0.024 x 0.084  x 203.388
-``scan_in[7]``       in   south  M5     0.024 x 0.084  x 203.484
+``scan_out[1]``      out  south  M5     0.024 x 0.084  x 33.468
+``scan_in[2]``       in   south  M5     0.024 x 0.084  x 37.500
+``scan_out[2]``      out  south  M5     0.024 x 0.084  x 66.780
+``scan_in[3]``       in   south  M5     0.024 x 0.084  x 70.812
+``scan_out[3]``      out  south  M5     0.024 x 0.084  x 100.092
+``scan_in[4]``       in   south  M5     0.024 x 0.084  x 104.220
+``clk``              in   south  M5     0.024 x 0.084  x 115.836
+``rst_n``            in   south  M5     0.024 x 0.084  x 118.716
+``scan_out[4]``      out  south  M5     0.024 x 0.084  x 118.812
+``ctrl_rst_n``       in   south  M5     0.024 x 0.084  x 128.892
+``ctrl_clk``         in   south  M5     0.024 x 0.084  x 128.988
+``reg_ack``          out  south  M5     0.024 x 0.084  x 129.084
+``reg_addr[11:0]``   in   south  M5     0.024 x 0.084  x 129.180 to 130.236  0.096
+``reg_irq``          out  south  M5     0.024 x 0.084  x 130.332
+``reg_rdata[31:0]``  out  south  M5     0.024 x 0.084  x 130.428 to 133.404  0.096
+``reg_req``          in   south  M5     0.024 x 0.084  x 133.500
+``reg_wdata[31:0]``  in   south  M5     0.024 x 0.084  x 133.596 to 136.572  0.096
+``reg_write``        in   south  M5     0.024 x 0.084  x 136.668
+``scan_out[0]``      out  south  M5     0.024 x 0.084  x 136.764
+``scan_en``          in   south  M5     0.024 x 0.084  x 136.860
+``scan_in[0]``       in   south  M5     0.024 x 0.084  x 136.956
+``scan_out[5]``      out  south  M5     0.024 x 0.084  x 137.532
+``scan_in[5]``       in   south  M5     0.024 x 0.084  x 137.628
+``scan_out[6]``      out  south  M5     0.024 x 0.084  x 170.844
+``scan_in[6]``       in   south  M5     0.024 x 0.084  x 170.940
+``scan_out[7]``      out  south  M5     0.024 x 0.084  x 204.156
+``scan_in[7]``       in   south  M5     0.024 x 0.084  x 204.252
 ===================  ===  =====  =====  =============  ====================  ==========
 
 The channel stream faces the PRS front end, which abuts the west edge, and
@@ -200,17 +189,16 @@ Supply pins and power grid
 The supply pins are the M9 straps of the block's grid. They run the full
 core height, VDD and VSS interleaved 3.2 um apart. The tables below were
 written by ``flow/scripts/pin_table.tcl`` from the final database of run
-41. The first gives the pins, which stand where they stood in run 37 but
-are 0.540 um shorter.
+43. The first gives the pins, which equal those of run 37.
 
-.. Written by flow/scripts/pin_table.tcl from the final database of run 41
+.. Written by flow/scripts/pin_table.tcl from the final database of run 43
    (build/agadir_cpm/final.odb), compared line by line with run 37's.
 
 ===  =====  ===  ======  ==========  ===========  =============  ==========
 Net  Layer  Dir  Straps  Width (um)  Length (um)  First at (um)  Pitch (um)
 ===  =====  ===  ======  ==========  ===========  =============  ==========
-VDD  M9     V    22      1.600       143.658      x 7.360        10.800
-VSS  M9     V    22      1.600       143.658      x 4.160        10.800
+VDD  M9     V    22      1.600       144.198      x 7.360        10.800
+VSS  M9     V    22      1.600       144.198      x 4.160        10.800
 ===  =====  ===  ======  ==========  ===========  =============  ==========
 
 The second lists the stripes of each layer on VDD, and equals that of run
@@ -218,7 +206,7 @@ The second lists the stripes of each layer on VDD, and equals that of run
 one net. A stripe over the macros lies within 3 um of a macro outline,
 where the macro grid picks up the SRAM's M4 supply pins.
 
-.. Written by flow/scripts/pin_table.tcl from the final database of run 41
+.. Written by flow/scripts/pin_table.tcl from the final database of run 43
    (build/agadir_cpm/final.odb).
 
 =====  ===  ==========  ==========  ===========
@@ -237,22 +225,18 @@ M9     V    1.600       10.800      core
 The supply is 0.7 V. The specification allows a static drop of 3% per rail,
 21 mV, from the block's M9 pins to any cell or macro pin, with each SRAM
 taken at 3 mW. The drop in the chip's own grid up to those pins comes on top
-of it, so the chip's IR budget must leave the block its 21 mV. The table
-below gives the drop that the sign-off of run 41 measured with ideal
-supplies on the 22 M9 straps of each net. It rests on the SRAM model's
-power and is an estimate. Run 37 gave 3.59 mV on VDD and 3.17 mV on VSS at
-the same macro.
+of it, so the chip's IR budget must leave the block its 21 mV. The IR check
+of run 43 passed, with 3.59 mV (0.51%) at worst on VDD, an estimate.
+Run 37, on the same outline and grid, gave 3.59 mV (0.51%) on
+VDD and 3.17 mV (0.45%) on VSS at ``bank/g_macro[6].sram``, with ideal
+supplies on the 22 M9 straps of each net and the SRAM model's power, an
+estimate.
 
-.. From run 41, build/signoff/agadir_cpm/report.json, check ir.
+.. Run 37's drop from the notes of release 1.4. Check ir of run 43 from
+   its build/signoff/agadir_cpm.log ("PASS ir 2 of 2 items passed") and
+   report.json (ir_drop_pct, ir_drop_mv).
 
-=====  ===========  =======  ==================================
-Rail   Budget       Drop     Worst at
-=====  ===========  =======  ==================================
-VDD    3% (21 mV)   0.51%    3.58 mV, ``bank/g_macro[6].sram``
-VSS    3% (21 mV)   0.45%    3.17 mV, ``bank/g_macro[6].sram``
-=====  ===========  =======  ==================================
-
-Both rails are within the budget. With the grid of run 11 (M5 and M6 at
+With the grid of run 11 (M5 and M6 at
 10.8 um, M8 and M9 at 21.6 um, no M7) the drop was 14.7% on VDD.
 
 Floorplan
@@ -274,15 +258,15 @@ north row, the peak picker and the refit unit in the middle of the die, and
 CORDIC north-east of the refit unit. The Kalman unit takes the east part,
 with the output queue at the ``meas_`` pins, and the register block and the
 crossings lie in the south-east, near the register port. This holds for
-the placement of run 41 as for that of run 29. The colours, and each unit's
-share of run 41, are listed below, counted by the picture script on its
+the placement of run 43 as for that of run 29. The colours, and each unit's
+share of run 43, are listed below, counted by the picture script on its
 final database, with the counts of release 1.4 (run 37) beside them. The
-unit counts differ from run 37 by at most 568 cells (the Kalman unit), and
+unit counts differ from run 37 by at most 591 cells (the Kalman unit), and
 the cells that are not in a unit, mostly hold and clock-tree buffers at the
-top level, fall from 12,945 to 6,962 with the hold repair by class.
+top level, fall from 12,945 to 7,090 with the hold repair by class.
 
 .. Counts by unit from the picture script's collect() on the final database
-   of run 41 (build/agadir_cpm/final.odb, 104,382 cells, 8 macros, 401
+   of run 43 (build/agadir_cpm/final.odb, 104,642 cells, 8 macros, 403
    stripes), summed by unit in a short openroad -python session, with the
    share of the cells' area. Unit centres from the same session. Run 37's
    counts are those of the notes of release 1.4 (its ECO level). The
@@ -293,21 +277,21 @@ top level, fall from 12,945 to 6,962 with the hold repair by class.
 =======  ====================  =======================================  ======  ==========  ======
 Colour   Unit                  Instance prefix                          Cells   Cell area   Run 37
 =======  ====================  =======================================  ======  ==========  ======
-orange   ingest                ``ingest/``                              1,588   1.5%        1,512
-purple   bank                  ``bank/``                                2,979   2.0%        2,932
-red      lane bank             ``engine/lane_bank/``                    17,887  16.3%       17,646
-yellow   peak picker           ``engine/peak/``                         8,198   7.8%        8,136
-green    residual updater      ``engine/update/``                       12,513  11.2%       12,355
-blue     refit unit            ``engine/refit/``                        18,176  17.9%       17,893
-cyan     CORDIC                ``engine/cordic/``                       3,447   2.8%        3,420
-olive    engine sequencer      ``engine/``, the rest                    1,513   1.4%        1,341
-magenta  Kalman unit           ``kalman/``                              19,138  19.5%       18,570
-brown    output queue          ``meas_fifo/``                           2,564   2.8%        2,559
-teal     register block        ``regs/``                                5,034   5.5%        5,038
-navy     crossings             ``snapshot_crossing/``,                  4,383   4.8%        4,396
+orange   ingest                ``ingest/``                              1,656   1.6%        1,512
+purple   bank                  ``bank/``                                2,955   2.0%        2,932
+red      lane bank             ``engine/lane_bank/``                    17,884  16.3%       17,646
+yellow   peak picker           ``engine/peak/``                         8,235   7.8%        8,136
+green    residual updater      ``engine/update/``                       12,496  11.2%       12,355
+blue     refit unit            ``engine/refit/``                        18,223  17.9%       17,893
+cyan     CORDIC                ``engine/cordic/``                       3,438   2.8%        3,420
+olive    engine sequencer      ``engine/``, the rest                    1,481   1.4%        1,341
+magenta  Kalman unit           ``kalman/``                              19,161  19.5%       18,570
+brown    output queue          ``meas_fifo/``                           2,571   2.8%        2,559
+teal     register block        ``regs/``                                5,054   5.5%        5,038
+navy     crossings             ``snapshot_crossing/``,                  4,398   4.8%        4,396
                                ``records_crossing/``, reset
                                synchronizers
-grey     others                hold, repair and clock-tree buffers      6,962   6.3%        12,945
+grey     others                hold, repair and clock-tree buffers      7,090   6.4%        12,945
 =======  ====================  =======================================  ======  ==========  ======
 
 Taps and fillers are not drawn. The M1 and M2 rails are left out, since
@@ -330,33 +314,22 @@ both          shift  100 MHz     10,000       30                  8
 
 ``clk`` is built as one tree from the die centre, with a clock gate in each
 unit. The SRAM clock pins hang on a buffer of their own from the nearest leaf
-net. ``ctrl_clk`` has a small tree over the register block. The insertion
-delay at each corner is given below. The mean is taken over the
-register clock pins, midway between the early and late arrival, and is the
-reference edge of the port budgets (section 5). The figures are those of
-the sign-off of run 41. Its trees reach 11,583 clock pins, and no mean
-insertion delay differs by more than 2.6 ps from that of run 37.
+net. ``ctrl_clk`` has a small tree over the register block. The mean
+insertion delay is taken over the register clock pins, midway between the
+early and late arrival, and is the reference edge of the port budgets
+(section 5). The sign-off of run 43 passed its clock check (16 of 16
+items), which holds every register on a port path within 5% of the period
+of the mean (50.9 ps for ``clk``) at SS, TT and FF in the functional mode,
+and every clock-pin slew within 60 ps at TT. In run 43 the mean insertion
+delay of ``clk`` is 522.5 ps at SS, 377.2 ps at TT and 297.3 ps at FF, and
+that of ``ctrl_clk`` 265.8, 189.6 and 147.9 ps, with a skew of 85.1 ps and a
+clock slew of 45.7 ps at worst (526.2, 380.3 and 300.1 ps for ``clk`` in
+run 41).
 
-.. From run 41, build/signoff/agadir_cpm/report.json: figures
-   clock_arrival_*_func_*_ns, clock_skew_ns and clock_slew_ps, and the
-   tree, port_skew and slew items of check clocks.
-
-=====================================  ========  ========  ========
-Figure                                 SS (ps)   TT (ps)   FF (ps)
-=====================================  ========  ========  ========
-``clk`` mean insertion delay           526.2     380.3     300.1
-``clk`` spread at port registers       36.2      36.3      35.3
-``ctrl_clk`` mean insertion delay      265.9     189.5     147.6
-``ctrl_clk`` spread at port registers  5.4       2.2       4.2
-=====================================  ========  ========  ========
-
-The spread at the port registers is the largest distance of a register on a
-port path from the mean, held within 5% of the period (50.9 ps for ``clk``).
-For ``clk`` it lies at ``snapshot_crossing/holding_q[53]``, the first
-flip-flop of chain 3, at every corner (32.8 ps at SS in run 37). The skew
-of ``clk`` is 92.9 ps at SS (71.3 ps in run 37), and the worst clock-pin
-slew is 29.6 ps at TT (34.9 ps in run 37). The shift mode uses the same
-trees and gives the same figures.
+.. Check clocks from run 43, build/signoff/agadir_cpm.log ("PASS clocks
+   16 of 16 items passed"), limits from signoff/agadir_cpm.toml. Figures of
+   runs 43 and 41 from their build/signoff/agadir_cpm/report.json
+   (clock_arrival_*_func_*_ns, clock_skew_ns, clock_slew_ps).
 
 Resets
 ======
@@ -435,20 +408,23 @@ other port has 0 to 2,000 ps on each side against its own clock:
 ``ctrl_clk`` for the register port, ``scan_in[0]`` and ``scan_out[0]``, and
 ``clk`` for the rest. Each reset path is bounded by 10,000 ps.
 
-The sign-off of run 41 met every port budget at SS, TT and FF in both modes
-but one. At FF the hold of ``scan_in[1]`` into the first flip-flop of chain
-1 misses by 0.4 ps in both modes (below). The least functional port slack
-at SS is +24.2 ps, on the setup of ``meas_ready`` (rising), in the flat
-timing of the final views under the project's SDC (+19.3 ps in run 37). The
-worst setup path of the block lies inside the residual updater, with +20.9
-ps (section 1).
+The sign-off of run 43 met every port budget at SS, TT and FF in both
+modes. The least functional port slack at SS is +34.8 ps, on the setup of
+``chan_valid`` into ``ingest/beat_q[4]``, in the flat timing of the final
+database under the project's SDC (+24.2 ps on ``meas_ready`` in run 41,
++19.3 ps in run 37). The hold guard described below adds delay on the
+paths from the ports on ``clk``, and the setup slack of the ``chan_`` inputs
+falls with it, from +60.2 to +34.8 ps on ``chan_valid`` and from +145.0 to
++49.9 ps on ``chan_data`` against run 41, while ``meas_ready`` rises from
++24.2 to +44.1 ps. The worst setup path of the block lies inside the
+refit unit, with +11.9 ps (section 1).
 
-.. From run 41, build/handoff/reports/slack_func_ss_source.txt and
-   slack_func_ff_source.txt, written by the SDC step of make handoff (flat
-   timing of the final views under constraints/agadir_cpm_func.sdc), and
-   build/signoff/agadir_cpm/report.json, check slack. The plain-SDC report
-   (slack_func_ss_plain_sdc.txt) that gave run 37's figure was not written
-   in run 41, since make handoff stopped before its read-back.
+.. From sessions on the final databases of runs 41 and 43 (final.odb with
+   final.spef at SS under constraints/agadir_cpm_func.sdc, read as the
+   flow's final report reads them), worst setup path from each group of
+   input ports and to each group of outputs. Run 41's figures equal its
+   build/handoff/reports/slack_func_ss_source.txt. Sign-off from run 43,
+   build/signoff/agadir_cpm.log, check slack.
 
 The flow repairs hold with margins beyond the SDC's own check. The final
 views must keep 10 ps of hold slack at FF at every endpoint, and 20 ps at
@@ -490,11 +466,49 @@ flop that feeds it, and its data net is a few microns long. The worst
 SRAM input alone (13.3 ps) and the worst scan input across leaves
 (19.5 ps) exceed their points.
 
+The paths from the input ports of the compute domain take a guard on top
+of the margin of their class. A port's budget counts from one register of
+its clock, the one nearest the mean arrival, so a path from a port sees the
+skew between that register and the capturing one across the whole tree,
+where a path between two registers mostly sees the skew within one branch.
+The spread of these paths was measured on the databases of run 41, with the
+global-route stage's view at FF (its own fresh global route on the hold
+layers, both corners loaded) against the extraction at FF. The table below
+gives the estimate less the extraction for the 628 endpoints that an input
+port feeds within 150 ps of failing.
+
+.. From sessions on run 41's 5_1_grt.odb and 5_route.odb with
+   flow/scripts/correlation.tcl's slack listing, restricted to paths from
+   input ports, func mode at FF (estimate on the global route, extraction
+   from 5_swap_in.spef), differences by endpoint.
+
+================  ============  =========  =========  ==========
+Ports             Clock         Endpoints  Mean (ps)  Worst (ps)
+================  ============  =========  =========  ==========
+``chan_data``     ``clk``       47         17.5       21.7
+``chan_valid``    ``clk``       4          19.6       22.2
+``meas_ready``    ``clk``       522        16.1       20.6
+``scan_in[7:1]``  ``clk``       7          16.4       31.1
+``reg_``          ``ctrl_clk``  47         -0.6       1.7
+``scan_in[0]``    ``ctrl_clk``  1          -3.1       -3.1
+================  ============  =========  =========  ==========
+
+The 580 endpoints fed from the ports on ``clk`` came out 16.2 ps above the
+extraction on average and 31.1 ps at most, at the first flip-flop of chain
+3 from ``scan_in[3]`` (28.0 ps at that of chain 1 from ``scan_in[1]``),
+against the 9.6 ps that the 0.1% point of the data class covers. While a
+stage repairs hold, every minimum input delay referenced to ``clk`` is
+therefore moved 22 ps earlier (31.1 less 9.6 ps, rounded up) and set back
+afterwards, so the paths from these ports are repaired to the margin of
+their class plus 22 ps (``port_hold_extra`` in flow/scripts/corners.tcl).
+The ports on ``ctrl_clk`` keep the class margins. ``scan_en`` in the shift
+mode has delays for both clocks and is left out.
+
 The chains are stitched again after the clock tree, so that neighbours
-share a leaf net wherever they can (10,191 of the 11,616 scan inputs in
-run 39, on release 1.4's placement), and the stages repair the classes in
-falling order of margin, with the hold checks of the lower scan classes
-disabled while a higher one is repaired.
+share a leaf net wherever they can (10,162 of the 11,575 scan inputs in
+run 43), and the stages repair the classes in falling order of margin,
+with the hold checks of the lower scan classes disabled while a higher one
+is repaired.
 
 The clock-tree and scan-hold stages repair to these margins on the
 placement estimate, and the global-route stage repairs the rest on the
@@ -504,43 +518,62 @@ where setup at SS keeps 2 ps through the cell, and touches no wire. A route
 ECO (``make signoff ROUTE_ECO=1``) can add buffers on the routed block, but
 routes the whole block again and is not part of the build. The worst hold
 slack of each kind at FF is given below, from the flow's final report of
-run 41, with that of run 37 (release 1.4). The figures at the SRAM inputs
+run 43, with that of run 37 (release 1.4). The figures at the SRAM inputs
 rest on the typical-only SRAM view and are estimates.
 
-.. From run 41, build/agadir_cpm/reports/final_func_fast_summary.txt and
+.. From run 43, build/agadir_cpm/reports/final_func_fast_summary.txt and
    final_shift_fast_summary.txt, lines "hold WNS, SRAM inputs" and "hold
-   WNS, other"; endpoints from final_func_fast_hold_endpoints.txt and
+   WNS, other"; worst endpoint from final_func_fast_hold_endpoints.txt and
    final_func_fast_hold_paths.txt; swaps from build/agadir_cpm/logs/
    5_swap.log and reports/5_swap_list.txt, count under the margins from
-   logs/5_swap_check_fast.log, ports from build/handoff/reports/
-   slack_func_ff_source.txt. Run 37's figures from the notes of release
-   1.4.
+   logs/5_swap_check_fast.log. Scan inputs by class from
+   logs/4_cts.log ("hold repair: 10162 scan_leaf and 1413 scan_cross
+   flops"). Run 37's figures from the notes of release 1.4.
 
 =====  ===========  ===========  ===========  ===========
-Mode   Endpoints    Margin (ps)  Run 37 (ps)  Run 41 (ps)
+Mode   Endpoints    Margin (ps)  Run 37 (ps)  Run 43 (ps)
 =====  ===========  ===========  ===========  ===========
-func   SRAM inputs  20           +29.7        +23.8
-func   other        10           +14.3        -0.4
-shift  SRAM inputs  20           +29.7        +23.8
-shift  other        10           +14.3        -0.4
+func   SRAM inputs  20           +29.7        +30.1
+func   other        10           +14.3        +11.5
+shift  SRAM inputs  20           +29.7        +30.1
+shift  other        10           +14.3        +11.5
 =====  ===========  ===========  ===========  ===========
 
-The SRAM inputs keep their margin in run 41, and the other endpoints miss
-theirs. Four endpoints lie under 10 ps at FF, and three of them are fed
-from a port. The worst is the scan input of ``ingest/accepted_slots_q[6]``,
-the first flip-flop of chain 1, from ``scan_in[1]``, with -0.4 ps. The scan
-input of ``snapshot_crossing/holding_q[53]``, the first flip-flop of chain
-3, keeps +1.2 ps from ``scan_in[3]``. ``ingest/beat_q[38]`` keeps +9.7 ps
-from ``chan_data[38]``, and ``records_crossing/count_q[0]`` +8.8 ps from
-``kalman/occasion_done``. The swap stage moved five cells of the output
-queue one flavour slower and undid two more swaps that setup at SS could
-not spare. The path from ``scan_in[1]`` cannot be slowed by a swap, since
-its buffers are already of the slowest flavour, and a repair needs a cell
-on the routed block (*Run record 21: records crossing under a compute
-reset, release 1.6*). The sign-off judges hold against zero and fails on
-this path in both modes (section 1). Until it is repaired, the top must
-give ``scan_in[1]`` at least 0.4 ps of delay outside the block at FF,
-against the 0 ps that the budget allows.
+Both margins are met in both modes, on the first route. The worst endpoint
+is the D pin of ``meas_fifo/meas_data[29]``, from ``kalman/out_word[29]``,
+with +11.5 ps. Before the swap stage one endpoint lay under its margin
+(+10.6 ps at worst), and the stage moved one cell of the output queue one
+flavour slower. No endpoint now lies under 10 ps and no SRAM input under
+20 ps.
+
+The least hold slack at FF of the paths from each group of input ports is
+given below, for run 43 and for run 41, which was built without the guard.
+In run 43 both modes give the same figures.
+
+.. From sessions on the final databases of runs 41 and 43 (final.odb with
+   final.spef at FF under constraints/agadir_cpm_func.sdc and
+   agadir_cpm_shift.sdc, read as the flow's final report reads them),
+   worst hold path from each group of ports. Run 41's figures equal its
+   report final_func_fast_hold_paths.txt at scan_in[1] (-0.4 ps).
+
+================  ============  ===========  ===========
+Ports             Clock         Run 41 (ps)  Run 43 (ps)
+================  ============  ===========  ===========
+``chan_data``     ``clk``       +9.7         +44.7
+``chan_valid``    ``clk``       +10.9        over +50
+``meas_ready``    ``clk``       +11.3        +30.5
+``scan_in[7:1]``  ``clk``       -0.4         +36.2
+``reg_``          ``ctrl_clk``  +25.7        +25.2
+``scan_in[0]``    ``ctrl_clk``  +28.7        +36.3
+================  ============  ===========  ===========
+
+The guard lifts the least slack of each group on ``clk`` by 19 ps or more.
+The first flip-flop of chain 1, which missed by 0.4 ps in run 41, is now
+``ingest/accepted_slots_q[3]`` and keeps +38.7 ps from ``scan_in[1]``. The
+least of the chain inputs is +36.2 ps, from ``scan_in[3]``, and the least
+of all port paths +25.2 ps, from ``reg_addr[5]``, which the guard does not
+move. The cost in setup slack at the ``chan_`` inputs is given in the port
+timing above.
 
 Test
 ====
@@ -550,10 +583,10 @@ runs on ``ctrl_clk`` and chains 1 to 7 on ``clk``, and no chain mixes clocks.
 ``scan_en`` high selects the scan input of every flip-flop, opens every clock
 gate through its test enable and blocks the SRAM chip enables. The SRAMs are
 not on the chains. The chains of the final netlist are listed below, as the
-scan flush check among the own checks of run 41 traced and shifted them,
+scan flush check among the own checks of run 43 traced and shifted them,
 with the lengths and polarities of release 1.4 (run 37) beside them.
 
-.. From run 41, build/scan_flush/agadir_cpm_final/chains.txt and flush.log
+.. From run 43, build/scan_flush/agadir_cpm_final/chains.txt and flush.log
    (own checks, SCAN FLUSH PASS, 8 of 8 chains, 3,024 shift cycles); the
    floorplan and scan check (build/own_checks/logs/check_floorplan.log)
    gives the same lengths. Run 37's chains from the notes of release 1.4.
@@ -583,33 +616,35 @@ check shifts with both resets released.
 Power
 =====
 
-The power below was measured by the sign-off of run 41 at TT on the
-sustained workload of the testbench (three base stations per occasion,
-224.4 us), in the functional mode, with that of run 37 beside it. Most of
-it is in the eight SRAM models, whose power comes from their placeholder
-Liberty view and the 3 mW per macro that the specification sets, so every
-figure is an estimate. The activity comes from a simulation without cell
-delays, so glitch power is not included. The slow and fast corners were not
-measured. The power outside the SRAMs is 12.5 mW in run 41 against 12.4 mW
-in run 37, although the block has 4,361 fewer cells. The leakage, with 758
-SLVT cells, is 1.120 mW, against 1.124 mW with 1,008 in run 37.
+The power is measured by the sign-off at TT on the sustained workload of
+the testbench (three base stations per occasion, 224.4 us), in the
+functional mode. Most of it is in the eight SRAM models, whose power comes
+from their placeholder Liberty view and the 3 mW per macro that the
+specification sets, so every figure is an estimate. The activity comes
+from a simulation without cell delays, so glitch power is not included.
+The slow and fast corners were not measured. The sign-off of run 43 passed
+its power check (4 of 4 items) with 58.70 mW in all, 12.50 mW outside the
+SRAMs and 1.122 mW of leakage with 854 SLVT cells; the table below gives
+release 1.4 (run 37). Run 41 gave 58.7 mW in all, with 12.5 mW outside the
+SRAMs and 1.120 mW of leakage with 758 SLVT cells.
 
-.. From run 41, build/signoff/agadir_cpm/report.json, check power and
-   figures *_power_mw, workload_ns and workload_energy_nj. Supply current
-   is power_mw over 0.7 V. Run 37's column from the notes of release 1.4.
+.. Run 37's column from the notes of release 1.4, and run 41's figures
+   from its build/signoff/agadir_cpm/report.json (power_mw,
+   macro_power_mw, leakage_power_mw), and run 43's from its own.
+   Supply current is power_mw over 0.7 V.
 
-===============================  ==========  ==========
-Item                             Run 37      Run 41
-===============================  ==========  ==========
-total                            58.6 mW     58.7 mW
-SRAM macros (8)                  46.2 mW     46.2 mW
-combinational cells              6.2 mW      6.3 mW
-sequential cells                 3.4 mW      3.4 mW
-clock network                    2.9 mW      2.8 mW
-leakage, included above          1.1 mW      1.1 mW
-supply current at 0.7 V          83.7 mA     83.9 mA
-energy over the workload         13.15 uJ    13.17 uJ
-===============================  ==========  ==========
+===============================  ==========
+Item                             Run 37
+===============================  ==========
+total                            58.6 mW
+SRAM macros (8)                  46.2 mW
+combinational cells              6.2 mW
+sequential cells                 3.4 mW
+clock network                    2.9 mW
+leakage, included above          1.1 mW
+supply current at 0.7 V          83.7 mA
+energy over the workload         13.15 uJ
+===============================  ==========
 
 Hand-off and open items
 =======================
@@ -636,21 +671,15 @@ constraints by mode              ``constraints/agadir_cpm_{func,shift}.sdc``    
 constraints by mode and corner   ``build/handoff/sdc/agadir_cpm_MODE_CC.sdc``        make handoff
 ===============================  ==================================================  ===============
 
-In run 41, ``make handoff`` copied the layout, netlist and parasitics,
-wrote the abstract LEF and the SDCs of the functional mode at SS and FF and
-of the shift mode at SS, and was terminated while it wrote the SDC of the
-shift mode at FF. No view was read back, no timing model was written and
-no arc was compared with flat timing, so release 1.6 has no hand-off that
-has passed. The figures of release 1.4's views (run 37) are given in *Run
-record 19: ECO 1, the flip-flops behind unread outputs*, and do not stand
-for the views of release 1.6.
+In run 43 the final stage wrote the layout, DEF, netlist and parasitics,
+but ``make handoff`` had not run on them, so none of the views that it
+writes exists, and none has been read back or compared with flat timing.
+Release 1.6 has no hand-off that has passed. The figures of release 1.4's
+views (run 37) are given in *Run record 19: ECO 1, the flip-flops behind
+unread outputs*, and do not stand for the views of release 1.6.
 
-.. From run 41, the output of make handoff (last line "make: ***
-   [Makefile:385: handoff] Terminated" after "handoff: sdc_shift_ff") and
-   build/handoff (agadir_cpm.gds, .lef, .v and .spef, sdc/ with
-   agadir_cpm_func_ss.sdc, agadir_cpm_func_ff.sdc and
-   agadir_cpm_shift_ss.sdc, reports/ with the slack_*_source.txt files
-   alone, no read-back report, no .lib).
+.. From run 43, build/agadir_cpm (final.gds, final.def, final.v and
+   final.spef present), no build/handoff and no output of make handoff.
 
 The kit has no layout for ``fakeram_256x64``, so the GDS holds its eight
 instances as empty cells, which the real memory's layout must replace.
@@ -684,7 +713,7 @@ with the SDC's 5 fF load on the port. The clocks and the data inputs may
 lie anywhere in the range, independently of each other. A top outside it
 must time the flat views under its own drivers. The transitions at the
 ends of the range are measured by ``make handoff`` and were not measured
-in run 41.
+in run 43.
 
 A model holds each arc as one setup or hold value, or one clock-to-output
 table over load. In the block, a sharper clock edge speeds up the first
@@ -711,63 +740,55 @@ design can then miss the numbers of the plain SDC, as the setup of
 ``meas_ready`` did in release 1.4. The models follow this, so a top that times the block
 through them sees the same. A top that drives the clocks near the sharp end
 of the range must balance its tree against the block's insertion delay at
-its own drive. Run 41 did not measure the shortfall.
+its own drive. Run 43 did not measure the shortfall.
 
 The shift model's setup arc of ``scan_en`` against ``clk`` carries far
 more pessimism than the others, since its one setup value must also hold the
 ``set_max_delay`` bound from the ``ctrl_clk`` budget of ``scan_en``, which
 ignores clock latency, so it cannot take off the latency of the SRAM clock
-pins. The flat design of run 41 keeps 5,985 ps of setup slack on
+pins. The flat design of run 43 keeps 5,949 ps of setup slack on
 ``scan_en`` at SS in the shift mode, an estimate, since the path ends at an
 SRAM chip enable. The setup values of the resets are taken under their
 ``set_max_delay`` bound.
 
-.. Shift-mode slack from run 41, build/signoff/agadir_cpm/report.json,
-   item setup/shift/SS of check slack (5.9853 ns, scan_en to
-   bank/g_macro[4].sram/macro/ce_in).
+.. Shift-mode slack from run 43, build/agadir_cpm/reports/
+   final_shift_slow_summary.txt (setup WNS, slow, 5948.8 ps) and
+   final_shift_slow_setup_paths.txt (scan_en to bank/g_macro[4].sram).
 
 The items that are still open are listed below, each with its latest
-figure.
+figure. The hold miss at ``scan_in[1]`` and the die area of run 41 are
+closed in run 43 by the port hold guard and the fixed outline (sections 5
+and 2).
 
-.. From run 41: hold from build/signoff/agadir_cpm/report.json, check
-   slack; die area from its check goals; mutants and DRC sample from
-   build/signoff/agadir_cpm.log (checks mutants and drc); hand-off from the
-   output of make handoff and build/handoff.
+.. From run 43, build/signoff/agadir_cpm.log and build/agadir_cpm; DRC
+   sample from run 43's log (check drc); mutants from the same log (check
+   mutants).
 
 =================================  ==================================================  =======
 Item                               Figure and effect on integration                    Run
 =================================  ==================================================  =======
-hold at FF                         -0.4 ps from ``scan_in[1]`` to the first            41
-                                   flip-flop of chain 1, in both modes. The top
-                                   gives ``scan_in[1]`` at least 0.4 ps of delay
-                                   outside the block until it is repaired.
-die area                           35,027 um2 against the 35,283 to 35,284 um2 of      41
-                                   the outline fixed at RTL freeze. The die is
-                                   0.864 um narrower and 0.540 um lower than in
-                                   release 1.4, and the pins have moved
-                                   (section 2). The floorplan script now keeps
-                                   the fixed outline, not yet used by a layout
-                                   run.
-hand-off                           ``make handoff`` terminated after three of the      41
-                                   four SDCs. No view read back, and no timing
-                                   model written or compared with flat timing.
-mutants                            25 of 30 caught, against 85%, held as a fault of    41
+sign-off                           SIGNOFF OPEN, 27 passed; open: mutants. Not         43
+                                   signed off while the mutants row is open.
+hand-off                           ``make handoff`` not run on the final database.     43
+                                   No abstract LEF or timing model, nothing read
+                                   back or compared with flat timing.
+mutants                            25 of 30 caught, against 85%, held as a fault of    43
                                    the command. The five survivors are those of
                                    run 14, and none changes a port.
-DRC sample                         the kit deck ran on 72 of the die's 360 windows,    41
+DRC sample                         the kit deck ran on 72 of the die's 360 windows,    43
                                    with no marker in a judged rule. The other
                                    windows were not checked.
-port budgets at a sharp clock      with ``BUFx16f_ASAP7_75t_R`` on the clocks the      41
+port budgets at a sharp clock      with ``BUFx16f_ASAP7_75t_R`` on the clocks the      43
                                    insertion delay falls and the flat design
-                                   can miss the plain SDC's ``meas_ready`` budget.
-                                   Not measured in run 41, since the hand-off
-                                   stopped. The top balances against the delay
+                                   can miss the plain SDC's port budgets. Not
+                                   measured in run 43, since the hand-off has
+                                   not run. The top balances against the delay
                                    at its own drive.
 SRAM model                         ``fakeram_256x64`` is an abstract model, so every   n/a
                                    figure through the SRAMs is an estimate
 =================================  ==================================================  =======
 
 Not run for these notes: timing of the block within the chip, power and IR
-drop at the slow and fast corners, DRC outside the 72 windows, the hand-off
-steps after the SDC of the shift mode at SS, and any check of the picture
-or the tables against the GDS.
+drop at the slow and fast corners, DRC outside the 72 windows, every step
+of ``make handoff`` on run 43, and any check of the picture or the tables
+against the GDS.

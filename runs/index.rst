@@ -86,6 +86,9 @@ Run  Design                                  Stage        WNS (ps)  TNS (ps)    
      (base level; ECO level not signed off)
 41   release 1.6: empty build of 8adea26     sign-off     +20.9     0.0         -0.4   0         0      19,607      104,382
      (failed: hold at one scan input, die)
+42   release 1.6 with the port hold guard,   CTS          n/m       n/m         n/m    n/m       n/m    n/m         n/m
+     stopped (guard set stale delays)
+43   release 1.6: empty build of db4e1bc     sign-off     +11.9     0.0         +11.5  0         0      19,633      104,642
 ===  ======================================  ===========  ========  ==========  =====  ========  =====  ==========  ==================
 
 "n/m" marks a figure that the run did not measure. The overflow column is the
@@ -169,8 +172,9 @@ The runs that decided something have a record each.
   runs and CI's time.
 * r20_release_1_5.rst: runs 38 to 40, hold buffers by endpoint class, the
   margins by class, the chains stitched by leaf, and the release 1.5 run.
-* r21_records_crossing.rst: run 41, the records crossing and the occasion
-  event under a compute reset, their tests, and the layout of release 1.6.
+* r21_records_crossing.rst: runs 41 to 43, the records crossing and the
+  occasion event under a compute reset, their tests, the hold guard at the
+  input ports and the layout of release 1.6.
 
 The layout picture of run 6 is placed.png, and placed_*.txt hold excerpts of
 its reports. routed.png is the die of run 37's ECO level, and
@@ -182,5 +186,5 @@ colour (flow/scripts/floorplan_picture.py). From the ECO level's sign-off
 in run 37, signoff_worst_paths.txt gives the worst path of each mode, corner
 and check, and signoff_setup_path.txt and signoff_hold_path.txt the worst
 setup path at SS and hold path at FF in full. signoff.csv holds the figures
-that both levels of run 37 recorded, of which run 41 renewed the base
+that both levels of run 37 recorded, of which run 43 renewed the base
 level's (agadir_cpm) rows; the agadir_cpm_eco1 rows are still run 37's.

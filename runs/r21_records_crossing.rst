@@ -17,6 +17,9 @@ the function of release 1.4 without an ECO stage.
 
 * Run 41: ``make signoff SIGNOFF_ARGS=--record`` from an empty build in a
   fresh clone of 8adea26, then ``make handoff``.
+* Run 43: the same from an empty build in a fresh clone of db4e1bc, with
+  the fixed outline, a hold guard at the input ports and the framing flag
+  of b1b148c; SIGNOFF OPEN, open: mutants. Run 42 was stopped.
 
 Cause
 =====
@@ -72,6 +75,14 @@ leaves the block instead of about 558.
 
 .. Cycles from reset_events_tb's reference runs without a reset, on the
    RTL before 012f410 and on 9f3acab.
+
+Ingest checks a beat one edge after the port takes it. When a compute reset
+acted at that edge, its reset term held ingest's framing error flag at 0,
+and the event of a beat that the port had taken before the reset never
+reached the crossing, which keeps the events raised at the edge the reset
+acts. The flag now takes the check's result at every edge and has no
+reset. During a reset no beat is consumed, so it falls one edge later
+(b1b148c). The back-to-back reset cases below found this.
 
 Tests
 =====
@@ -129,8 +140,24 @@ IRQ_STATUS anyway. When a second compute reset follows the first within a
 few cycles of its end, the status that reports the first is delivered
 during the second, so IRQ_STATUS[1] can be set while that second reset is
 held; the interface states the rule as "never set before the compute
-domain leaves the reset that it reports". The benches do not cover
-back-to-back resets.
+domain leaves the reset that it reports".
+
+Back-to-back compute resets were added to reset_events_tb after run 41. A
+first minimum reset acts after the slot-3 word (also with a stray beat 12
+cycles before it, which makes the record wait over the reset), 10 or 40
+cycles after an occasion's last word, or 1, 2 or 10 cycles after a skipped
+index. A second minimum reset acts 0 to 52, 60, 80, 100 or 200 cycles after
+the domain left the first. Over 586 runs with two resets, the record and the
+IRQ_STATUS bits must show within 2 us of the end of the second reset, and
+IRQ_STATUS[1], polled throughout and cleared once the first report shows,
+must not read 1 before the domain has left a reset since it was last
+cleared. The RTL before 012f410 fails 9 of the bench's 10 groups. 9f3acab
+fails one: with the reset acting one edge after the violating beat,
+IRQ_STATUS reads 2 two microseconds after the second reset at gaps 0, 5
+and 200, without bit 0. With b1b148c all 10 groups pass (91 s at two
+threads). A copy whose records sender runs during a compute reset fails
+the IRQ_STATUS[1] check ("IRQ_STATUS reads 6 at 621490.916 ns, 0.515 ns
+before the compute domain leaves the second reset").
 
 Run 41: layout of release 1.6
 =============================
@@ -239,22 +266,128 @@ the utilization to 56 +- 1% and the ratio to 1.6:1, passed. cffff45 fixes
 the die at 237.600 x 148.500 um, with the released core of 233.280 x
 144.180 um. In a fresh clone of cffff45, ``make ci-flow`` (synthesis to
 global placement and the floorplan checks) gave that die at 55.79%
-utilization and passed check_floorplan and unloaded_cells. No layout run
-has built it further.
+utilization and passed check_floorplan and unloaded_cells. Run 43 built it
+to sign-off, where the goal passed (35,283.6 um2).
 
 .. From /var/cache/agadir_fp/agadir_cpm/logs/2_floorplan.log ("floorplan:
    die 237.600 x 148.500 um, core 233.280 x 144.180 um") and the output of
    make ci-flow ("ci-flow rc 0").
 
+Hold guard at the input ports
+=============================
+
+An input port's budget counts from one register of its clock, the one
+nearest the mean arrival, so a path from a port sees the skew between that
+register and the capturing flip-flop across the whole tree. A path between
+two registers mostly sees the skew within one branch, which is what the
+class margins were measured on. A session on run 41's global-route
+database, with a fresh global route, the hold layers and both corners as
+the stage has them, gives the slack of every path from an input port at
+FF. Against run 41's extraction, the paths from the compute domain's ports
+lost about 16 ps on average and 31.1 ps at most, where the data margin
+covers 9.6 ps. The control domain's ports moved by at most 1.7 ps.
+
+==================  ==========  ==================  ==================
+Ports               Endpoints   Mean loss (ps)      Largest loss (ps)
+==================  ==========  ==================  ==================
+``chan_data``       47          17.5                21.7
+``chan_valid``      4           19.6                22.2
+``meas_ready``      522         16.1                20.6
+``scan_in[7:1]``    8           13.9                31.1
+``reg_*``           47          -0.5                1.7
+==================  ==========  ==================  ==================
+
+.. Estimate from a session on run 41's 5_1_grt.odb (global_route with the
+   stage's layer adjustments, layer_rc hold, both corners, func SDC),
+   extraction from run 41's 5_route.odb on 5_swap_in.spef at FF, paths
+   from all_inputs -no_clocks. The largest loss is at scan_in[3] into
+   chain 3's first flip-flop (+32.2 ps estimated, +1.2 ps extracted);
+   scan_in[1]'s lost 28.0 ps.
+
+While a stage repairs hold, every min input delay referenced to ``clk`` is
+set 22 ps earlier (31.1 less 9.6, rounded up) and set back afterwards
+(flow/scripts/corners.tcl, ``port_hold_guard``; 42f25dc, d133b5d).
+``scan_en`` in shift mode, which has delays for both clocks, is left out.
+Tried on run 41's final database in both modes at FF, the guard moves 57
+delays and shifts ``scan_in[1]`` from -0.42 to -22.42 ps and back, and
+leaves ``reg_addr[0]`` and every setup slack unchanged. The first layout
+with the guard (run 42) recorded each delay with its reference pin. The
+clock-tree stage reads the SDC before and after the tree, so both delays of
+each port were set again in turn, and setting the one without a reference
+pin deleted the one with it. That stage's data repair then stopped after
+16 buffers at -10.8 ps, and run 42 was stopped. d133b5d keeps one delay per
+port and clock, the last set. The comment in corners.tcl named the wrong
+endpoint for the largest loss until a later commit, which changes only
+that comment.
+
+Run 43: layout of release 1.6
+=============================
+
+Run 43 is ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of
+db4e1bc from an empty build, with the fixed die, the port hold guard, the
+framing flag of b1b148c and 12 threads for the stages after placement. The
+global route had no overflow and setup +4.9 ps at SS. The detailed route
+took 122.6 min (145.3 min at 10 threads in run 41) and peaked at 38.3 GB;
+it ended with no marker after 28,142 at its first iteration. The swap stage
+left hold at +11.5 ps at FF with no endpoint under its margin, and setup
++11.9 ps at SS with 854 SLVT cells. The die is 237.600 x 148.500 um.
+
+.. From run 43, /var/cache/agadir_r43.log (elapsed lines),
+   build/agadir_cpm/logs/2_floorplan.log, 5_1_grt.log ("route: overflow 0,
+   setup WNS 4.9 ps after global route"), 5_2_droute.log (DRT-0199 lines,
+   elapsed 7357.05 s, peak 38284840 kB) and 5_swap.log ("swap:" lines).
+
+The sign-off ended in SIGNOFF OPEN, 27 passed; open: mutants, with the
+same 25 of 30 and the same survivors as every release since 1.0 (tool
+row). Slack (36 of 36 items), goals (the die area among them), rtl (7 of 7
+in 3,547 s), crossings, equiv, gatesim (24 of 24), routing, DRC (0 markers
+in judged rules, 60,450 stock markers), LVS and IR passed. The project's
+own checks passed 7 of 7. ``make handoff`` was not run on run 43: the
+sign-off ended at 09:08 UTC, too late for the hand-off's hour in this
+session.
+
+.. From run 43, build/signoff/agadir_cpm.log, build/signoff/agadir_cpm/
+   report.json and build/own_checks/summary.log.
+
+========================  ===============  ===============  ===============
+Figure                    Run 37 (1.4)     Run 41 (1.6)     Run 43 (1.6)
+========================  ===============  ===============  ===============
+setup at SS               +10.0 ps         +20.9 ps         +11.9 ps
+hold at FF                +14.3 ps         -0.4 ps          +11.5 ps
+hold at SRAM inputs, FF   +29.7 ps         +23.8 ps         +30.1 ps
+least hold, input ports   not recorded     -0.4 ps          +30.5 ps
+accumulate group at SS    +252.3 ps        +209.1 ps        +221.9 ps
+cells, placed             108,743          104,382          104,642
+SLVT share                0.93%            0.73%            0.82%
+die                       237.600 x        236.736 x        237.600 x
+                          148.500 um       147.960 um       148.500 um
+cells, synthesis          98,232           98,292           98,278
+cell area                 14,330 um2       13,989 um2       14,015 um2
+wire length               540,545 um       537,608 um       544,716 um
+power at TT (estimate)    58.60 mW         58.70 mW         58.70 mW
+IR drop (estimate)        0.51%            0.51%            0.51%
+========================  ===============  ===============  ===============
+
+.. Run 43 from build/agadir_cpm/reports/final_func_fast_summary.txt,
+   final_func_slow_summary.txt, the own checks (accumulate_slack,
+   slvt_share) and build/signoff/agadir_cpm/report.json; the least hold of
+   the input ports from a session on run 43's final database and SPEF at
+   FF. Runs 37 and 41 as in the table above.
+
+The guard costs setup at the compute domain's inputs: the least setup
+slack at SS from ``chan_valid`` fell from +60.2 to +34.8 ps and from
+``chan_data`` from +145.0 to +49.9 ps, while ``meas_ready`` rose from +24.2
+to +44.1 ps. The least hold of a path from an input port is
++30.5 ps, 20 ps above the final margin.
+
 Failed or unchecked
 ===================
 
-* Release 1.6 is not signed off: hold at one chain input (-0.4 ps) and the
-  outline goal failed in run 41. Its hand-off views were not written:
-  ``make handoff`` was stopped after its SDCs, since the sign-off had
-  failed and the machine was needed for the floorplan trial.
-* The outline fix of cffff45 and a hold repair for the chains' input ports
-  need a new layout run (about 4 h 30 min on this machine).
-* Back-to-back compute resets are not in the benches.
-* The CI trial at 5068c6e passed in 1,539 s beside run 41's global
-  placement, over the 20-minute aim.
+* Release 1.6's hand-off views were not written: ``make handoff`` was not
+  run on run 43 (about one hour on this machine).
+* Mutants: 25 of 30 (tool row), as before.
+* The least setup slack of the ``chan_`` inputs fell with the guard
+  (``chan_valid`` +34.8 ps at SS). The guard is one figure for every
+  compute-domain input; a figure by port group was not tried.
+* runs/routed.png and the worst-path excerpts are still those of run 37.
+* Run 42 was stopped in its global route and is not a result.

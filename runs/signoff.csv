@@ -2,19 +2,19 @@ name,figure,value
 agadir_cpm,bench_bs_cycles,24527
 agadir_cpm,bench_lanes,3
 agadir_cpm,bs_cycles_over_bound,-3718.33
-agadir_cpm,cell_area_um2,13989
-agadir_cpm,core_area_um2,33384.2
-agadir_cpm,die_area_um2,35027.5
+agadir_cpm,cell_area_um2,14015
+agadir_cpm,core_area_um2,33634.3
+agadir_cpm,die_area_um2,35283.6
 agadir_cpm,excepted_endpoints,3006
 agadir_cpm,exceptions,18
-agadir_cpm,hold_slack_ns,-0.000417
+agadir_cpm,hold_slack_ns,0.011523
 agadir_cpm,max_delays_ns,15.0863
 agadir_cpm,period_ns,1.01725
-agadir_cpm,power_mw,58.6972
-agadir_cpm,setup_slack_ns,0.020874
-agadir_cpm,synth_cells,98292
+agadir_cpm,power_mw,58.7017
+agadir_cpm,setup_slack_ns,0.011947
+agadir_cpm,synth_cells,98278
 agadir_cpm,timed_endpoints,47927
-agadir_cpm,wire_length_um,537608
+agadir_cpm,wire_length_um,544716
 agadir_cpm_eco1,bench_bs_cycles,24527
 agadir_cpm_eco1,bench_lanes,3
 agadir_cpm_eco1,bs_cycles_over_bound,-3718.33

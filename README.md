@@ -10,9 +10,10 @@ filter. It is one flat level, `agadir_cpm`, in SystemVerilog, implemented on
 ASAP7 at 983.04 MHz with eight 256x64 SRAMs (`fakeram_256x64`). Release
 1.6 mends the records crossing and the occasion event under a compute
 reset, carries ECO 1 of release 1.4 in its RTL, and is laid out again from
-an empty build as one level, with the flow of release 1.5. Its layout run
-(run 41) failed sign-off on hold at one scan input and on the outline, so
-release 1.4 remains the last release with a sign-off and hand-off views.
+an empty build as one level, with the flow of release 1.5 and a hold guard
+at the input ports. Its layout run (run 43) ends in SIGNOFF OPEN with the
+mutant score alone open, as every release before it; its hand-off views
+are not yet written.
 
 ![Floorplan: SRAM macros, units by colour, power grid (run 29)](runs/floorplan.png)
 
@@ -36,7 +37,7 @@ figures. The figures in this README are those of the latest release.
 | 1.3 | 48d91f6 | 29, empty build in a fresh clone (runs/r18_build_time.rst); first built at 4a0a16f in run 27 (runs/r17_release_1_3.rst) | SIGNOFF OPEN, open: mutants |
 | 1.4 | 0e60968 | 37, one `make signoff` from an empty build in a fresh clone of 6261b44, signed off again at 0e60968 in the same build (runs/r19_eco1.rst) | release 1.3 level SIGNOFF OPEN, open: mutants; ECO level SIGNOFF OPEN, open: mutants |
 | 1.5 | 747a00d | 40, one `make signoff` from an empty build in a fresh clone of 40efdf5 (base level), ECO level by `make signoff-eco1` at 747a00d in the same build (runs/r20_release_1_5.rst) | base level SIGNOFF OPEN, open: mutants; ECO level not signed off: its ECO stage on run 40 did not finish its route passes in the session (see the record) |
-| 1.6 | not released | 41, one `make signoff` from an empty build in a fresh clone of 8adea26 (runs/r21_records_crossing.rst) | SIGNOFF FAIL: failed slack (hold -0.4 ps at FF, one endpoint) and goals (die area); open: mutants; no hand-off |
+| 1.6 | db4e1bc | 43, one `make signoff` from an empty build in a fresh clone of db4e1bc (runs/r21_records_crossing.rst); run 41 at 8adea26 failed | SIGNOFF OPEN, open: mutants; no hand-off views yet |
 
 Release 1.1 corrected the hand-off and the flow of release 1.0: timing
 models that are never optimistic against flat timing, shift-mode constraints
@@ -158,31 +159,36 @@ queue. The crossing sweep and a new bench of the whole block
 (`tests/unit/run_reset_events.sh`) fail on the older RTL and pass. The RTL
 also takes ECO 1's patch, so the layout needs no ECO stage.
 
-Run 41 is one `make signoff SIGNOFF_ARGS=--record` from an empty build in
-a fresh clone of 8adea26, on a machine about 1.75 times slower than that
-of run 40 (4 h 50 min to the end of the sign-off). It ended in SIGNOFF
-FAIL, 25 passed; failed: slack and goals; open: mutants. Setup is +20.9 ps
-at SS, and every other check passed, among them the `rtl` check (3,580 s),
-crossings, equivalence, gate simulation, routing, DRC, LVS and the
-project's seven own checks. Hold misses by 0.4 ps at FF on one of 23,806
-endpoints, the scan input of chain 1's first flip-flop from the port
-`scan_in[1]`, whose path lost more than its class margin of 22 ps between
-the estimate and the extraction; every cell on it is already of the
-slowest flavour, so the swap stage cannot repair it. The die was derived
-from run 41's own, smaller netlist (236.736 x 147.960 um) instead of the
-outline fixed at RTL freeze; cffff45 fixes the die, and was tried only
-through global placement. Run 41's hand-off was stopped after the sign-off.
+Run 41, the first layout of release 1.6 (8adea26), failed sign-off on hold
+at one scan input (-0.4 ps at FF) and on the outline, derived from its own
+smaller netlist. cffff45 fixes the die at the outline of the RTL freeze.
+The hold miss came from the paths of the compute domain's input ports,
+whose budget counts from one register of the clock tree, so they see the
+whole tree's skew: the global-route estimate of them came out above
+extraction by up to 31.1 ps, against 9.6 ps that the data margin covers.
+While a stage repairs hold, every min input delay referenced to `clk` now
+moves 22 ps earlier (`port_hold_guard` in flow/scripts/corners.tcl). A
+back-to-back reset bench found that a compute reset acting one edge after a
+framing violation lost IRQ_STATUS[0]; ingest's framing flag has no reset
+since b1b148c. The stages after placement run at 12 threads.
 
-The block is **not signed off**. Release 1.4 (run 37) ends in SIGNOFF
-OPEN at both of its levels, with the mutant score alone open (25 of 30
-against 26, 'tool:' row), but its RTL has the records crossing fault above.
+Run 43 is one `make signoff SIGNOFF_ARGS=--record` from an empty build in a
+fresh clone of db4e1bc (about 3 h 17 min to the final database, 4 h 18 min to
+the end of the sign-off on the slower machine). It ended in SIGNOFF OPEN,
+27 passed; open: mutants (25 of 30, tool row). Only SIGNOFF PASS is signed off,
+so the block is **not signed off** while that row is open. Setup is +11.9 ps at SS,
+hold +11.5 ps at FF (+30.1 ps at the SRAM inputs, *estimate*), and the
+least hold of an input port's path +30.5 ps; the die is 237.600 x 148.500
+um. `make handoff` was not run on it in the session, so release 1.6 has no
+hand-off views yet; those of release 1.4 describe an older RTL.
 
 ## RTL freeze and outline
 
 The RTL is frozen at commit 17ea2e9. A later RTL change needs a reason from a
 report, a review finding or a failing test, named in its commit. Release 1.6
 changes it for the records crossing (failing tests of cdc_sweep_tb and
-reset_events_tb, and design review finding R2-4) and takes in ECO 1's
+reset_events_tb, and design review finding R2-4), for ingest's framing flag
+(a failing back-to-back case of reset_events_tb) and takes in ECO 1's
 patch.
 
 The outline came from the scanned netlist at 56% starting utilization at
@@ -193,31 +199,31 @@ floorplan script keeps it for every later netlist (from cffff45).
 
 ## Targets and results
 
-The table gives each target of the specification against run 41, the
-layout of release 1.6 (runs/r21_records_crossing.rst), which failed two
-of them, with release 1.4's figure from run 37 where it helps. Figures
+The table gives each target of the specification against run 43, the
+layout of release 1.6 (runs/r21_records_crossing.rst), with release 1.4's
+figure from run 37 where it helps. Figures
 from the sign-off runs are the `signoff` command's own.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Function | every word bit-exact with the reference model | 16 of 16 testbench items pass, and the synthesized and final netlists pass (gatesim, 24 of 24) | sign-off run 41 |
-| Throughput | at most 4 x (16,384/LANES + 1,600) = 28,245 cycles per station at 3 lanes | 24,527 cycles | sign-off run 41 (goals) |
-| Compute clock, setup | 983.04 MHz at SS with OCV, no negative slack | +20.9 ps (+10.0 ps in run 37) | sign-off run 41 |
-| Hold, both modes | no negative slack at SS and FF | **missed**: -0.4 ps at FF on one endpoint, `scan_in[1]` into the first flop of chain 1 (+14.3 ps in run 37); SRAM inputs +23.8 ps (*estimate*) | sign-off run 41 |
-| Accumulate path group | no negative slack at SS with OCV, routed | +209.1 ps | own check, run 41 |
-| Control clock | 245.76 MHz | met; worst `ctrl_clk` path +1,673.4 ps at SS | run 41 final report |
-| Slew, capacitance, fanout | within Liberty's limits | met | sign-off run 41 |
-| Static IR drop | within 3% per rail, SRAMs at 3 mW | 0.51% on VDD (3.58 mV) (*estimate*) | sign-off run 41 |
-| DRC | no class of error beyond a stock block's | 0 markers in judged rules (60,618 stock markers not judged) | sign-off run 41 |
-| Routing | clean | 0 markers | sign-off run 41 |
-| LVS, equivalence | clean | clean (LVS by tracing, see below) | sign-off run 41 |
-| Outline | 237.600 x 148.500 um, fixed at RTL freeze | **missed**: 236.736 x 147.960 um, derived from run 41's own netlist (fixed in cffff45, not yet built) | sign-off run 41 (goal `die_area_um2`) |
-| SLVT share | at most 28% of cells | 0.73% (758 of 104,382 cells) | own check, run 41 |
-| Power | reported | 58.7 mW at TT on the sustained workload, 46.2 mW of it in the SRAMs; leakage 1.12 mW (*estimate*) | sign-off run 41 |
-| Cells | about 51,000 placed (estimate) | 104,382 routed without taps or fill (108,743 in run 37); 98,292 in the synthesis netlist, at LANES = 3 | sign-off run 41 |
-| Coverage | 90% of lines and of branches | 92.0% of lines, 93.3% of branches | sign-off run 41 |
-| Mutants | 26 of 30, and 14 of 20 in control | 25 of 30 (83%, pending, tool row); 16 of 20 in control | sign-off run 41 |
-| Scan | eight chains, each flushes | 1,215 flops on chain 0 (inverted) and 1,480 on each other chain; all eight flush | own check, run 41 |
+| Function | every word bit-exact with the reference model | 16 of 16 testbench items pass, and the synthesized and final netlists pass (gatesim, 24 of 24) | sign-off run 43 |
+| Throughput | at most 4 x (16,384/LANES + 1,600) = 28,245 cycles per station at 3 lanes | 24,527 cycles | sign-off run 43 (goals) |
+| Compute clock, setup | 983.04 MHz at SS with OCV, no negative slack | +11.9 ps (+10.0 ps in run 37) | sign-off run 43 |
+| Hold, both modes | no negative slack at SS and FF | +11.5 ps at FF (+14.3 ps in run 37); SRAM inputs +30.1 ps (*estimate*) | sign-off run 43 |
+| Accumulate path group | no negative slack at SS with OCV, routed | +221.9 ps | own check, run 43 |
+| Control clock | 245.76 MHz | met; worst `ctrl_clk` path +1,585.7 ps at SS | run 43 final report |
+| Slew, capacitance, fanout | within Liberty's limits | met | sign-off run 43 |
+| Static IR drop | within 3% per rail, SRAMs at 3 mW | 0.51% on VDD (3.59 mV) (*estimate*) | sign-off run 43 |
+| DRC | no class of error beyond a stock block's | 0 markers in judged rules (60,450 stock markers not judged) | sign-off run 43 |
+| Routing | clean | 0 markers | sign-off run 43 |
+| LVS, equivalence | clean | clean (LVS by tracing, see below) | sign-off run 43 |
+| Outline | 237.600 x 148.500 um, fixed at RTL freeze | 237.600 x 148.500 um (35,283.6 um2) | sign-off run 43 (goal `die_area_um2`) |
+| SLVT share | at most 28% of cells | 0.82% (854 of 104,642 cells) | own check, run 43 |
+| Power | reported | 58.7 mW at TT on the sustained workload, 46.2 mW of it in the SRAMs; leakage 1.12 mW (*estimate*) | sign-off run 43 |
+| Cells | about 51,000 placed (estimate) | 104,642 routed without taps or fill (108,743 in run 37); 98,278 in the synthesis netlist, at LANES = 3 | sign-off run 43 |
+| Coverage | 90% of lines and of branches | 92.0% of lines, 93.3% of branches | sign-off run 43 |
+| Mutants | 26 of 30, and 14 of 20 in control | 25 of 30 (83%, pending, tool row); 16 of 20 in control | sign-off run 43 |
+| Scan | eight chains, each flushes | 1,215 flops on chain 0 (inverted) and 1,480 on each other chain; all eight flush | own check, run 43 |
 
 `LANES` is 3 (runs/r03_lane_count.rst): the design is about twice the
 estimated cell count at any lane count, and three lanes come nearest.
@@ -232,24 +238,19 @@ SRAMs'), and every timing figure of a path through an SRAM.
 
 Each item that a check judges stands in signoff/pending with its figure.
 
-- Release 1.6's layout: hold at the chains' input ports and the outline
-  (runs/r21_records_crossing.rst). The chains' first flip-flops are repaired
-  in the class `scan_cross` at 22 ps, and the path from `scan_in[1]`, with
-  two long wires, lost more than that between the estimate and the
-  extraction (-0.4 ps at FF). The next layout run must give the input
-  ports of the chains a margin of their own, measured as for the other
-  classes, or place a repair after routing; neither is built. The outline
-  fix (cffff45) has been tried through global placement only.
-- Back-to-back compute resets: when a second reset acts within a few cycles
-  of the first one's end, the status that reports the first is delivered
-  during the second. The interface allows this; no bench covers it.
+- Release 1.6's hand-off views: `make handoff` was not run on run 43's
+  final database (about one hour on this machine).
+- The port hold guard is one figure, 22 ps, for every input of the compute
+  domain. It took setup slack at the `chan_` inputs (`chan_valid` +34.8 ps
+  at SS, +60.2 ps in run 41) and leaves their hold at +30.5 ps at least;
+  a figure per port group was not tried.
 - The ECO level of release 1.5 was never signed off: its ECO stage needed
   more route passes on chains stitched by leaf than its bound allows
   (runs/r20_release_1_5.rst). From release 1.6 ECO 1 is in the RTL.
 - Hold-delay cells (HB1xp67 to HB4xp67): a trial routed HB1xp67 cleanly,
   but the hold repair with them allowed was not run, so no release uses
   them.
-- The `rtl` check took 60 min in run 41 on the slower machine, alone with
+- The `rtl` check took 59 min in run 43 on the slower machine, alone with
   the own checks, and passed; on a machine 1.6 times slower release 1.4's
   check read the RTL a second way and reported differences that a run
   alone did not. What sets off that read was not found.
@@ -306,7 +307,8 @@ passed in 744 s on the idle machine, and in 983 s at 5891539 while run 37's
 placement and clock trees shared the machine (1,323 s in CI at fe33b69,
 with the early run after the function checks). With the unit benches, a
 fresh clone of 5068c6e with an empty HOME passed in 1,539 s on the slower
-machine of run 41, beside that run's global placement, over the aim. The
+machine of run 41, beside that run's global placement, over the aim. A fresh clone of b1b148c with an empty HOME passed in 1,468 s beside run
+43's first stages. The
 platform's make runs serially inside it, since its synthesis
 rule ran twice under a parallel make (runs/r19_eco1.rst, section "CI
 time").
